@@ -1,0 +1,196 @@
+..  ==========================================================================
+..  interface.rst
+..  FACADE-FSD ports, links, packets and registers
+..  ==========================================================================
+
+=========================
+FACADE-FSD Interface
+=========================
+
+1 Ports
+=======
+
+FACADE-FSD has one clock and two synchronous data links, the front-end link
+(fe_) on the west edge and the equalizer link (eq_) on the east edge. Clock,
+reset and test pins are on the south edge. The ports are listed below.
+
+============ ===== ===== ===== ==============================================
+Port         Dir   Width Edge  Function
+============ ===== ===== ===== ==============================================
+clk_core     in    1     south Clock, 8.70 ns; 40 ns in the test modes
+rst_core_n   in    1     south Asynchronous reset, active low
+test_mode    in    1     south 1 in capture and shift; bypasses the reset
+                               synchronizer
+scan_en      in    1     south Scan shift enable, clock gate test enable
+scan_in      in    8     south Scan chain inputs
+scan_out     out   8     south Scan chain outputs
+fe_strobe    in    1     west  A word is present this cycle
+fe_ctrl      in    1     west  0 for a sample, 1 for a packet word
+fe_i         in    12    west  Sample I, or packet word bits 23:12
+fe_q         in    12    west  Sample Q, or packet word bits 11:0
+eq_strobe    out   1     east  A word is present this cycle
+eq_ctrl      out   1     east  0 for a body sample, 1 for a packet word
+eq_i         out   16    east  Sample I, or packet word bits 31:16
+eq_q         out   16    east  Sample Q, or packet word bits 15:0
+============ ===== ===== ===== ==============================================
+
+Every input is sampled and every output launched at the rising edge of
+clk_core. A cycle is the interval between two rising edges, and a word is
+"in" a cycle when its strobe is 1 at the edge that ends it.
+
+2 Front-end link
+================
+
+A word with fe_ctrl = 0 is a sample: fe_i and fe_q are the I and Q parts in
+two's complement. Sample strobes must be at least 15 cycles apart. A word
+with fe_ctrl = 1 is a packet word {fe_i, fe_q}, and may come in any cycle
+that carries no sample. The link has no back pressure: the block accepts
+every word while it is out of reset.
+
+3 Equalizer link
+================
+
+Body samples leave with eq_ctrl = 0, saturated 16-bit I and Q in units of
+1/16 of an input step (16 times the input where nothing is subtracted).
+Body sample k leaves exactly 4 cycles after the cycle of sample k+5,000's
+strobe. Packet words leave with eq_ctrl = 1 in cycles without a body sample,
+in queue order (specification section 5.3). eq_i and eq_q are 0 when
+eq_strobe is 0. The equalizer has no back pressure.
+
+4 Configuration packets
+=======================
+
+A configuration packet is a header word, LENGTH payload words and a check
+word, in order. The formats are given below.
+
+=========== ========= ==================================================
+Word        Bits      Field
+=========== ========= ==================================================
+Header      23:16     Sync, 0xC5
+            15:12     Type: 1 register write, 2 status request, 3 restart
+            11:8      LENGTH, payload words, 0 to 15
+            7:0       ADDRESS of the first register (type 1)
+Payload     23:0      Register value, for ADDRESS, ADDRESS+1, ...
+Check       23:0      Exclusive-or of the header and every payload word
+=========== ========= ==================================================
+
+The decoder handles faults as follows. Each counter saturates at 255.
+
+============================================= ============================
+Case                                          Outcome
+============================================= ============================
+Word expected as a header without sync 0xC5   Word dropped, CORRUPT + 1
+Check word wrong                              Packet dropped, CORRUPT + 1
+More than 64 cycles between two words of one  Packet dropped, TRUNCATED + 1;
+packet                                        the late word is taken as a
+                                              new header
+Type not 1, 2 or 3, check right               Packet dropped, UNKNOWN + 1
+Register write to an address not in the map   That word ignored
+Packet in progress at reset                   Lost, no count
+============================================= ============================
+
+A write, restart or status request takes effect at the strobe of the first
+sample after its check word (specification section 3.2). Two packets that
+complete between the same two strobes act in their order on the link, so a
+later write to one register wins.
+
+5 Registers
+===========
+
+Every register has a shadow, written by packets, and a working copy used by
+the block. The working set is loaded from the shadows at every sample while
+unlocked and at the load point of each header while locked, so a write
+during a pass takes effect at the next header. The registers are listed
+below; unused bits read as 0 and are ignored.
+
+======= =================== ====== ========== ===============================
+Address Name                Bits   Reset      Function
+======= =================== ====== ========== ===============================
+0x00    CONTROL             1:0    0          mode_select: 0 auto (PN420 and
+                                              PN945), 1 PN420, 2 PN595, 3 PN945
+                            2      0          single_carrier: decode SI
+0x01    PASSES              2:0    PMAX       Pass count; 0 acts as 1, above
+                                              PMAX as PMAX
+0x02    TAP_THRESHOLD       16:0   256        Tap kept at mag >= this
+0x03    ACQ_THRESHOLD       23:0   2,048      PN420 and PN945 metric bound
+0x04    SEARCH_THRESHOLD    16:0   1,024      PN595 search bound
+======= =================== ====== ========== ===============================
+
+A write of CONTROL.mode_select that changes it unlocks the block when the
+working set takes the new value.
+
+6 Equalizer packets
+===================
+
+An equalizer packet is a header word and LENGTH payload words. The header
+word is {8'hA5, TYPE[3:0], LENGTH[7:0], SEQUENCE[11:0]}, where SEQUENCE is
+the frame's number (the count of headers processed since reset, modulo
+4,096) and 0 for a status packet. The packets and their payloads follow.
+
+======================= ====== ====== ============================================
+Packet                  TYPE   LENGTH Payload words
+======================= ====== ====== ============================================
+Descriptor              1      3      {3'b0, P[2:0], MODE[1:0], h[23:0]};
+                                      {11'b0, KEPT[4:0], 6'b0, PEAK_LAG[9:0]};
+                                      {13'b0, HALF, SC, PEAK_MAG[16:0]}
+Taps                    2      2 KEPT For each kept lag in increasing order:
+                                      {22'b0, LAG[9:0]}; {I[15:0], Q[15:0]}
+System information      3      1      {2'b0, METRIC[21:0], 2'b0, CODEWORD[5:0]}
+Status                  4      4      {29'b0, LOCKED, MODE[1:0]};
+                                      {8'b0, TRUNCATED, UNKNOWN, CORRUPT};
+                                      {8'b0, SAMPLES[23:0]};
+                                      {8'b0, PASS_CYCLES[23:0]}
+======================= ====== ====== ============================================
+
+MODE is 1 for PN420, 2 for PN595 and 3 for PN945, and 0 while unlocked in
+the status packet. h and SAMPLES count samples since reset modulo 2^24. HALF
+is the frame's tap and tail half, SC its single_carrier bit. The taps packet
+reads the frame's tap half when it is sent; if a restart or lost lock has
+marked that half invalid by then, it holds no taps (LENGTH 0). The status
+packet gives the values after all events of the strobe that queues it, and
+SAMPLES counts the samples accepted up to and including that strobe's sample.
+PASS_CYCLES is the measured length in cycles of the last pass that ended
+(0 if none), from its start to the end of its rebuild. It is the one
+packet field that depends on the cycles between strobes, so the reference
+model gives it as 0 and a bench compares it with the budget of
+specification section 6 instead.
+
+7 Reset
+=======
+
+rst_core_n low resets the whole block at once. Its release passes through
+two flip-flops, so the block leaves reset at the second rising edge at which
+rst_core_n is sampled high, and a word in the next cycle is accepted (a
+sample there is sample 0). While reset is asserted, and until that edge, no
+fe_ word is accepted and eq_strobe is 0. Reset clears the registers to the
+values above, the counters, lock, the descriptor and packet queues, the
+acquisition sums and the tap flags. It does not clear the SRAMs. History
+reads of samples older than the count since reset return zero, so no value
+from before reset reaches an output.
+
+8 Requests that meet
+====================
+
+Where two requests meet on one resource, the outcome is fixed as follows.
+
+================================================ ================================
+Case                                             Outcome
+================================================ ================================
+History bank: write, output read, acquisition    Priority in that order; output
+and feeder in one cycle                          and acquisition reads are never
+                                                 late (specification 7.1)
+Sample strobe while a packet is in progress      Both taken; packets use the
+                                                 cycles between strobes
+Register write during a pass                     Shadow now, working set at the
+                                                 next header's load point
+Status request during a taps packet              Queued after it
+Restart mid-frame                                Passes abandoned, block
+                                                 unlocked; queued descriptors
+                                                 and their frames still sent
+Restart and a header decision at one strobe      Restart first: no descriptor
+Two packets between one pair of strobes          Act in link order
+Body sample and packet word in one cycle         Body sample; the packet word
+                                                 waits
+u_rebuild_1: output read and rebuild write       Output read first; the rebuild
+                                                 sweep stalls a cycle
+================================================ ================================

@@ -1,0 +1,430 @@
+..  ==========================================================================
+..  specification.rst
+..  FACADE-FSD functional and physical specification
+..  ==========================================================================
+
+==============================
+FACADE-FSD Specification
+==============================
+
+1 Design
+========
+
+FACADE-FSD is the frame synchronizer and header-removal block of a DTMB
+demodulator, built as one hard macro (facade_fsd) in IHP SG13G2 at 115 MHz.
+It takes 12-bit complex baseband samples from the front end at 7.56
+Msample/s, finds the frame header in the three DTMB header modes (PN420,
+PN595 and PN945), estimates the channel from the header, strips the header
+and the part of its channel tail that falls into the frame body, decodes the
+system information of single-carrier frames, and passes body samples, taps
+and status to the equalizer. Configuration and status travel in band on the
+two data links, so the block has no register port.
+
+The block is a fixed delay line of 5,000 samples with processing beside it.
+The output for input sample k leaves exactly ``OUTPUT_LAG`` = 4 cycles after
+the strobe of sample k+5,000, in every mode. Every value on the equalizer
+link is bit-exact to the reference model (``model/fsd_model.py``).
+
+The ports, word formats, packets and registers are given in the interface
+specification (doc/interface.rst). This document gives the function, the
+arithmetic, the schedule, the memories and the physical plan.
+
+1.1 Notation
+------------
+
+Samples are numbered from 0, the first sample accepted after reset. r[k] is
+sample k, a complex value with 12-bit two's complement parts. ``h`` is the
+index of the first sample of a frame header. All arithmetic is on integers.
+The following functions are used throughout.
+
+============== ==============================================================
+Function       Definition
+============== ==============================================================
+sat(x, b)      x clipped to the range of a b-bit two's complement number
+rnd(x, s)      sign(x) * ((abs(x) + 2^(s-1)) >> s), round to nearest with
+               ties away from zero; rnd(x, 0) = x
+mag(z)         abs(Re z) + abs(Im z)
+============== ==============================================================
+
+2 Frame structure
+=================
+
+A DTMB frame is a header of N symbols followed by a body of 3,780 symbols.
+The header is built from an m-sequence as described in GB 20600-2006,
+*Framing structure, channel coding and modulation for digital television
+terrestrial broadcasting system*, section on the frame header. The block
+handles the constant-phase header of each mode. A header symbol is
+c * (1 + j) times an amplitude, with chip c = +1 for sequence bit 0 and -1 for
+bit 1.
+
+The three modes are listed below. Pre and post are the lengths of the cyclic
+preamble and postamble, Nc the length of the sequence used for correlation,
+F the frame length and L the tap window.
+
+======= ===== ===== ===== ===== ======= ============================= =====
+Mode    N     Pre   Nc    Post  F       Generator                     L
+======= ===== ===== ===== ===== ======= ============================= =====
+PN420   420   82    255   83    4,200   x^8 + x^6 + x^5 + x + 1       255
+PN595   595   0     595   0     4,375   x^10 + x^3 + 1 (first 595)    432
+PN945   945   217   511   217   4,725   x^9 + x^4 + 1                 511
+======= ===== ===== ===== ===== ======= ============================= =====
+
+2.1 Sequences
+-------------
+
+Each sequence comes from a Fibonacci shift register of degree m with stages
+s[1] to s[m], all set to 1 at the start. At each step the output bit is
+s[m], the register shifts by one stage towards s[m], and s[1] takes the
+exclusive-or of the stages listed below, read before the shift.
+
+======= ============ ==========================================
+Mode    Degree m     Feedback stages
+======= ============ ==========================================
+PN420   8            s[8], s[6], s[5], s[1]
+PN595   10           s[10], s[3]
+PN945   9            s[9], s[4]
+======= ============ ==========================================
+
+The output bits b[0], b[1], ... form a sequence of period 2^m - 1.
+The chip sequence is c[n] = 1 - 2 b[n] for n = 0 .. Nc-1 (PN595 takes the
+first 595 bits of the 1,023-bit sequence). The header symbol x[m] at header
+position m = 0 .. N-1 is
+
+- c[(m - Pre) mod Nc] for PN420 and PN945, so that the preamble repeats the
+  sequence's last Pre chips and the postamble its first Post chips, and
+- c[m] for PN595.
+
+x[m] = 0 outside 0 .. N-1.
+
+3 Operation
+===========
+
+3.1 Overview
+------------
+
+After reset the block is unlocked. The acquisition unit searches for a
+header. When it finds one it gives the mode and the header start h, and the
+block is locked. From then on the block processes one header per frame at
+h, h+F, h+2F and so on. For each header, pass control runs up to P passes of
+estimate, subtract and recorrelate (section 4) and leaves the taps in the tap
+store and the header's channel tail in the tail store. A frame whose last
+pass keeps at least one tap gets a descriptor, and its body is sent to the
+equalizer with the tail subtracted. A frame whose last pass keeps no tap
+loses lock, and the search starts again.
+
+Samples that lie in a header, or in no frame with a descriptor, are not
+sent. Every other sample is a body sample and is sent.
+
+3.2 Sample points
+-----------------
+
+Every decision of the block is taken at a sample strobe, so that its outcome
+depends on the samples and the order of fe_ words, never on the number of
+cycles between strobes. The strobe of sample k is the cycle in which sample
+k is accepted. The points are listed below.
+
+=============================== ===========================================
+Event                           Takes effect at the strobe of sample
+=============================== ===========================================
+Register write, restart,        the first sample after the packet's check
+status request                  word
+Working set loaded (locked)     h + S(mode) for each header processed
+Working set loaded (unlocked)   every sample
+Passes start for header h       h + S(mode), or the lock point (3.3)
+Decision on header h            h + F + C(mode)
+Descriptor packets of frame h   h + N + 5,000
+SI packet of frame h            h + N + 37 + 5,000
+=============================== ===========================================
+
+C(mode) is the offset of the last correlated sample, Pre + Nc - 1 for PN420
+and PN945 (336 and 727) and Nc + L - 2 for PN595 (1,025). S(mode) = C(mode)
+for every header after the first of a lock.
+
+At one strobe, events happen in this order: register writes and restart from
+packets completed before it, the decision on a header, the working set load,
+the start of passes, descriptor and SI packets, status packets.
+
+3.3 Acquisition of PN420 and PN945
+----------------------------------
+
+For each of the two cyclic modes, with lag D = Nc and window W = N - Nc (165
+for PN420 and 434 for PN945), the acquisition unit keeps the sum
+
+    M[n] = sum over j = 0 .. W-1 of r[n-j] * conj(r[n-j-D])
+
+updated at every sample n as M[n] = M[n-1] + p[n] - p[n-W], with p[i] =
+r[i] * conj(r[i-D]) and r[i] = 0 for i < 0. M is cleared by reset only. The
+metric is A[n] = mag(M[n]) >> 10.
+
+While unlocked, and for the modes that CONTROL.mode_select allows (auto
+allows both), a sample n with n >= N-1 and A[n] >= ACQ_THRESHOLD starts a
+search of that mode, PN945 first if both qualify at the same sample. The
+search takes the largest A over samples n .. n+63 of that mode, the earliest
+on a tie, at sample n*. The block locks at the strobe of sample n+65 (the
+lock point) with mode and h = n* - N + 1, loads the working set and starts
+the passes for h at that strobe. A restart during the search ends it.
+
+3.4 Acquisition of PN595
+------------------------
+
+PN595 has no cyclic part. While unlocked with CONTROL.mode_select = PN595,
+the lane array searches at the strobes of samples t with t mod 48 = 47. At
+such a strobe it correlates candidates s + j, j = 0 .. LANES-1, with s =
+t - 594 - (LANES-1), as lane results of section 4.2 over the stored samples
+(without residual), and normalizes each to a tap e[j] (section 4.3).
+Candidates with s + j < 0 are skipped. If the largest mag(e[j]) (the
+earliest on a tie) is at least SEARCH_THRESHOLD, the block locks at the
+strobe of sample t+48 with mode PN595 and h = s + j, and starts the passes
+for h there. The candidate set moves by 4,375 mod 48 = 7 samples a frame
+relative to the headers, so every timing is tried within seven frames.
+
+3.5 Frame tracking and lock
+---------------------------
+
+Once locked, the next header is expected at h+F, in the same mode. The
+decision on header h is taken at h + F + C(mode), when the passes of h have
+ended (section 6). If the last pass of h kept at least one tap, the
+descriptor of h is queued for the output path, frame h's tap half is marked
+valid, and the passes of h+F start at that strobe. Otherwise the block is
+unlocked from that strobe on, frame h gets no descriptor, both tap halves
+are marked invalid and the search starts again at the next sample.
+
+A restart, a change of CONTROL.mode_select or reset unlock the block at
+once, abandon any passes in progress and mark both tap halves invalid. A
+mode change takes effect with the working set, so while locked it is seen at
+the next header's load point. Descriptors already queued are kept: their
+frames are sent in full.
+
+4 Channel estimation
+====================
+
+4.1 Passes
+----------
+
+Each header is processed in P passes, P = min(max(PASSES, 1), PMAX), with
+PMAX = 2 at 12 lanes, 3 at 16 and 20 lanes, and 4 at 24 lanes. Pass p
+(p = 1 .. P) has four steps:
+
+1. correlation of the residual e_p with the local sequence at lags 0 .. L-1,
+2. normalization and thresholding, which give the kept taps t_p,
+3. loading of the kept taps into the lanes,
+4. rebuild of the header convolved with t_p, which gives b_p.
+
+t_0 and b_0 are zero.
+
+4.2 Correlation
+---------------
+
+The residual of pass p at header position m is
+
+    e_p[m] = sat(r[h+m] - rnd(b_(p-1)[m], 4), 12)
+
+for each part separately. The lane result at lag l is
+
+- cyclic modes: y_p[l] = sum over n = 0 .. Nc-1 of
+  e_p[Pre+n] * c[(n - l) mod Nc],
+- PN595: y_p[l] = sum over n = 0 .. 594 of e_p[n+l] * c[n].
+
+I and Q are summed separately in 22-bit accumulators, which cannot
+overflow because the residual is limited to 12 bits and Nc is at most 595.
+Positions m >= N use r[h+m] with b = 0 (the body).
+
+4.3 Normalization and thresholding
+----------------------------------
+
+Each lane result is scaled to a tap in units of 1/16 of a sample step:
+
+    u_p[l] = sat(rnd(y_p[l] * K, 16), 16)
+
+with K = 4,112 for PN420, 1,762 for PN595 and 2,052 for PN945 (the nearest
+integers to 2^20 / Nc). The estimate is
+
+    a_p[l] = sat(t_(p-1)[l] + u_p[l], 16)
+
+for I and Q separately. Lags are then taken in increasing order, and a_p[l]
+is kept when mag(a_p[l]) >= TAP_THRESHOLD and fewer than LANES lags are
+already kept; t_p[l] = a_p[l] for a kept lag and 0 otherwise.
+
+4.4 Rebuild
+-----------
+
+The rebuild of pass p covers header positions m = 0 .. N+L-1:
+
+    b_p[m] = sat(sum over kept lags l of t_p[l] * x[m-l], 16)
+
+for I and Q separately, where x is zero outside the header. Positions 0 ..
+N-1 are the header rebuild, kept in u_rebuild_0 for the next pass. Positions
+N .. N+L-1 are the tail, kept in frame h's half of u_rebuild_1.
+
+4.5 Results of a header
+-----------------------
+
+After the last pass, t_P is the tap set of the frame, kept in the frame's
+half of u_taps. The peak is the kept lag with the largest mag(t_P[l]), the
+earliest on a tie, and its lag is the frame's PN phase. The tail T[i] =
+b_P[N+i], i = 0 .. L-1, is subtracted from the body.
+
+5 Output
+========
+
+5.1 Body samples
+----------------
+
+Body sample k of frame h (h+N <= k < h+F) leaves with
+
+    out[k] = sat(16 r[k] - T[k-h-N], 16)   for k - h - N < L
+    out[k] = 16 r[k]                       otherwise
+
+for I and Q separately, exactly OUTPUT_LAG cycles after the strobe of sample
+k + 5,000. The output path reads sample k at the strobe of k + 4,999 and
+holds it, so a history bank conflict never delays it.
+
+5.2 System information
+----------------------
+
+When the frame's working set had CONTROL.single_carrier set, the Walsh
+correlator takes the body samples k = h+N+4 .. h+N+35 as they leave. With v[i]
+= Re out[k] + Im out[k] for the i-th of them, it forms
+
+    w[c] = sum over i = 0 .. 31 of v[i] * (-1)^popcount(c AND i),
+    c = 0 .. 31,
+
+picks the c with the largest abs(w[c]) (the lowest c on a tie) and gives the
+codeword index c + 32 (1 if w[c] < 0 else 0), with abs(w[c]) as its
+metric. The first four body symbols carry the carrier mode and are not
+decoded.
+
+5.3 Packets
+-----------
+
+Packets to the equalizer are queued at the sample points of section 3.2 and
+leave in queue order, one word in each cycle that carries no body sample.
+The cycle of a packet word is otherwise free. Formats are in the interface
+specification.
+
+6 Schedule and budgets
+======================
+
+A pass takes
+
+- correlation: ceil(L / LANES) sweeps of Nc' + LANES + 8 cycles, where Nc' =
+  Nc in the cyclic modes and Nc + LANES - 1 for PN595,
+- thresholding: L + 8 cycles,
+- loading: up to L + LANES cycles,
+- rebuild: N + L + LANES + 8 cycles.
+
+A pass for header h starts at the strobe of h + C(mode) at the earliest and
+must end before the header's first sample is overwritten, 5,120 samples
+after it arrived. For PN420 the next header's passes bind first. At the
+15-cycle minimum strobe spacing the cycles available are:
+
+======= ===================================== =========
+Mode    Bound                                 Cycles
+======= ===================================== =========
+PN420   next header, F samples                 63,000
+PN595   history, 5,120 - 1,026 samples        61,410
+PN945   history, 5,120 - 728 samples          65,880
+======= ===================================== =========
+
+The pass lengths below follow from the formulas, and PMAX is the largest
+pass count whose total, with 5% margin, fits every mode. The PN595 tap
+window of 432 is the largest multiple of 16 for which three passes fit at 16
+lanes.
+
+======= ============ ============ ============ ============
+Lanes   PN420 pass   PN595 pass   PN945 pass   PMAX
+======= ============ ============ ============ ============
+12      7,275        24,467       25,351       2
+16      5,697        19,057       19,646       3
+20      4,920        16,071       16,548       3
+24      4,406        13,655       14,488       4
+======= ============ ============ ============ ============
+
+At 16 lanes three PN595 passes take 57,171 cycles, which is 60,030 with the
+5% margin, against 61,410 available. The bench prints FIGURE pass_cycles,
+the measured cycles of one pass, for each mode.
+
+The decision on header h at h + F + C comes after its passes have ended in
+every mode, because F samples of at least 15 cycles exceed P passes in every
+row above.
+
+7 Memories
+==========
+
+All eight memories are RM_IHPSG13_1P_512x64_c2_bm_bist single-port SRAMs
+behind the sram_512x64 wrapper. A read returns its data in the second cycle
+after the request, captured in a register at the macro's outputs.
+
+============ ================================= ===================================
+Instance     Contents                          Organization
+============ ================================= ===================================
+u_history_0  5,120 samples of history           Slot k mod 5,120; word w = slot/2,
+to 4                                           bank w mod 5, address w div 5; bits
+                                               23:0 hold the even slot, 55:32 the
+                                               odd one, as {I, Q}
+u_taps       Taps of the last two frames        Word l = lag; bits 31:0 hold frame
+                                               half 0 and 63:32 half 1, as {I, Q}
+u_rebuild_0  Header rebuild of the frame in     Word m/2; bits 31:0 even m, 63:32
+             process                            odd m, as {I, Q}
+u_rebuild_1  Tails of the last two frames       Word i; bits 31:0 half 0, 63:32
+                                               half 1, as {I, Q}
+============ ================================= ===================================
+
+Each sample is written alone at its strobe with the bit mask. The history
+counts the samples written since reset, saturating at 5,120, and a read of a
+sample older than that count returns zero. The tap halves and tail halves
+alternate by frame: a frame uses the half given by bit 0 of the count of
+headers processed since reset. Each tap half has a valid flag and a mode
+flag in flip-flops. The valid flag is cleared when passes start in the half
+and by reset, restart and lost lock, and set by a positive decision on its
+header. The mode flag gives the tap window that the taps packet scans, and
+the taps packet of a half that is not valid holds no taps.
+
+7.1 History bank access
+-----------------------
+
+Each bank takes one access a cycle. The requesters, in priority order, are
+listed below with their worst case per bank.
+
+============== ===================================== =====================
+Requester      Demand                                Worst case per bank
+============== ===================================== =====================
+Write          one sample a strobe                   1 in 15 cycles
+Output read    one sample a strobe                   1 in 15 cycles
+Acquisition    six samples a strobe                  6 in 15 cycles
+Feeder         one word in two cycles during a pass  1 in 10 cycles
+============== ===================================== =====================
+
+The worst bank sees 8 fixed accesses and 2 feeder accesses in 15 cycles, so
+the feeder's FIFO of 8 entries is never empty for long and the correlation
+runs at one sample a cycle.
+
+8 Clocks, resets and test
+=========================
+
+There is one clock, clk_core, at 8.70 ns in operation and 40 ns from the
+tester. rst_core_n is asserted asynchronously and released through a
+two-flop synchronizer (reset_sync). test_mode bypasses the synchronizer.
+Clock gates (clock_gate around sg13g2_slgcp_1) stop each lane, the
+acquisition unit, peak search, the Walsh correlator and the packet logic
+when idle, with scan_en on their test enable. SRAM clocks are not gated,
+and the SRAM enable is low while scan_en is 1.
+
+The three sign-off modes are func (8.70 ns, scan_en = 0, test_mode = 0),
+capture (40 ns, test_mode = 1, scan_en free) and shift (40 ns, scan_en = 1,
+test_mode = 1). Scan uses eight chains balanced to within one flop, stitched
+by placement.
+
+9 Floorplan
+===========
+
+The outline is a rectangle of 8:5, long side east-west, sized for 53%
+starting utilization (synthesized cells and the eight SRAMs over the core).
+The SRAMs stand in two banks of four, west and east, each macro horizontal
+with its pin edge facing a channel. Counting from the north edge the macros
+are R0, MX, R0, MX, so the top pair faces a north channel and the bottom
+pair a south channel. The lane array stands in the centre column in two
+tiers, with its accumulators and broadcast registers placed by script in
+bit-ordered slices, one column a lane. The derivation of the outline, the
+channels and the slice sites is in the floorplan script's run record and
+section 9 of the integration notes.
