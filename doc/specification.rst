@@ -130,7 +130,7 @@ Register write, restart,        the first sample after the packet's check
 status request                  word
 Working set loaded (locked)     h + S(mode) for each header processed
 Working set loaded (unlocked)   every sample
-Passes start for header h       h + S(mode), or the lock point (3.3)
+Passes start for header h       h + S(mode), or the lock point (3.3, 3.4)
 Decision on header h            h + F + C(mode)
 Descriptor packets of frame h   h + N + 5,000
 SI packet of frame h            h + N + 37 + 5,000
@@ -162,7 +162,12 @@ search of that mode, PN945 first if both qualify at the same sample. The
 search takes the largest A over samples n .. n+63 of that mode, the earliest
 on a tie, at sample n*. The block locks at the strobe of sample n+65 (the
 lock point) with mode and h = n* - N + 1, loads the working set and starts
-the passes for h at that strobe. A restart during the search ends it.
+the passes for h at that strobe. A restart or a change of mode_select
+during the search ends it.
+
+After the block is unlocked at the strobe of sample s, by a decision, a
+restart or a mode change, the first sample that can start a search (of
+either kind) is s+1.
 
 3.4 Acquisition of PN595
 ------------------------
@@ -174,8 +179,11 @@ t - 594 - (LANES-1), as lane results of section 4.2 over the stored samples
 (without residual), and normalizes each to a tap e[j] (section 4.3).
 Candidates with s + j < 0 are skipped. If the largest mag(e[j]) (the
 earliest on a tie) is at least SEARCH_THRESHOLD, the block locks at the
-strobe of sample t+48 with mode PN595 and h = s + j, and starts the passes
-for h there. The candidate set moves by 4,375 mod 48 = 7 samples a frame
+strobe of sample t+48 with mode PN595 and h = s + j, and loads the working
+set there. The passes for h start at the strobe of h + C(PN595) or at the
+lock point, whichever is later, because the correlation window of a late
+candidate reaches past t+48. Only one search runs at a time, so no sweep
+starts while a lock is pending. The candidate set moves by 4,375 mod 48 = 7 samples a frame
 relative to the headers, so every timing is tried within seven frames.
 
 3.5 Frame tracking and lock
@@ -190,7 +198,10 @@ unlocked from that strobe on, frame h gets no descriptor, both tap halves
 are marked invalid and the search starts again at the next sample.
 
 A restart, a change of CONTROL.mode_select or reset unlock the block at
-once, abandon any passes in progress and mark both tap halves invalid. A
+once, abandon any passes in progress and mark both tap halves invalid.
+Several restarts, or several status requests, completed between two strobes
+act as one. A mode change seen at a positive decision leaves that frame its
+descriptor, but its taps packet then holds no taps. A
 mode change takes effect with the working set, so while locked it is seen at
 the next header's load point. Descriptors already queued are kept: their
 frames are sent in full.
@@ -373,8 +384,11 @@ u_rebuild_1  Tails of the last two frames       Word i; bits 31:0 half 0, 63:32
 Each sample is written alone at its strobe with the bit mask. The history
 counts the samples written since reset, saturating at 5,120, and a read of a
 sample older than that count returns zero. The tap halves and tail halves
-alternate by frame: a frame uses the half given by bit 0 of the count of
-headers processed since reset. Each tap half has a valid flag and a mode
+alternate by frame: a header uses the half given by bit 0 of the count of
+decisions taken since reset, positive or negative, at the start of its
+passes. The same count, modulo 4,096, is the frame's SEQUENCE. A header
+abandoned by a restart is not counted, so its half is taken again by the
+next header while the frame before it is still being sent. Each tap half has a valid flag and a mode
 flag in flip-flops. The valid flag is cleared when passes start in the half
 and by reset, restart and lost lock, and set by a positive decision on its
 header. The mode flag gives the tap window that the taps packet scans, and

@@ -1,0 +1,279 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# test_model.py
+# Self-checks of the FACADE-FSD reference model
+# ==========================================================================
+
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from fsd_model import (MODES, PN420, PN595, PN945, FsdModel,
+                       acquisition_metric, correlate, m_sequence, rebuild,
+                       rnd, run_passes, sat, walsh_decode)
+
+TAP_TOLERANCE = 16
+
+
+# --------------------------------------------------------------------------
+# Utilities
+# --------------------------------------------------------------------------
+
+def reference_header(degree, feedback, pre, nc, length):
+    bits = m_sequence(degree, feedback, nc)
+    chips = [1 - 2 * bit for bit in bits]
+    return np.array([chips[(position - pre) % nc] for position in range(length)])
+
+
+def two_tap_error(header, amplitude=256, delay=7, gain=0.5):
+    mode = MODES[PN945]
+    samples = np.zeros(mode.last + 1, dtype=np.int64)
+    for position in range(mode.last + 1):
+        value = header[position]
+        if position >= delay:
+            value += gain * header[position - delay]
+        samples[position] = int(amplitude * value)
+    result = run_passes(mode, samples, samples, 3, 256, 16)
+    expected = {0: 16 * amplitude, delay: int(16 * amplitude * gain)}
+    if result.kept != sorted(expected):
+        return None
+    error = 0
+    for lag, value in expected.items():
+        error = max(error, abs(int(result.taps_i[lag]) - value),
+                    abs(int(result.taps_q[lag]) - value))
+    return error
+
+
+def check_two_taps(header):
+    error = two_tap_error(header)
+    assert error is not None, "kept lags differ from the channel"
+    assert error <= TAP_TOLERANCE, "tap error %d above one input step" % error
+
+
+def packet(kind, payload=(), address=0):
+    header = 0xC50000 | (kind << 12) | (len(payload) << 8) | address
+    check = header
+    for word in payload:
+        check ^= word
+    return [header] + list(payload) + [check]
+
+
+# --------------------------------------------------------------------------
+# Sequences and arithmetic
+# --------------------------------------------------------------------------
+
+def test_sequence_periods():
+    for mode in MODES.values():
+        period = (1 << mode.degree) - 1
+        bits = m_sequence(mode.degree, mode.feedback, 2 * period)
+        assert bits[:period] == bits[period:]
+        for shorter in range(1, period):
+            if period % shorter == 0:
+                assert bits[:period] != bits[shorter:shorter + period]
+
+
+def test_sequence_autocorrelation():
+    for code in (PN420, PN945):
+        chips = MODES[code].chips
+        for lag in range(len(chips)):
+            value = int(np.dot(chips, np.roll(chips, lag)))
+            assert value == (len(chips) if lag == 0 else -1)
+    bits = m_sequence(10, (10, 3), 1023)
+    chips = np.array([1 - 2 * bit for bit in bits])
+    for lag in range(1, 1023):
+        assert int(np.dot(chips, np.roll(chips, lag))) == -1
+    assert list(MODES[PN595].chips) == list(chips[:595])
+
+
+def test_header_layout():
+    for code in (PN420, PN945):
+        mode = MODES[code]
+        assert list(mode.header[:mode.pre]) == list(mode.chips[-mode.pre:])
+        assert list(mode.header[mode.pre:mode.pre + mode.nc]) == list(mode.chips)
+        assert list(mode.header[mode.pre + mode.nc:]) == list(mode.chips[:mode.post])
+    assert MODES[PN420].last == 336
+    assert MODES[PN945].last == 727
+    assert MODES[PN595].last == 1025
+
+
+def test_rounding_and_saturation():
+    cases = [(24, 4, 2), (-24, 4, -2), (8, 4, 1), (-8, 4, -1), (7, 4, 0),
+             (-7, 4, 0), (0, 4, 0), (5, 0, 5), (98303, 16, 1), (-98304, 16, -2)]
+    for value, shift, expected in cases:
+        assert rnd(value, shift) == expected
+        assert int(rnd(np.array([value]), shift)[0]) == expected
+    assert sat(40000, 16) == 32767
+    assert sat(-40000, 16) == -32768
+    assert sat(2047, 12) == 2047
+    assert sat(-2049, 12) == -2048
+    assert list(sat(np.array([5000, -5000, 12]), 12)) == [2047, -2048, 12]
+
+
+def test_walsh_decode():
+    for codeword in range(64):
+        index = codeword & 31
+        sign = -1 if codeword >= 32 else 1
+        values = [sign * 3000 * (-1) ** (bin(index & i).count("1") & 1)
+                  for i in range(32)]
+        decoded, metric = walsh_decode(values)
+        assert decoded == codeword
+        assert metric == 32 * 3000
+
+
+# --------------------------------------------------------------------------
+# Channel estimation
+# --------------------------------------------------------------------------
+
+def test_two_tap_channel():
+    check_two_taps(reference_header(9, (9, 4), 217, 511, 945))
+
+
+def test_wrong_chips_fail_tap_check():
+    try:
+        check_two_taps(reference_header(9, (9, 5), 217, 511, 945))
+    except AssertionError:
+        return
+    raise AssertionError("tap check passed on a wrong chip sequence")
+
+
+def test_fast_and_slow_paths_agree():
+    rng = np.random.default_rng(7)
+    for mode in MODES.values():
+        samples_i = rng.integers(-2048, 2048, mode.last + 1)
+        samples_q = rng.integers(-2048, 2048, mode.last + 1)
+        assert np.array_equal(correlate(mode, samples_i, True),
+                              correlate(mode, samples_i, False))
+        taps = np.zeros(mode.window, dtype=np.int64)
+        taps[rng.choice(mode.window, 16, replace=False)] = rng.integers(-32768, 32768, 16)
+        assert np.array_equal(rebuild(mode, taps, True), rebuild(mode, taps, False))
+        fast = run_passes(mode, samples_i, samples_q, 2, 9000, 16, True)
+        slow = run_passes(mode, samples_i, samples_q, 2, 9000, 16, False)
+        assert fast.kept == slow.kept
+        assert np.array_equal(fast.tail_i, slow.tail_i)
+        assert np.array_equal(fast.tail_q, slow.tail_q)
+        metric_fast = acquisition_metric(samples_i, samples_q, mode.nc, 165, True)
+        metric_slow = acquisition_metric(samples_i, samples_q, mode.nc, 165, False)
+        assert np.array_equal(metric_fast, metric_slow)
+
+
+def test_whole_case_fast_and_slow():
+    import make_cases
+    case = make_cases.CASES["si"]()
+    events = case.stimulus.events()
+    fast = FsdModel(fast=True).run(events)
+    slow = FsdModel(fast=False).run(events)
+    assert fast.body == slow.body
+    assert fast.packets == slow.packets
+    assert len(fast.body) > 3000
+
+
+# --------------------------------------------------------------------------
+# Packets
+# --------------------------------------------------------------------------
+
+def test_packet_faults_counted():
+    events = []
+    cycle = 0
+    words = [0x123456]
+    words += packet(1, [5], address=2)[:-1] + [0]
+    words += packet(9, [1, 2])
+    for word in words:
+        events.append((cycle, "word", word))
+        cycle += 1
+    truncated = packet(1, [7], address=2)
+    events.append((cycle, "word", truncated[0]))
+    cycle += 66
+    for word in packet(2):
+        events.append((cycle, "word", word))
+        cycle += 1
+    events.append((cycle, "sample", (0, 0)))
+    result = FsdModel().run(events)
+    assert result.packets == [0xA5404000, 0, (1 << 16) | (1 << 8) | 2, 1, 0]
+
+
+def test_late_word_within_limit_accepted():
+    events = []
+    cycle = 0
+    for word in packet(2):
+        events.append((cycle, "word", word))
+        cycle += 65
+    events.append((cycle, "sample", (0, 0)))
+    result = FsdModel().run(events)
+    assert result.packets[:3] == [0xA5404000, 0, 0]
+
+
+# --------------------------------------------------------------------------
+# Committed cases
+# --------------------------------------------------------------------------
+
+def read_hex(path_name):
+    with open(path_name) as handle:
+        return [int(line, 16) for line in handle
+                if line.strip() and not line.startswith("//")]
+
+
+def decode_stimulus(lines):
+    events = []
+    cycle = 0
+    for line in lines:
+        cycle += line >> 48
+        kind = (line >> 40) & 0xFF
+        value = line & 0xFFFFFF
+        if kind == 0x01:
+            part_i = ((value >> 12) ^ 0x800) - 0x800
+            part_q = ((value & 0xFFF) ^ 0x800) - 0x800
+            events.append((cycle, "sample", (part_i, part_q)))
+            cycle += 1
+        elif kind == 0x02:
+            events.append((cycle, "word", value))
+            cycle += 1
+        elif kind == 0x03:
+            events.append((cycle, "reset", value))
+            cycle += value
+        else:
+            assert kind == 0xFF and line is lines[-1]
+    return events
+
+
+def test_committed_cases_match_model():
+    root = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
+                        "tests", "cases")
+    names = sorted(os.listdir(root))
+    assert names
+    for name in names:
+        folder = os.path.join(root, name)
+        stimulus = read_hex(os.path.join(folder, "stim.hex"))
+        body = read_hex(os.path.join(folder, "body.hex"))
+        packets = read_hex(os.path.join(folder, "packets.hex"))
+        counts = read_hex(os.path.join(folder, "counts.hex"))
+        assert counts == [len(stimulus), len(body), len(packets)], name
+        result = FsdModel().run(decode_stimulus(stimulus))
+        expected = [((j & 0xFFFFFF) << 32) | ((i & 0xFFFF) << 16) | (q & 0xFFFF)
+                    for j, i, q in result.body]
+        assert body == expected, name
+        assert packets == result.packets, name
+
+
+# --------------------------------------------------------------------------
+# Standalone run
+# --------------------------------------------------------------------------
+
+def main():
+    tests = [(name, item) for name, item in sorted(globals().items())
+             if name.startswith("test_") and callable(item)]
+    failed = 0
+    for name, test in tests:
+        try:
+            test()
+        except Exception as error:
+            failed += 1
+            print("FAIL %s: %s" % (name, error))
+    print("%d passed, %d failed" % (len(tests) - failed, failed))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,29 @@
+// ============================================================================
+// reset_sync.sv
+// Two-flop reset synchronizer with test bypass
+// ============================================================================
+
+module reset_sync (
+  input  logic clock,
+  input  logic reset_in_n,
+  input  logic test_mode,
+  output logic reset_out_n
+);
+
+  logic stage_1;
+  logic stage_2;
+
+  always_ff @(posedge clock or negedge reset_in_n) begin
+    if (!reset_in_n) begin
+      stage_1 <= 1'b0;
+      stage_2 <= 1'b0;
+    end else begin
+      stage_1 <= 1'b1;
+      stage_2 <= stage_1;
+    end
+  end
+
+  // Scan capture and shift drive the flops from the pin directly
+  assign reset_out_n = test_mode ? reset_in_n : stage_2;
+
+endmodule

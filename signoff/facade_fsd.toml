@@ -1,0 +1,75 @@
+# ==========================================================================
+# facade_fsd.toml
+# Sign-off configuration of the facade_fsd hard macro
+# ==========================================================================
+
+include = "signoff/facade_fsd.limits.toml"
+design  = "design.json"
+
+# Eight SRAMs and about 31,000 cells on a 3 mm2 die
+patience = 2
+
+# --------------------------------------------------------------------------
+# Built files
+# --------------------------------------------------------------------------
+# The router's database format is not OpenROAD's, so the layout is handed
+# over as DEF.
+
+[files]
+synth = "build/synth/facade_fsd.v"
+def   = "build/flow/final/facade_fsd.def"
+gds   = "build/flow/final/facade_fsd.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# --------------------------------------------------------------------------
+# Timing modes
+# --------------------------------------------------------------------------
+# One SDC serves every mode. It reads SIGNOFF_MODE, which the sign-off
+# tool sets for each session.
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/facade_fsd.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/facade_fsd.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/facade_fsd.sdc"]
+
+# --------------------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped to scan flops after the floorplan and stitched after placement"
+
+# --------------------------------------------------------------------------
+# Crossings
+# --------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+modes  = ["func"]
+reason = "outside reset, asserted at once and released through the two-flop reset_sync"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n"]
+modes  = ["capture", "shift"]
+reason = "test_mode bypasses the synchronizer, so the tester drives every register clear directly"
+
+# --------------------------------------------------------------------------
+# Power
+# --------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
