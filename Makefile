@@ -1,0 +1,158 @@
+# ==========================================================================
+# Makefile
+# facade_fsd implementation flow, RTL to placed layout
+# ==========================================================================
+
+include tools/tools.mk
+
+SHELL   := /bin/bash
+TOP     := facade_fsd
+SYNTH_DIR := build/synth
+FLOW    := build/flow
+STAMPS  := $(FLOW)/stamps
+LOGS    := $(FLOW)/logs
+REPORTS := $(FLOW)/reports
+
+SDC_FILE ?= constraints/facade_fsd.sdc
+SDC_FILES := $(SDC_FILE) $(filter-out $(SDC_FILE),$(wildcard $(dir $(SDC_FILE))*.sdc))
+
+# design.json gives the sources in order, rtl/*.sv stands in until it exists
+DESIGN_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+RTL_FILES ?=
+SOURCES := $(if $(RTL_FILES),$(RTL_FILES),$(if $(DESIGN_FILES),$(DESIGN_FILES),$(sort $(wildcard rtl/*.sv))))
+
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+LAYOUT_COMMON := flow/settings.tcl flow/load.tcl $(SDC_FILES)
+
+.PHONY: all synth equiv floorplan place check picture clean FORCE
+all: place
+
+# --------------------------------------------------------------------------
+# Content stamps
+# --------------------------------------------------------------------------
+# A stage's stamp holds the sums of its inputs and is rewritten only when
+# they change, so a stage runs again on new content and not on new dates.
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(1)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Runs a layout stage and logs its time
+define stage
+	@mkdir -p $(LOGS)
+	@echo "== $(1)"
+	@start=$$(date +%s); \
+	$(2) > $(LOGS)/$(1).log 2>&1; status=$$?; \
+	echo "$(1) $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(LOGS)/times.txt; \
+	if [ $$status -ne 0 ]; then tail -20 $(LOGS)/$(1).log; exit $$status; fi
+endef
+
+# --------------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------------
+synth: $(NETLIST)
+
+$(STAMPS)/synth.sha: $(SOURCES) $(SDC_FILES) tools/synth.tcl FORCE
+	$(call stamp,$(SOURCES) $(SDC_FILE))
+
+$(NETLIST): $(STAMPS)/synth.sha
+	@mkdir -p $(SYNTH_DIR)
+	$(call stage,synth,SYNTH_DIR=$(SYNTH_DIR) SDC_FILE=$(SDC_FILE) THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)" $(SYNTH_RUN))
+	@grep -E "^(cells|registers|area|worst slack)" $(SYNTH_DIR)/results.txt
+
+equiv: $(NETLIST)
+	$(EQUIV_JOB)
+	$(EQUIV_RUN)
+
+# --------------------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------------------
+floorplan: $(FLOW)/1_floorplan.odb
+
+$(STAMPS)/floorplan.sha: $(NETLIST) flow/floorplan.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,$(FREEZE_DIE_WIDTH) $(FREEZE_DIE_HEIGHT))
+
+$(FLOW)/1_floorplan.odb: $(STAMPS)/floorplan.sha
+	$(call stage,1_floorplan,NETLIST=$(NETLIST) SDC_FILE=$(SDC_FILE) OUT=$@ \
+		FREEZE_DIE_WIDTH=$(FREEZE_DIE_WIDTH) FREEZE_DIE_HEIGHT=$(FREEZE_DIE_HEIGHT) \
+		$(PNR_RUN) flow/floorplan.tcl)
+	@grep "^floorplan:" $(LOGS)/1_floorplan.log | head -4
+
+$(STAMPS)/scan_swap.sha: $(FLOW)/1_floorplan.odb flow/scan_swap.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp)
+
+$(FLOW)/2_scan_swap.odb: $(STAMPS)/scan_swap.sha
+	$(call stage,2_scan_swap,IN=$(FLOW)/1_floorplan.odb SDC_FILE=$(SDC_FILE) OUT=$@ $(PNR_RUN) flow/scan_swap.tcl)
+
+$(STAMPS)/pdn.sha: $(FLOW)/2_scan_swap.odb flow/pdn.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp)
+
+$(FLOW)/3_pdn.odb: $(STAMPS)/pdn.sha
+	$(call stage,3_pdn,IN=$(FLOW)/2_scan_swap.odb SDC_FILE=$(SDC_FILE) OUT=$@ $(PNR_RUN) flow/pdn.tcl)
+
+# --------------------------------------------------------------------------
+# Placement
+# --------------------------------------------------------------------------
+place: $(FLOW)/7_detail_place.odb
+
+$(STAMPS)/lane_place.sha: $(FLOW)/3_pdn.odb flow/lane_place.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp)
+
+$(FLOW)/4_lane_place.odb: $(STAMPS)/lane_place.sha
+	$(call stage,4_lane_place,IN=$(FLOW)/3_pdn.odb SDC_FILE=$(SDC_FILE) OUT=$@ LANE_SITES=$(FLOW)/lane_sites.txt \
+		$(PNR_RUN) flow/lane_place.tcl)
+
+$(STAMPS)/global_place_first.sha: $(FLOW)/4_lane_place.odb flow/global_place.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp)
+
+$(FLOW)/5_1_global_place.odb: $(STAMPS)/global_place_first.sha
+	$(call stage,5_1_global_place,IN=$(FLOW)/4_lane_place.odb SDC_FILE=$(SDC_FILE) OUT=$@ PASS=first \
+		$(PNR_RUN) flow/global_place.tcl)
+
+$(STAMPS)/scan_stitch.sha: $(FLOW)/5_1_global_place.odb flow/scan_stitch.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp)
+
+$(FLOW)/5_2_scan_stitch.odb: $(STAMPS)/scan_stitch.sha
+	$(call stage,5_2_scan_stitch,IN=$(FLOW)/5_1_global_place.odb SDC_FILE=$(SDC_FILE) OUT=$@ SCAN_CHAINS=$(FLOW)/scan_chains.txt \
+		$(PNR_RUN) flow/scan_stitch.tcl)
+
+$(STAMPS)/global_place.sha: $(FLOW)/5_2_scan_stitch.odb flow/global_place.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp)
+
+$(FLOW)/5_3_global_place.odb: $(STAMPS)/global_place.sha
+	$(call stage,5_3_global_place,IN=$(FLOW)/5_2_scan_stitch.odb SDC_FILE=$(SDC_FILE) OUT=$@ PASS=timed \
+		$(PNR_RUN) flow/global_place.tcl)
+
+$(STAMPS)/repair.sha: $(FLOW)/5_3_global_place.odb flow/repair.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp)
+
+$(FLOW)/6_repair.odb: $(STAMPS)/repair.sha
+	$(call stage,6_repair,IN=$(FLOW)/5_3_global_place.odb SDC_FILE=$(SDC_FILE) OUT=$@ $(PNR_RUN) flow/repair.tcl)
+
+$(STAMPS)/detail_place.sha: $(FLOW)/6_repair.odb flow/detail_place.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp)
+
+$(FLOW)/7_detail_place.odb: $(STAMPS)/detail_place.sha
+	$(call stage,7_detail_place,IN=$(FLOW)/6_repair.odb SDC_FILE=$(SDC_FILE) OUT=$@ REPORTS=$(REPORTS) \
+		$(PNR_RUN) flow/detail_place.tcl)
+	@cat $(REPORTS)/place_wns.txt
+
+# --------------------------------------------------------------------------
+# Checks and picture
+# --------------------------------------------------------------------------
+check: $(FLOW)/7_detail_place.odb
+	$(CHECK_RUN) --settings flow/settings.tcl \
+		--limits signoff/$(TOP).limits.toml \
+		--floorplan $(FLOW)/1_floorplan.def \
+		--placed $(FLOW)/7_detail_place.def \
+		--lane-sites $(FLOW)/lane_sites.txt \
+		--scan-chains $(FLOW)/scan_chains.txt
+
+picture: $(FLOW)/placed.png
+
+$(FLOW)/placed.png: $(FLOW)/7_detail_place.odb flow/picture.tcl
+	DEF=$(FLOW)/7_detail_place.def PNG=$@ $(VIEW_RUN) flow/picture.tcl > $(LOGS)/picture.log 2>&1
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW)
