@@ -19,6 +19,9 @@ SI_LENGTH        = 32
 SI_DELAY         = 37
 RESET_RELEASE    = 2
 
+# Lane count of the design, the default of the top parameter LANES
+DESIGN_LANES     = 12
+
 PN420 = 1
 PN595 = 2
 PN945 = 3
@@ -378,7 +381,7 @@ class ModelResult:
 
 
 class FsdModel:
-    def __init__(self, lanes=16, fast=True):
+    def __init__(self, lanes=DESIGN_LANES, fast=True):
         self.lanes = lanes
         self.fast = fast
         self.pass_limit = pass_limit(lanes)

@@ -12,7 +12,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from fsd_model import (MODES, OUTPUT_DELAY, PN420, PN595, PN945, SI_DELAY,
+from fsd_model import (DESIGN_LANES, pass_limit, MODES, OUTPUT_DELAY, PN420, PN595, PN945, SI_DELAY,
                        SI_FIRST, SI_LENGTH, FsdModel, acquisition_metric)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -259,14 +259,14 @@ def case_workload():
                 "and a status request near the end.")
     signal = Transmission(11)
     channel = [path(0, 1.0), path(23, 0.42, 65), path(61, 0.22, -130)]
-    lead = 60
-    signal.filler(lead, channel)
+    head_start = 60
+    signal.filler(head_start, channel)
     for _ in range(4):
         signal.frame(PN945, channel)
     mode = MODES[PN945]
-    count = lead + 2 * mode.frame + OUTPUT_DELAY + 8
+    count = head_start + 2 * mode.frame + OUTPUT_DELAY + 8
     part_i, part_q = signal.receive(12.0, count)
-    acq_threshold = acquisition_threshold(part_i, part_q, [(PN945, lead)])
+    acq_threshold = acquisition_threshold(part_i, part_q, [(PN945, head_start)])
     values = register_values(0, 3, 1500, acq_threshold, 1024)
     case.registers.append(("before sample 0", values))
 
@@ -274,8 +274,8 @@ def case_workload():
     stimulus.words(write_packet(0, values), 0)
     stimulus.samples(part_i, part_q, 15, first_cycle=8)
     stimulus.words(status_packet(), stimulus.after(count - 60))
-    case.expect_locks = [(PN945, lead)]
-    case.expect_outcomes = [(lead, "kept"), (lead + mode.frame, "kept")]
+    case.expect_locks = [(PN945, head_start)]
+    case.expect_outcomes = [(head_start, "kept"), (head_start + mode.frame, "kept")]
     return case
 
 
@@ -291,14 +291,14 @@ def case_pn420():
         [path(0, 0.95), path(11, 0.45, -70), path(92, 0.35, 150), path(151, 0.25, 20)],
         [path(0, 1.0), path(64, 0.4, 75)],
     ]
-    lead = 100
-    signal.filler(lead, channels[0])
+    head_start = 100
+    signal.filler(head_start, channels[0])
     for channel in channels[1:]:
         signal.frame(PN420, channel, amplitude=700.0)
     mode = MODES[PN420]
-    count = lead + mode.frame + mode.length + mode.window + OUTPUT_DELAY + 40
+    count = head_start + mode.frame + mode.length + mode.window + OUTPUT_DELAY + 40
     part_i, part_q = signal.receive(10.0, count)
-    acq_threshold = acquisition_threshold(part_i, part_q, [(PN420, lead)])
+    acq_threshold = acquisition_threshold(part_i, part_q, [(PN420, head_start)])
     values = register_values(1, 3, 400, acq_threshold, 1024)
     case.registers.append(("before sample 0", values))
 
@@ -306,14 +306,14 @@ def case_pn420():
     stimulus.words(write_packet(0, values), 0)
     rng = np.random.default_rng(1012)
     stimulus.samples(part_i, part_q, spacing_mix(rng, count), first_cycle=8)
-    taps_strobe = lead + mode.length + OUTPUT_DELAY
+    taps_strobe = head_start + mode.length + OUTPUT_DELAY
     stimulus.words(status_packet(), stimulus.after(taps_strobe, 2))
     case.notes.append("The status request completes after the strobe of sample %d, "
                       "which queues the descriptor and taps packets of frame %d, "
                       "so the status packet follows the taps packet."
-                      % (taps_strobe, lead))
-    case.expect_locks = [(PN420, lead)]
-    case.expect_outcomes = [(lead, "kept"), (lead + mode.frame, "kept")]
+                      % (taps_strobe, head_start))
+    case.expect_locks = [(PN420, head_start)]
+    case.expect_outcomes = [(head_start, "kept"), (head_start + mode.frame, "kept")]
     return case
 
 
@@ -323,12 +323,12 @@ def case_pn595():
                 "the first lane search window that reaches it.")
     signal = Transmission(13)
     channel = [path(0, 1.0), path(9, 0.5, 45)]
-    lead = 640
-    signal.filler(lead, channel)
+    head_start = 645
+    signal.filler(head_start, channel)
     for _ in range(3):
         signal.frame(PN595, channel)
     mode = MODES[PN595]
-    count = lead + mode.length + mode.window + OUTPUT_DELAY + 40
+    count = head_start + mode.length + mode.window + OUTPUT_DELAY + 40
     part_i, part_q = signal.receive(10.0, count)
     values = register_values(2, 3, 3000, 2048, 6000)
     case.registers.append(("before sample 0", values))
@@ -337,8 +337,8 @@ def case_pn595():
     stimulus.words(write_packet(0, values), 0)
     stimulus.samples(part_i, part_q, 15, first_cycle=8)
     stimulus.words(status_packet(), stimulus.after(count - 60))
-    case.expect_locks = [(PN595, lead)]
-    case.expect_outcomes = [(lead, "kept")]
+    case.expect_locks = [(PN595, head_start)]
+    case.expect_outcomes = [(head_start, "kept")]
     return case
 
 
@@ -349,22 +349,22 @@ def case_pn945_clip():
                 "body outputs saturate.")
     signal = Transmission(14)
     channel = [path(0, 1.97), path(25, 0.48, 301), path(33, 0.4, 321)]
-    lead = 100
-    signal.filler(lead, channel, rms=700.0)
+    head_start = 100
+    signal.filler(head_start, channel, rms=700.0)
     for _ in range(3):
         signal.frame(PN945, channel, amplitude=1475.0, rms=700.0)
     mode = MODES[PN945]
-    count = lead + mode.length + mode.window + OUTPUT_DELAY + 40
+    count = head_start + mode.length + mode.window + OUTPUT_DELAY + 40
     part_i, part_q = signal.receive(10.0, count)
-    acq_threshold = acquisition_threshold(part_i, part_q, [(PN945, lead)])
+    acq_threshold = acquisition_threshold(part_i, part_q, [(PN945, head_start)])
     values = register_values(3, 3, 3000, acq_threshold, 1024)
     case.registers.append(("before sample 0", values))
 
     stimulus = case.stimulus
     stimulus.words(write_packet(0, values), 0)
     stimulus.samples(part_i, part_q, 15, first_cycle=8)
-    case.expect_locks = [(PN945, lead)]
-    case.expect_outcomes = [(lead, "kept")]
+    case.expect_locks = [(PN945, head_start)]
+    case.expect_outcomes = [(head_start, "kept")]
     case.checks.append("clip")
     return case
 
@@ -378,8 +378,8 @@ def case_reset():
     mode = MODES[PN420]
     before = Transmission(15)
     channel = [path(0, 1.0), path(15, 0.4, 180), path(70, 0.25, 270)]
-    lead = 500
-    before.filler(lead, channel)
+    head_start = 500
+    before.filler(head_start, channel)
     for _ in range(2):
         before.frame(PN420, channel, amplitude=700.0)
     first_count = 5150
@@ -394,7 +394,7 @@ def case_reset():
     second_count = restart + mode.length + mode.window + OUTPUT_DELAY + 40
     second_i, second_q = after.receive(10.0, second_count)
 
-    acq_threshold = pick_threshold(threshold_range(first_i, first_q, [(PN420, lead)]),
+    acq_threshold = pick_threshold(threshold_range(first_i, first_q, [(PN420, head_start)]),
                          threshold_range(second_i, second_q, [(PN420, restart)]))
     values = register_values(0, 3, 1500, acq_threshold, 1024)
     case.registers.append(("before sample 0 and after the reset", values))
@@ -415,8 +415,8 @@ def case_reset():
     case.notes.append("One sample event and one packet word fall in the two cycles "
                       "after the reset ends and are not accepted. The sample event "
                       "still counts in the event index of body.hex.")
-    case.expect_locks = [(PN420, lead), (PN420, restart)]
-    case.expect_outcomes = [(lead, "kept"), (lead + mode.frame, "running"),
+    case.expect_locks = [(PN420, head_start), (PN420, restart)]
+    case.expect_outcomes = [(head_start, "kept"), (head_start + mode.frame, "running"),
                             (restart, "kept")]
     return case
 
@@ -431,8 +431,8 @@ def case_packets():
     signal = Transmission(16)
     long_channel = [path(0, 1.0), path(31, 0.4, 100), path(77, 0.2, -30)]
     short_channel = [path(0, 1.0), path(21, 0.45, 30)]
-    lead = 150
-    signal.filler(lead, long_channel)
+    head_start = 150
+    signal.filler(head_start, long_channel)
     signal.frame(PN945, long_channel)
     gap = 405
     signal.filler(gap, short_channel)
@@ -440,10 +440,10 @@ def case_packets():
         signal.frame(PN420, short_channel, amplitude=830.0)
     pn945_mode = MODES[PN945]
     pn420_mode = MODES[PN420]
-    second = lead + pn945_mode.frame + gap
+    second = head_start + pn945_mode.frame + gap
     count = second + pn420_mode.length + pn420_mode.window + OUTPUT_DELAY + 40
     part_i, part_q = signal.receive(10.0, count)
-    acq_threshold = acquisition_threshold(part_i, part_q, [(PN945, lead), (PN420, second)])
+    acq_threshold = acquisition_threshold(part_i, part_q, [(PN945, head_start), (PN420, second)])
     values = register_values(0, 3, 2500, acq_threshold, 1024)
     case.registers.append(("before sample 0", values))
 
@@ -466,7 +466,7 @@ def case_packets():
     stimulus.words(status_packet(), stimulus.after(600))
 
     # Restart after the first decision
-    decision = lead + pn945_mode.frame + pn945_mode.last
+    decision = head_start + pn945_mode.frame + pn945_mode.last
     stimulus.words(restart_packet(), stimulus.after(decision, 3))
     stimulus.words(status_packet(), stimulus.after(decision + 1, 3))
     stimulus.words(status_packet(), stimulus.after(count - 60))
@@ -477,9 +477,9 @@ def case_packets():
                       "decision on header %d, so that frame is sent in full while "
                       "the passes of header %d are abandoned. The taps packet of "
                       "frame %d holds no taps because the restart has marked its "
-                      "half invalid." % (decision, lead, lead + pn945_mode.frame, lead))
-    case.expect_locks = [(PN945, lead), (PN420, second)]
-    case.expect_outcomes = [(lead, "kept"), (lead + pn945_mode.frame, "abandoned"),
+                      "half invalid." % (decision, head_start, head_start + pn945_mode.frame, head_start))
+    case.expect_locks = [(PN945, head_start), (PN420, second)]
+    case.expect_outcomes = [(head_start, "kept"), (head_start + pn945_mode.frame, "abandoned"),
                             (second, "kept")]
     case.checks.append("overlap")
     return case
@@ -492,14 +492,14 @@ def midpass_case(name, spacing):
                 "new values apply from the next header." % spacing)
     signal = Transmission(17)
     channel = [path(0, 1.0), path(19, 0.45, -60), path(44, 0.3, 100)]
-    lead = 100
-    signal.filler(lead, channel)
+    head_start = 100
+    signal.filler(head_start, channel)
     for _ in range(3):
         signal.frame(PN420, channel, amplitude=700.0)
     mode = MODES[PN420]
-    count = lead + mode.frame + mode.length + mode.window + OUTPUT_DELAY + 40
+    count = head_start + mode.frame + mode.length + mode.window + OUTPUT_DELAY + 40
     part_i, part_q = signal.receive(10.0, count)
-    acq_threshold = acquisition_threshold(part_i, part_q, [(PN420, lead)])
+    acq_threshold = acquisition_threshold(part_i, part_q, [(PN420, head_start)])
     values = register_values(1, 3, 1200, acq_threshold, 1024)
     case.registers.append(("before sample 0", values))
 
@@ -512,10 +512,10 @@ def midpass_case(name, spacing):
     case.registers.append(("after sample %d" % change, ["PASSES 1", "TAP_THRESHOLD 7000"]))
     case.notes.append("The write completes %d samples after the lock point at "
                       "sample %d, which is near the end of pass 1 at 15 cycles a "
-                      "sample and in pass 2 at 16 cycles a sample with 16 lanes."
+                      "sample and in pass 2 at 16 cycles a sample."
                       % (change - lock, lock))
-    case.expect_locks = [(PN420, lead)]
-    case.expect_outcomes = [(lead, "kept"), (lead + mode.frame, "kept")]
+    case.expect_locks = [(PN420, head_start)]
+    case.expect_outcomes = [(head_start, "kept"), (head_start + mode.frame, "kept")]
     case.checks.append("midpass")
     return case
 
@@ -527,8 +527,8 @@ def case_mode_change():
                 "the PN420 header that follows is acquired in auto mode.")
     signal = Transmission(18)
     channel = [path(0, 1.0), path(13, 0.4, 240), path(90, 0.2, -150)]
-    lead = 100
-    signal.filler(lead, channel)
+    head_start = 100
+    signal.filler(head_start, channel)
     signal.frame(PN945, channel)
     gap = 895
     signal.filler(gap, channel)
@@ -536,22 +536,22 @@ def case_mode_change():
         signal.frame(PN420, channel, amplitude=830.0)
     pn945_mode = MODES[PN945]
     pn420_mode = MODES[PN420]
-    target = lead + pn945_mode.frame + gap + pn420_mode.frame
+    target = head_start + pn945_mode.frame + gap + pn420_mode.frame
     count = target + pn420_mode.length + pn420_mode.window + OUTPUT_DELAY + 40
     part_i, part_q = signal.receive(10.0, count)
-    acq_threshold = acquisition_threshold(part_i, part_q, [(PN945, lead), (PN420, target)])
+    acq_threshold = acquisition_threshold(part_i, part_q, [(PN945, head_start), (PN420, target)])
     values = register_values(0, 3, 3000, acq_threshold, 1024)
     case.registers.append(("before sample 0", values))
 
     stimulus = case.stimulus
     stimulus.words(write_packet(0, values), 0)
     stimulus.samples(part_i, part_q, 15, first_cycle=8)
-    lost = lead + 2 * pn945_mode.frame + pn945_mode.last
+    lost = head_start + 2 * pn945_mode.frame + pn945_mode.last
     stimulus.words(status_packet(), stimulus.after(lost + 2))
     case.notes.append("Lock is lost at the strobe of sample %d. A status request "
                       "right after it reports the block unlocked." % lost)
-    case.expect_locks = [(PN945, lead), (PN420, target)]
-    case.expect_outcomes = [(lead, "kept"), (lead + pn945_mode.frame, "lost lock"),
+    case.expect_locks = [(PN945, head_start), (PN420, target)]
+    case.expect_outcomes = [(head_start, "kept"), (head_start + pn945_mode.frame, "lost lock"),
                             (target, "kept")]
     return case
 
@@ -562,23 +562,23 @@ def case_si():
                 "two codewords, the second with a negative correlation.")
     signal = Transmission(419)
     channel = [path(0, 1.0), path(5, 0.2, 45)]
-    lead = 100
-    signal.filler(lead, channel)
+    head_start = 100
+    signal.filler(head_start, channel)
     codes = [(13, 1), (22, -1), (7, 1)]
     for code in codes:
         signal.frame(PN420, channel, amplitude=700.0, rms=512.0, order=4, system=code)
     mode = MODES[PN420]
-    count = lead + mode.frame + mode.length + SI_DELAY + OUTPUT_DELAY + 10
+    count = head_start + mode.frame + mode.length + SI_DELAY + OUTPUT_DELAY + 10
     part_i, part_q = signal.receive(10.0, count)
-    acq_threshold = acquisition_threshold(part_i, part_q, [(PN420, lead)])
+    acq_threshold = acquisition_threshold(part_i, part_q, [(PN420, head_start)])
     values = register_values(5, 3, 1500, acq_threshold, 1024)
     case.registers.append(("before sample 0", values))
 
     stimulus = case.stimulus
     stimulus.words(write_packet(0, values), 0)
     stimulus.samples(part_i, part_q, 15, first_cycle=8)
-    case.expect_locks = [(PN420, lead)]
-    case.expect_outcomes = [(lead, "kept"), (lead + mode.frame, "kept")]
+    case.expect_locks = [(PN420, head_start)]
+    case.expect_outcomes = [(head_start, "kept"), (head_start + mode.frame, "kept")]
     case.expect_codewords = [13, 22 + 32]
     case.checks.append("si")
     return case
@@ -622,7 +622,7 @@ def check_case(case, result):
                             % (first.saturated_rebuild, first.saturated_taps,
                                result.output_saturations))
     if "midpass" in case.checks:
-        if [frame.passes for frame in frames[:2]] != [3, 1]:
+        if [frame.passes for frame in frames[:2]] != [pass_limit(DESIGN_LANES), 1]:
             problems.append("pass counts %s" % [frame.passes for frame in frames[:2]])
     if "si" in case.checks:
         decoded = [frame.codeword for frame in frames if frame.codeword is not None]
@@ -753,7 +753,7 @@ def build(name, lanes, output):
 def main():
     parser = argparse.ArgumentParser(description="Write the bench cases.")
     parser.add_argument("cases", nargs="*", help="case names, all when omitted")
-    parser.add_argument("--lanes", type=int, default=16)
+    parser.add_argument("--lanes", type=int, default=DESIGN_LANES)
     parser.add_argument("--output", default=os.path.join(ROOT, "tests", "cases"))
     arguments = parser.parse_args()
     names = arguments.cases or list(CASES)

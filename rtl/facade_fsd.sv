@@ -6,7 +6,7 @@
 module facade_fsd
   import facade_fsd_pkg::*;
 #(
-  parameter int LANES = 16
+  parameter int LANES = 12
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,

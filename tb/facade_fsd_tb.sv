@@ -34,10 +34,10 @@ module facade_fsd_tb;
   localparam logic [3:0] PACKET_DESCRIPTOR  = 4'd1;
   localparam logic [3:0] PACKET_STATUS      = 4'd4;
 
-  // Pass length at 16 lanes by mode code. The floor is the correlation
+  // Pass length at 12 lanes by mode code. The floor is the correlation
   // sweeps alone at one sample a cycle, which no pass can undercut.
-  localparam int PASS_BUDGET [1:3] = '{5697, 19057, 19646};
-  localparam int PASS_FLOOR  [1:3] = '{4080, 16065, 16352};
+  localparam int PASS_BUDGET [1:3] = '{7275, 24467, 25351};
+  localparam int PASS_FLOOR  [1:3] = '{5610, 21420, 21973};
 
   // ==========================================================================
   // Ports
