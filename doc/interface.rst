@@ -111,7 +111,8 @@ Address Name                Bits   Reset      Function
                             2      0          single_carrier: decode SI
 0x01    PASSES              2:0    PMAX       Pass count; 0 acts as 1, above
                                               PMAX as PMAX
-0x02    TAP_THRESHOLD       16:0   256        Tap kept at mag >= this
+0x02    TAP_THRESHOLD       16:0   256        Tap kept at mag >= this; 0 acts
+                                              as 1
 0x03    ACQ_THRESHOLD       23:0   2,048      PN420 and PN945 metric bound
 0x04    SEARCH_THRESHOLD    16:0   1,024      PN595 search bound
 ======= =================== ====== ========== ===============================

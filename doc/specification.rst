@@ -254,7 +254,9 @@ integers to 2^20 / Nc). The estimate is
 
 for I and Q separately. Lags are then taken in increasing order, and a_p[l]
 is kept when mag(a_p[l]) >= TAP_THRESHOLD and fewer than LANES lags are
-already kept; t_p[l] = a_p[l] for a kept lag and 0 otherwise.
+already kept; t_p[l] = a_p[l] for a kept lag and 0 otherwise. A
+TAP_THRESHOLD of 0 acts as 1, so a kept tap is never zero and the taps
+packet can find every kept lag by its value.
 
 4.4 Rebuild
 -----------

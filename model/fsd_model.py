@@ -700,7 +700,7 @@ class FsdModel:
         half = sequence & 1
         passes = min(max(self.working["passes"], 1), self.pass_limit)
         frame = Frame(header, self.lock_mode, sequence, half, passes,
-                      self.working["tap_threshold"],
+                      max(self.working["tap_threshold"], 1),
                       (self.working["control"] >> 2) & 1, k)
 
         for entry in self.queue:
