@@ -318,13 +318,18 @@ specification.
 6 Schedule and budgets
 ======================
 
-A pass takes
+A pass takes at most
 
 - correlation: ceil(L / LANES) sweeps of Nc' + LANES + 8 cycles, where Nc' =
   Nc in the cyclic modes and Nc + LANES - 1 for PN595,
 - thresholding: L + 8 cycles,
 - loading: up to L + LANES cycles,
 - rebuild: N + L + LANES + 8 cycles.
+
+These bounds size the schedule. The pass engine runs shorter, because the
+chip chain carries over from one sweep to the next (one fill a pass, and a
+sweep of Nc' + 1 cycles), and thresholding and tap loading overlap the
+correlation. The measured lengths are given after the budget table.
 
 A pass for header h starts at the strobe of h + C(mode) at the earliest and
 must end before the header's first sample is overwritten, 5,120 samples
@@ -354,8 +359,21 @@ Lanes   PN420 pass   PN595 pass   PN945 pass   PMAX
 ======= ============ ============ ============ ============
 
 At 16 lanes three PN595 passes take 57,171 cycles, which is 60,030 with the
-5% margin, against 61,410 available. The bench prints FIGURE pass_cycles,
-the measured cycles of one pass, for each mode.
+5% margin, against 61,410 available. The design uses 12 lanes (section 9.1),
+so every mode runs two passes.
+
+The measured lengths of one pass, with an output tail read at every strobe
+stalling the rebuild, are listed below. The bench prints the largest as
+FIGURE pass_cycles.
+
+======= ============ ============ ============
+Lanes   PN420 pass   PN595 pass   PN945 pass
+======= ============ ============ ============
+12      6,381        22,970       23,572
+16      4,882        17,627       17,968
+20      4,125        14,657       14,901
+24      3,625        12,295       12,857
+======= ============ ============ ============
 
 The decision on header h at h + F + C comes after its passes have ended in
 every mode, because F samples of at least 15 cycles exceed P passes in every
@@ -433,6 +451,17 @@ by placement.
 
 9 Floorplan
 ===========
+
+9.1 Lane count
+--------------
+
+LANES is 12. It was set from the cell counts at the first synthesis and
+placement, as the value that brings the placed count nearest the planned
+31,000: 49,323 placed cells at 16 lanes and 44,165 at 12 (run record
+"Lane Count from Cell Counts").
+
+9.2 Outline
+-----------
 
 The outline is a rectangle of 8:5, long side east-west, sized for 53%
 starting utilization (synthesized cells and the eight SRAMs over the core).

@@ -124,8 +124,8 @@ module lane
   // Rebuild window
   // ==========================================================================
 
-  // tap_delay arrives with the tap as the number of rebuild steps before
-  // header position 0 reaches this lane. It then counts the N header chips.
+  // tap_delay arrives with the tap and counts the rebuild steps up to this
+  // lane's first header chip, then the other N-1 chips of its window.
 
   logic [15:0] tap_i;
   logic [15:0] tap_q;
@@ -183,7 +183,8 @@ module lane
 
   // One adder serves both steps: the correlation adds the broadcast sample
   // to this lane's sum, the rebuild adds the tap to the sum of the lane
-  // above. A chip bit of 1 negates the term.
+  // above. A chip bit of 1 negates the term. Clearing goes through the
+  // adder as well, which keeps the loop to a select, the adder and a load.
 
   logic [21:0] accumulator_i;
   logic [21:0] accumulator_q;
@@ -193,11 +194,23 @@ module lane
   logic [21:0] term_q;
   logic        term_enable;
   logic        term_negate;
+  logic        accumulator_clear;
+  logic        accumulator_load;
   logic [21:0] sum_i;
   logic [21:0] sum_q;
 
+  assign accumulator_clear = broadcast_fill || broadcast_capture;
+  assign accumulator_load  = accumulator_clear || broadcast_valid || broadcast_rebuild;
+
   always_comb begin
-    if (broadcast_rebuild) begin
+    if (accumulator_clear) begin
+      base_i      = '0;
+      base_q      = '0;
+      term_i      = '0;
+      term_q      = '0;
+      term_enable = 1'b0;
+      term_negate = 1'b0;
+    end else if (broadcast_rebuild) begin
       base_i      = partial_in_i;
       base_q      = partial_in_q;
       term_i      = {{6{tap_i[15]}}, tap_i};
@@ -218,10 +231,7 @@ module lane
   assign sum_q = base_q + ((term_q ^ {22{term_negate}}) & {22{term_enable}}) + 22'(term_enable && term_negate);
 
   always_ff @(posedge gated_clock) begin
-    if (broadcast_fill || broadcast_capture) begin
-      accumulator_i <= '0;
-      accumulator_q <= '0;
-    end else if (broadcast_valid || broadcast_rebuild) begin
+    if (accumulator_load) begin
       accumulator_i <= sum_i;
       accumulator_q <= sum_q;
     end

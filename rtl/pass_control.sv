@@ -312,9 +312,10 @@ module pass_control
     end
   end
 
+  // A search must end within the 48 strobes before the next one
   always_ff @(posedge clock) begin
-    if (sample_strobe && search_strobe && search_found) begin
-      assert (engine_idle);
+    if (sample_strobe && search_strobe) begin
+      assert (engine_idle || !engine_search);
     end
   end
 
@@ -358,6 +359,16 @@ module pass_control
 
   logic [10:0]   rebuild_count;
 
+  // A PN595 sweep leaves c[0] in lane 0 and invalid chips above it, which
+  // is the state a fill would make, so the next PN595 run starts without it.
+  logic          chain_ready;
+  logic          fill_skipped;
+  logic          ready_now;
+  logic          ready_again;
+
+  assign ready_now   = chain_ready && (lock_mode == MODE_PN595);
+  assign ready_again = chain_ready && (engine_mode == MODE_PN595);
+
   assign engine_idle   = engine_state == ENGINE_IDLE;
   assign frame_ready   = frame_waiting && (frame_position >= 13'(frame_c(lock_mode)));
   assign search_start  = search_request && (cfg_mode_select == MODE_PN595) && !cfg_mode_changed;
@@ -393,30 +404,35 @@ module pass_control
       engine_mode   <= MODE_PN945;
       pass_number   <= '0;
       pass_begin    <= 1'b0;
+      fill_skipped  <= 1'b0;
+      chain_ready   <= 1'b0;
       issue_count   <= '0;
       sweeps_left   <= '0;
     end else if (engine_abort) begin
       engine_state  <= ENGINE_IDLE;
       pass_begin    <= 1'b0;
+      chain_ready   <= 1'b0;
     end else begin
       pass_begin <= 1'b0;
       case (engine_state)
         ENGINE_IDLE: begin
           if (search_start) begin
-            engine_state  <= ENGINE_FILL;
+            engine_state  <= chain_ready ? ENGINE_SWEEP : ENGINE_FILL;
             engine_search <= 1'b1;
             engine_mode   <= MODE_PN595;
             pass_number   <= 3'd1;
             pass_begin    <= 1'b1;
-            issue_count   <= 11'(LANES);
+            fill_skipped  <= chain_ready;
+            issue_count   <= chain_ready ? 11'(SEARCH_LENGTH) : 11'(LANES);
             sweeps_left   <= 6'd1;
           end else if (frame_ready) begin
-            engine_state  <= ENGINE_FILL;
+            engine_state  <= ready_now ? ENGINE_SWEEP : ENGINE_FILL;
             engine_search <= 1'b0;
             engine_mode   <= lock_mode;
             pass_number   <= 3'd1;
             pass_begin    <= 1'b1;
-            issue_count   <= 11'(LANES);
+            fill_skipped  <= ready_now;
+            issue_count   <= ready_now ? 11'(sweep_length(lock_mode)) : 11'(LANES);
             sweeps_left   <= sweep_total(lock_mode);
           end
         end
@@ -436,6 +452,7 @@ module pass_control
         end
         ENGINE_CAPTURE: begin
           sweeps_left <= sweeps_left - 6'd1;
+          chain_ready <= engine_mode == MODE_PN595;
           if (sweeps_left == 6'd1) begin
             engine_state <= ENGINE_THRESHOLD;
           end else begin
@@ -463,10 +480,11 @@ module pass_control
         ENGINE_FINISH: begin
           if (pass_end) begin
             if (pass_number < frame_passes) begin
-              engine_state <= ENGINE_FILL;
+              engine_state <= ready_again ? ENGINE_SWEEP : ENGINE_FILL;
               pass_number  <= pass_number + 3'd1;
               pass_begin   <= 1'b1;
-              issue_count  <= 11'(LANES);
+              fill_skipped <= ready_again;
+              issue_count  <= ready_again ? 11'(sweep_length(engine_mode)) : 11'(LANES);
               sweeps_left  <= sweep_total(engine_mode);
             end else begin
               engine_state <= ENGINE_IDLE;
@@ -552,6 +570,7 @@ module pass_control
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       feed_read      <= 1'b0;
+      feed_read_pair <= '0;
       request_active <= 1'b0;
       free_entries   <= 4'(FIFO_DEPTH);
     end else if (engine_abort) begin
@@ -562,10 +581,12 @@ module pass_control
       request_active <= 1'b1;
       free_entries   <= 4'(FIFO_DEPTH);
     end else begin
-      if (request_load)
-        feed_read <= 1'b1;
-      else if (feed_grant)
-        feed_read <= 1'b0;
+      if (request_load) begin
+        feed_read      <= 1'b1;
+        feed_read_pair <= request_sample[23:1];
+      end else if (feed_grant) begin
+        feed_read      <= 1'b0;
+      end
 
       free_entries <= free_entries - 4'(request_load) + 4'(entry_release);
 
@@ -581,7 +602,6 @@ module pass_control
       request_remaining <= sweep_length(engine_mode);
       request_sweeps    <= engine_search ? 6'd1 : sweep_total(engine_mode);
     end else if (request_load) begin
-      feed_read_pair <= request_sample[23:1];
       if (request_remaining > 10'(request_count)) begin
         request_position  <= next_position(engine_mode, request_position, request_count);
         request_remaining <= request_remaining - 10'(request_count);
@@ -597,7 +617,6 @@ module pass_control
   // ==========================================================================
   // Feeder FIFO
   // ==========================================================================
-
 
   logic [47:0] fifo_data [FIFO_DEPTH];
   logic [3:0]  write_pointer;
@@ -820,7 +839,7 @@ module pass_control
   end
 
   always_ff @(posedge clock) begin
-    if (pass_begin)
+    if (pass_begin && !fill_skipped)
       chip_count <= 10'(FRAME_NC_PN595);
     else if (chip_restart)
       chip_count <= '0;
@@ -831,7 +850,7 @@ module pass_control
   pn_generator u_chip_generator (
     .clock   (clock),
     .mode    (engine_mode),
-    .start   (pass_begin || chip_restart),
+    .start   ((pass_begin && !fill_skipped) || chip_restart),
     .advance (chip_shift),
     .chip    (chip_bit)
   );
@@ -903,7 +922,7 @@ module pass_control
     .reset_n         (reset_n),
     .scan_en         (scan_en),
     .begin_pass      (pass_begin),
-    .abort           (engine_abort),
+    .pass_abort      (engine_abort),
     .mode            (engine_mode),
     .search          (engine_search),
     .residual        (pass_number != 3'd1),

@@ -13,7 +13,7 @@ module peak_search
   input  logic        scan_en,
 
   input  logic        begin_pass,
-  input  logic        abort,
+  input  logic        pass_abort,
   input  logic [1:0]  mode,
   input  logic        search,
   input  logic        residual,
@@ -54,7 +54,7 @@ module peak_search
 
   clock_gate u_clock_gate (
     .clock       (clock),
-    .enable      (begin_pass || abort || capture || busy),
+    .enable      (begin_pass || pass_abort || capture || busy),
     .test_enable (scan_en),
     .gated_clock (gated_clock)
   );
@@ -65,8 +65,8 @@ module peak_search
 
   // One lane result is taken every second cycle, because each lag needs a
   // read and a write of the tap store. drain is high in the cycle that
-  // samples lane 0, and the shift it causes lands two cycles later, just
-  // before the next sample.
+  // samples lane 0, and the lanes shift at the end of the following cycle,
+  // just before the next sample.
 
   logic [9:0] next_lag;
   logic [4:0] pending;
@@ -83,7 +83,7 @@ module peak_search
       drain    <= 1'b0;
       pending  <= '0;
       next_lag <= '0;
-    end else if (abort || begin_pass) begin
+    end else if (pass_abort || begin_pass) begin
       drain    <= 1'b0;
       pending  <= '0;
       next_lag <= '0;
@@ -96,6 +96,12 @@ module peak_search
       next_lag <= next_lag + 10'd1;
     end else begin
       drain    <= (pending != '0);
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    if (capture) begin
+      assert (!drain && (pending == '0));
     end
   end
 
@@ -113,7 +119,7 @@ module peak_search
     if (!reset_n) begin
       operand_valid  <= 1'b0;
       operand_second <= 1'b0;
-    end else if (abort) begin
+    end else if (pass_abort) begin
       operand_valid  <= 1'b0;
       operand_second <= 1'b0;
     end else if (drain) begin
@@ -184,7 +190,7 @@ module peak_search
     if (!reset_n) begin
       product_valid  <= 1'b0;
       product_second <= 1'b0;
-    end else if (abort) begin
+    end else if (pass_abort) begin
       product_valid  <= 1'b0;
       product_second <= 1'b0;
     end else begin
@@ -226,7 +232,7 @@ module peak_search
   always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
       update_valid <= 1'b0;
-    end else if (abort) begin
+    end else if (pass_abort) begin
       update_valid <= 1'b0;
     end else begin
       update_valid <= product_valid && product_second;
@@ -270,7 +276,7 @@ module peak_search
   always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
       estimate_valid <= 1'b0;
-    end else if (abort) begin
+    end else if (pass_abort) begin
       estimate_valid <= 1'b0;
     end else begin
       estimate_valid <= update_valid;
@@ -344,7 +350,7 @@ module peak_search
     if (!reset_n) begin
       tap_write  <= 1'b0;
       write_kept <= 1'b0;
-    end else if (abort) begin
+    end else if (pass_abort) begin
       tap_write  <= 1'b0;
       write_kept <= 1'b0;
     end else begin
@@ -384,7 +390,7 @@ module peak_search
       finishing  <= 1'b0;
       fill_delay <= '0;
       done       <= 1'b0;
-    end else if (abort || begin_pass) begin
+    end else if (pass_abort || begin_pass) begin
       load       <= 1'b0;
       load_count <= '0;
       finishing  <= 1'b0;

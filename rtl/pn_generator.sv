@@ -17,22 +17,21 @@ module pn_generator
   // Register layout
   // ==========================================================================
 
-  // Stage s[k] of the shift register sits in state[k-1]. The output is
-  // s[m] and the feedback enters s[1]. A chip bit of 1 stands for the
-  // chip value -1.
-
-  function automatic logic feedback(input logic [1:0] select,
-                                    input logic [9:0] value);
-    case (select)
-      MODE_PN420: return value[7] ^ value[5] ^ value[4] ^ value[0];
-      MODE_PN595: return value[9] ^ value[2];
-      default:    return value[8] ^ value[3];
-    endcase
-  endfunction
+  // Stage s[k] of a degree m register sits in state[9-m+k], so the output
+  // s[m] is always state[9] and the mode only steers the feedback. That
+  // keeps the mode select off the path from the chip to the lane adders.
+  // A chip bit of 1 stands for the chip value -1.
 
   function automatic logic [9:0] step(input logic [1:0] select,
                                       input logic [9:0] value);
-    return {value[8:0], feedback(select, value)};
+    logic [9:0] shifted;
+    shifted = {value[8:0], 1'b0};
+    case (select)
+      MODE_PN420: shifted[2] = value[9] ^ value[7] ^ value[6] ^ value[2];
+      MODE_PN595: shifted[0] = value[9] ^ value[2];
+      default:    shifted[1] = value[9] ^ value[4];
+    endcase
+    return shifted;
   endfunction
 
   // The state of header position 0, which is sequence bit (Nc - Pre) mod Nc
@@ -69,12 +68,6 @@ module pn_generator
     end
   end
 
-  always_comb begin
-    case (mode)
-      MODE_PN420: chip = state[7];
-      MODE_PN595: chip = state[9];
-      default:    chip = state[8];
-    endcase
-  end
+  assign chip = state[9];
 
 endmodule

@@ -3,9 +3,7 @@
 // Tap SRAM port, half flags and taps packet reads
 // ============================================================================
 
-module tap_store
-  import facade_fsd_pkg::*;
-(
+module tap_store (
   input  logic            clock,
   input  logic            reset_n,
 

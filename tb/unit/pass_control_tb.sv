@@ -6,6 +6,9 @@
 module pass_control_tb;
   import facade_fsd_pkg::*;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   parameter  int LANES     = 16;
   localparam int SAMPLES   = 24000;
   localparam int AMPLITUDE = 400;
@@ -18,7 +21,9 @@ module pass_control_tb;
   // and are checked, frame 2 is silent and loses lock. With +restart a
   // restart lands in frame 1, +restart_at samples after its passes start
   // (+mode_change unlocks there instead), the block is locked again on
-  // frame 2, and frame 3 is the silent one. +gain scales the channel.
+  // frame 2, and frame 3 is the silent one. +gain scales the channel,
+  // +spacing sets the cycles between strobes, +quiet stops the background
+  // tail reads and +trace prints the engine states.
 
   int mode_number;
   int mode_code;
@@ -427,9 +432,9 @@ module pass_control_tb;
     .restart_strobe            (restart_strobe),
     .cfg_mode_select           (cfg_mode_select),
     .cfg_single_carrier        (1'b0),
-    .cfg_passes                (3'd3),
+    .cfg_passes                (3'(pmax(LANES))),
     .cfg_tap_threshold         (17'd256),
-    .cfg_search_threshold      (17'd4000),
+    .cfg_search_threshold      (17'(4000 * gain)),
     .cfg_mode_changed          (cfg_mode_changed),
     .acq_lock                  (acq_lock),
     .acq_mode                  (acq_mode),
@@ -665,9 +670,10 @@ module pass_control_tb;
 
   // A tail read three cycles after every strobe, from a changing index and
   // half, stands in for the output path and stalls the rebuild when it
-  // meets a tail write.
+  // meets a tail write. +quiet turns it off.
 
   int          check_active;
+  int          tail_traffic;
   int          tail_received;
   int          taps_received;
   logic [31:0] tail_values [512];
@@ -680,7 +686,7 @@ module pass_control_tb;
       tail_read_index <= '0;
     end else if (!check_active) begin
       tail_read <= 1'b0;
-      if (cycle_in_strobe == 3) begin
+      if (tail_traffic && (cycle_in_strobe == 3)) begin
         tail_read       <= 1'b1;
         tail_read_half  <= 1'(cycle / 7);
         tail_read_index <= 9'(cycle % 509);
@@ -731,6 +737,7 @@ module pass_control_tb;
 
   initial begin
     check_active = 0;
+    tail_traffic = $test$plusargs("quiet") ? 0 : 1;
     taps_read    = 1'b0;
   end
 
@@ -745,11 +752,11 @@ module pass_control_tb;
   task automatic check_frame(input int header);
     logic [31:0] expected;
     longint      checksum;
-    reference_passes(header, 3, 256);
+    reference_passes(header, pmax(LANES), 256);
     $display("FRAME header %0d kept %0d peak_lag %0d peak_magnitude %0d",
              header, reference_kept, reference_peak_lag, reference_peak_magnitude);
     if ((descriptor_header != 24'(header)) || (descriptor_mode != 2'(mode_code))
-        || (descriptor_passes != 3'd3) || (descriptor_kept != 5'(reference_kept))
+        || (descriptor_passes != 3'(pmax(LANES))) || (descriptor_kept != 5'(reference_kept))
         || (descriptor_peak_lag != 10'(reference_peak_lag))
         || (descriptor_peak_magnitude != 17'(reference_peak_magnitude))
         || (descriptor_sequence != 12'(expected_sequence))
@@ -757,6 +764,11 @@ module pass_control_tb;
       $display("ERROR descriptor header %0d mode %0d passes %0d kept %0d peak %0d/%0d sequence %0d half %0d",
                descriptor_header, descriptor_mode, descriptor_passes, descriptor_kept,
                descriptor_peak_lag, descriptor_peak_magnitude, descriptor_sequence, descriptor_half);
+      error_count++;
+    end
+    if (!tap_half_valid[1'(expected_sequence)] || (tap_half_mode[1'(expected_sequence)] != 2'(mode_code))) begin
+      $display("ERROR tap half %0d valid %b mode %0d", expected_sequence % 2, tap_half_valid,
+               tap_half_mode[1'(expected_sequence)]);
       error_count++;
     end
     read_half(1'(expected_sequence));
@@ -847,7 +859,7 @@ module pass_control_tb;
     end
   end
 
-  // Engine trace with +trace
+  // Engine trace
   int trace;
   int state_seen;
 
@@ -860,16 +872,10 @@ module pass_control_tb;
                u_pass_control.frame_position, u_pass_control.frame_kept);
     end
     state_seen = int'(u_pass_control.engine_state);
-    if (trace && (cycle > 33640) && (cycle < 33700))
-      $display("FEED cycle %0d read %0d grant %0d free %0d ready %0d step %0d wp %0d cp %0d active %0d rem %0d issue %0d cpos %0d rpos %0d",
-               cycle, feed_read, feed_grant, u_pass_control.free_entries, u_pass_control.data_ready,
-               u_pass_control.issue_step, u_pass_control.write_pointer, u_pass_control.consume_pointer,
-               u_pass_control.request_active, u_pass_control.request_remaining, u_pass_control.issue_count, u_pass_control.consume_position, u_pass_control.request_position);
-
   end
 
   initial begin
-    #(64'd8700 * 64'd600000);
+    #(8.7 * 600000);
     $display("TEST FAIL timeout");
     $finish;
   end
