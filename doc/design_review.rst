@@ -99,4 +99,27 @@ R13  medium   Decisions taken when the passes    Every decision is taken at a na
               end depend on the cycles between   sample strobe (specification 3.2), midpass_16 give one outcome at two
               strobes, so the model cannot       the header decision at h+F+C,      spacings.
               predict when the search restarts.  after the passes of every mode.
+R14  medium   PN595: the lock point t+48 falls   Passes start at h + C or at the    Bench run pn595 (lock at 1,295,
+              up to 383 samples before h + C,    lock point, whichever is later     passes at h + C).
+              so the first passes would read     (specification 3.4).
+              samples not yet stored.
+R15  medium   A header abandoned by a restart    The half and SEQUENCE come from    Bench run packets (restart just
+              took a new half, so a quick relock the count of decisions, which an   after a decision, frame still
+              overwrote the tail of the frame    abandoned header does not advance  sent in full).
+              still being sent.                  (specification 7).
+R16  low      TAP_THRESHOLD = 0 kept zero taps,  0 acts as 1 (specification 4.3).   Bench run packets (a frame with
+              which the taps packet cannot find                                     TAP_THRESHOLD 0).
+              by value, so it came out shorter
+              than its header.
+R17  medium   With multipath, the acquisition    None yet. The cases use channels   Open. Not covered by a run; the
+              peak can land up to 9 samples      whose lock lands on the header,    case generator stops on a lock
+              after the header start. The main   and the case generator checks it.  away from the transmitted header.
+              path then appears at a wrapped lag A fix would back h off by a few
+              near Nc and its rebuilt tail       samples and widen the window.
+              mis-strips the start of the body.
+R18  low      A lost lock cannot put two modes   None needed: the mode change with  Bench runs packets (restart) and
+              in the delay line, since the       frames in the delay line is        mode_change (lost lock).
+              earliest relock comes after the    reached through a restart or a
+              last body sample of the last kept  mode write.
+              frame.
 ==== ======== ================================== ================================== ==================================
