@@ -266,10 +266,11 @@ def spacing_mix(rng, count):
 def case_workload():
     case = Case("workload",
                 "Sustained PN945 traffic at exactly 15 cycles a sample in auto mode, "
-                "a three-path channel with noise, two full frame bodies after lock "
+                "a seven-path channel with noise, two full frame bodies after lock "
                 "and a status request near the end.")
     signal = Transmission(11)
-    channel = [path(0, 1.0), path(23, 0.42, 65), path(61, 0.22, -130)]
+    channel = [path(0, 1.0), path(9, 0.35, 150), path(23, 0.42, 65), path(37, 0.3, -20),
+               path(61, 0.32, -130), path(84, 0.28, 100), path(117, 0.26, 210)]
     head_start = 60
     signal.filler(head_start, channel)
     for _ in range(4):
