@@ -92,7 +92,8 @@ module pass_control
 
   function automatic logic [10:0] first_start(input logic [1:0] mode);
     int offset;
-    if (mode == MODE_PN595)
+    // Mode code 0 has no sequence, and the modulo below would divide by zero
+    if ((mode == MODE_PN595) || (mode == MODE_NONE))
       return '0;
     offset = (LANES - 1 - frame_pre(mode)) % frame_nc(mode);
     if (offset < 0)
