@@ -24,7 +24,8 @@ SOURCES := $(if $(RTL_FILES),$(RTL_FILES),$(if $(DESIGN_FILES),$(DESIGN_FILES),$
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 LAYOUT_COMMON := flow/settings.tcl flow/load.tcl $(SDC_FILES)
 
-.PHONY: all synth equiv floorplan place check picture clean FORCE
+.PHONY: all synth equiv floorplan place cts route gds netlists views check check_route picture signoff \
+	clean FORCE
 all: place
 
 # --------------------------------------------------------------------------
@@ -139,6 +140,106 @@ $(FLOW)/7_detail_place.odb: $(STAMPS)/detail_place.sha
 	@cat $(REPORTS)/place_wns.txt
 
 # --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+LAYOUT_CORNERS := $(LAYOUT_COMMON) flow/corners.tcl
+
+cts: $(FLOW)/8_cts.odb
+
+$(STAMPS)/cts.sha: $(FLOW)/7_detail_place.odb flow/cts.tcl $(LAYOUT_CORNERS) FORCE
+	$(call stamp)
+
+$(FLOW)/8_cts.odb: $(STAMPS)/cts.sha
+	$(call stage,8_cts,IN=$(FLOW)/7_detail_place.odb SDC_FILE=$(SDC_FILE) OUT=$@ REPORTS=$(REPORTS) \
+		$(PNR_RUN) flow/cts.tcl)
+	@cat $(REPORTS)/cts.txt
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+FINAL     := $(FLOW)/final
+FINAL_DEF := $(FINAL)/$(TOP).def
+
+route: $(FINAL_DEF)
+
+$(STAMPS)/global_route.sha: $(FLOW)/8_cts.odb flow/global_route.tcl $(LAYOUT_CORNERS) FORCE
+	$(call stamp)
+
+$(FLOW)/9_global_route.odb: $(STAMPS)/global_route.sha
+	$(call stage,9_global_route,IN=$(FLOW)/8_cts.odb SDC_FILE=$(SDC_FILE) OUT=$@ REPORTS=$(REPORTS) \
+		$(PNR_RUN) flow/global_route.tcl)
+	@cat $(REPORTS)/global_route_wns.txt
+
+$(STAMPS)/detail_route.sha: $(FLOW)/9_global_route.odb flow/detail_route.tcl $(LAYOUT_CORNERS) FORCE
+	$(call stamp)
+
+$(FLOW)/10_detail_route.odb: $(STAMPS)/detail_route.sha
+	$(call stage,10_detail_route,IN=$(FLOW)/9_global_route.odb SDC_FILE=$(SDC_FILE) OUT=$@ REPORTS=$(REPORTS) \
+		$(PNR_RUN) flow/detail_route.tcl)
+	@grep "^detail_route:" $(LOGS)/10_detail_route.log
+
+$(STAMPS)/final.sha: $(FLOW)/10_detail_route.odb flow/final.tcl $(LAYOUT_CORNERS) FORCE
+	$(call stamp)
+
+$(FINAL_DEF): $(STAMPS)/final.sha
+	$(call stage,11_final,IN=$(FLOW)/10_detail_route.odb SDC_FILE=$(SDC_FILE) FINAL=$(FINAL) REPORTS=$(REPORTS) \
+		$(PNR_RUN) flow/final.tcl)
+	@cat $(REPORTS)/final_timing.txt
+
+# --------------------------------------------------------------------------
+# GDS
+# --------------------------------------------------------------------------
+GDS := $(FINAL)/$(TOP).gds
+
+gds: $(GDS)
+
+$(GDS): $(FINAL_DEF) flow/gds.py flow/settings.tcl
+	$(call stage,12_gds,$(GDS_RUN) --settings flow/settings.tcl --def $(FINAL_DEF) --out $@)
+	@grep "^gds:" $(LOGS)/12_gds.log
+
+# Netlists of the stages that change the design after scan stitching
+NETLISTS := $(addprefix $(FLOW)/,$(addsuffix .v,5_2_scan_stitch 5_3_global_place 6_repair 8_cts \
+	9_global_route 10_detail_route))
+
+netlists: $(NETLISTS)
+
+$(FLOW)/%.v: $(FLOW)/%.odb flow/write_netlist.tcl
+	IN=$< OUT=$@ $(PNR_RUN) flow/write_netlist.tcl > $(LOGS)/netlist_$*.log 2>&1
+
+# --------------------------------------------------------------------------
+# Hand-off views
+# --------------------------------------------------------------------------
+VIEWS        := build/views
+VIEW_SDC     := $(VIEWS)/constraints/$(notdir $(SDC_FILE))
+FINAL_ODB    := $(FINAL)/$(TOP).odb
+ABSTRACT_ENV = IN=$(FINAL_ODB) SDC_FILE=$(SDC_FILE) SPEF=$(FINAL)/$(TOP).slow.spef CORNER=slow
+
+views: $(addprefix $(VIEWS)/$(TOP),.lef .sdc .v _slow.lib _fast.lib _slow.spef _fast.spef)
+
+# The timing models read the constraints without their drivers
+$(VIEW_SDC): $(SDC_FILES)
+	@mkdir -p $(dir $@)
+	cp $(filter-out $(SDC_FILE),$(SDC_FILES)) $(dir $@)
+	sed '/^ *set_driving_cell/d' $(SDC_FILE) > $@
+
+$(VIEWS)/$(TOP)_%.lib: $(FINAL_DEF) $(VIEW_SDC) flow/views.tcl
+	$(call stage,views_$*,CORNER=$* IN=$(FINAL_ODB) SDC_FILE=$(VIEW_SDC) SPEF=$(FINAL)/$(TOP).$*.spef \
+		LIBERTY=$@ $(PNR_RUN) flow/views.tcl)
+
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).sdc &: $(FINAL_DEF) $(SDC_FILES) flow/views.tcl
+	@mkdir -p $(VIEWS)
+	$(call stage,views_abstract,$(ABSTRACT_ENV) LEF=$(VIEWS)/$(TOP).lef SDC_OUT=$(VIEWS)/$(TOP).sdc \
+		$(PNR_RUN) flow/views.tcl)
+
+$(VIEWS)/$(TOP).v: $(FINAL_DEF)
+	@mkdir -p $(VIEWS)
+	cp $(FINAL)/$(TOP).v $@
+
+$(VIEWS)/$(TOP)_%.spef: $(FINAL_DEF)
+	@mkdir -p $(VIEWS)
+	cp $(FINAL)/$(TOP).$*.spef $@
+
+# --------------------------------------------------------------------------
 # Checks and picture
 # --------------------------------------------------------------------------
 check: $(FLOW)/7_detail_place.odb
@@ -149,10 +250,42 @@ check: $(FLOW)/7_detail_place.odb
 		--lane-sites $(FLOW)/lane_sites.txt \
 		--scan-chains $(FLOW)/scan_chains.txt
 
-picture: $(FLOW)/placed.png
+# Post-route checks, each failing on its own
+check_route: $(FINAL_DEF)
+	@status=0; \
+	$(CHECK_RUN) --settings flow/settings.tcl \
+		--limits signoff/$(TOP).limits.toml \
+		--floorplan $(FLOW)/1_floorplan.def \
+		--final $(FINAL_DEF) \
+		--lane-sites $(FLOW)/lane_sites.txt \
+		--scan-chains $(FLOW)/scan_chains.txt || status=1; \
+	FINAL=$(FINAL) SDC_FILE=$(SDC_FILE) REPORT=$(REPORTS)/clock_check.txt \
+		$(PNR_RUN) flow/clock_check.tcl > $(LOGS)/clock_check.log 2>&1 || status=1; \
+	grep "^clock_check:" $(LOGS)/clock_check.log; \
+	exit $$status
+
+picture: $(FLOW)/placed.png $(FINAL)/$(TOP).png
 
 $(FLOW)/placed.png: $(FLOW)/7_detail_place.odb flow/picture.tcl
 	DEF=$(FLOW)/7_detail_place.def PNG=$@ $(VIEW_RUN) flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
+$(FINAL)/$(TOP).png: $(FINAL_DEF) flow/layout_picture.py
+	$(PICTURE_RUN) --settings flow/settings.tcl --def $(FINAL_DEF) --png $@ > $(LOGS)/layout_picture.log 2>&1
+
+# --------------------------------------------------------------------------
+# Sign-off
+# --------------------------------------------------------------------------
+# Every step runs, and the target fails afterwards if any of them failed
+signoff: gds views netlists $(FINAL)/$(TOP).png
+	@failed=0; \
+	$(SIGNOFF_RUN) signoff/$(TOP).toml -j $(THREADS) || failed=$$((failed + 1)); \
+	NETLIST=$(FINAL)/$(TOP).v tests/scan_shift/run.sh || failed=$$((failed + 1)); \
+	tests/reset_check/run.sh || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory check_route || failed=$$((failed + 1)); \
+	echo "signoff: $$failed of 4 steps failed"; \
+	[ $$failed -eq 0 ]
+
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW)
+	rm -rf $(SYNTH_DIR) $(FLOW) $(VIEWS)
+
+include ci.mk

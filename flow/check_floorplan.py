@@ -367,6 +367,26 @@ def check_lanes(report, design, settings, path):
                 % (len(moved), len(sites), ", such as %s" % moved[0] if moved else ""))
 
 
+def check_final(report, design, settings, limits, sizes, core):
+    fill = ("sg13g2_fill_", "sg13g2_decap_")
+    cells = [master for master, _ in design.components.values()
+             if master in sizes and master != settings["sram_master"] and not master.startswith(fill)]
+    unplaced = [name for name, (master, place) in design.components.items() if place is None]
+    report.item(not unplaced, "every instance placed (%d unplaced%s)"
+                % (len(unplaced), ", such as %s" % unplaced[0] if unplaced else ""))
+    report.item(len(cells) <= int(limits["cells"]),
+                "%d placed cells, fill left out (at most %d)" % (len(cells), int(limits["cells"])))
+
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    area = sum(sizes[master][0] * sizes[master][1]
+               for master, _ in design.components.values() if master in sizes and not master.startswith(fill))
+    utilization = 100.0 * area / core_area
+    bound = 100.0 * float(settings["utilization_bound"])
+    report.item(utilization <= bound, "final utilization %.2f %% (at most %.0f)" % (utilization, bound))
+    decap = [master for master, _ in design.components.values() if master.startswith("sg13g2_decap_")]
+    report.item(not decap, "no decap cells (%d found)" % len(decap))
+
+
 # --------------------------------------------------------------------------
 # Main
 # --------------------------------------------------------------------------
@@ -376,6 +396,7 @@ def main():
     parser.add_argument("--limits", required=True)
     parser.add_argument("--floorplan", required=True, help="DEF written at floorplan")
     parser.add_argument("--placed", help="DEF written after placement")
+    parser.add_argument("--final", help="DEF written after routing")
     parser.add_argument("--lane-sites")
     parser.add_argument("--scan-chains")
     args = parser.parse_args()
@@ -402,6 +423,17 @@ def main():
             check_scan(report, placed, settings, outputs, args.scan_chains)
         if args.lane_sites:
             check_lanes(report, placed, settings, args.lane_sites)
+
+    if args.final:
+        print("== final %s" % args.final)
+        final = Def(args.final)
+        boxes = check_macros(report, final, settings, sizes, core)
+        check_pins(report, final, settings, boxes)
+        check_final(report, final, settings, limits, sizes, core)
+        if args.scan_chains:
+            check_scan(report, final, settings, outputs, args.scan_chains)
+        if args.lane_sites:
+            check_lanes(report, final, settings, args.lane_sites)
 
     print("%d failed" % report.failures)
     return 1 if report.failures else 0

@@ -11,13 +11,25 @@ set sram_master             RM_IHPSG13_1P_512x64_c2_bm_bist
 # --------------------------------------------------------------------------
 # Views
 # --------------------------------------------------------------------------
-set tech_lef                $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef                $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-set sram_lef                $kit_ref/sg13g2_sram/lef/$sram_master.lef
+# Sign-off reads the platform's technology LEF and cell views, so the
+# layout is made with the same ones. The kit's LEF names its TopVia1 rule
+# differently, which stops sign-off reading the DEF. The SRAM's Liberty
+# comes from the kit, whose read data limit is in the right unit.
+set tech_lef                $kit_platform/lef/sg13g2_tech.lef
+set cell_lef                $kit_platform/lef/sg13g2_stdcell.lef
+set sram_lef                $kit_platform/lef/$sram_master.lef
 set slow_libs               [list \
-    $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $kit_platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $kit_ref/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
+set fast_libs               [list \
+    $kit_platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $kit_ref/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]
 set wire_rc_file            $kit_platform/setRC.tcl
+set cell_gds                [list \
+    $kit_platform/gds/sg13g2_stdcell.gds \
+    $kit_platform/gds/$sram_master.gds]
+set layer_map               $kit_platform/sg13g2.map
+set klayout_tech            $kit_platform/sg13g2.lyt
 
 # --------------------------------------------------------------------------
 # Floorplan
@@ -104,8 +116,59 @@ set tie_loads               8
 set tie_reach               40.0
 
 # --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+# Liberty's fanout limit of 8 binds the tree's leaves too
+set clock_root_cell         sg13g2_buf_16
+set clock_tree_cells        {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size      8
+set clock_max_skew          0.15
+
+# Hold repair keeps 0.1 ns in hand at every end. The SRAM inputs read up to
+# 0.02 ns worse in sign-off's extraction than in the flow's own.
+set hold_margin             0.10
+
+# The SRAM clock pins lead the mean register arrival at the slow corner by
+# about 0.9 ns, which pays most of the macros' input hold without delay
+# cells. The tree aims 0.05 ns higher on placement estimates, since the
+# routed register tree comes out that much earlier against the chains.
+set sram_clock_pin          A_CLK
+set sram_clock_cell         sg13g2_buf_16
+set sram_clock_pad_cell     sg13g2_buf_8
+set sram_clock_step         400.0
+set sram_clock_layers       Metal4-Metal5
+set sram_clock_lead         0.95
+set sram_clock_tolerance    0.05
+
+# Bounds of the routed tree. Port registers keep to sign-off's bar for a
+# design with macros, 3% of the period or 0.5 ns.
+set sram_lead_range         {0.75 1.05}
+set register_skew_bound     0.30
+set port_skew_share         0.03
+set port_skew_least         0.50
+
+# --------------------------------------------------------------------------
 # Routing
 # --------------------------------------------------------------------------
 set signal_layers           Metal2-Metal5
 set signal_top_layer        Metal5
 set supply_top_layer        TopMetal1
+
+# Global route capacity cut by layer. Metal2 at 0.65 and Metal3 at 0.5 left
+# 15 gcell edges over capacity at the corners of the west bank, and Metal4
+# and Metal5 at 0.15 left two beside the banks' inner corners.
+set route_adjustments       {Metal2 0.50 Metal3 0.40 Metal4 0.10 Metal5 0.10}
+set antenna_diode_cell      sg13g2_antennanp
+set antenna_margin          30
+set fill_cells              {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Final cells and macros over the core, the 53% of the floorplan with room
+# for what the tree and the repairs add
+set utilization_bound       0.65
+
+# --------------------------------------------------------------------------
+# Extraction
+# --------------------------------------------------------------------------
+# Nominal rules, capacitance scaled for the slow (max) and fast (min) corner
+set rc_rules                $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set rc_scale                {slow 1.12 fast 0.88}

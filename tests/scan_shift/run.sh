@@ -8,7 +8,7 @@ cd "$(dirname "$0")/../.."
 
 work=${WORK:-build/tests/scan_shift}
 threads=${THREADS:-4}
-database=${DATABASE:-build/flow/7_detail_place.odb}
+database=${DATABASE:-build/flow/final/facade_fsd.odb}
 chain_list=${CHAIN_LIST:-build/flow/scan_chains.txt}
 simulator=$(sed -n 's/^SIM *:= *//p' tools/tools.mk)
 router=$(sed -n 's/^PNR *:= *//p' tools/tools.mk)

@@ -1,0 +1,42 @@
+# ==========================================================================
+# detail_route.tcl
+# Detailed route and repair on extracted wires
+# ==========================================================================
+
+source flow/corners.tcl
+
+load_corners $::env(IN)
+read_constraints_on_tree
+set_routing_layers -signal $signal_layers
+set reports $::env(REPORTS)
+file mkdir $reports
+
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route \
+    -bottom_routing_layer $bottom_layer \
+    -top_routing_layer    $top_layer \
+    -output_drc           $reports/route_drc.rpt \
+    -verbose 1
+
+# Fast-corner hold reads worse on extracted wires than on the estimates, at
+# the SRAM inputs and along the scan chains. Repair on extracted wires
+# routes its own changes. Slew gets the placement margin again, since a
+# detoured net read 3% over its limit at the slow corner without it.
+repair_routed_timing \
+    -setup_margin $setup_margin \
+    -hold_margin  $hold_margin \
+    -design_args  [list -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin] \
+    -extract_args [list -ext_model_file $rc_rules]
+
+# --------------------------------------------------------------------------
+# Checks
+# --------------------------------------------------------------------------
+detailed_route -check_only -output_drc $reports/route_drc_check.rpt
+set report [open $reports/route_drc_check.rpt]
+set markers [regexp -all -line {^violation type} [read $report]]
+close $report
+set faults [check_wiring]
+set antennas [check_antennas -report_file $reports/antenna_route.txt]
+puts "detail_route: $markers markers, $faults wiring faults, $antennas antenna violations"
+
+save_checkpoint $::env(OUT)

@@ -1,0 +1,29 @@
+# ==========================================================================
+# views.tcl
+# Timing model, LEF abstract or SDC of one corner
+# ==========================================================================
+# One corner a session, since a session with several gives the fast model
+# the slow clock-to-output. A timing model is written from an SDC without
+# set_driving_cell, which would count the clock port's driver into every
+# arc. The SDC of the block is written from the full one.
+
+source flow/settings.tcl
+
+set corner $::env(CORNER)
+foreach library [set ${corner}_libs] {
+    read_liberty $library
+}
+read_db $::env(IN)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+read_spef $::env(SPEF)
+
+if {[info exists ::env(LIBERTY)]} {
+    write_timing_model -library_name ${top_name}_$corner -cell_name $top_name $::env(LIBERTY)
+}
+if {[info exists ::env(LEF)]} {
+    write_abstract_lef -bloat_occupied_layers $::env(LEF)
+}
+if {[info exists ::env(SDC_OUT)]} {
+    write_sdc -digits 4 $::env(SDC_OUT)
+}
