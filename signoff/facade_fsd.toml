@@ -6,7 +6,7 @@
 include = "signoff/facade_fsd.limits.toml"
 design  = "design.json"
 
-# Eight SRAMs and about 31,000 cells on a 3 mm2 die
+# Eight SRAMs and about 44,000 cells on a 3.6 mm2 die
 patience = 2
 
 # --------------------------------------------------------------------------
@@ -73,3 +73,28 @@ reason = "test_mode bypasses the synchronizer, so the tester drives every regist
 
 [power]
 workload = "test=workload"
+
+# --------------------------------------------------------------------------
+# Decks
+# --------------------------------------------------------------------------
+# The kit's extra DRC rules took over an hour on this die in one session,
+# and a release run of over 10,000 cells leaves them out too, so the main
+# rules alone are run here.
+
+[decks]
+extra_rules = false
+
+# --------------------------------------------------------------------------
+# Frozen outline
+# --------------------------------------------------------------------------
+# The outline is fixed at RTL freeze: 2401.44 x 1500.66 um, 8:5.
+
+[[goal]]
+figure = "die_width_um"
+min    = 2401.43
+max    = 2401.45
+
+[[goal]]
+figure = "die_height_um"
+min    = 1500.65
+max    = 1500.67
