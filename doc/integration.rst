@@ -72,12 +72,12 @@ rst_core_n          all    Asynchronous; released inside through a two-flop
                            synchronizer, bypassed when test_mode is 1
 =================== ====== ===================================================
 
-The clock tree inside the macro has an insertion delay of about 1.65 ns at
-the slow corner and 0.67 ns at the fast corner from the clk_core pin to the
-registers, with a register skew of 0.15 ns and 0.06 ns. The SRAM clock pins
-are clocked 0.85 to 0.95 ns ahead of the mean register arrival at the slow
-corner, which pays the macros' input hold. These figures are from the
-layout run recorded in ``runs/`` and are given in the Liberty views.
+The clock tree inside the macro has a mean insertion delay of 1.68 ns at
+the slow corner and 0.68 ns at the fast corner from the clk_core pin to the
+registers, with a register skew of 0.19 ns and 0.07 ns. The SRAM clock pins
+are clocked 0.89 to 0.98 ns ahead of the mean register arrival at the slow
+corner, which pays the macros' input hold. These figures are from run
+layout_3 (``runs/layout.rst``) and are carried in the Liberty views.
 
 4 Hand-off Views
 ================
