@@ -71,6 +71,11 @@ equiv: $(NETLIST)
 # --------------------------------------------------------------------------
 floorplan: $(FLOW)/1_floorplan.odb
 
+# Outline frozen at RTL freeze, from the 53% starting utilization of the
+# netlist of commit c097df1
+FREEZE_DIE_WIDTH  ?= 2401.44
+FREEZE_DIE_HEIGHT ?= 1500.66
+
 $(STAMPS)/floorplan.sha: $(NETLIST) flow/floorplan.tcl $(LAYOUT_COMMON) FORCE
 	$(call stamp,$(FREEZE_DIE_WIDTH) $(FREEZE_DIE_HEIGHT))
 

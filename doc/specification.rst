@@ -473,3 +473,13 @@ tiers, with its accumulators and broadcast registers placed by script in
 bit-ordered slices, one column a lane. The derivation of the outline, the
 channels and the slice sites is in the floorplan script's run record and
 section 9 of the integration notes.
+
+10 RTL Freeze
+=============
+
+The RTL is frozen at commit c097df1, after the first sign-off runs of the
+routed design (run record "First Layouts to Sign-off"). The outline is
+frozen with it at 2401.44 x 1500.66 um. From then on an RTL change needs a
+reason from a report, a review finding or a failing test, and is recorded
+in ``runs/`` with that reason. Coverage (90% of lines and branches) runs in
+every CI run from the freeze on.
