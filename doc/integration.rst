@@ -58,14 +58,14 @@ scan_en, scan_in, scan_out
 The macro is timed with the budgets below, at the slow corner (1.08 V,
 125 C) with 5% OCV and at the fast corner (1.32 V, -40 C) for hold. All
 port delays count from the mean clock arrival at the macro's registers, so
-the chip must deliver fe_ inputs and take eq_ outputs against that arrival,
+the chip must deliver ``fe_*`` inputs and take ``eq_*`` outputs against that arrival,
 not against the clk_core pin.
 
 =================== ====== ===================================================
 Ports               Mode   Budget
 =================== ====== ===================================================
-fe_*                func   Input delay at most 3.9 ns of 8.70 ns
-eq_*                func   Output delay at most 3.5 ns, 10 fF load
+``fe_*``            func   Input delay at most 3.9 ns of 8.70 ns
+``eq_*``            func   Output delay at most 3.5 ns, 10 fF load
 scan_in, scan_en    all    Input delay at most 25% of the period
 scan_out            all    Output delay at most 25% of the period, 20 fF
 rst_core_n          all    Asynchronous; released inside through a two-flop

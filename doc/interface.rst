@@ -11,7 +11,7 @@ FACADE-FSD Interface
 =======
 
 FACADE-FSD has one clock and two synchronous data links, the front-end link
-(fe_) on the west edge and the equalizer link (eq_) on the east edge. Clock,
+(``fe_*``) on the west edge and the equalizer link (``eq_*``) on the east edge. Clock,
 reset and test pins are on the south edge. The ports are listed below.
 
 ============ ===== ===== ===== ==============================================
@@ -163,7 +163,7 @@ rst_core_n low resets the whole block at once. Its release passes through
 two flip-flops, so the block leaves reset at the second rising edge at which
 rst_core_n is sampled high, and a word in the next cycle is accepted (a
 sample there is sample 0). While reset is asserted, and until that edge, no
-fe_ word is accepted and eq_strobe is 0. Reset clears the registers to the
+``fe_*`` word is accepted and eq_strobe is 0. Reset clears the registers to the
 values above, the counters, lock, the descriptor and packet queues, the
 acquisition sums and the tap flags. It does not clear the SRAMs. History
 reads of samples older than the count since reset return zero, so no value

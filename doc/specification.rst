@@ -119,7 +119,7 @@ sent. Every other sample is a body sample and is sent.
 -----------------
 
 Every decision of the block is taken at a sample strobe, so that its outcome
-depends on the samples and the order of fe_ words, never on the number of
+depends on the samples and the order of ``fe_*`` words, never on the number of
 cycles between strobes. The strobe of sample k is the cycle in which sample
 k is accepted. The points are listed below.
 
