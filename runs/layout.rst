@@ -71,20 +71,58 @@ refuses before detailed routing, so that change was dropped. The fix
 (commit 48142d4) gives the repair on extracted wires the same 10% slew and
 capacitance margins as the placement repair.
 
-The results of the three layouts are compared below.
+The results of the first two layouts are compared below.
 
-=============== =========== =========== ===========
-Check           layout_1    layout_2    layout_3
-=============== =========== =========== ===========
-rtl             12 differ   not run     see 4
-electrical      pass        2 pins over see 4
-slack           pass        pass        see 4
-drc             pass        pass        see 4
-lvs             pass        pass        see 4
-=============== =========== =========== ===========
+=============== =========== ===========
+Check           layout_1    layout_2
+=============== =========== ===========
+rtl             12 differ   not run
+electrical      pass        2 pins over
+slack           pass        pass
+drc             pass        pass
+lvs             pass        pass
+=============== =========== ===========
 
 4 Final Run
 ===========
 
-Layout_3 is the design at commit 48142d4. Its sign-off run is given in
-the README's table of targets and in ``runs/signoff.csv``.
+Layout_3 is the design at commit 48142d4. Its whole sign-off run (``signoff
+run signoff/facade_fsd.toml -j 10 --record``, 38 minutes) ended as below;
+the figures are in ``runs/signoff.csv`` and the README's table of targets.
+
+.. code-block:: text
+
+   PASS  electrical   28 of 28 items passed, 352 s
+   PASS  slack        57 of 57 items passed, 369 s
+   PASS  clocks       15 of 15 items passed, 612 s
+   PASS  gatesim      20 of 20 items passed, 889 s
+   PASS  routing      6 of 6 items passed, 920 s
+   PASS  ir           2 of 2 items passed, 1178 s
+   PASS  lvs          10 of 10 items passed, 1404 s
+   PASS  drc          3 of 3 items passed, 1428 s
+   PASS  rtl          7 of 7 items passed, 2281 s
+   SIGNOFF PASS facade_fsd: 29 passed; not applicable: frozen, rebuilt,
+   levels, faults, record
+
+The DRC note of that run reads "the kit's extra rules were not run:
+decks.extra_rules is false in a design of over 10,000 cells"; they were
+run on layout_1 and passed. The results of the three layouts are compared
+below, with layout_3 now filled in.
+
+=============== =========== =========== ===========
+Check           layout_1    layout_2    layout_3
+=============== =========== =========== ===========
+rtl             12 differ   not run     pass
+electrical      pass        2 pins over pass
+slack           pass        pass        pass
+drc             pass        pass        pass
+lvs             pass        pass        pass
+=============== =========== =========== ===========
+
+The project's own scripts passed on the same layout: the scan shift
+simulation through all eight chains of the final netlist (24 passed, 0
+failed), the four-state reset check (8 passed, 0 failed) and the post-route
+checks (every one of 828 lane registers at its site, clock figures of
+section 2). A rebuild of the layout from a clean checkout at commit 66b977a,
+with the outline given as frozen constants, gave a DEF identical byte for
+byte; the GDS differed in its bytes and was not compared further.
