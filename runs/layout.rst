@@ -105,8 +105,10 @@ the figures are in ``runs/signoff.csv`` and the README's table of targets.
    levels, faults, record
 
 The DRC note of that run reads "the kit's extra rules were not run:
-decks.extra_rules is false in a design of over 10,000 cells"; they were
-run on layout_1 and passed. The results of the three layouts are compared
+decks.extra_rules is false in a design of over 10,000 cells". A separate
+``--only drc,lvs`` run with the extra rules, on a rebuild whose DEF is
+identical to layout_3's, ran 862 KLayout rules in 3,988 s and found no
+marker (``drc_violations`` 0); they had passed on layout_1 as well. The results of the three layouts are compared
 below, with layout_3 now filled in.
 
 =============== =========== =========== ===========
