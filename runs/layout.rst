@@ -31,11 +31,17 @@ Mean register arrival              1.679 ns             0.682 ns
 Register skew                      0.189 ns             0.071 ns
 SRAM clock lead on the mean        0.886 to 0.983 ns    not a target
 Port registers from the mean       at most 0.107 ns     at most 0.046 ns
-Hold buffers after the tree        8, both corners
+Hold cells, all stages             787, both corners
 ================================== ==================== ====================
 
+The 787 hold cells came 8 from the clock tree stage, 2 from global route and
+773 from the repair on routed wires. 320 of them feed scan data pins, 220
+feed SRAM A_DIN and A_BM pins and 7 feed flop D pins. The fast corner binds
+at the SRAMs: the 0.9 ns lead at the slow corner is only about 0.35 ns at
+the fast corner, against the macro's fast input hold of about 0.37 ns.
 Without the early SRAM clocks the review estimated about 1,000 delay cells
-at the macro inputs (finding R8).
+at the macro inputs alone (finding R8). A larger lead (1.25 ns) halved the
+hold cells in a trial but cost about 0.3 ns of slow-corner setup.
 
 3 Findings and Fixes
 ====================
