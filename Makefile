@@ -256,8 +256,7 @@ check: $(FLOW)/7_detail_place.odb
 		--scan-chains $(FLOW)/scan_chains.txt
 
 # Post-route checks, each failing on its own
-check_route: $(FINAL_DEF)
-	@status=0; \
+ROUTE_CHECKS = status=0; \
 	$(CHECK_RUN) --settings flow/settings.tcl \
 		--limits signoff/$(TOP).limits.toml \
 		--floorplan $(FLOW)/1_floorplan.def \
@@ -267,7 +266,10 @@ check_route: $(FINAL_DEF)
 	FINAL=$(FINAL) SDC_FILE=$(SDC_FILE) REPORT=$(REPORTS)/clock_check.txt \
 		$(PNR_RUN) flow/clock_check.tcl > $(LOGS)/clock_check.log 2>&1 || status=1; \
 	grep "^clock_check:" $(LOGS)/clock_check.log; \
-	exit $$status
+	[ $$status -eq 0 ]
+
+check_route: $(FINAL_DEF)
+	@$(ROUTE_CHECKS)
 
 picture: $(FLOW)/placed.png $(FINAL)/$(TOP).png
 
@@ -280,13 +282,15 @@ $(FINAL)/$(TOP).png: $(FINAL_DEF) flow/layout_picture.py
 # --------------------------------------------------------------------------
 # Sign-off
 # --------------------------------------------------------------------------
-# Every step runs, and the target fails afterwards if any of them failed
+# Every step runs, and the target fails afterwards if any of them failed.
+# The recipe holds no call of make, since make -n runs any line that has
+# one, and would start the whole sign-off run.
 signoff: gds views netlists $(FINAL)/$(TOP).png
 	@failed=0; \
 	$(SIGNOFF_RUN) signoff/$(TOP).toml -j $(THREADS) || failed=$$((failed + 1)); \
 	NETLIST=$(FINAL)/$(TOP).v tests/scan_shift/run.sh || failed=$$((failed + 1)); \
 	tests/reset_check/run.sh || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory check_route || failed=$$((failed + 1)); \
+	( $(ROUTE_CHECKS) ) || failed=$$((failed + 1)); \
 	echo "signoff: $$failed of 4 steps failed"; \
 	[ $$failed -eq 0 ]
 

@@ -2,8 +2,6 @@
 # clock_check.tcl
 # Routed clock tree measured at both corners
 # ==========================================================================
-# Fails when port registers stray from the mean arrival, when the SRAM
-# lead leaves its range or when the register skew passes its bound.
 
 source flow/settings.tcl
 
@@ -126,7 +124,17 @@ foreach pin $macro_pins {
     puts $report [format "%-24s %9.3f %9.3f %9.3f" [plain [get_full_name [get_property $pin instance]]] \
         $slow $fast $lead]
 }
-puts $report ""
+
+set macros 0
+set hold_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master} {
+        incr macros
+    } elseif {[string match hold* [$inst getName]]} {
+        incr hold_buffers
+    }
+}
+puts $report "\nhold buffers $hold_buffers\n"
 
 # --------------------------------------------------------------------------
 # Bounds
@@ -142,16 +150,6 @@ foreach corner {slow fast} {
 lassign $sram_lead_range lead_low lead_high
 set least [tcl::mathfunc::min {*}$leads]
 set most  [tcl::mathfunc::max {*}$leads]
-set macros 0
-set hold_buffers 0
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $sram_master} {
-        incr macros
-    } elseif {[string match hold* [$inst getName]]} {
-        incr hold_buffers
-    }
-}
-puts $report "hold buffers $hold_buffers"
 result [expr {[llength $leads] == $macros && $least >= $lead_low && $most <= $lead_high}] \
     [format "%d SRAM clock pins lead the mean by %.3f to %.3f ns at the slow corner (%.2f to %.2f)" \
         [llength $leads] $least $most $lead_low $lead_high]
