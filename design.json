@@ -41,7 +41,9 @@
       "+test=midpass_15",
       "+test=midpass_16",
       "+test=mode_change",
-      "+test=si"
+      "+test=si",
+      "+test=estimation",
+      "+test=unlocked"
     ]
   },
   "spec": "doc/specification.rst",

@@ -123,3 +123,57 @@ R18  low      A lost lock cannot put two modes   None needed: the mode change wi
               last body sample of the last kept  mode write.
               frame.
 ==== ======== ================================== ================================== ==================================
+
+
+3 Second review of the plan
+===========================
+
+A second reading of the plan against the requirements gave the cases below.
+Each was run on the design as it stood: R19, R21 and R22 failed and were
+fixed at the cause, R20 held. R23 came from the fix of R21.
+
+==== ======== ================================== ================================== ==================================
+ID   Severity Failing case                       Fix                                Covered by
+==== ======== ================================== ================================== ==================================
+R19  high     PN595 passes after the first       The residual subtracts the         Model test of a lag-400 echo (77%
+              subtracted only the header         previous pass's tail for positions tap error before, under 15% now).
+              rebuild. An echo at lag 400 lies   N to N+L-2, read from the frame's  Bench run estimation, PN595 phases
+              in samples 400 to 994, and the 400 own half of u_rebuild_1 after the  at 15 and 60 cycles a sample (124
+              samples past the header stayed in  output path's reads (specification residual tail reads held for the
+              the residual, so pass 2 added 0.67 4.2, 7).                           output path), bit-exact.
+              of the tap again and 1.7 times the
+              true tail was taken from the body.
+R20  medium   If the working set were loaded     Already handled: while unlocked    Bench run unlocked, ACQ_THRESHOLD
+              only at a header's load point, a   the working set follows the        and SEARCH_THRESHOLD phases: no
+              threshold lowered while unlocked   shadows at every strobe            lock before the write, lock on the
+              would never act, and a block that  (specification 3.2). The rule is   next header after it.
+              cannot lock with its settings      now stated there.
+              would stay unlocked.
+R21  high     The cyclic modes correlated        The window is the last Nc samples  Model tests of echoes at lag 400
+              samples Pre to Pre+Nc-1, which     of the header, full up to lag N-Nc (PN945) and 160 (PN420): error 37%
+              hold an echo in full only up to    (165 and 434), and C(mode) is N-1. and 24% before, under 2% now after
+              lag Pre (82 and 217). A PN945 echo Lags above N-Nc are still seen in  one pass. Bench run estimation,
+              at lag 400 was 37% short after one part (specification 4.2).          PN945 and PN420 phases.
+              pass, and the rest left a share of
+              its tail in the body.
+R22  medium   A restart, lost lock or mode       Only passes starting in a half and Bench runs packets (restart after
+              change cleared both tap valid      reset clear its valid flag         a decision) and unlocked (mode
+              flags, so a frame already queued   (specification 3.5, 7).            change at a decision), and the
+              for the output sent a valid                                           testbench's taps packet check on
+              descriptor and tail-subtracted                                        every run.
+              body with an empty taps packet.
+R23  medium   With C(mode) = N-1 the decision on The decision is taken at h+F+C-1   Bench run unlocked relocks on the
+              a header fell on the metric peak   and the next passes start at h+F+C header right after the decision.
+              of the next header. A block        (specification 3.2, 3.5).          With the decision at h+F+C the
+              unlocked there could search only                                      model's case check fails (lock at
+              from the next sample and locked                                       6,301, not 6,300).
+              one sample late.
+==== ======== ================================== ================================== ==================================
+
+With C(mode) = N-1 a relock after a decision comes too late for frames of
+two modes to share the descriptor queue, so the packets run now shows the
+PN420 lock while the PN945 frame is still leaving the delay line (R18).
+Echoes at lags above N-Nc in the cyclic modes (166 to 254 for PN420, 435 to
+510 for PN945) are still seen in part, and after P passes a share of
+((l - N + Nc) / Nc)^P of such a tap is missing. The header length sets that
+bound.

@@ -146,8 +146,9 @@ Status                  4      4      {29'b0, LOCKED, MODE[1:0]};
 MODE is 1 for PN420, 2 for PN595 and 3 for PN945, and 0 while unlocked in
 the status packet. h and SAMPLES count samples since reset modulo 2^24. HALF
 is the frame's tap and tail half, SC its single_carrier bit. The taps packet
-reads the frame's tap half when it is sent; if a restart or lost lock has
-marked that half invalid by then, it holds no taps (LENGTH 0). The status
+reads the frame's tap half when it is sent. A restart, lost lock or mode
+change does not clear a half, so every frame with a descriptor sends the
+taps estimated for it. The status
 packet gives the values after all events of the strobe that queues it, and
 SAMPLES counts the samples accepted up to and including that strobe's sample.
 PASS_CYCLES is the measured length in cycles of the last pass that ended

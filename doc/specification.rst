@@ -128,17 +128,23 @@ Event                           Takes effect at the strobe of sample
 =============================== ===========================================
 Register write, restart,        the first sample after the packet's check
 status request                  word
-Working set loaded (locked)     h + S(mode) for each header processed
+Working set loaded (locked)     h + S(mode) - 1 for each header after
+                                the first of a lock, and the lock point
 Working set loaded (unlocked)   every sample
 Passes start for header h       h + S(mode), or the lock point (3.3, 3.4)
-Decision on header h            h + F + C(mode)
+Decision on header h            h + F + C(mode) - 1
 Descriptor packets of frame h   h + N + 5,000
 SI packet of frame h            h + N + 37 + 5,000
 =============================== ===========================================
 
-C(mode) is the offset of the last correlated sample, Pre + Nc - 1 for PN420
-and PN945 (336 and 727) and Nc + L - 2 for PN595 (1,025). S(mode) = C(mode)
+C(mode) is the offset of the last correlated sample, N - 1 for PN420 and
+PN945 (419 and 944) and Nc + L - 2 for PN595 (1,025). S(mode) = C(mode)
 for every header after the first of a lock.
+
+While the block is unlocked the working set follows the shadows at every
+strobe, so a threshold or mode select written during the search takes
+effect at the first strobe after its packet, and a block that cannot lock
+with its current settings can always be given new ones.
 
 At one strobe, events happen in this order: register writes and restart from
 packets completed before it, the decision on a header, the working set load,
@@ -190,21 +196,31 @@ relative to the headers, so every timing is tried within seven frames.
 ---------------------------
 
 Once locked, the next header is expected at h+F, in the same mode. The
-decision on header h is taken at h + F + C(mode), when the passes of h have
-ended (section 6). If the last pass of h kept at least one tap, the
+decision on header h is taken at h + F + C(mode) - 1, when the passes of h
+have ended (section 6). If the last pass of h kept at least one tap, the
 descriptor of h is queued for the output path, frame h's tap half is marked
-valid, and the passes of h+F start at that strobe. Otherwise the block is
-unlocked from that strobe on, frame h gets no descriptor, both tap halves
-are marked invalid and the search starts again at the next sample.
+valid, the working set is loaded, and the passes of h+F start at the next
+strobe, once sample h + F + C(mode) is stored. Otherwise the block is
+unlocked from that strobe on, frame h gets no descriptor and the search
+starts again at the next sample.
+
+The decision comes one strobe before the last correlated sample of the
+next header because that sample is the peak of the next header's
+acquisition metric in the cyclic modes. A block unlocked by the decision,
+or by a restart or mode change seen there, can then start a search at the
+peak and acquire the next header at its true start.
 
 A restart, a change of CONTROL.mode_select or reset unlock the block at
-once, abandon any passes in progress and mark both tap halves invalid.
-Several restarts, or several status requests, completed between two strobes
-act as one. A mode change seen at a positive decision leaves that frame its
-descriptor, but its taps packet then holds no taps. A
-mode change takes effect with the working set, so while locked it is seen at
-the next header's load point. Descriptors already queued are kept: their
+once and abandon any passes in progress. Several restarts, or several
+status requests, completed between two strobes act as one. A mode change
+takes effect with the working set, so while locked it is seen at the next
+header's load point, and a mode change seen at a positive decision leaves
+that frame its descriptor. Descriptors already queued are kept: their
 frames are sent in full.
+
+Reset marks both tap halves invalid. A restart, a lost lock or a mode
+change leaves the tap halves as they are, so a frame whose descriptor is
+queued sends the taps estimated for it in its taps packet.
 
 4 Channel estimation
 ====================
@@ -233,12 +249,17 @@ The residual of pass p at header position m is
 for each part separately. The lane result at lag l is
 
 - cyclic modes: y_p[l] = sum over n = 0 .. Nc-1 of
-  e_p[Pre+n] * c[(n - l) mod Nc],
+  e_p[B+n] * c[(B + n - Pre - l) mod Nc], with B = N - Nc,
 - PN595: y_p[l] = sum over n = 0 .. 594 of e_p[n+l] * c[n].
 
 I and Q are summed separately in 22-bit accumulators, which cannot
 overflow because the residual is limited to 12 bits and Nc is at most 595.
-Positions m >= N use r[h+m] with b = 0 (the body).
+The cyclic window is the last Nc samples of the header (165 to 419 and 434
+to 944), so an echo lies in it in full up to lag B (165 and 434). Above that
+lag a share of the window holds the previous body, and each pass recovers
+that share of what is left of the tap. PN595 reads positions up to N+L-2,
+and b_(p-1) there is the tail of the previous pass (section 4.4), so an echo
+that reaches past the header cancels in full.
 
 4.3 Normalization and thresholding
 ----------------------------------
@@ -267,7 +288,8 @@ The rebuild of pass p covers header positions m = 0 .. N+L-1:
 
 for I and Q separately, where x is zero outside the header. Positions 0 ..
 N-1 are the header rebuild, kept in u_rebuild_0 for the next pass. Positions
-N .. N+L-1 are the tail, kept in frame h's half of u_rebuild_1.
+N .. N+L-1 are the tail, kept in frame h's half of u_rebuild_1, where the
+next pass reads it back for its residual and the output path for the body.
 
 4.5 Results of a header
 -----------------------
@@ -321,7 +343,10 @@ specification.
 A pass takes at most
 
 - correlation: ceil(L / LANES) sweeps of Nc' + LANES + 8 cycles, where Nc' =
-  Nc in the cyclic modes and Nc + LANES - 1 for PN595,
+  Nc in the cyclic modes and Nc + LANES - 1 for PN595, and in PN595 passes
+  after the first one more cycle for each output tail read that meets a
+  residual tail read (section 7), at most L for a header in all, because the
+  output path reads a tail only for the first L samples of a body,
 - thresholding: L + 8 cycles,
 - loading: up to L + LANES cycles,
 - rebuild: N + L + LANES + 8 cycles.
@@ -341,7 +366,7 @@ Mode    Bound                                 Cycles
 ======= ===================================== =========
 PN420   next header, F samples                 63,000
 PN595   history, 5,120 - 1,026 samples        61,410
-PN945   history, 5,120 - 728 samples          65,880
+PN945   history, 5,120 - 945 samples          62,625
 ======= ===================================== =========
 
 The pass lengths below follow from the formulas, and PMAX is the largest
@@ -358,8 +383,9 @@ Lanes   PN420 pass   PN595 pass   PN945 pass   PMAX
 24      4,406        13,655       14,488       4
 ======= ============ ============ ============ ============
 
-At 16 lanes three PN595 passes take 57,171 cycles, which is 60,030 with the
-5% margin, against 61,410 available. The design uses 12 lanes (section 9.1),
+At 16 lanes three PN595 passes take 57,171 cycles, or 57,603 with the
+largest tail read stall, which is 60,483 with the 5% margin, against 61,410
+available. The design uses 12 lanes (section 9.1),
 so every mode runs two passes.
 
 The measured lengths of one pass, with an output tail read at every strobe
@@ -375,7 +401,7 @@ Lanes   PN420 pass   PN595 pass   PN945 pass
 24      3,625        12,295       12,857
 ======= ============ ============ ============
 
-The decision on header h at h + F + C comes after its passes have ended in
+The decision on header h at h + F + C - 1 comes after its passes have ended in
 every mode, because F samples of at least 15 cycles exceed P passes in every
 row above.
 
@@ -408,11 +434,21 @@ alternate by frame: a header uses the half given by bit 0 of the count of
 decisions taken since reset, positive or negative, at the start of its
 passes. The same count, modulo 4,096, is the frame's SEQUENCE. A header
 abandoned by a restart is not counted, so its half is taken again by the
-next header while the frame before it is still being sent. Each tap half has a valid flag and a mode
-flag in flip-flops. The valid flag is cleared when passes start in the half
-and by reset, restart and lost lock, and set by a positive decision on its
-header. The mode flag gives the tap window that the taps packet scans, and
-the taps packet of a half that is not valid holds no taps.
+next header while the frame before it is still being sent.
+
+Each tap half has a valid flag and a mode flag in flip-flops. The valid
+flag is cleared when passes start in the half and by reset, and set by a
+positive decision on its header. A restart, a lost lock or a mode change
+does not clear it, because the frame of that half may still have its taps
+packet to send. The mode flag gives the tap window that the taps packet
+scans, and the taps packet of a half that is not valid holds no taps.
+
+The port of u_rebuild_1 serves, in priority order, the output path's tail
+reads (one a strobe), the feeder's tail reads of the frame's own half in
+PN595 passes after the first, and the rebuild's tail writes. The feeder
+holds a tail position for a cycle in which the output path reads, so the
+correlation loses at most one cycle a strobe. Feeder reads and tail writes
+belong to different steps of a pass and never meet.
 
 7.1 History bank access
 -----------------------
@@ -483,3 +519,9 @@ frozen with it at 2401.44 x 1500.66 um. From then on an RTL change needs a
 reason from a report, a review finding or a failing test, and is recorded
 in ``runs/`` with that reason. Coverage (90% of lines and branches) runs in
 every CI run from the freeze on.
+
+The RTL changed once after the freeze, for review findings R19 to R22
+(design review, section 1): the cyclic correlation window, the decision
+point, the PN595 residual over the channel tail and the tap half flags.
+The change and its layout are recorded in run record "Review Findings after
+Freeze".

@@ -117,10 +117,18 @@ class Mode:
         self.degree = degree
         self.feedback = feedback
         self.cyclic = code != PN595
+        # The cyclic modes correlate the last Nc samples of the header, which
+        # holds an echo in full up to lag N - Nc.
         if self.cyclic:
-            self.last = pre + nc - 1
+            self.base = length - nc
+            self.last = length - 1
         else:
+            self.base = 0
             self.last = nc + window - 2
+        # A header is decided one strobe before the next header's last
+        # correlated sample, the peak of that header's acquisition metric, so
+        # that a block unlocked by the decision can still acquire it.
+        self.decision = self.last - 1
         bits = m_sequence(degree, feedback, nc)
         self.chips = np.array([1 - 2 * bit for bit in bits], dtype=np.int64)
         positions = np.arange(length)
@@ -135,7 +143,7 @@ class Mode:
             if self.cyclic:
                 rows = np.arange(self.nc)[:, None]
                 lags = np.arange(self.window)[None, :]
-                self._matrix = self.chips[(rows - lags) % self.nc]
+                self._matrix = self.chips[(rows + self.base - self.pre - lags) % self.nc]
             else:
                 lags = np.arange(self.window)[:, None]
                 rows = np.arange(self.nc)[None, :]
@@ -198,7 +206,7 @@ def acquisition_metric(part_i, part_q, lag, window, fast=True):
 def correlate(mode, residual, fast=True):
     if fast:
         if mode.cyclic:
-            segment = residual[mode.pre:mode.pre + mode.nc]
+            segment = residual[mode.base:mode.base + mode.nc]
             return segment @ mode.correlation_matrix()
         return residual[mode.correlation_matrix()] @ mode.chips
     chips = [int(c) for c in mode.chips]
@@ -208,7 +216,7 @@ def correlate(mode, residual, fast=True):
         total = 0
         for n in range(mode.nc):
             if mode.cyclic:
-                total += values[mode.pre + n] * chips[(n - lag) % mode.nc]
+                total += values[mode.base + n] * chips[(mode.base + n - mode.pre - lag) % mode.nc]
             else:
                 total += values[n + lag] * chips[n]
         result.append(total)
@@ -264,12 +272,13 @@ def run_passes(mode, samples_i, samples_q, passes, tap_threshold, lanes,
 
     for _ in range(passes):
 
-        # residual
+        # residual: the header rebuild and the tail of the previous pass are
+        # both subtracted, so an echo that reaches past the header cancels
         residual_i = samples_i.copy()
         residual_q = samples_q.copy()
-        head = min(length, len(samples_i))
-        residual_i[:head] = sat(samples_i[:head] - rnd(build_i[:head], 4), 12)
-        residual_q[:head] = sat(samples_q[:head] - rnd(build_q[:head], 4), 12)
+        span = min(length + window, len(samples_i))
+        residual_i[:span] = sat(samples_i[:span] - rnd(build_i[:span], 4), 12)
+        residual_q[:span] = sat(samples_q[:span] - rnd(build_q[:span], 4), 12)
 
         # correlation and normalization
         update_i = normalize(mode, correlate(mode, residual_i, fast))
@@ -551,7 +560,7 @@ class FsdModel:
         frame = self.frame
         if self.locked and frame is not None:
             mode = MODES[frame.mode]
-            if k == frame.header + mode.frame + mode.last:
+            if k == frame.header + mode.frame + mode.decision:
                 start = self._decide(k)
 
         # working set
@@ -583,7 +592,6 @@ class FsdModel:
         self.lock_mode = 0
         self.frame = None
         self.search = None
-        self.tap_valid = [False, False]
         self.eligible_from = k + 1
 
     def _decide(self, k):
@@ -600,7 +608,6 @@ class FsdModel:
         self.locked = False
         self.lock_mode = 0
         self.frame = None
-        self.tap_valid = [False, False]
         self.eligible_from = k + 1
         return None
 

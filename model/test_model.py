@@ -11,9 +11,9 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from fsd_model import (MODES, PN420, PN595, PN945, FsdModel,
-                       acquisition_metric, correlate, m_sequence, rebuild,
-                       rnd, run_passes, sat, walsh_decode)
+from fsd_model import (DESIGN_LANES, MODES, OUTPUT_DELAY, PN420, PN595, PN945,
+                       FsdModel, acquisition_metric, correlate, m_sequence,
+                       pass_limit, rebuild, rnd, run_passes, sat, walsh_decode)
 
 TAP_TOLERANCE = 16
 
@@ -94,8 +94,8 @@ def test_header_layout():
         assert list(mode.header[:mode.pre]) == list(mode.chips[-mode.pre:])
         assert list(mode.header[mode.pre:mode.pre + mode.nc]) == list(mode.chips)
         assert list(mode.header[mode.pre + mode.nc:]) == list(mode.chips[:mode.post])
-    assert MODES[PN420].last == 336
-    assert MODES[PN945].last == 727
+    assert MODES[PN420].last == 419
+    assert MODES[PN945].last == 944
     assert MODES[PN595].last == 1025
 
 
@@ -137,6 +137,49 @@ def test_wrong_chips_fail_tap_check():
     except AssertionError:
         return
     raise AssertionError("tap check passed on a wrong chip sequence")
+
+
+def long_echo_error(code, lag, passes, gain=0.4, degrees=60.0, seed=5):
+    mode = MODES[code]
+    rng = np.random.default_rng(seed)
+    amplitude = 512.0
+    lead = 600
+    levels = np.array([-3.0, -1.0, 1.0, 3.0]) / np.sqrt(5.0)
+
+    def data(count):
+        return (rng.choice(levels, count) + 1j * rng.choice(levels, count)) * amplitude
+
+    sent = np.concatenate([data(lead), mode.header * (1 + 1j) * amplitude, data(mode.frame)])
+    echo = gain * np.exp(1j * np.deg2rad(degrees))
+    received = sent.copy()
+    received[lag:] += echo * sent[:-lag]
+    segment = received[lead:lead + mode.last + 1]
+    samples_i = np.clip(np.round(segment.real), -2048, 2047).astype(np.int64)
+    samples_q = np.clip(np.round(segment.imag), -2048, 2047).astype(np.int64)
+
+    # A high bound keeps noise lags out of the lanes
+    result = run_passes(mode, samples_i, samples_q, passes, 2500, DESIGN_LANES)
+    assert lag in result.kept, "echo at lag %d not kept" % lag
+    wanted = 16 * amplitude * (1 + 1j) * echo
+    value = int(result.taps_i[lag]) + 1j * int(result.taps_q[lag])
+    return abs(value - wanted) / abs(wanted)
+
+
+def test_long_echo_cyclic_modes():
+    failures = []
+    for code, lag in ((PN945, 400), (PN420, 160)):
+        error = long_echo_error(code, lag, 1)
+        if error > 0.02:
+            failures.append("%s echo at lag %d off by %.1f%% after pass 1"
+                            % (MODES[code].name, lag, 100 * error))
+    assert not failures, ", ".join(failures)
+
+
+def test_long_echo_pn595():
+    passes = pass_limit(DESIGN_LANES)
+    error = long_echo_error(PN595, 400, passes)
+    assert error <= 0.15, "PN595 echo at lag 400 off by %.1f%% after pass %d" % (
+        100 * error, passes)
 
 
 def test_fast_and_slow_paths_agree():
@@ -203,6 +246,48 @@ def test_late_word_within_limit_accepted():
     events.append((cycle, "sample", (0, 0)))
     result = FsdModel().run(events)
     assert result.packets[:3] == [0xA5404000, 0, 0]
+
+
+# --------------------------------------------------------------------------
+# Tap halves
+# --------------------------------------------------------------------------
+
+def decided_frame(words, after):
+    import make_cases
+    mode = MODES[PN420]
+    signal = make_cases.Transmission(31)
+    channel = [make_cases.path(0, 1.0), make_cases.path(30, 0.4, 60)]
+    header = 100
+    signal.filler(header, channel)
+    for _ in range(2):
+        signal.frame(PN420, channel, amplitude=700.0)
+    count = header + mode.length + OUTPUT_DELAY + 1
+    part_i, part_q = signal.receive(10.0, count)
+    threshold = make_cases.acquisition_threshold(part_i, part_q, [(PN420, header)])
+    stimulus = make_cases.Stimulus()
+    stimulus.words(make_cases.write_packet(0, [1, 1, 1500, threshold, 1024]), 0)
+    stimulus.samples(part_i, part_q, 15, first_cycle=8)
+    decision = header + mode.frame + mode.decision
+    stimulus.words(words, stimulus.after(decision + after, 3))
+    result = FsdModel().run(stimulus.events())
+    frame = result.headers[0]
+    packets = {name: sent for _, name, sent in result.packet_log}
+    return result, frame, packets
+
+
+def test_taps_kept_after_restart():
+    import make_cases
+    result, frame, packets = decided_frame(make_cases.restart_packet(), 0)
+    assert frame.outcome == "kept" and frame.result.kept
+    assert result.headers[1].outcome == "abandoned"
+    assert len(packets["taps 0"]) == 1 + 2 * len(frame.result.kept)
+
+
+def test_taps_kept_after_mode_change():
+    import make_cases
+    result, frame, packets = decided_frame(make_cases.write_packet(0, [0]), -1)
+    assert frame.outcome == "kept" and frame.result.kept
+    assert len(packets["taps 0"]) == 1 + 2 * len(frame.result.kept)
 
 
 # --------------------------------------------------------------------------

@@ -123,7 +123,6 @@ module facade_fsd
   logic            start_half;
   logic [1:0]      start_mode;
   logic            half_accept;
-  logic            halves_clear;
   logic            frame_half;
   logic            tap_read;
   logic [8:0]      tap_read_lag;
@@ -145,6 +144,9 @@ module facade_fsd
   logic        header_read;
   logic [9:0]  header_read_position;
   logic [31:0] header_read_data;
+  logic        residual_tail_read;
+  logic [8:0]  residual_tail_index;
+  logic [31:0] residual_tail_data;
   logic        rebuild_write;
   logic        rebuild_tail;
   logic [9:0]  rebuild_index;
@@ -388,7 +390,6 @@ module facade_fsd
     .start_half                (start_half),
     .start_mode                (start_mode),
     .half_accept               (half_accept),
-    .halves_clear              (halves_clear),
     .frame_half                (frame_half),
     .tap_read                  (tap_read),
     .tap_read_lag              (tap_read_lag),
@@ -400,6 +401,10 @@ module facade_fsd
     .header_read               (header_read),
     .header_read_position      (header_read_position),
     .header_read_data          (header_read_data),
+    .residual_tail_read        (residual_tail_read),
+    .residual_tail_index       (residual_tail_index),
+    .residual_tail_data        (residual_tail_data),
+    .output_tail_read          (tail_read),
     .rebuild_write             (rebuild_write),
     .rebuild_tail              (rebuild_tail),
     .rebuild_index             (rebuild_index),
@@ -415,7 +420,6 @@ module facade_fsd
     .start_half          (start_half),
     .start_mode          (start_mode),
     .half_accept         (half_accept),
-    .halves_clear        (halves_clear),
     .frame_half          (frame_half),
     .tap_half_valid      (tap_half_valid),
     .tap_half_mode       (tap_half_mode),
@@ -447,6 +451,9 @@ module facade_fsd
     .header_read            (header_read),
     .header_read_position   (header_read_position),
     .header_read_data       (header_read_data),
+    .residual_tail_read     (residual_tail_read),
+    .residual_tail_index    (residual_tail_index),
+    .residual_tail_data     (residual_tail_data),
     .rebuild_write          (rebuild_write),
     .rebuild_tail           (rebuild_tail),
     .rebuild_index          (rebuild_index),

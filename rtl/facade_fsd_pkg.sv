@@ -49,9 +49,9 @@ package facade_fsd_pkg;
   localparam int FRAME_L_PN945    = 511;
 
   // last correlated sample C
-  localparam int FRAME_C_PN420    = 336;
+  localparam int FRAME_C_PN420    = 419;
   localparam int FRAME_C_PN595    = 1025;
-  localparam int FRAME_C_PN945    = 727;
+  localparam int FRAME_C_PN945    = 944;
 
   // normalization scale K
   localparam int FRAME_K_PN420    = 4112;

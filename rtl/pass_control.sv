@@ -51,7 +51,6 @@ module pass_control
   output logic        start_half,
   output logic [1:0]  start_mode,
   output logic        half_accept,
-  output logic        halves_clear,
   output logic        frame_half,
   output logic        tap_read,
   output logic [8:0]  tap_read_lag,
@@ -64,6 +63,10 @@ module pass_control
   output logic        header_read,
   output logic [9:0]  header_read_position,
   input  logic [31:0] header_read_data,
+  output logic        residual_tail_read,
+  output logic [8:0]  residual_tail_index,
+  input  logic [31:0] residual_tail_data,
+  input  logic        output_tail_read,
   output logic        rebuild_write,
   output logic        rebuild_tail,
   output logic [9:0]  rebuild_index,
@@ -76,11 +79,16 @@ module pass_control
   // Geometry
   // ==========================================================================
 
-  // A PN595 sweep broadcasts Nc + LANES - 1 samples. Cyclic sweeps start
-  // where the chip chain left off, so sweep s begins at header position
-  // Pre + ((s+1)*LANES - 1 - Pre) mod Nc and wraps from Pre + Nc - 1 to Pre.
+  // A PN595 sweep broadcasts Nc + LANES - 1 samples. Cyclic sweeps cover
+  // the last Nc header samples, from base B = N - Nc, and start where the
+  // chip chain left off, so sweep s begins at header position
+  // B + ((s+1)*LANES - 1 - B) mod Nc and wraps from N - 1 to B.
 
   localparam int SEARCH_LENGTH = FRAME_NC_PN595 + LANES - 1;
+
+  function automatic int window_base(input logic [1:0] mode);
+    return (mode == MODE_PN595) ? 0 : frame_n(mode) - frame_nc(mode);
+  endfunction
 
   function automatic logic [9:0] sweep_length(input logic [1:0] mode);
     return (mode == MODE_PN595) ? 10'(SEARCH_LENGTH) : 10'(frame_nc(mode));
@@ -95,17 +103,17 @@ module pass_control
     // Mode code 0 has no sequence, and the modulo below would divide by zero
     if ((mode == MODE_PN595) || (mode == MODE_NONE))
       return '0;
-    offset = (LANES - 1 - frame_pre(mode)) % frame_nc(mode);
+    offset = (LANES - 1 - window_base(mode)) % frame_nc(mode);
     if (offset < 0)
       offset = offset + frame_nc(mode);
-    return 11'(frame_pre(mode) + offset);
+    return 11'(window_base(mode) + offset);
   endfunction
 
   function automatic logic [10:0] next_start(input logic [1:0]  mode,
                                              input logic [10:0] start);
     logic [10:0] moved;
     moved = start + 11'(LANES);
-    if ((mode != MODE_PN595) && (moved >= 11'(frame_pre(mode) + frame_nc(mode))))
+    if ((mode != MODE_PN595) && (moved >= 11'(frame_n(mode))))
       return moved - 11'(frame_nc(mode));
     return moved;
   endfunction
@@ -115,14 +123,14 @@ module pass_control
                                                 input logic [1:0]  count);
     logic [10:0] moved;
     moved = position + 11'(count);
-    if ((mode != MODE_PN595) && (moved == 11'(frame_pre(mode) + frame_nc(mode))))
-      return 11'(frame_pre(mode));
+    if ((mode != MODE_PN595) && (moved == 11'(frame_n(mode))))
+      return 11'(window_base(mode));
     return moved;
   endfunction
 
   function automatic logic wrap_point(input logic [1:0]  mode,
                                       input logic [10:0] position);
-    return (mode != MODE_PN595) && (position == 11'(frame_pre(mode) + frame_nc(mode) - 1));
+    return (mode != MODE_PN595) && (position == 11'(frame_n(mode) - 1));
   endfunction
 
   function automatic logic [10:0] rebuild_steps(input logic [1:0] mode);
@@ -172,7 +180,11 @@ module pass_control
   logic        peak_found;
   logic [9:0]  peak_lag;
 
-  assign decision_due  = locked && (frame_position == 13'(frame_f(lock_mode) + frame_c(lock_mode) - 1));
+  // A header is decided at h + F + C - 1, one strobe before the next
+  // header's last correlated sample, where its acquisition metric peaks. A
+  // block unlocked by the decision can then still acquire that header, and
+  // the next passes wait for frame_ready.
+  assign decision_due  = locked && (frame_position == 13'(frame_f(lock_mode) + frame_c(lock_mode) - 2));
   assign positive      = frame_kept != '0;
   assign search_strobe = search_phase == 6'd46;
   assign search_lock   = !locked && search_found && search_strobe && !restart_strobe;
@@ -182,7 +194,6 @@ module pass_control
 
   assign working_load = sample_strobe && (restart_strobe || decision_due || lock_now);
   assign half_accept  = sample_strobe && !restart_strobe && decision_due && positive;
-  assign halves_clear = (sample_strobe && (restart_strobe || (decision_due && !positive))) || cfg_mode_changed;
 
   // Lock state
   always_ff @(posedge clock or negedge reset_n) begin
@@ -201,7 +212,7 @@ module pass_control
       end else if (decision_due) begin
         locked         <= positive;
         lock_mode      <= positive ? lock_mode : MODE_NONE;
-        frame_position <= 13'(frame_c(lock_mode));
+        frame_position <= 13'(frame_c(lock_mode) - 1);
       end else if (locked) begin
         frame_position <= frame_position + 13'd1;
       end else if (lock_now) begin
@@ -354,6 +365,8 @@ module pass_control
   logic          consume_release;
   logic          data_ready;
   logic          residual_step;
+  logic          residual_tail;
+  logic          tail_conflict;
 
   logic [4:0]    peak_kept;
   logic [16:0]   peak_magnitude;
@@ -377,7 +390,7 @@ module pass_control
                          && !rebuild_pending;
   assign issue_fill    = engine_state == ENGINE_FILL;
   assign issue_capture = engine_state == ENGINE_CAPTURE;
-  assign issue_step    = (engine_state == ENGINE_SWEEP) && data_ready;
+  assign issue_step    = (engine_state == ENGINE_SWEEP) && data_ready && !tail_conflict;
   assign rebuild_abort = engine_abort;
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -646,11 +659,17 @@ module pass_control
 
   assign consume_parity  = engine_header[0] ^ consume_position[0];
   assign consume_release = consume_parity || (issue_count < 11'd2) || wrap_point(engine_mode, consume_position);
-  assign residual_step   = (pass_number != 3'd1) && !engine_search
-                           && (consume_position < 11'(frame_n(engine_mode)));
+  assign residual_step   = (pass_number != 3'd1) && !engine_search;
+  assign residual_tail   = consume_position >= 11'(frame_n(engine_mode));
 
-  assign header_read          = issue_step && residual_step;
+  // Tail positions of the residual share the tail port with the output
+  // path, which wins. An output read in the issue cycle holds the issue.
+  assign tail_conflict = residual_step && residual_tail && output_tail_read;
+
+  assign header_read          = issue_step && residual_step && !residual_tail;
   assign header_read_position = consume_position[9:0];
+  assign residual_tail_read   = issue_step && residual_step && residual_tail;
+  assign residual_tail_index  = 9'(consume_position - 11'(frame_n(engine_mode)));
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -678,14 +697,14 @@ module pass_control
   // Residual pipeline
   // ==========================================================================
 
-  // Stage 3 meets the header rebuild word read at issue. The residual is
-  // sat(r - rnd(b, 4), 12) per part, and b is zero in pass 1 and for
-  // positions in the body.
+  // Stage 3 meets the header rebuild or tail word read at issue. The
+  // residual is sat(r - rnd(b, 4), 12) per part, and b is zero in pass 1.
 
   logic [3:1]         stage_valid;
   logic [3:1]         stage_fill;
   logic [3:1]         stage_capture;
   logic [3:1]         stage_residual;
+  logic [3:1]         stage_tail;
   logic [23:0]        stage_sample [3:1];
   logic [47:0]        issue_pair;
 
@@ -710,6 +729,7 @@ module pass_control
 
   always_ff @(posedge clock) begin
     stage_residual  <= {stage_residual[2:1], residual_step};
+    stage_tail      <= {stage_tail[2:1], residual_tail};
     stage_sample[1] <= consume_parity ? issue_pair[47:24] : issue_pair[23:0];
     stage_sample[2] <= stage_sample[1];
     stage_sample[3] <= stage_sample[2];
@@ -729,6 +749,9 @@ module pass_control
   logic signed [11:0] round_sample_q;
   logic signed [12:0] round_rebuild_i;
   logic signed [12:0] round_rebuild_q;
+  logic [31:0]        rebuild_word;
+
+  assign rebuild_word = stage_tail[3] ? residual_tail_data : header_read_data;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -750,8 +773,8 @@ module pass_control
     if (stage_valid[3]) begin
       round_sample_i  <= stage_sample[3][23:12];
       round_sample_q  <= stage_sample[3][11:0];
-      round_rebuild_i <= stage_residual[3] ? round_rebuild(header_read_data[31:16]) : '0;
-      round_rebuild_q <= stage_residual[3] ? round_rebuild(header_read_data[15:0])  : '0;
+      round_rebuild_i <= stage_residual[3] ? round_rebuild(rebuild_word[31:16]) : '0;
+      round_rebuild_q <= stage_residual[3] ? round_rebuild(rebuild_word[15:0])  : '0;
     end
   end
 

@@ -20,6 +20,10 @@ module rebuild_store (
   output logic        rebuild_stall,
   output logic        rebuild_pending,
 
+  input  logic        residual_tail_read,
+  input  logic [8:0]  residual_tail_index,
+  output logic [31:0] residual_tail_data,
+
   input  logic        tail_read,
   input  logic        tail_read_half,
   input  logic [8:0]  tail_read_index,
@@ -81,6 +85,7 @@ module rebuild_store (
 
   always_ff @(posedge clock) begin
     assert (!(header_read && header_write));
+    assert (!(residual_request && (tail_request || tail_write)));
   end
 
   // ==========================================================================
@@ -88,10 +93,14 @@ module rebuild_store (
   // ==========================================================================
 
   // An output path read takes the port from a pending tail write, and the
-  // rebuild stalls for that cycle with its output held.
+  // rebuild stalls for that cycle with its output held. Residual reads of
+  // the frame's own half come during correlation, when no tail write is
+  // pending, and the feeder never issues one beside an output read.
 
   logic        tail_request;
   logic [8:0]  tail_request_index;
+  logic        residual_request;
+  logic [8:0]  residual_request_index;
   logic        tail_write;
   logic [8:0]  tail_write_index;
   logic [31:0] tail_write_data;
@@ -101,10 +110,12 @@ module rebuild_store (
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      tail_request <= 1'b0;
-      tail_write   <= 1'b0;
+      tail_request     <= 1'b0;
+      residual_request <= 1'b0;
+      tail_write       <= 1'b0;
     end else begin
-      tail_request <= tail_read;
+      tail_request     <= tail_read;
+      residual_request <= residual_tail_read && !abort;
       if (abort)
         tail_write <= 1'b0;
       else if (!rebuild_stall)
@@ -115,15 +126,18 @@ module rebuild_store (
   always_ff @(posedge clock) begin
     if (tail_read)
       tail_request_index <= tail_read_index;
+    if (residual_tail_read)
+      residual_request_index <= residual_tail_index;
     if (!rebuild_stall && rebuild_write && rebuild_tail) begin
       tail_write_index <= rebuild_index[8:0];
       tail_write_data  <= rebuild_data;
     end
   end
 
-  assign rebuild_1_enable       = tail_request || tail_write;
-  assign rebuild_1_write_enable = !tail_request;
-  assign rebuild_1_address      = tail_request ? tail_request_index : tail_write_index;
+  assign rebuild_1_enable       = tail_request || residual_request || tail_write;
+  assign rebuild_1_write_enable = !tail_request && !residual_request;
+  assign rebuild_1_address      = tail_request     ? tail_request_index :
+                                  residual_request ? residual_request_index : tail_write_index;
   assign rebuild_1_write_data   = {tail_write_data, tail_write_data};
   assign rebuild_1_write_mask   = frame_half ? UPPER_HALF : LOWER_HALF;
 
@@ -146,5 +160,8 @@ module rebuild_store (
     if (tail_pending[1])
       tail_read_data <= tail_half[2] ? rebuild_1_read_data[63:32] : rebuild_1_read_data[31:0];
   end
+
+  // Residual return, on the capture register two cycles after the request
+  assign residual_tail_data = frame_half ? rebuild_1_read_data[63:32] : rebuild_1_read_data[31:0];
 
 endmodule

@@ -11,7 +11,6 @@ module tap_store (
   input  logic            start_half,
   input  logic [1:0]      start_mode,
   input  logic            half_accept,
-  input  logic            halves_clear,
   input  logic            frame_half,
   output logic [1:0]      tap_half_valid,
   output logic [1:0][1:0] tap_half_mode,
@@ -46,8 +45,6 @@ module tap_store (
     if (!reset_n) begin
       tap_half_valid <= '0;
       tap_half_mode  <= '0;
-    end else if (halves_clear) begin
-      tap_half_valid <= '0;
     end else if (half_start) begin
       tap_half_valid[start_half] <= 1'b0;
       tap_half_mode[start_half]  <= start_mode;

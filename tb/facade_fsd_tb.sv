@@ -32,6 +32,7 @@ module facade_fsd_tb;
 
   localparam logic [7:0] PACKET_SYNC        = 8'hA5;
   localparam logic [3:0] PACKET_DESCRIPTOR  = 4'd1;
+  localparam logic [3:0] PACKET_TAPS        = 4'd2;
   localparam logic [3:0] PACKET_STATUS      = 4'd4;
 
   // Pass length at 12 lanes by mode code. The floor is the correlation
@@ -127,6 +128,14 @@ module facade_fsd_tb;
   bit         descriptor_seen;
   bit         status_seen;
   int         max_pass_cycles;
+
+  int          received_remaining;
+  int          received_length;
+  logic [3:0]  received_type;
+  logic [11:0] received_sequence;
+  bit          taps_due;
+  logic [11:0] due_sequence;
+  int          due_kept;
 
   // ==========================================================================
   // Reporting
@@ -339,6 +348,14 @@ module facade_fsd_tb;
     stimulus_cycles  = 0;
     run_limit        = 0;
 
+    received_remaining = 0;
+    received_length    = 0;
+    received_type      = '0;
+    received_sequence  = '0;
+    taps_due           = 1'b0;
+    due_sequence       = '0;
+    due_kept           = 0;
+
     load_case();
 
     if (!stopped) begin
@@ -509,6 +526,61 @@ module facade_fsd_tb;
     packet_index = packet_index + 1;
   endtask
 
+  // The framing follows the received words rather than packets.hex, so
+  // that a short taps packet is reported once and not as a stream of
+  // payload mismatches.
+  task automatic check_packet_order();
+    logic [31:0] got;
+    int          position;
+
+    got = {eq_i, eq_q};
+
+    // Header word
+    if (received_remaining == 0) begin
+      if (got[31:24] !== PACKET_SYNC) begin
+        report_error($sformatf("packet word %0d: %08h is not a packet header",
+                               packet_index, got));
+        return;
+      end
+      received_type      = got[23:20];
+      received_length    = int'(got[19:12]);
+      received_sequence  = got[11:0];
+      received_remaining = received_length;
+
+      if (taps_due) begin
+        taps_due = 1'b0;
+        if (received_type != PACKET_TAPS || received_sequence != due_sequence) begin
+          report_error($sformatf("packet word %0d: descriptor %0d followed by type %0d sequence %0d, not by its taps packet",
+                                 packet_index, due_sequence, received_type, received_sequence));
+        end else if (received_length != 2 * due_kept) begin
+          report_error($sformatf("packet word %0d: taps packet %0d has LENGTH %0d, expected %0d for KEPT %0d",
+                                 packet_index, due_sequence, received_length, 2 * due_kept, due_kept));
+        end
+      end else if (received_type == PACKET_TAPS) begin
+        report_error($sformatf("packet word %0d: taps packet %0d without a descriptor",
+                               packet_index, received_sequence));
+      end
+
+      if (received_type == PACKET_DESCRIPTOR) begin
+        due_kept = 0;
+      end
+      return;
+    end
+
+    // Payload word
+    position = received_length - received_remaining;
+    received_remaining = received_remaining - 1;
+    if (received_type == PACKET_DESCRIPTOR) begin
+      if (position == 1) begin
+        due_kept = int'(got[20:16]);
+      end
+      if (received_remaining == 0) begin
+        taps_due     = 1'b1;
+        due_sequence = received_sequence;
+      end
+    end
+  endtask
+
   // Lines whose sample was driven long ago and never left
   task automatic check_overdue();
     bit searching;
@@ -536,6 +608,9 @@ module facade_fsd_tb;
     end
     if (packet_index != packet_count) begin
       report_error($sformatf("%0d of %0d packet words checked at the end", packet_index, packet_count));
+    end
+    if (taps_due) begin
+      report_error($sformatf("descriptor %0d has no taps packet at the end", due_sequence));
     end
     if (stopped) begin
       return;
@@ -579,6 +654,8 @@ module facade_fsd_tb;
         packet_remaining = 0;
         mode_mask        = '0;
         descriptor_seen  = 1'b0;
+        received_remaining = 0;
+        taps_due           = 1'b0;
       end else if (in_reset) begin
         high_edges = high_edges + 1;
       end
@@ -600,6 +677,7 @@ module facade_fsd_tb;
           if (!eq_ctrl) begin
             check_body();
           end else begin
+            check_packet_order();
             check_packet();
           end
         end
