@@ -138,7 +138,7 @@ module output_path_tb;
       schedule[frame].peak_lag       = 10'($urandom_range(0, 510));
       schedule[frame].peak_magnitude = 17'($urandom);
       schedule[frame].frame_sequence = 12'(frame + 4090);
-      schedule[frame].push_sample    = headers[frame] + frame_f(modes[frame]) + frame_c(modes[frame]);
+      schedule[frame].push_sample    = headers[frame] + frame_f(modes[frame]) + frame_c(modes[frame]) - 1;
       schedule[frame].number         = frame;
     end
     last_sample = headers[FRAME_COUNT - 1] + FRAME_F_PN595 + OUTPUT_DELAY + 20;

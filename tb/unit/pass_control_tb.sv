@@ -24,6 +24,10 @@ module pass_control_tb;
   // frame 2, and frame 3 is the silent one. +gain scales the channel,
   // +spacing sets the cycles between strobes, +quiet stops the background
   // tail reads and +trace prints the engine states.
+  //
+  // The background tail reads also meet the residual tail reads of PN595
+  // passes 2 and later. Each such meeting must hold the issue for a cycle,
+  // and a PN595 run with background reads must see at least one.
 
   int mode_number;
   int mode_code;
@@ -237,8 +241,8 @@ module pass_control_tb;
   task automatic reference_passes(input int header, input int passes, input int threshold);
     int     build_i    [1500];
     int     build_q    [1500];
-    int     residual_i [1100];
-    int     residual_q [1100];
+    int     residual_i [1500];
+    int     residual_q [1500];
     int     tap_i      [512];
     int     tap_q      [512];
     int     sample_i;
@@ -252,6 +256,8 @@ module pass_control_tb;
     int     estimate_i;
     int     estimate_q;
     int     chip;
+    int     base;
+    int     position;
 
     for (int index = 0; index < 1500; index++) begin
       build_i[index] = 0;
@@ -262,17 +268,17 @@ module pass_control_tb;
       tap_q[lag] = 0;
     end
 
+    // Cyclic modes correlate the last Nc header samples
+    base = (mode_code == 2) ? 0 : length_n - length_nc;
+
     for (int pass = 1; pass <= passes; pass++) begin
-      for (int position = 0; position <= length_c; position++) begin
+
+      // Residual over header and tail
+      for (position = 0; position < length_n + length_l; position++) begin
         sample_i = int'($signed(sample_memory[header + position][23:12]));
         sample_q = int'($signed(sample_memory[header + position][11:0]));
-        if (position < length_n) begin
-          residual_i[position] = saturate(sample_i - round_shift(build_i[position], 4), 12);
-          residual_q[position] = saturate(sample_q - round_shift(build_q[position], 4), 12);
-        end else begin
-          residual_i[position] = sample_i;
-          residual_q[position] = sample_q;
-        end
+        residual_i[position] = saturate(sample_i - round_shift(build_i[position], 4), 12);
+        residual_q[position] = saturate(sample_q - round_shift(build_q[position], 4), 12);
       end
 
       kept = 0;
@@ -287,9 +293,10 @@ module pass_control_tb;
             sum_i += residual_i[step + lag] * chip;
             sum_q += residual_q[step + lag] * chip;
           end else begin
-            chip = chips[mode_code][((step - lag) % length_nc + length_nc) % length_nc];
-            sum_i += residual_i[length_pre + step] * chip;
-            sum_q += residual_q[length_pre + step] * chip;
+            position = base + step;
+            chip = chips[mode_code][((position - length_pre - lag) % length_nc + length_nc) % length_nc];
+            sum_i += residual_i[position] * chip;
+            sum_q += residual_q[position] * chip;
           end
         end
         update_i   = saturate(round_shift(sum_i * scale_k, 16), 16);
@@ -370,7 +377,6 @@ module pass_control_tb;
   logic            start_half;
   logic [1:0]      start_mode;
   logic            half_accept;
-  logic            halves_clear;
   logic            frame_half;
   logic            tap_read;
   logic [8:0]      tap_read_lag;
@@ -382,6 +388,9 @@ module pass_control_tb;
   logic            header_read;
   logic [9:0]      header_read_position;
   logic [31:0]     header_read_data;
+  logic            residual_tail_read;
+  logic [8:0]      residual_tail_index;
+  logic [31:0]     residual_tail_data;
   logic            rebuild_write;
   logic            rebuild_tail;
   logic [9:0]      rebuild_index;
@@ -462,7 +471,6 @@ module pass_control_tb;
     .start_half                (start_half),
     .start_mode                (start_mode),
     .half_accept               (half_accept),
-    .halves_clear              (halves_clear),
     .frame_half                (frame_half),
     .tap_read                  (tap_read),
     .tap_read_lag              (tap_read_lag),
@@ -474,6 +482,10 @@ module pass_control_tb;
     .header_read               (header_read),
     .header_read_position      (header_read_position),
     .header_read_data          (header_read_data),
+    .residual_tail_read        (residual_tail_read),
+    .residual_tail_index       (residual_tail_index),
+    .residual_tail_data        (residual_tail_data),
+    .output_tail_read          (tail_read),
     .rebuild_write             (rebuild_write),
     .rebuild_tail              (rebuild_tail),
     .rebuild_index             (rebuild_index),
@@ -489,7 +501,6 @@ module pass_control_tb;
     .start_half          (start_half),
     .start_mode          (start_mode),
     .half_accept         (half_accept),
-    .halves_clear        (halves_clear),
     .frame_half          (frame_half),
     .tap_half_valid      (tap_half_valid),
     .tap_half_mode       (tap_half_mode),
@@ -527,6 +538,9 @@ module pass_control_tb;
     .rebuild_data           (rebuild_data),
     .rebuild_stall          (rebuild_stall),
     .rebuild_pending        (rebuild_pending),
+    .residual_tail_read     (residual_tail_read),
+    .residual_tail_index    (residual_tail_index),
+    .residual_tail_data     (residual_tail_data),
     .tail_read              (tail_read),
     .tail_read_half         (tail_read_half),
     .tail_read_index        (tail_read_index),
@@ -812,7 +826,7 @@ module pass_control_tb;
         $display("LOCK PN595 at sample %0d header %0d", sample_index, u_pass_control.search_base);
       if (descriptor_push) begin
         header_now = int'(descriptor_header);
-        if (int'(sample_index) != header_now + length_f + length_c) begin
+        if (int'(sample_index) != header_now + length_f + length_c - 1) begin
           $display("ERROR decision at sample %0d for header %0d", sample_index, header_now);
           error_count++;
         end
@@ -826,38 +840,148 @@ module pass_control_tb;
     end
   end
 
-  // Lost lock on the silent frame, and the restart
+  // ==========================================================================
+  // Half flags
+  // ==========================================================================
+
+  // A valid flag falls only when passes start in its half and rises only
+  // with the descriptor of its half. Restart, mode change and lost lock
+  // leave both flags alone.
+
+  logic [1:0] valid_seen;
+  logic       start_seen;
+  logic       start_half_seen;
+  int         decided_half;
+
+  always @(posedge clock) begin
+    if (!reset_n) begin
+      valid_seen   <= '0;
+      start_seen   <= 1'b0;
+      decided_half <= -1;
+    end else begin
+      for (int half = 0; half < 2; half++) begin
+        if (valid_seen[half] && !tap_half_valid[half] && !(start_seen && (start_half_seen == 1'(half)))) begin
+          $display("ERROR cycle %0d half %0d valid flag cleared without a start of passes in it", cycle, half);
+          error_count++;
+        end
+        if (!valid_seen[half] && tap_half_valid[half] && !(descriptor_push && (descriptor_half == 1'(half)))) begin
+          $display("ERROR cycle %0d half %0d valid flag set without a descriptor", cycle, half);
+          error_count++;
+        end
+      end
+      valid_seen      <= tap_half_valid;
+      start_seen      <= half_start;
+      start_half_seen <= start_half;
+      if (descriptor_push)
+        decided_half <= int'(descriptor_half);
+    end
+  end
+
+  task automatic check_decided_half(input string event_name);
+    if (decided_half < 0) begin
+      $display("ERROR %s before any positive decision", event_name);
+      error_count++;
+    end else if (!tap_half_valid[decided_half] || (tap_half_mode[decided_half] != 2'(mode_code))) begin
+      $display("ERROR %s cleared decided half %0d, valid %b mode %0d", event_name, decided_half,
+               tap_half_valid, tap_half_mode[decided_half]);
+      error_count++;
+    end
+  endtask
+
+  // ==========================================================================
+  // Tail port sharing
+  // ==========================================================================
+
+  // A held issue is a cycle in which a PN595 residual pass has a tail
+  // position ready to issue while the output side reads the tail port.
+
+  localparam int SWEEP_STATE = 2;
+
+  int   stall_count;
+  int   residual_tail_count;
+  logic tail_wanted;
+
+  assign tail_wanted = (int'(u_pass_control.engine_state) == SWEEP_STATE) && u_pass_control.data_ready
+                       && (u_pass_control.pass_number > 3'd1) && !u_pass_control.engine_search
+                       && (int'(u_pass_control.consume_position) >= length_n);
+
+  always @(posedge clock) begin
+    if (!reset_n) begin
+      stall_count         <= 0;
+      residual_tail_count <= 0;
+    end else begin
+      if (residual_tail_read && tail_read) begin
+        $display("ERROR cycle %0d residual tail read beside an output tail read", cycle);
+        error_count++;
+      end
+      if (residual_tail_read && (mode_code != 2)) begin
+        $display("ERROR cycle %0d residual tail read in a cyclic mode", cycle);
+        error_count++;
+      end
+      if (tail_wanted && tail_read) begin
+        if (residual_tail_read || header_read) begin
+          $display("ERROR cycle %0d issue not held for an output tail read", cycle);
+          error_count++;
+        end
+        stall_count <= stall_count + 1;
+      end
+      if (residual_tail_read)
+        residual_tail_count <= residual_tail_count + 1;
+    end
+  end
+
+  // ==========================================================================
+  // Restart, mode change and lost lock
+  // ==========================================================================
+
   initial begin
     wait (reset_n);
     forever begin
       @(posedge clock);
       if ((sample_strobe && restart_strobe) || cfg_mode_changed) begin
         @(posedge clock);
-        if (locked || (tap_half_valid != 2'b00)) begin
-          $display("ERROR restart left locked %0d halves %b", locked, tap_half_valid);
+        if (locked) begin
+          $display("ERROR restart left the block locked");
           error_count++;
         end
-        $display("RESTART at sample %0d", sample_index);
+        check_decided_half(mode_change_test ? "mode change" : "restart");
+        $display("RESTART at sample %0d halves %b", sample_index, tap_half_valid);
       end
       if (sample_strobe && locked && u_pass_control.decision_due && !u_pass_control.positive) begin
         @(posedge clock);
-        if (locked || (tap_half_valid != 2'b00) || descriptor_push) begin
-          $display("ERROR lost lock left locked %0d halves %b", locked, tap_half_valid);
+        if (locked || descriptor_push) begin
+          $display("ERROR lost lock left locked %0d descriptor %0d", locked, descriptor_push);
           error_count++;
         end
-        $display("LOST LOCK at sample %0d", sample_index);
+        check_decided_half("lost lock");
+        $display("LOST LOCK at sample %0d halves %b", sample_index, tap_half_valid);
         expected_sequence++;
         repeat (100) @(posedge clock);
-        if (frames_checked != 2)
-          error_count++;
-        if (error_count == 0)
-          $display("TEST PASS mode PN%0d frames %0d", mode_number, frames_checked);
-        else
-          $display("TEST FAIL mode PN%0d errors %0d", mode_number, error_count);
-        $finish;
+        finish_run();
       end
     end
   end
+
+  task automatic finish_run();
+    $display("STALLS %0d held issues, %0d residual tail reads", stall_count, residual_tail_count);
+    if (frames_checked != 2) begin
+      $display("ERROR %0d frames checked, expected 2", frames_checked);
+      error_count++;
+    end
+    if ((mode_code == 2) && (residual_tail_count == 0)) begin
+      $display("ERROR no residual tail reads in PN595");
+      error_count++;
+    end
+    if ((mode_code == 2) && tail_traffic && (stall_count == 0)) begin
+      $display("ERROR no held issue in PN595 with background tail reads");
+      error_count++;
+    end
+    if (error_count == 0)
+      $display("TEST PASS mode PN%0d frames %0d", mode_number, frames_checked);
+    else
+      $display("TEST FAIL mode PN%0d errors %0d", mode_number, error_count);
+    $finish;
+  endtask
 
   // Engine trace
   int trace;
@@ -874,8 +998,10 @@ module pass_control_tb;
     state_seen = int'(u_pass_control.engine_state);
   end
 
+  // Watchdog, the whole stimulus and 2,000 strobes more
   initial begin
-    #(8.7 * 600000);
+    #1;
+    repeat ((SAMPLES + 2000) * spacing) @(posedge clock);
     $display("TEST FAIL timeout");
     $finish;
   end

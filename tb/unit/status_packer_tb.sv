@@ -339,8 +339,9 @@ module status_packer_tb #(
     metric              = 22'($urandom);
     system_frame        = head_single_carrier;
 
-    // Some halves are marked invalid before the taps packet, as a restart
-    // or a lost lock would
+    // Some halves are marked invalid before their taps packet, which the
+    // block does only when passes start in that half again. The packet
+    // must then hold no taps.
     if (frame % 5 == 3 && !(frame >= 20 && frame < 24)) begin
       fork
         begin
