@@ -363,7 +363,7 @@ def check_lanes(report, design, settings, path):
     short = {lane: count for lane, count in per_lane.items() if count != expected}
     report.item(bool(per_lane) and not short,
                 "%d lanes of %d slice registers%s" % (len(per_lane), expected, " (%s)" % short if short else ""))
-    report.item(bool(sites) and not moved, "every lane register at its site (%d of %d moved%s)"
+    report.item(bool(sites) and not moved, "every slice and broadcast source register at its site (%d of %d moved%s)"
                 % (len(moved), len(sites), ", such as %s" % moved[0] if moved else ""))
 
 

@@ -152,6 +152,14 @@ set gap_top    [lindex $bank_y 1]
 create_blockage -region [list $core_left $gap_bottom $west_right $gap_top]
 create_blockage -region [list $east_left $gap_bottom $core_right $gap_top]
 
+# The residual joins the header rebuild in the north-east channel and the
+# tail store in the south-east channel, so a bus passes the inner edge of the
+# east middle pair. The halo there is doubled to keep free tracks for it.
+set strip_bottom [expr {[lindex $bank_y 2] - $macro_halo}]
+set strip_top    [expr {[lindex $bank_y 1] + $macro_height + $macro_halo}]
+create_blockage -region [list [expr {$east_left - 2 * $macro_halo}] $strip_bottom \
+    [expr {$east_left - $macro_halo}] $strip_top]
+
 # --------------------------------------------------------------------------
 # Pins
 # --------------------------------------------------------------------------

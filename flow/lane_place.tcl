@@ -164,7 +164,42 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     place_register [dict get $registers $lane broadcast_valid 0] $left [expr {$base + $lane_broadcast_bits}]
     incr placed
 }
+
+# --------------------------------------------------------------------------
+# Broadcast sources
+# --------------------------------------------------------------------------
+# The registers that drive every lane column stand in the rows between the
+# tiers, in the middle of the centre column. Left to the placer they went to
+# a corner of the array, next to the header rebuild, and the feeder's buses
+# ran round the array and crossed its ends.
+set sources {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} {
+        continue
+    }
+    set name [string map {\\ ""} [$inst getName]]
+    foreach source $broadcast_sources {
+        if {[regexp "^[string map {. \\.} $source](\\\[\[0-9\]+\\\])?\\$" $name]} {
+            lappend sources $inst
+        }
+    }
+}
+if {[llength $sources] != $broadcast_source_count} {
+    error "lane_place: [llength $sources] broadcast sources, expected $broadcast_source_count"
+}
+set sources [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $sources]
+set source_rows  [expr {([llength $sources] + $broadcast_source_columns - 1) / $broadcast_source_columns}]
+set source_left  [expr {($centre_left + $centre_right) / 2 - $broadcast_source_columns * $flop_width / 2}]
+set source_left  [expr {$core_x + (($source_left - $core_x) / $site) * $site}]
+set source_base  [expr {$middle_row - $source_rows / 2}]
+set index 0
+foreach inst $sources {
+    set x [expr {$source_left + ($index % $broadcast_source_columns) * $flop_width}]
+    place_register $inst $x [expr {$source_base + $index / $broadcast_source_columns}]
+    incr index
+}
 close $sites_file
 
 puts "lane_place: $placed registers fixed, [expr {$lanes * $per_lane}] expected"
+puts "lane_place: [llength $sources] broadcast sources fixed between the tiers"
 save_checkpoint $::env(OUT)

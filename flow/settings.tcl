@@ -102,6 +102,11 @@ set lane_accumulator_bits   22
 set lane_broadcast_bits     12
 set lane_tier_rows          50
 set lane_prefix             {u_pass_control.u_lane_array.g_lane}
+set broadcast_sources       {u_pass_control.lane_sample_i u_pass_control.lane_sample_q
+                             u_pass_control.lane_sample_valid u_pass_control.lane_fill
+                             u_pass_control.lane_capture u_pass_control.lane_rebuild}
+set broadcast_source_count  28
+set broadcast_source_columns 7
 
 # --------------------------------------------------------------------------
 # Placement and repair
@@ -156,8 +161,12 @@ set supply_top_layer        TopMetal1
 
 # Global route capacity cut by layer. Metal2 at 0.65 and Metal3 at 0.5 left
 # 15 gcell edges over capacity at the corners of the west bank, and Metal4
-# and Metal5 at 0.15 left two beside the banks' inner corners.
-set route_adjustments       {Metal2 0.50 Metal3 0.40 Metal4 0.10 Metal5 0.10}
+# and Metal5 at 0.15 left two beside the banks' inner corners. With the tail
+# residual bus, 0.5 and 0.4 left one to three edges over by one track, each
+# run in another place (the lane array's ends, the east middle pair's inner
+# corner, the south-west channel), and detailed routing takes 14 s, so less
+# is held back on Metal2 and Metal3.
+set route_adjustments       {Metal2 0.25 Metal3 0.25 Metal4 0.10 Metal5 0.10}
 set antenna_diode_cell      sg13g2_antennanp
 set antenna_margin          30
 set fill_cells              {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
