@@ -506,9 +506,12 @@ with its pin edge facing a channel. Counting from the north edge the macros
 are R0, MX, R0, MX, so the top pair faces a north channel and the bottom
 pair a south channel. The lane array stands in the centre column in two
 tiers, with its accumulators and broadcast registers placed by script in
-bit-ordered slices, one column a lane. The derivation of the outline, the
-channels and the slice sites is in the floorplan script's run record and
-section 9 of the integration notes.
+bit-ordered slices, one column a lane. The 28 registers that drive every
+lane column are fixed in the rows between the tiers, in the middle of the
+centre column. The floorplan script derives the outline and the channels
+from the synthesized area (run record "Lane Count from Cell Counts" lists
+the die of each lane count), and the lane placement script sets the slice
+sites.
 
 10 RTL Freeze
 =============

@@ -24,12 +24,13 @@ lanes_12             e79d8bc placement    +0.87    0.00     n/a      n/a       n
 layout_1             0920112 sign-off     +1.03    0.00     +0.117   0         0     n/a       829,080
 layout_2             c097df1 sign-off     +0.78    0.00     +0.132   0         0     46,504    833,427
 layout_3             48142d4 sign-off     +0.87    0.00     +0.132   0         0     46,493    833,425
+layout_4             84590b2 sign-off     +0.65    0.00     +0.127   0         0     46,900    838,310
 ==================== ======= ============ ======== ======== ======== ========= ===== ========= ===========
 
 For the placement runs, area is the synthesized cell area that sized the
 core at 53% utilization; for the layout runs it is the placed cell area
 without fill. Layout_1's figures are sign-off's (its cell count was not
-kept); layout_2's and layout_3's are the router's own at the slow corner
+kept); layout_2's to layout_4's are the router's own at the slow corner
 for setup and the worst of both corners for hold, and their cell counts
 include tie cells and antenna diodes. Overflow is the global router's count
 of gcell edges short of tracks, and DRC the detailed router's markers.
