@@ -132,8 +132,11 @@ repeated with ``--record``, which writes its figures to
 
 The ``rtl`` check notes that 29 of its 24,890 compare points, in the
 acquisition unit's multipliers, rest on 20,000 random cycles and not on a
-proof. The kit's extra DRC rules were not run, as in layout_3's run
-(``[decks] extra_rules = false``).
+proof. The kit's extra DRC rules were left out of the whole run, as in
+layout_3's (``[decks] extra_rules = false``). A separate ``signoff run
+--only drc`` on the same layout, from a copy of the configuration with
+``extra_rules = true``, ran 862 KLayout rules in 3,501 s and passed with
+no marker (``drc_violations`` 0); it notes that density was not checked.
 
 5 Recorded Run
 ==============
