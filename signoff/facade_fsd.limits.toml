@@ -77,3 +77,15 @@ min = 7.56
 [[goal]]
 figure = "bench_max_output_lag_cycles"
 max = 7
+
+# Outline frozen at RTL freeze: 2401.44 x 1500.66 um, 8:5, from 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 3603700
+max = 3603800
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.595
+max = 1.605
