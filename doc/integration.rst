@@ -14,6 +14,9 @@ facade_fsd is delivered as one hard macro with its own power grid. It sits
 between the front end, across a channel on its west side, and the
 equalizer, which abuts its east side. The outline is fixed at RTL freeze.
 
+Every figure in these notes is from layout_4 (commit 84590b2), the layout
+that passed sign-off. Section 12 names the report behind each figure.
+
 The physical figures are listed below.
 
 ==================================== ==========================================
@@ -21,11 +24,13 @@ Item                                 Value
 ==================================== ==========================================
 Outline                              2401.44 x 1500.66 um (8:5, long side
                                      east-west)
-Core                                 2381.28 x 1477.98 um, 10.08 um and
-                                     11.34 um inside the outline
+Core                                 2381.28 x 1477.98 um, 10.08 um (east and
+                                     west) and 11.34 um (north and south)
+                                     inside the outline
 Memories                             Eight RM_IHPSG13_1P_512x64_c2_bm_bist,
                                      four against each of the west and east
                                      edges
+Standard cells                       46,900 placed, fillers left out
 Signal routing                       Metal1 to Metal5
 Block grid                           Metal5 straps east-west, TopMetal1 straps
                                      north-south
@@ -36,51 +41,184 @@ Left to the chip                     TopMetal2, over the whole macro
 2 Pins
 ======
 
-Signal pins are on Metal2 (north and south edges) and Metal3 (east and west
-edges). No signal pin is on the north edge. The pin groups are placed as
-follows.
+The LEF abstract (``build/views/facade_fsd.lef``) holds 80 signal pins and
+the two supply pins. Signal pins on the west and east edges are Metal3
+rectangles of 0.72 x 0.20 um, and those on the south edge Metal2
+rectangles of 0.20 x 0.72 um, each touching the outline. No signal pin is
+on the north edge. The pins are summarized by edge below, with their
+positions along the edge measured from the south-west corner.
 
-============================== ========== =====================================
-Pins                           Edge       Position
-============================== ========== =====================================
-fe_strobe, fe_ctrl, fe_i, fe_q west       The south channel between the lower
-                                          west SRAM pair
-eq_strobe, eq_ctrl, eq_i, eq_q east       The south channel between the lower
-                                          east SRAM pair
-clk_core                       south      Middle of the edge
-rst_core_n, test_mode,         south      Beside the clock
-scan_en, scan_in, scan_out
-============================== ========== =====================================
+======= ================================= ===== ========= ======== =======================
+Edge    Pins                              Count Direction Layer    Position (um)
+======= ================================= ===== ========= ======== =======================
+West    fe_strobe, fe_ctrl                2     in        Metal3   y = 445.62, 446.46
+West    fe_i[11:0], fe_q[11:0]            24    in        Metal3   y = 521.22 to 540.54
+East    eq_i[15:0], eq_q[15:0]            32    out       Metal3   y = 277.62 to 364.98
+East    eq_ctrl, eq_strobe                2     out       Metal3   y = 343.98, 351.54
+South   scan_in[7:0]                      8     in        Metal2   x = 804.96 to 811.68
+South   rst_core_n, test_mode             2     in        Metal2   x = 1122.72, 1125.60
+South   clk_core                          1     in        Metal2   x = 1200.48
+South   scan_out[7:0]                     8     out       Metal2   x = 1196.64 to 1208.16
+South   scan_en                           1     in        Metal2   x = 1552.80
+======= ================================= ===== ========= ======== =======================
 
-3 Timing
-========
+The positions are placed by the flow inside fixed regions, and a later
+layout can move a pin within its region. The regions are given below.
 
-The macro is timed with the budgets below, at the slow corner (1.08 V,
-125 C) with 5% OCV and at the fast corner (1.32 V, -40 C) for hold. All
-port delays count from the mean clock arrival at the macro's registers, so
-the chip must deliver ``fe_*`` inputs and take ``eq_*`` outputs against that arrival,
-not against the clk_core pin.
+=================== ============================================================
+Pins                Region
+=================== ============================================================
+fe\_*               West edge, y = 212.76 to 541.35 um (the south-west channel)
+eq\_*               East edge, y = 212.76 to 541.35 um (the south-east channel)
+clk_core            Middle of the south edge
+Test pins, reset    South edge, x = 804.64 to 1596.80 um (the centre column)
+=================== ============================================================
 
-=================== ====== ===================================================
-Ports               Mode   Budget
-=================== ====== ===================================================
-``fe_*``            func   Input delay at most 3.9 ns of 8.70 ns
-``eq_*``            func   Output delay at most 3.5 ns, 10 fF load
-scan_in, scan_en    all    Input delay at most 25% of the period
-scan_out            all    Output delay at most 25% of the period, 20 fF
-rst_core_n          all    Asynchronous; released inside through a two-flop
-                           synchronizer, bypassed when test_mode is 1
-=================== ====== ===================================================
+3 Keep-outs and Routing over the Macro
+======================================
 
-The clock tree inside the macro has a mean insertion delay of 1.68 ns at
-the slow corner and 0.68 ns at the fast corner from the clk_core pin to the
-registers, with a register skew of 0.19 ns and 0.07 ns. The SRAM clock pins
-are clocked 0.89 to 0.98 ns ahead of the mean register arrival at the slow
-corner, which pays the macros' input hold. These figures are from run
-layout_3 (``runs/layout.rst``) and are carried in the Liberty views.
+The LEF obstructs Metal1 to TopMetal1 over the whole outline, so the chip
+can route over the macro on TopMetal2 only. Its TopMetal2 supply straps can
+drop onto the macro's TopMetal1 straps with TopVia2 anywhere along them.
+The macro's own cells keep 10.08 um (east and west) and 11.34 um (north and
+south) inside the outline, so the chip can abut the macro on every side.
 
-4 Hand-off Views
-================
+4 Power
+=======
+
+The supply pins are the TopMetal1 straps listed below. They run over the
+full height of the macro (y = 0 to 1500.66 um).
+
+====== ======== ========== ================================== =================
+Pin    Straps   Width      Centres (um)                       Pitch, each net
+====== ======== ========== ================================== =================
+VSS    32       2.20 um    x = 23.68 + 75.60 k, k = 0 to 31   75.60 um
+VDD    31       2.20 um    x = 61.48 + 75.60 k, k = 0 to 30   75.60 um
+====== ======== ========== ================================== =================
+
+The IR budget of 3% of the supply covers the drop from the chip's supply to
+the macro's cells, and it is split as below. The macro's figure is sign-off's
+static drop from the TopMetal1 pins with ideal supplies on them.
+
+=================================== ==================================
+Figure                              Value
+=================================== ==================================
+Power, bench workload               39.39 mW
+Supply current at 1.2 V             32.8 mA
+IR budget, each rail                3%, 36.0 mV
+Drop inside the macro               0.074%, 0.88 mV
+Left to the chip above the pins     2.926%, 35.1 mV
+=================================== ==================================
+
+A TopMetal1 strap carries about 1.1 mA, against 33 mA allowed by its width.
+A chip grid that feeds the straps only at their north and south ends adds
+about 1.9 mV along them. TopMetal2 straps across the macro remove that.
+
+5 Clock
+=======
+
+clk_core enters at the middle of the south edge. Inside the macro it
+drives a register tree through two delay buffers and a trunk up the centre
+column, and four buffer chains to the SRAM clock pins. The chip's tree sees
+the insertion delays below, from the clk_core pin. Arrivals are the
+midpoint of the early and late arrivals, so the 5% derate cancels.
+
+=================================== ================== ==================
+Figure                              Slow, 1.08 V 125 C Fast, 1.32 V -40 C
+=================================== ================== ==================
+Mean register arrival               1.642 ns           0.670 ns
+Register arrival range              1.573 to 1.699 ns  0.633 to 0.698 ns
+Register skew                       0.126 ns           0.065 ns
+SRAM clock pin arrival              0.695 to 0.779 ns  0.301 to 0.327 ns
+SRAM lead on the mean               0.863 to 0.947 ns  0.343 to 0.369 ns
+Port registers from the mean        at most 0.064 ns   at most 0.033 ns
+=================================== ================== ==================
+
+The chip should balance clk_core so that the mean register arrival inside
+the macro lines up with the clock of the front end and equalizer registers
+that talk to it. That means driving the clk_core pin 1.642 ns early at the
+slow corner and 0.670 ns early at the fast corner. The difference between
+the two corners, and any skew left in the chip's tree, counts against the
+port budgets of section 6. The Liberty views carry the tree as minimum and
+maximum clock tree paths on clk_core.
+
+6 Port Timing
+=============
+
+Every port delay counts from the mean clock arrival at the macro's
+registers, not from the clk_core pin. The chip must deliver ``fe_*`` inputs
+and take ``eq_*`` outputs against that arrival. Setup is checked at the slow
+corner (1.08 V, 125 C) and hold at both corners, with 5% on-chip variation
+and uncertainties of 0.26 ns (setup) and 0.05 ns (hold). The budgets outside
+the macro are listed below.
+
+=================== ============= ===================================================
+Ports               Mode          Budget outside the macro
+=================== ============= ===================================================
+``fe_*``            func          Input delay at most 3.9 ns of 8.70 ns, at least 0
+``eq_*``            func          Output delay at most 3.5 ns, at least 0, 10 fF load
+``fe_*``, ``eq_*``  capture,      44.83% and 40.23% of the 40 ns period
+                    shift
+scan_in, scan_en    all           Input delay at most 25% of the period
+scan_out            all           Output delay at most 25% of the period, 20 fF
+clk_core            all           Modelled as driven by an sg13g2_buf_8
+Other inputs        all           Modelled as driven by an sg13g2_buf_4
+rst_core_n          all           Asynchronous, see section 8
+=================== ============= ===================================================
+
+Inside the macro this leaves 4.54 ns from an ``fe_*`` pin to its first
+register and 4.94 ns from an ``eq_*`` register to its pin. The worst slacks
+of sign-off over every mode and corner are 0.751 ns for setup and 0.136 ns
+for hold.
+
+7 Test
+======
+
+The macro has full scan and is timed in three modes, set by test_mode and
+scan_en as below. The tester clock is 40 ns.
+
+========== ========== ========== ==================================================
+Mode       test_mode  scan_en    Behaviour
+========== ========== ========== ==================================================
+func       0          0          Operation at 8.70 ns
+capture    1          free       Reset synchronizer bypassed, scan_en timed to
+                                 every scan enable, clock gate and SRAM enable
+shift      1          1          Scan flops on their scan inputs, clock gates
+                                 open, every SRAM disabled
+========== ========== ========== ==================================================
+
+Scan uses eight chains from scan_in[i] to scan_out[i] through 7,505 scan
+flops. Chain 0 holds 939 flops and chains 1 to 7 hold 938 each, so a full
+load takes 939 shift clocks. The 16 clock gates open while scan_en is 1. A
+chain never ends on the first stage of the reset synchronizer. The SRAMs
+are not in the chains and their BIST ports are tied inside the macro, so
+the chip has no test access to the memories.
+
+8 Reset
+=======
+
+rst_core_n is asynchronous and active low. Its assertion resets the whole
+block at once, and its release passes through a two-flop synchronizer. The
+block leaves reset at the second rising edge of clk_core at which
+rst_core_n is high, and accepts a word in the next cycle. Reset clears the
+control state (FACADE-FSD Interface, section 7) but not the SRAMs, and
+reads of history older than the reset return zero. The chip can drive
+rst_core_n from any clock domain. Inside the macro its assertion reaches
+the flops within 4.35 ns in func and 20.0 ns in capture and shift
+(set_max_delay from the pin). With test_mode at 1 the synchronizer is
+bypassed, and rst_core_n reaches every register directly.
+
+9 Metal Fill
+============
+
+The flow fills the empty sites of the rows with filler cells
+(sg13g2_fill_1 to sg13g2_fill_8) and inserts no metal fill on any layer.
+Metal fill is left to the chip. It must be inserted on the merged layout,
+over the macro as well, because the LEF obstructs every layer up to
+TopMetal1. The density rules were not checked on the macro.
+
+10 Hand-off Views
+=================
 
 ``make views`` writes the views below under ``build/views/`` from the final
 database. Each Liberty view is written in a session with one corner loaded,
@@ -99,19 +237,56 @@ facade_fsd_fast.spef     Parasitics, minimum RC
 facade_fsd.sdc           Constraints of the func mode
 ======================== ===============================================
 
-5 Power
-=======
+11 Known Weaknesses
+===================
 
-The macro draws about 40 mW at 115 MHz on the workload run of the bench
-(typical corner). Static IR drop inside the macro is measured from its
-TopMetal1 pins. The specification allows 3% per rail for the macro, and
-the chip's own grid drop above the pins adds to it, so the chip budget must
-hold the drop down to those pins within its own share.
+The points below are open or covered only in part in this release.
 
-6 Test
-======
+=================================== ==========================================
+Point                               State
+=================================== ==========================================
+Late acquisition peak under         Open. With strong multipath the PN420 and
+multipath                           PN945 metric can peak a sample or more
+                                    after the header's end, and the body is
+                                    then mis-stripped.
+Echoes above lag N - Nc in PN420    Seen in part. After P passes a share
+and PN945                           ((l - N + Nc) / Nc)^P of such a tap is
+                                    missing.
+Extra DRC rules                     Clean in a run apart from the whole
+                                    sign-off. Density was not checked.
+RTL to netlist check                29 of 24,890 compare points rest on
+                                    20,000 random cycles, not on a proof.
+Equivalence                         Proved in two steps, RTL to synthesis and
+                                    synthesis to placement.
+Static IR drop                      Measured from the TopMetal1 pins with
+                                    ideal supplies. The chip's share is not
+                                    included.
+Cell count                          46,900 placed against a first estimate of
+                                    31,000, within the ceiling of 62,000.
+Tap half valid flag                 Never low when a taps packet reads it, so
+                                    its mutants survive as equivalent.
+Unit testbenches                    Run apart, not in CI or sign-off.
+=================================== ==========================================
 
-Scan uses eight chains of 936 and 937 flops, scan_in[i] to scan_out[i],
-shifted with test_mode and scan_en at 1 and a 40 ns clock. Every clock gate
-opens while scan_en is 1, and every SRAM is disabled. A chain never ends on
-the first stage of the reset synchronizer.
+12 Sources of the Figures
+=========================
+
+The figures of these notes come from the layout_4 build and its sign-off
+run, as listed below. A later layout replaces them from the same sources.
+
+=================================== ==================================================
+Figures                             Source
+=================================== ==================================================
+Outline, core, margins              build/flow/logs/1_floorplan.log
+Pins, positions, layers, regions,   build/views/facade_fsd.lef, build/flow/logs/
+obstructions, supply straps         1_floorplan.log
+Placed cell count                   Floorplan check of ``make check_route``
+Clock arrivals, skew, SRAM lead,    build/flow/reports/clock_check.txt
+port registers
+Setup and hold slack                runs/signoff.csv (setup_slack_ns, hold_slack_ns)
+Power                               runs/signoff.csv (power_mw)
+Static IR drop                      Sign-off ir check, README section 1 and run
+                                    record "Review Findings after Freeze", section 3
+Scan chains                         build/flow/scan_chains.txt
+Port budgets, modes, reset bounds   signoff/facade_fsd.limits.toml, constraints/
+=================================== ==================================================

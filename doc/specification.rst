@@ -488,30 +488,438 @@ by placement.
 9 Floorplan
 ===========
 
+The figures of this section are counted from layout_4 (commit 84590b2),
+the signed-off layout, unless another run is named. Its final DEF, netlist
+and flow reports are the sources.
+
 9.1 Lane count
 --------------
 
 LANES is 12. It was set from the cell counts at the first synthesis and
-placement, as the value that brings the placed count nearest the planned
-31,000: 49,323 placed cells at 16 lanes and 44,165 at 12 (run record
-"Lane Count from Cell Counts").
+placement, as the value that brings the placed count nearest the first
+estimate of 31,000. The counts were 49,323 placed cells at 16 lanes and
+44,165 at 12 (run record "Lane Count from Cell Counts").
 
 9.2 Outline
 -----------
 
 The outline is a rectangle of 8:5, long side east-west, sized for 53%
-starting utilization (synthesized cells and the eight SRAMs over the core).
+starting utilization. The core area is the synthesized cell area and the
+eight SRAMs over 0.53. With the layout_4 netlist that is (663,677 um2 +
+1,200,819 um2) / 0.53 = 3,517,917 um2. The die height h follows from the
+ratio and the core margins mx and my:
+
+    (1.6 h - 2 mx) (h - 2 my) = core area
+
+The height is then rounded up to whole rows and the width to whole sites.
+The outline was frozen with the netlist of commit c097df1 and is given
+below.
+
+==================== ====================== ======================================
+Item                 Value                  Derivation
+==================== ====================== ======================================
+Core                 2381.28 x 1477.98 um   4,961 sites of 0.48 um, 391 rows of
+                                            3.78 um
+Margins mx, my       10.08 um, 11.34 um     21 sites and 3 rows, which keep the
+                                            tracks (from the die origin) in step
+                                            with the rows
+Die                  2401.44 x 1500.66 um   Core and margins, aspect 1.6003
+Starting utilization 52.98%                 Layout_4 netlist (52.93% with the
+                                            netlist of c097df1)
+Final utilization    57.94%                 838,310 um2 of placed cells and the
+                                            SRAMs, against a bound of 65%
+==================== ====================== ======================================
+
+9.3 Size
+--------
+
+The planned size is 46,900 placed standard cells at 12 lanes, the count of
+layout_4 without fillers. Ties, antenna diodes, hold cells and the clock
+tree are included. The first estimate of the plan was 31,000 cells, and the
+ceiling of 62,000 in the sign-off limits is twice that estimate.
+
+The counts per RTL unit are listed below. Registers, clock gates and SRAMs
+carry their unit in their instance names. Every other cell is counted with
+the unit of the first register, clock gate or SRAM that its output reaches.
+The synthesized column comes from the synthesized netlist and the placed
+column from the final netlist of layout_4. Cells that the layout adds to
+the clock, hold and port paths are counted apart. The first estimates are
+the ones that the plan gave (run record "Lane Count from Cell Counts").
+
+============================= ============ ============ ============
+Unit                          First        Synthesized  Placed
+                              estimate
+============================= ============ ============ ============
+Lane array, 12 lanes          500 a lane   12,260       13,316
+Pass control without lanes                 7,913        8,964
+Acquisition                   3,500        4,911        5,372
+Status packer                 1,000        3,625        4,153
+History and its 5 wrappers    2,500        2,779        3,617
+Output path                                2,524        2,787
+Walsh correlator              3,000        2,320        2,641
+Rebuild store and 2 wrappers               1,022        1,423
+Packet decoder                             625          717
+Tap store and wrapper                      471          621
+Configuration registers                    448          558
+Input port                                 333          441
+Reset synchronizer                         2            3
+Clock tree                                              1,225
+Hold cells                                              807
+Ties                                       2            174
+Port buffers                                            77
+Antenna diodes                                          2
+Other                                      8            2
+Total                         31,000       39,243       46,900
+============================= ============ ============ ============
+
+The 8 other synthesized cells drive scan_out before the chains are
+stitched. The plan's estimates by unit cover 16,000 of the 31,000 cells
+(the lanes at 12), and the other units have no estimate to compare.
+
+The estimate was missed for two reasons. First, the units came out larger
+than estimated. A lane takes 1,022 synthesized cells against 500, so the
+array alone is 6,260 cells over its estimate, and the status packer and
+acquisition are 2,625 and 1,411 over. Only the Walsh correlator came out
+below its estimate. Second, the estimate counted synthesized logic, and the
+layout adds 7,657 cells to it, as follows.
+
+============================= ============ ==========================================
+Addition                      Cells        Cause
+============================= ============ ==========================================
+Timing and electrical repair  5,372        8,113 buffers and inverters added, 2,741
+                                           synthesized cells removed or replaced
+                                           (the two ties and the scan_out drivers
+                                           among them)
+Clock tree                    1,225        Register tree, SRAM clock chains and
+                                           their delay buffers (9.9)
+Hold cells                    807          521 at SRAM data, mask and address pins,
+                                           281 at scan data pins, 5 others
+Ties                          174          1,144 constant SRAM pins and other
+                                           constants, at most 8 loads a tie
+Port buffers                  77           One at every signal pin but three
+Antenna diodes                2            Router repair
+============================= ============ ==========================================
+
+Scan adds no cells, because each of the 7,505 flops is swapped one for one
+for a scan flop, but it adds about 109,000 um2 of cell area (14.5 um2 a
+flop). The 16 clock gates are part of the synthesized count.
+
+9.4 SRAM banks and channels
+---------------------------
+
 The SRAMs stand in two banks of four, west and east, each macro horizontal
 with its pin edge facing a channel. Counting from the north edge the macros
-are R0, MX, R0, MX, so the top pair faces a north channel and the bottom
-pair a south channel. The lane array stands in the centre column in two
-tiers, with its accumulators and broadcast registers placed by script in
-bit-ordered slices, one column a lane. The 28 registers that drive every
-lane column are fixed in the rows between the tiers, in the middle of the
-centre column. The floorplan script derives the outline and the channels
-from the synthesized area (run record "Lane Count from Cell Counts" lists
-the die of each lane count), and the lane placement script sets the slice
-sites.
+are R0, MX, R0, MX, so the top pair faces the north channel and the bottom
+pair the south channel. The outer macros are flush with the core edge, and
+the middle pair stands back to back around the core's middle, 15.12 um (4
+rows) apart. The banks hold the macros below, from north to south.
+
+====== ================================================================
+Bank   Macros
+====== ================================================================
+West   u_history_0, u_history_1, u_history_2, u_history_3
+East   u_taps, u_rebuild_0, u_history_4, u_rebuild_1
+====== ================================================================
+
+Each macro is 784.48 x 191.34 um and has 348 signal pins on Metal2 along
+its pin edge. The 143 pins of its BIST port and A_DLY are tied, which
+leaves 205 pins, the clock among them.
+
+The channel height is what the core height leaves after four macros and
+the middle gap:
+
+    (1477.98 - 4 x 191.34 - 15.12) / 2 = 348.75 um
+
+Nets leave each channel east-west towards the centre column on Metal3 and
+Metal5, whose tracks are 0.42 um apart, so a channel has 830 tracks on each
+layer. Fewer are usable by a long run. The via stacks from the Metal1 rails
+up to TopMetal1 take one Metal3 track and three Metal5 tracks of the nine
+in each row. Of the runs longer than 80 um in layout_4, 7 of 756 on Metal3
+and 46 of 2,514 on Metal5 use those tracks. The seven
+Metal5 logic straps that cross a channel take four tracks each. The router
+then holds back 25% of Metal3 and 10% of Metal5 (route_adjustments in the
+layout settings). The capacity of a channel mouth is derived below.
+
+======== ================== ================= ================ ============
+Layer    Tracks in 348.75   Long runs         After the        Usable
+         um                                   adjustment       tracks
+======== ================== ================= ================ ============
+Metal3   830                8 of 9: 738       x 0.75           553
+Metal5   830                6 of 9 less 28:   x 0.90           473
+                            525
+Total                                                          1,026
+======== ================== ================= ================ ============
+
+The nets that cross each channel mouth (the edge of the centre column, at x
+= 804.64 um and 1596.80 um) were counted on the routed wires of layout_4.
+The table gives them with the signal nets of the two macros that face the
+channel and the share of the channel area taken by the cells placed in it.
+
+=========== ============= =============== =============== ============ ===========
+Channel     Macros        Macro signal    Crossing        Share of     Cell area
+                          nets            (Metal3,        1,026        in the
+                                          Metal5)                      channel
+=========== ============= =============== =============== ============ ===========
+North-west  u_history_0,  230             406 (255, 151)  40%          12%
+            u_history_1
+South-west  u_history_2,  240             484 (266, 218)  47%          33%
+            u_history_3
+North-east  u_taps,       408             323 (212, 111)  31%          31%
+            u_rebuild_0
+South-east  u_history_4,  268             610 (332, 278)  59%          42%
+            u_rebuild_1
+=========== ============= =============== =============== ============ ===========
+
+The busiest channel, south-east, would need 610 / 1,026 x 348.75 = 207 um
+for its crossing nets alone. The rest of the height holds logic, chiefly
+the acquisition unit in the south-west channel and the Walsh correlator in
+the south-east one. The channel height is therefore set by the outline and
+not by the routing, which uses at most 59% of it.
+
+9.5 Lane tiers
+--------------
+
+The centre column lies between the two banks and their halos, from x =
+804.64 um to 1596.80 um (792.16 um). The lane array stands in it in two
+tiers of 50 rows (189 um), which meet at the core's middle row (row 195).
+The tiers span rows 145 to 244 (y = 559.44 um to 937.44 um), within the
+band of the middle SRAM pairs (551.43 um to 949.23 um). Each tier holds six
+lane columns of 132.03 um. The south tier takes lanes 0 to 5 from west to
+east and the north tier lanes 6 to 11 from east to west, so the chip chain
+runs as one serpentine.
+
+In each column the 22-bit accumulators and the 12-bit broadcast registers
+of I and Q stand side by side in a bit-ordered slice, with the valid bit on
+top. A slice is 35 rows high and two flops wide (at most 34.56 um). The
+slices are lifted 7 rows into their tier (rows 152 to 186 and 202 to 236),
+which leaves 15 rows of each tier and 97.47 um of each column to other
+cells. The 28 broadcast sources that drive every column are fixed in 4 rows
+of 7 (rows 193 to 196) in the middle of the centre column, between the two
+tiers. The 856 fixed registers (828 slice bits and the 28 sources) are all
+at their sites after routing.
+
+Nets between the north and south halves of the design cross the tier band
+on Metal2 and Metal4, whose tracks are 0.48 um apart. The centre column
+has 1,650 tracks on each layer. The via stacks under the 21 TopMetal1 straps
+that cross the column take five tracks each (no run longer than 40 um uses
+them), which leaves 1,545. The table gives the usable tracks and the
+busiest row of the band.
+
+======== ============ ============== ============== ============== ========
+Layer    Long runs    After the      Usable         Busiest row    Share
+                      adjustment                    (row 236)
+======== ============ ============== ============== ============== ========
+Metal2   1,545        x 0.75         1,159          572            49%
+Metal4   1,545        x 0.90         1,390          1,025          74%
+Total                                2,549          1,597          63%
+======== ============ ============== ============== ============== ========
+
+Row 236 is the top row of the north slices, where the lane array meets the
+pass control. The core's middle row carries 1,102 crossings (43%). The
+same count is at most 773 in the south channel band and 1,133 in the north
+channel band of the centre column.
+
+9.6 Halos and blockages
+-----------------------
+
+Every macro has a halo of 10.08 um in which no row is placed. The width is
+21 sites, 21 Metal2 and Metal4 tracks and 24 Metal3 and Metal5 tracks, and
+it equals the east-west core margin. Along a pin edge the halo carries the
+pin escapes that turn towards the centre column. The busiest one, at the
+inner corner of u_rebuild_0, carries 41 east-west wires (20 on Metal3, 21 on
+Metal5) of its 48 tracks. Along the inner edges of the middle pairs the
+halos carry 31 (west) and 28 (east) north-south wires at the core's middle
+row, 19 and 17 of them on Metal4 of 21 tracks.
+
+The keep-outs are listed below.
+
+================================ ================================= ======================================
+Keep-out                         Extent (um)                       Reason
+================================ ================================= ======================================
+Halo, every macro                10.08 on each side, no rows       Pin escapes and the macro grid
+Gap of each middle pair          Full bank width, y = 742.77       Four rows between two edges without
+                                 to 757.89, placement blockage     pins. The halos already remove its
+                                                                   rows, and the blockage covers it too
+East corridor                    x = 1586.72 to 1596.80, y =       A second halo width beside the east
+                                 541.35 to 959.31, placement       middle pair
+                                 blockage
+================================ ================================= ======================================
+
+The residual stage joins the header rebuild in the north-east channel and
+the tail store in the south-east channel, so its bus runs along the inner
+edge of the east middle pair. At the core's middle row the halo and the
+corridor together (20.16 um, 42 tracks a layer, with no TopMetal1 strap
+over them) carry 62 north-south wires, 25 on Metal2 and 37 on Metal4. That is 90% of their 69 usable tracks (31 on Metal2, 38 on
+Metal4). A single halo has 34 usable tracks. With it, the first layout of
+the RTL of commit 16730ce stopped at global routing with one gcell edge
+over capacity at the inner corner of u_history_4 (run record "Review
+Findings after Freeze", section 2).
+
+9.7 Pins
+--------
+
+The pins follow the data flow. The front end lies across a channel to the
+west, so fe_* enter on the west edge, and the equalizer abuts the east
+edge, where eq_* leave. Both groups are placed in the south channels on
+Metal3. The output path reads the tail store (u_rebuild_1), which faces the
+south-east channel, for the first L samples of every body, and the input
+port writes the history, four of whose five banks are on the west. The
+clock, reset and test pins are on the south edge on Metal2, under the
+centre column. No signal pin is on the north edge. The regions are set by
+the floorplan, and the pin placer puts each pin inside its region with at
+least two tracks between pins. In layout_4 the input port's registers lie
+around (881, 391) um and the output path's around (1430, 357) um.
+
+================== ========== ======== ========================== ==========================
+Pins               Edge       Layer    Region (um)                Layout_4 positions (um)
+================== ========== ======== ========================== ==========================
+fe_strobe,         west       Metal3   y = 212.76 to 541.35, the  y = 445.62 to 540.54
+fe_ctrl, fe_i,                         south-west channel less
+fe_q (26)                              the halos
+eq_strobe,         east       Metal3   y = 212.76 to 541.35, the  y = 277.62 to 364.98
+eq_ctrl, eq_i,                         south-east channel less
+eq_q (34)                              the halos
+clk_core           south      Metal2   Middle of the edge         x = 1200.48
+scan_in (8),       south      Metal2   x = 804.64 to 1596.80, the scan_in 804.96 to 811.68,
+scan_out (8),                          centre column              rst_core_n 1122.72,
+rst_core_n,                                                       test_mode 1125.60,
+test_mode, scan_en                                                scan_out 1196.64 to
+                                                                  1208.16, scan_en 1552.80
+================== ========== ======== ========================== ==========================
+
+Each region is 328.59 um long (782 Metal3 tracks) on the west and east
+edges, and the 26 and 34 pins need 22 um and 29 um of it at two tracks a
+pin. The clock sits at the middle of the south edge so that its trunk to
+the register tree and its four SRAM chains start from one point on the
+axis of the centre column (9.9).
+
+9.8 Power grid
+--------------
+
+The block grid is built from the layers below. The TopMetal1 straps span
+the die from south to north and are the block's supply pins.
+
+============ =========== ========== ==================== ============ ===============================
+Layer        Direction   Width      Pitch, each net      Count        Connects to
+============ =========== ========== ==================== ============ ===============================
+Metal1       east-west   0.44 um    7.56 um (2 rows)     196 VDD,     TopMetal1 through via stacks
+rails                                                    196 VSS
+Metal5 over  east-west   1.20 um    98.28 um (26 rows),  15 VDD,      TopMetal1 only, tying its
+logic                               offset 20.79 um      15 VSS       straps together east-west
+Metal5 over  east-west   1.80 um    12.60 um, offset     120 VDD,     The macros' Metal4 supply
+SRAMs                               5.04 um              120 VSS      pins and TopMetal1
+TopMetal1    north-south 2.20 um    75.60 um, offset     31 VDD,      Supply pins
+                                    13.60 um             32 VSS
+============ =========== ========== ==================== ============ ===============================
+
+The grid is checked below against the current and the IR budget. The
+sign-off power of layout_4 on the bench workload is 39.39 mW. At 1.2 V the
+supply current is 32.8 mA. The budget is 3% of 1.2 V, or 36.0 mV, on each
+rail.
+
+================================= ==================== ====================
+Element                           Current              Limit of its width
+================================= ==================== ====================
+TopMetal1 strap (31 VDD straps)   1.06 mA              33 mA (15 mA/um)
+Metal1 rail, per via stack        4.0 uA               0.44 mA (1 mA/um)
+================================= ==================== ====================
+
+The rail figure assumes the whole current spread evenly over the 2.32 mm2
+of core outside the SRAMs. A via stack then feeds 75.6 um of rail and one
+row height of cells. Its 18 ohm (four 5-cut arrays and a 2-cut TopVia1)
+and half a rail segment give 0.09 mV at that mean density. The drop
+measured by sign-off from the TopMetal1 pins, with ideal supplies on them,
+is 0.88 mV (0.074%) at the worst point. The chip's grid above the pins may
+therefore take up to 35.1 mV (2.926%). A chip grid that feeds the straps
+only at their north and south ends adds about 1.9 mV along them (14.3 ohm
+a strap, 1.06 mA spread along it).
+
+The grid is thus far denser than the current requires, and its cost is in
+routing tracks. The via stacks take five Metal2 and Metal4 tracks under
+each TopMetal1 strap (6% of the vertical tracks), and one Metal3 track and
+three Metal5 tracks of every row (9.4, 9.5). The Metal5 pitch is whole rows
+and each logic strap lies half a row between two rails, so that no rail's
+via stack meets a strap of the other net. Straps of 1.8 um over logic left
+the rails under them unconnected.
+
+9.9 Clock tree
+--------------
+
+The clock enters at the middle of the south edge. Two sg13g2_buf_8 beside
+the pin delay the whole register tree. The trunk then runs about 700 um
+north up the centre column to the root buffer (sg13g2_buf_16 at 1305.6,
+699.3 um), from which the register tree spreads. The eight SRAM clock pins
+are taken off the net before the tree is built and get four chains of
+their own, one per channel. A chain runs from the clock pin north up the
+centre column and then along its channel, with buffers at most 400 um
+apart, routed on Metal4 and Metal5. Its last buffer drives the two macros
+that face the channel. The parts of the tree are listed below.
+
+=============================== ====== ===========================================
+Part                            Cells  Cells used
+=============================== ====== ===========================================
+Delay ahead of the register     2      sg13g2_buf_8
+tree
+Register tree                   1,201  52 sg13g2_buf_16, 369 sg13g2_buf_8,
+                                       714 sg13g2_buf_4, 66 sg13g2_buf_2
+North SRAM chains, 2            10     sg13g2_buf_16
+South SRAM chains, 2            12     3 sg13g2_buf_16 and 3 sg13g2_buf_8
+                                       ahead of each
+Clock gates                     16     sg13g2_slgcp_1, 4,797 registers behind
+                                       them
+=============================== ====== ===========================================
+
+Every register is 8 or 9 buffers from the pin (2,067 and 5,438 registers).
+The south chains are shorter than the north ones and would clock their
+macros too early, so each has three delay buffers ahead of it.
+
+The SRAM clock pins lead the mean register arrival so that the macros'
+input hold is paid by clock lead and not by delay cells. At the slow corner
+the macro's hold on A_DIN and A_BM is 0.99 ns (Liberty, 0.11 ns clock and
+data slew). The earliest register is clocked 0.07 ns before the mean, and
+the 5% derate moves its clock 0.08 ns earlier and the SRAM clock 0.04 ns
+later. The register's clock-to-output is about 0.40 ns after the early
+derate. With the hold uncertainty (0.05 ns) and the hold margin of repair
+(0.10 ns) the lead must be at least
+
+    0.99 + 0.05 + 0.10 + 0.07 + 0.12 - 0.40 = 0.93 ns
+
+The tree aims at 0.95 ns on placement estimates, and the routed lead lies
+between 0.863 and 0.947 ns. The check on the routed tree accepts 0.75 to
+1.05 ns. A larger lead takes the same time from the register-to-SRAM setup
+paths (1.25 ns cost about 0.3 ns of setup slack in a trial, run record
+"First Layouts to Sign-off"). At the fast corner the same sum is 0.42 ns
+(hold 0.37 ns, clock-to-output 0.19 ns) against a lead of 0.343 to 0.369
+ns. The 521 hold cells at the SRAM inputs make up the difference at both
+corners.
+
+The tree figures are listed below, on placement estimates after the clock
+tree stage and on the routed tree. Arrivals are the midpoint of early and
+late, from the clk_core pin.
+
+================================= ================= ================= =================
+Figure                            Placement, slow   Routed, slow      Routed, fast
+================================= ================= ================= =================
+Mean register arrival             1.749 ns          1.642 ns          0.670 ns
+Register arrival range                              1.573 to 1.699 ns 0.633 to 0.698 ns
+Register skew                                       0.126 ns          0.065 ns
+SRAM clock pin arrival            0.770 to 0.833 ns 0.695 to 0.779 ns 0.301 to 0.327 ns
+SRAM lead on the mean             0.916 to 0.979 ns 0.863 to 0.947 ns 0.343 to 0.369 ns
+Port registers from the mean                        at most 0.064 ns  at most 0.033 ns
+================================= ================= ================= =================
+
+With the 5% derate applied, the final stage reports clock latencies from
+0.286 ns (an SRAM clock pin, fast corner) to 1.783 ns (a register, slow
+corner). The skew bound of the tree is 0.15 ns on estimates and 0.30 ns
+routed. The 147 registers on port paths are held within 0.5 ns of the mean,
+the larger of 3% of the period and 0.5 ns.
+
+9.10 Reset tree
+---------------
+
+The synchronized reset from reset_sync reaches the reset pins of the
+registers through buffers inserted by timing repair, and its derivation is
+still to be added to this subsection.
 
 10 RTL Freeze
 =============
