@@ -22,13 +22,17 @@ THREADS ?= 8
 # --------------------------------------------------------------------------
 # Synthesis reads SYNTH_DIR, SDC_FILE, THREADS and RTL_FILES from the
 # environment, layout scripts read IN, OUT and the stage's own files.
+# Layout scripts reach laypnr's own commands through PNR_COMMANDS.
 SYNTH_RUN   = $(SYNTH) tools/synth.tcl
-PNR_RUN     = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
+PNR_RUN     = PNR_COMMANDS=tools/pnr_commands.tcl $(PNR) -exit -no_init -no_splash -threads $(THREADS)
 VIEW_RUN    = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_init -no_splash
 CHECK_RUN   = $(PYTHON) flow/check_floorplan.py
 GDS_RUN     = $(LAYOUT_PYTHON) flow/gds.py
 PICTURE_RUN = $(LAYOUT_PYTHON) flow/layout_picture.py
 SIGNOFF_RUN = $(SIGNOFF) run
+
+# laypnr's commands that OpenROAD lacks must stay under tools/
+TOOL_LAYER_RUN = $(PYTHON) tools/check_tool_layer.py --tool $(PNR) --reference $(VIEWER)
 
 # --------------------------------------------------------------------------
 # Equivalence
