@@ -24,8 +24,8 @@ SOURCES := $(if $(RTL_FILES),$(RTL_FILES),$(if $(DESIGN_FILES),$(DESIGN_FILES),$
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 LAYOUT_COMMON := flow/settings.tcl flow/load.tcl $(SDC_FILES)
 
-.PHONY: all synth equiv floorplan place cts route gds netlists views check check_route picture signoff \
-	clean FORCE
+.PHONY: all synth equiv floorplan place cts route gds netlists views check check_route check_tool_layer \
+	picture signoff clean FORCE
 all: place
 
 # --------------------------------------------------------------------------
@@ -270,6 +270,10 @@ ROUTE_CHECKS = status=0; \
 
 check_route: $(FINAL_DEF)
 	@$(ROUTE_CHECKS)
+
+# Layout scripts, constraints and tests use OpenROAD's commands alone
+check_tool_layer:
+	$(TOOL_LAYER_RUN) flow constraints tests
 
 picture: $(FLOW)/placed.png $(FINAL)/$(TOP).png
 

@@ -142,7 +142,7 @@ set chain_nets {}
 foreach inst $chain_cells {
     lappend chain_nets [plain_name [[$inst findITerm X] getNet]]
 }
-set_net_routing -layers $sram_clock_layers [get_nets $chain_nets]
+keep_net_layers $sram_clock_layers [get_nets $chain_nets]
 update_estimates
 
 # --------------------------------------------------------------------------

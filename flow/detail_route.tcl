@@ -22,7 +22,7 @@ detailed_route \
 # the SRAM inputs and along the scan chains. Repair on extracted wires
 # routes its own changes. Slew gets the placement margin again, since a
 # detoured net read 3% over its limit at the slow corner without it.
-repair_routed_timing \
+repair_on_extraction \
     -setup_margin $setup_margin \
     -hold_margin  $hold_margin \
     -design_args  [list -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin] \
@@ -35,7 +35,7 @@ detailed_route -check_only -output_drc $reports/route_drc_check.rpt
 set report [open $reports/route_drc_check.rpt]
 set markers [regexp -all -line {^violation type} [read $report]]
 close $report
-set faults [check_wiring]
+set faults [count_wiring_faults]
 set antennas [check_antennas -report_file $reports/antenna_route.txt]
 puts "detail_route: $markers markers, $faults wiring faults, $antennas antenna violations"
 

@@ -5,6 +5,9 @@
 
 source flow/settings.tcl
 
+# The router's own commands, under plain names
+source $::env(PNR_COMMANDS)
+
 proc load_checkpoint {checkpoint} {
     foreach library $::slow_libs {
         read_liberty $library

@@ -21,7 +21,7 @@ report_tns
 # are then joined, up to tie_loads pins within tie_reach, which keeps the
 # 1,144 constant SRAM pins to some 150 tie cells. The joined ties are
 # dont_touch, since later repairs would else split them again.
-proc share_tie_cells {max_loads reach} {
+proc join_tie_cells {max_loads reach} {
     set block [ord::get_db_block]
     set reach [expr {round($reach * [$block getDbUnitsPerMicron])}]
     set ties [dict create]
@@ -97,7 +97,7 @@ proc share_tie_cells {max_loads reach} {
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 repair_tie_fanout
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-share_tie_cells $tie_loads $tie_reach
+join_tie_cells $tie_loads $tie_reach
 
 # --------------------------------------------------------------------------
 # Setup
