@@ -1,6 +1,6 @@
 # ==========================================================================
 # detail_route.tcl
-# Detailed route and repair on extracted wires
+# Detailed route and its checks
 # ==========================================================================
 
 source flow/corners.tcl
@@ -17,16 +17,6 @@ detailed_route \
     -top_routing_layer    $top_layer \
     -output_drc           $reports/route_drc.rpt \
     -verbose 1
-
-# Fast-corner hold reads worse on extracted wires than on the estimates, at
-# the SRAM inputs and along the scan chains. Repair on extracted wires
-# routes its own changes. Slew gets the placement margin again, since a
-# detoured net read 3% over its limit at the slow corner without it.
-repair_on_extraction \
-    -setup_margin $setup_margin \
-    -hold_margin  $hold_margin \
-    -design_args  [list -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin] \
-    -extract_args [list -ext_model_file $rc_rules]
 
 # --------------------------------------------------------------------------
 # Checks
