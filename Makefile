@@ -22,9 +22,9 @@ RTL_FILES ?=
 SOURCES := $(if $(RTL_FILES),$(RTL_FILES),$(if $(DESIGN_FILES),$(DESIGN_FILES),$(sort $(wildcard rtl/*.sv))))
 
 NETLIST := $(SYNTH_DIR)/$(TOP).v
-LAYOUT_COMMON := flow/settings.tcl flow/load.tcl $(SDC_FILES)
+LAYOUT_COMMON := flow/settings.tcl flow/load.tcl tools/pnr_commands.tcl $(SDC_FILES)
 
-.PHONY: all synth equiv floorplan place cts route gds netlists views check check_route check_tool_layer \
+.PHONY: all synth equiv floorplan place cts route eco gds netlists views check check_route check_tool_layer \
 	picture signoff clean FORCE
 all: place
 
@@ -183,11 +183,23 @@ $(FLOW)/10_detail_route.odb: $(STAMPS)/detail_route.sha
 		$(PNR_RUN) flow/detail_route.tcl)
 	@grep "^detail_route:" $(LOGS)/10_detail_route.log
 
-$(STAMPS)/final.sha: $(FLOW)/10_detail_route.odb flow/final.tcl $(LAYOUT_CORNERS) FORCE
+# Repair on extracted wires. Only the nets of new and resized cells are
+# routed again.
+eco: $(FLOW)/10_1_eco.odb
+
+$(STAMPS)/eco.sha: $(FLOW)/10_detail_route.odb flow/eco.tcl $(LAYOUT_CORNERS) FORCE
+	$(call stamp)
+
+$(FLOW)/10_1_eco.odb: $(STAMPS)/eco.sha
+	$(call stage,10_1_eco,IN=$(FLOW)/10_detail_route.odb SDC_FILE=$(SDC_FILE) OUT=$@ REPORTS=$(REPORTS) \
+		WORK=$(FLOW)/eco $(PNR_RUN) flow/eco.tcl)
+	@grep "^eco:" $(LOGS)/10_1_eco.log
+
+$(STAMPS)/final.sha: $(FLOW)/10_1_eco.odb flow/final.tcl $(LAYOUT_CORNERS) FORCE
 	$(call stamp)
 
 $(FINAL_DEF): $(STAMPS)/final.sha
-	$(call stage,11_final,IN=$(FLOW)/10_detail_route.odb SDC_FILE=$(SDC_FILE) FINAL=$(FINAL) REPORTS=$(REPORTS) \
+	$(call stage,11_final,IN=$(FLOW)/10_1_eco.odb SDC_FILE=$(SDC_FILE) FINAL=$(FINAL) REPORTS=$(REPORTS) \
 		$(PNR_RUN) flow/final.tcl)
 	@cat $(REPORTS)/final_timing.txt
 
@@ -204,7 +216,7 @@ $(GDS): $(FINAL_DEF) flow/gds.py flow/settings.tcl
 
 # Netlists of the stages that change the design after scan stitching
 NETLISTS := $(addprefix $(FLOW)/,$(addsuffix .v,5_2_scan_stitch 5_3_global_place 6_repair 8_cts \
-	9_global_route 10_detail_route))
+	9_global_route 10_detail_route 10_1_eco))
 
 netlists: $(NETLISTS)
 
