@@ -3,11 +3,6 @@
 # laypnr's own commands under plain names for the flow
 # ==========================================================================
 
-# Repair on extracted wires, routing its own changes
-proc repair_on_extraction {args} {
-    repair_routed_timing {*}$args
-}
-
 # Opens, dead ends and rings by metal alone, as a fault count
 proc count_wiring_faults {} {
     check_wiring
