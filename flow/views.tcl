@@ -5,7 +5,8 @@
 # One corner a session, since a session with several gives the fast model
 # the slow clock-to-output. A timing model is written from an SDC without
 # set_driving_cell, which would count the clock port's driver into every
-# arc. The SDC of the block is written from the full one.
+# arc. The SDC of the block is written from the full one, in the mode that
+# SIGNOFF_MODE names.
 
 source flow/settings.tcl
 
@@ -14,9 +15,12 @@ foreach library [set ${corner}_libs] {
     read_liberty $library
 }
 read_db $::env(IN)
+
+# Parasitics ahead of the constraints, as in sign-off, so that the port
+# budgets take their reference register from extracted delays
+read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-read_spef $::env(SPEF)
 
 if {[info exists ::env(LIBERTY)]} {
     write_timing_model -library_name ${top_name}_$corner -cell_name $top_name $::env(LIBERTY)
