@@ -85,6 +85,20 @@ workload = "test=workload"
 extra_rules = false
 
 # --------------------------------------------------------------------------
+# Committed views
+# --------------------------------------------------------------------------
+# make release_views copies them from build/views with a header line of its
+# own in place of the router's.
+
+[[rebuilt]]
+committed = "views/facade_fsd.lef"
+built     = "build/views/facade_fsd.lef"
+
+[[rebuilt]]
+committed = "views/facade_fsd_*.lib"
+built     = "build/views/facade_fsd_*.lib"
+
+# --------------------------------------------------------------------------
 # Frozen outline
 # --------------------------------------------------------------------------
 # The outline is fixed at RTL freeze: 2401.44 x 1500.66 um, 8:5.
