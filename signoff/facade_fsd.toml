@@ -99,6 +99,37 @@ committed = "views/facade_fsd_*.lib"
 built     = "build/views/facade_fsd_*.lib"
 
 # --------------------------------------------------------------------------
+# Faults of the own checks
+# --------------------------------------------------------------------------
+# Each one plants a bad input that the check of its command must catch
+
+[[fault]]
+name    = "scan_input_tied_low"
+build   = "python3 tests/faults/break_scan_chain.py"
+command = "NETLIST=build/flow/final/facade_fsd.v tests/scan_shift/run.sh"
+says    = "FAIL chain 3"
+
+[[fault]]
+name    = "strobe_high_in_reset"
+patch   = "tests/faults/reset_strobe_high.patch"
+command = "tests/reset_check/run.sh"
+says    = "eq_strobe 1 in reset"
+
+# The layout is not made again, only checked
+[[fault]]
+name    = "lane_register_moved"
+build   = "bash tests/faults/move_lane_register.sh"
+command = "make -o build/flow/final/facade_fsd.def check_route THREADS=4"
+says    = "FAIL  every slice and broadcast source register at its site"
+
+[[fault]]
+name    = "slow_view_as_fast"
+build   = "cp build/views/facade_fsd_slow.lib build/views/facade_fsd_fast.lib"
+command = "tests/view_check/run.sh"
+says    = "view_check: FAIL fast"
+release = true
+
+# --------------------------------------------------------------------------
 # Frozen outline
 # --------------------------------------------------------------------------
 # The outline is fixed at RTL freeze: 2401.44 x 1500.66 um, 8:5.
