@@ -24,7 +24,7 @@ SOURCES := $(if $(RTL_FILES),$(RTL_FILES),$(if $(DESIGN_FILES),$(DESIGN_FILES),$
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 LAYOUT_COMMON := flow/settings.tcl flow/load.tcl $(SDC_FILES)
 
-.PHONY: all synth equiv floorplan place cts route gds netlists views check check_route picture signoff \
+.PHONY: all synth equiv floorplan place cts route gds netlists views check check_route reset_report picture signoff \
 	clean FORCE
 all: place
 
@@ -130,11 +130,18 @@ $(FLOW)/5_3_global_place.odb: $(STAMPS)/global_place.sha
 	$(call stage,5_3_global_place,IN=$(FLOW)/5_2_scan_stitch.odb SDC_FILE=$(SDC_FILE) OUT=$@ PASS=timed \
 		$(PNR_RUN) flow/global_place.tcl)
 
-$(STAMPS)/repair.sha: $(FLOW)/5_3_global_place.odb flow/repair.tcl $(LAYOUT_COMMON) FORCE
+$(STAMPS)/reset_tree.sha: $(FLOW)/5_3_global_place.odb flow/reset_tree.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp)
+
+$(FLOW)/5_4_reset_tree.odb: $(STAMPS)/reset_tree.sha
+	$(call stage,5_4_reset_tree,IN=$(FLOW)/5_3_global_place.odb SDC_FILE=$(SDC_FILE) OUT=$@ $(PNR_RUN) flow/reset_tree.tcl)
+	@grep "^reset_tree:" $(LOGS)/5_4_reset_tree.log
+
+$(STAMPS)/repair.sha: $(FLOW)/5_4_reset_tree.odb flow/repair.tcl $(LAYOUT_COMMON) FORCE
 	$(call stamp)
 
 $(FLOW)/6_repair.odb: $(STAMPS)/repair.sha
-	$(call stage,6_repair,IN=$(FLOW)/5_3_global_place.odb SDC_FILE=$(SDC_FILE) OUT=$@ $(PNR_RUN) flow/repair.tcl)
+	$(call stage,6_repair,IN=$(FLOW)/5_4_reset_tree.odb SDC_FILE=$(SDC_FILE) OUT=$@ $(PNR_RUN) flow/repair.tcl)
 
 $(STAMPS)/detail_place.sha: $(FLOW)/6_repair.odb flow/detail_place.tcl $(LAYOUT_COMMON) FORCE
 	$(call stamp)
@@ -203,7 +210,7 @@ $(GDS): $(FINAL_DEF) flow/gds.py flow/settings.tcl
 	@grep "^gds:" $(LOGS)/12_gds.log
 
 # Netlists of the stages that change the design after scan stitching
-NETLISTS := $(addprefix $(FLOW)/,$(addsuffix .v,5_2_scan_stitch 5_3_global_place 6_repair 8_cts \
+NETLISTS := $(addprefix $(FLOW)/,$(addsuffix .v,5_2_scan_stitch 5_3_global_place 5_4_reset_tree 6_repair 8_cts \
 	9_global_route 10_detail_route))
 
 netlists: $(NETLISTS)
@@ -270,6 +277,16 @@ ROUTE_CHECKS = status=0; \
 
 check_route: $(FINAL_DEF)
 	@$(ROUTE_CHECKS)
+
+# Reset tree on extracted wires, functional and through the test bypass
+reset_report: $(FINAL_DEF) flow/reset_report.tcl
+	@rm -f $(REPORTS)/reset_tree.txt
+	@for mode in func capture; do \
+		SIGNOFF_MODE=$$mode FINAL=$(FINAL) SDC_FILE=$(SDC_FILE) REPORT=$(REPORTS)/reset_tree.txt \
+			$(PNR_RUN) flow/reset_report.tcl > $(LOGS)/reset_report_$$mode.log 2>&1 || \
+			{ tail -5 $(LOGS)/reset_report_$$mode.log; exit 1; }; \
+	done
+	@cat $(REPORTS)/reset_tree.txt
 
 picture: $(FLOW)/placed.png $(FINAL)/$(TOP).png
 

@@ -153,6 +153,20 @@ set port_skew_share         0.03
 set port_skew_least         0.50
 
 # --------------------------------------------------------------------------
+# Reset tree
+# --------------------------------------------------------------------------
+# A tree buffer takes the smallest cell whose input capacitance times the
+# effort covers its load. An effort of 32, with buf_2 leaves, left two gcell
+# edges over capacity at the east bank's inner corner.
+set reset_port              rst_core_n
+set reset_test_port         test_mode
+set reset_sync_prefix       u_reset_sync.
+set reset_buffer_pattern    sg13g2_buf_*
+set reset_tree_cells        {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set reset_tree_fanout       8
+set reset_tree_effort       20
+
+# --------------------------------------------------------------------------
 # Routing
 # --------------------------------------------------------------------------
 set signal_layers           Metal2-Metal5
