@@ -12,3 +12,8 @@ proc count_wiring_faults {} {
 proc keep_net_layers {layers nets} {
     set_net_routing -layers $layers $nets
 }
+
+# Signal wire capacitance of the current corner in farads per metre
+proc signal_wire_capacitance {} {
+    rsz::wire_signal_capacitance [sta::cmd_corner]
+}
