@@ -240,7 +240,7 @@ set levels 0
 for {set count [llength $loads]} {$count > $reset_tree_fanout} {set count [expr {($count + $reset_tree_fanout - 1) / $reset_tree_fanout}]} {
     incr levels
 }
-set wire_capacitance [expr {[rsz::wire_signal_capacitance [sta::cmd_corner]] * 1e6}]
+set wire_capacitance [expr {[signal_wire_capacitance] * 1e6}]
 set tree_cells {}
 set tree_nets [list $root_net]
 set summary {}
