@@ -917,9 +917,54 @@ the larger of 3% of the period and 0.5 ns.
 9.10 Reset tree
 ---------------
 
-The synchronized reset from reset_sync reaches the reset pins of the
-registers through buffers inserted by timing repair, and its derivation is
-still to be added to this subsection.
+The figures of this subsection come from the run record "Planned Reset
+Tree" and are measured on extracted wires.
+
+The reset tree is rooted at the bypass mux behind the synchronizer's second
+stage. The mux passes stage_2 in operation and rst_core_n while test_mode
+is 1. It stands beside the synchronizer at (934.6, 247.6) um, 250 um from
+the south edge where rst_core_n enters, and drives only a trunk buffer next
+to it. The tree is built after global placement. The sinks are split by
+recursive bisection into groups of at most 8, which is the fanout limit,
+and one buffer is placed at each group's centroid. The same split is then
+applied to the buffers. Each buffer takes the smallest cell from buf_2 to
+buf_16 whose input capacitance times 20 covers its pins plus the wire
+estimate (rectilinear spanning tree at 0.173 fF/um). The tree is
+dont_touch, so repair leaves it as built.
+
+The 1,739 RESET_B pins give ceil(1739 / 8) = 218 leaves, then 28, then 4
+buffers and the trunk. Every sink is therefore four buffers from the root.
+The levels are given below, with routed wire lengths.
+
+======== ======= ============================== ======== ============ ==========
+Level    Buffers Cells                          Fanout   Wire, total  Wire, max
+======== ======= ============================== ======== ============ ==========
+Trunk    1       buf_16                         4        1,529 um     1,529 um
+1        4       buf_16                         7        4,693 um     1,881 um
+2        28      24 buf_8, 3 buf_16, 1 buf_4    7 to 8   11,303 um    1,194 um
+Leaves   218     190 buf_4, 27 buf_8, 1 buf_16  7 to 8   28,556 um    810 um
+======== ======= ============================== ======== ============ ==========
+
+The tree holds 251 buffers of 4,384 um2 and 46.1 mm of wire. Insertion
+delay is measured from the mux output to each RESET_B pin on late rising
+arrivals. At the slow corner the latest reset arrival is 3.263 ns: launch
+clock latency 1.662 ns, clock to Q 0.356 ns, mux 0.243 ns and tree
+1.002 ns. The required time is 9.744 ns (period 8.70 ns, capture latency
+1.483 ns, uncertainty 0.26 ns, pessimism removal 0.055 ns, recovery time
+0.235 ns), which leaves a recovery slack of 6.481 ns. The figures at both
+corners are given below.
+
+====================================== ==================== ====================
+Figure                                 Slow (1.08 V, 125 C) Fast (1.32 V, -40 C)
+====================================== ==================== ====================
+Insertion delay                        0.779 to 1.003 ns    0.308 to 0.421 ns
+Recovery slack                         6.481 ns             7.644 ns
+Removal slack                          1.226 ns             0.442 ns
+Bypass slack, capture mode (20 ns)     18.346 ns            19.320 ns
+====================================== ==================== ====================
+
+Sign-off gives a removal slack of 1.248 ns at the slow corner and
+0.472 ns at the fast corner.
 
 10 RTL Freeze
 =============
