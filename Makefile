@@ -329,14 +329,16 @@ check_tool_layer:
 	$(TOOL_LAYER_RUN) flow constraints tests
 
 # Reset tree on extracted wires, functional and through the test bypass
-reset_report: $(FINAL_DEF) flow/reset_report.tcl
-	@rm -f $(REPORTS)/reset_tree.txt
-	@for mode in func capture; do \
+RESET_REPORT = rm -f $(REPORTS)/reset_tree.txt; \
+	for mode in func capture; do \
 		SIGNOFF_MODE=$$mode FINAL=$(FINAL) SDC_FILE=$(SDC_FILE) REPORT=$(REPORTS)/reset_tree.txt \
 			$(PNR_RUN) flow/reset_report.tcl > $(LOGS)/reset_report_$$mode.log 2>&1 || \
 			{ tail -5 $(LOGS)/reset_report_$$mode.log; exit 1; }; \
-	done
-	@cat $(REPORTS)/reset_tree.txt
+	done; \
+	cat $(REPORTS)/reset_tree.txt
+
+reset_report: $(FINAL_DEF) flow/reset_report.tcl
+	@$(RESET_REPORT)
 
 picture: $(FLOW)/placed.png $(FINAL)/$(TOP).png
 
@@ -352,13 +354,18 @@ $(FINAL)/$(TOP).png: $(FINAL_DEF) flow/layout_picture.py
 # Every step runs, and the target fails afterwards if any of them failed.
 # The recipe holds no call of make, since make -n runs any line that has
 # one, and would start the whole sign-off run.
+# Extra arguments of the sign-off run, such as --release
+SIGNOFF_ARGS ?=
+
 signoff: gds views netlists $(FINAL)/$(TOP).png
 	@failed=0; \
-	$(SIGNOFF_RUN) signoff/$(TOP).toml -j $(THREADS) || failed=$$((failed + 1)); \
+	$(SIGNOFF_RUN) signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) || failed=$$((failed + 1)); \
 	NETLIST=$(FINAL)/$(TOP).v tests/scan_shift/run.sh || failed=$$((failed + 1)); \
 	tests/reset_check/run.sh || failed=$$((failed + 1)); \
 	( $(ROUTE_CHECKS) ) || failed=$$((failed + 1)); \
-	echo "signoff: $$failed of 4 steps failed"; \
+	( $(RESET_REPORT) ) || failed=$$((failed + 1)); \
+	tests/view_check/run.sh || failed=$$((failed + 1)); \
+	echo "signoff: $$failed of 6 steps failed"; \
 	[ $$failed -eq 0 ]
 
 clean:
