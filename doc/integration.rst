@@ -234,8 +234,29 @@ facade_fsd_fast.lib      Timing model at 1.32 V, -40 C
 facade_fsd.v             Scan-inserted netlist
 facade_fsd_slow.spef     Parasitics, maximum RC
 facade_fsd_fast.spef     Parasitics, minimum RC
-facade_fsd.sdc           Constraints of the func mode
+facade_fsd_func.sdc      Constraints of the func mode
+facade_fsd_capture.sdc   Constraints of the capture mode
+facade_fsd_shift.sdc     Constraints of the shift mode
 ======================== ===============================================
+
+The setup and hold arcs of the Liberty views carry the 5% derates of
+section 6. The clock-to-output arcs are at nominal delay, so the chip's
+timing must apply 5% cell and net derates to them. The port budgets of
+section 6 count from the clock arrival at a reference register inside the
+macro, which is not part of the views. Its arrivals are given below from
+the clock edge at the input of the sg13g2_buf_8 that drives clk_core. Input
+delays add the late arrival for setup and the early one for hold, and
+output delays subtract them.
+
+======== ============= ============
+Corner   Early (ns)    Late (ns)
+======== ============= ============
+Slow     1.5455        1.7082
+Fast     0.6289        0.6951
+======== ============= ============
+
+Timed this way, the views give the block's port slack within 12 ps at both
+corners (run record "Black-Box Timing of the Views", section 2).
 
 11 Known Weaknesses
 ===================
