@@ -14,6 +14,7 @@ OUTPUT_LAG       = 4
 PACKET_GAP_LIMIT = 64
 SEARCH_WINDOW    = 64
 SEARCH_PERIOD    = 48
+PRECURSOR_RANGE  = 16
 SI_FIRST         = 4
 SI_LENGTH        = 32
 SI_DELAY         = 37
@@ -256,6 +257,7 @@ class HeaderResult:
         self.peak_lag = 0
         self.peak_magnitude = 0
         self.pass_kept = []
+        self.shift = 0
         self.saturated_taps = 0
         self.saturated_rebuild = 0
 
@@ -310,6 +312,14 @@ def run_passes(mode, samples_i, samples_q, passes, tap_threshold, lanes,
     result.taps_i = taps_i
     result.taps_q = taps_q
     result.kept = [int(lag) for lag in kept]
+
+    # A kept lag in the last PRECURSOR_RANGE lags of a cyclic window is a
+    # path ahead of the header start, wrapped by the cyclic correlation.
+    if mode.cyclic:
+        early = [lag for lag in result.kept if lag >= mode.nc - PRECURSOR_RANGE]
+        if early:
+            result.shift = mode.nc - early[0]
+
     result.tail_i = build_i[length:length + window].copy()
     result.tail_q = build_q[length:length + window].copy()
     if result.kept:
@@ -598,6 +608,13 @@ class FsdModel:
         frame = self.frame
         mode = MODES[frame.mode]
         self.decided += 1
+
+        # A pre-cursor means the lock landed on a later path. The frame is
+        # dropped and the next header is expected at the first path's start.
+        if frame.result.kept and frame.result.shift:
+            frame.outcome = "realigned"
+            self.frame = None
+            return frame.header + mode.frame - frame.result.shift
         if frame.result.kept:
             frame.outcome = "kept"
             self.tap_valid[frame.half] = True
@@ -633,7 +650,9 @@ class FsdModel:
         search = self.search
         if search is not None:
             if search["mode"] == PN595:
-                if k == search["lock"]:
+                if k == search["look_back"]:
+                    self._look_back()
+                elif k == search["lock"]:
                     return self._lock(k, PN595, search["header"],
                                       search["magnitude"])
                 return None
@@ -667,6 +686,13 @@ class FsdModel:
             self._lane_search(k)
         return None
 
+    def _candidate(self, candidate):
+        mode = MODES[PN595]
+        stop = candidate + mode.nc
+        value_i = normalize(mode, int(self.epoch["i"][candidate:stop] @ mode.chips))
+        value_q = normalize(mode, int(self.epoch["q"][candidate:stop] @ mode.chips))
+        return abs(value_i) + abs(value_q)
+
     def _lane_search(self, k):
         mode = MODES[PN595]
         first = k - (mode.nc - 1) - (self.lanes - 1)
@@ -676,16 +702,29 @@ class FsdModel:
             candidate = first + lane
             if candidate < 0:
                 continue
-            stop = candidate + mode.nc
-            value_i = normalize(mode, int(self.epoch["i"][candidate:stop] @ mode.chips))
-            value_q = normalize(mode, int(self.epoch["q"][candidate:stop] @ mode.chips))
-            magnitude = abs(value_i) + abs(value_q)
+            magnitude = self._candidate(candidate)
             if magnitude > best:
                 best = magnitude
                 best_header = candidate
         if best_header is not None and best >= self.working["search_threshold"]:
-            self.search = {"mode": PN595, "lock": k + SEARCH_PERIOD,
+            self.search = {"mode": PN595, "look_back": k + SEARCH_PERIOD,
+                           "lock": k + 2 * SEARCH_PERIOD,
                            "header": best_header, "magnitude": best}
+
+    # The largest candidate can be a post-echo of a path up to LANES samples
+    # earlier, so the block locks on the earliest candidate ahead of it that
+    # also passes the threshold.
+    def _look_back(self):
+        search = self.search
+        chosen = search["header"]
+        for candidate in range(chosen - self.lanes, chosen):
+            if candidate < 0:
+                continue
+            magnitude = self._candidate(candidate)
+            if magnitude >= self.working["search_threshold"]:
+                search["header"] = candidate
+                search["magnitude"] = magnitude
+                return
 
     def _lock(self, k, code, header, metric):
         self.out.locks.append({"sample": k, "mode": MODES[code].name,

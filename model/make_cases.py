@@ -226,14 +226,28 @@ def acquisition_threshold(part_i, part_q, targets):
     return pick_threshold(threshold_range(part_i, part_q, targets))
 
 
-def search_lock_point(header, lanes=DESIGN_LANES):
+def search_point(header, lanes=DESIGN_LANES):
     nc = MODES[PN595].nc
     strobe = header + nc - 1
     while strobe % SEARCH_PERIOD != SEARCH_PERIOD - 1:
         strobe += 1
     if strobe - (nc - 1) - (lanes - 1) > header:
         raise ValueError("header %d falls between two lane searches" % header)
-    return strobe + SEARCH_PERIOD
+    return strobe
+
+
+# The look-back sweep runs one search period after the sweep that finds the
+# header, and the lock follows one period later.
+def search_lock_point(header, lanes=DESIGN_LANES):
+    return search_point(header, lanes) + 2 * SEARCH_PERIOD
+
+
+def acquired_header(part_i, part_q, code, threshold):
+    mode = MODES[code]
+    metric = acquisition_metric(part_i, part_q, mode.nc, mode.length - mode.nc)
+    first = int(np.flatnonzero(metric[mode.length - 1:] >= threshold)[0]) + mode.length - 1
+    peak = first + int(np.argmax(metric[first:first + 64]))
+    return peak - mode.length + 1
 
 
 def lock_point(part_i, part_q, code, threshold):
@@ -685,7 +699,7 @@ def full_lanes_case(name, code, seed):
     signal = Transmission(seed)
     lags = np.linspace(0, mode.window - 12, 14).astype(int)
     # The cyclic modes take weaker paths, which keep the acquisition peak on
-    # the header start (review finding R17).
+    # the header start, so the first frame is kept and not realigned.
     top, step = (0.08, 0.002) if mode.cyclic else (0.34, 0.012)
     gains = [1.0] + [top - step * index for index in range(13)]
     channel = [path(int(lag), gain, 37.0 * index) for index, (lag, gain) in enumerate(zip(lags, gains))]
@@ -838,9 +852,9 @@ def case_unlocked_search():
     stimulus = case.stimulus
     stimulus.words(write_packet(0, values), 0)
     stimulus.samples(part_i, part_q, 15, first_cycle=8)
-    failed = search_lock_point(head_start) - SEARCH_PERIOD
+    failed = search_point(head_start)
     lock = search_lock_point(second)
-    search = lock - SEARCH_PERIOD
+    search = search_point(second)
     stimulus.words(write_packet(4, [search_threshold]), stimulus.after(search - 1, 2))
     case.registers.append(("after sample %d" % (search - 1),
                            ["SEARCH_THRESHOLD %d" % search_threshold]))
@@ -856,6 +870,86 @@ def case_unlocked_search():
     return case
 
 
+def multipath_case(name, code, lag, gain, degrees, seed, head_start=100):
+    mode = MODES[code]
+    if mode.cyclic:
+        summary = ("Forced %s through a first path and a post-echo of gain %.1f at "
+                   "lag %d, which moves the acquisition peak past the first path's "
+                   "header start. The first decision sees the first path as a "
+                   "pre-cursor, drops its frame and expects the next header at the "
+                   "first path's start." % (mode.name, gain, lag))
+    else:
+        summary = ("Forced PN595 through a first path and a post-echo of gain %.1f "
+                   "at lag %d. The lane search finds the echo, and the look-back "
+                   "sweep one period later finds the first path ahead of it."
+                   % (gain, lag))
+    case = Case(name, summary)
+    signal = Transmission(seed)
+    channel = [path(0, 1.0), path(lag, gain, degrees)]
+    signal.filler(head_start, channel)
+    frames = 3 if mode.cyclic else 2
+    for _ in range(frames):
+        signal.frame(code, channel)
+    first = head_start + mode.frame if mode.cyclic else head_start
+    count = first + mode.length + mode.window + OUTPUT_DELAY + 40
+    part_i, part_q = signal.receive(10.0, count)
+    if mode.cyclic:
+        acq_threshold = acquisition_threshold(part_i, part_q, [(code, head_start)])
+        locked = acquired_header(part_i, part_q, code, acq_threshold)
+        if not 3 <= locked - head_start <= 9:
+            raise SystemExit("%s: acquisition peak %d samples after the header start, "
+                             "not 3 to 9" % (name, locked - head_start))
+    else:
+        acq_threshold = 2048
+        locked = head_start
+        search = search_point(head_start + lag)
+        case.expect_lock_sample = search + 2 * SEARCH_PERIOD
+    values = register_values(code, 3, 2500, acq_threshold, 6000)
+    case.registers.append(("before sample 0", values))
+
+    stimulus = case.stimulus
+    stimulus.words(write_packet(0, values), 0)
+    stimulus.samples(part_i, part_q, 15, first_cycle=8)
+    taps = {0: 16 * 512.0 * (1 + 1j), lag: 16 * 512.0 * (1 + 1j) * channel[1][1]}
+    if mode.cyclic:
+        case.notes.append("The search peaks %d samples after header %d, and the block "
+                          "locks on %d. Frame %d is realigned without a descriptor, "
+                          "and frame %d must be kept with taps at lags 0 and %d."
+                          % (locked - head_start, head_start, locked, locked, first, lag))
+        case.expect_outcomes = [(locked, "realigned"), (first, "kept")]
+    else:
+        sweep = search - (mode.nc - 1) - (DESIGN_LANES - 1)
+        magnitudes = []
+        for candidate in range(sweep, sweep + DESIGN_LANES):
+            window_i = part_i[candidate:candidate + mode.nc]
+            window_q = part_q[candidate:candidate + mode.nc]
+            magnitudes.append(abs(normalize(mode, int(window_i @ mode.chips)))
+                              + abs(normalize(mode, int(window_q @ mode.chips))))
+        if sweep + int(np.argmax(magnitudes)) != head_start + lag:
+            raise SystemExit("%s: the lane search at sample %d does not find the echo"
+                             % (name, search))
+        if sweep > head_start:
+            where = "covers the echo but not the first path"
+        else:
+            where = "covers both paths and finds the echo the larger"
+        case.notes.append("The lane search at sample %d %s. The block must lock on "
+                          "header %d at sample %d and keep taps at lags 0 and %d."
+                          % (search, where, head_start, case.expect_lock_sample, lag))
+        case.expect_outcomes = [(first, "kept")]
+    case.notes.append("The channel taps are I %d Q %d at lag 0 and I %d Q %d at lag %d, "
+                      "and the kept taps must lie within 5%% of them. Frame %d must "
+                      "send every body sample from %d on, and its first %d must differ "
+                      "from 16 times the input less the channel's header tail by at "
+                      "most 10%% of the header amplitude."
+                      % (round(taps[0].real), round(taps[0].imag),
+                         round(taps[lag].real), round(taps[lag].imag), lag,
+                         first, first + mode.length, mode.window))
+    case.expect_locks = [(code, locked)]
+    case.expect_multipath = (head_start, first, channel, taps, 0.05, 0.10)
+    case.checks.append("multipath")
+    return case
+
+
 PHASES = {
     "long_echo_945":   lambda: long_echo_case("long_echo_945", PN945, 400, 135.0, 23),
     "long_echo_420":   lambda: long_echo_case("long_echo_420", PN420, 160, -70.0, 24),
@@ -865,6 +959,12 @@ PHASES = {
     "full_lanes_420":  lambda: full_lanes_case("full_lanes_420", PN420, 27),
     "full_lanes_595":  lambda: full_lanes_case("full_lanes_595", PN595, 28),
     "full_lanes_945":  lambda: full_lanes_case("full_lanes_945", PN945, 29),
+    "multipath_420":   lambda: multipath_case("multipath_420", PN420, 9, 1.4, 30.0, 43),
+    "multipath_420_3": lambda: multipath_case("multipath_420_3", PN420, 3, 1.0, -50.0, 47),
+    "multipath_945":   lambda: multipath_case("multipath_945", PN945, 6, 1.2, 75.0, 54),
+    "multipath_595":   lambda: multipath_case("multipath_595", PN595, 5, 1.2, 0.0, 44, 642),
+    "multipath_595_edge": lambda: multipath_case("multipath_595_edge", PN595, 7, 0.7, 30.0,
+                                                 45, 639),
     "unlocked_write":  case_unlocked_write,
     "unlocked_search": case_unlocked_search,
 }
@@ -921,10 +1021,14 @@ CASES = {
         "echoes of gain 0.4 past the reach of the earlier windows (PN945 at "
         "lag 400, PN420 at lag 160, PN595 at lag 400, and PN595 again with "
         "samples every 60 cycles so that residual tail reads meet the output "
-        "path's), a TAP_THRESHOLD just above a weak tap, and fourteen paths in "
-        "each mode so that every lane builds a kept tap.",
+        "path's), a TAP_THRESHOLD just above a weak tap, fourteen paths in "
+        "each mode so that every lane builds a kept tap, and post-echoes at "
+        "lags 3 to 9 that move the lock past the first path's header start "
+        "in each mode.",
         ["long_echo_945", "long_echo_420", "long_echo_595", "tail_stall",
-         "threshold_edge", "full_lanes_420", "full_lanes_595", "full_lanes_945"]),
+         "threshold_edge", "full_lanes_420", "full_lanes_595", "full_lanes_945",
+         "multipath_420", "multipath_420_3", "multipath_945", "multipath_595",
+         "multipath_595_edge"]),
     "unlocked":        lambda: phased_case(
         "unlocked",
         "Register writes while unlocked take effect at the next strobe: "
@@ -1054,6 +1158,8 @@ def check_case(case, result, samples, lanes):
         if not first <= header < first + lanes or magnitude < threshold:
             problems.append("search at sample %d would not lock on header %d "
                             "with a threshold of %d" % (search, header, threshold))
+    if "multipath" in case.checks:
+        problems.extend(check_multipath(case, result, samples))
     if "overlap" in case.checks:
         kept = [frame for frame in frames if frame.outcome == "kept"]
         if len(kept) < 2 or kept[0].mode == kept[1].mode:
@@ -1064,6 +1170,74 @@ def check_case(case, result, samples, lanes):
             if second.start >= end:
                 problems.append("frame %d starts after frame %d left the delay line"
                                 % (second.header, first.header))
+    return problems
+
+
+def check_multipath(case, result, samples):
+    head_start, first, channel, taps, tap_tolerance, body_tolerance = case.expect_multipath
+    mode = MODES[case.expect_locks[0][0]]
+    problems = []
+    if hasattr(case, "expect_lock_sample") and result.locks \
+            and result.locks[0]["sample"] != case.expect_lock_sample:
+        problems.append("lock at sample %d, expected %d"
+                        % (result.locks[0]["sample"], case.expect_lock_sample))
+
+    # Frames sent must follow the first path's timing
+    kept = [frame for frame in result.headers if frame.outcome == "kept"]
+    for frame in kept:
+        late = (frame.header - head_start) % mode.frame
+        if late:
+            problems.append("frame %d kept %d samples after the first path's header start"
+                            % (frame.header, late))
+
+    # Taps at lags 0 and d
+    estimate = [frame.result for frame in kept if frame.header == first]
+    if not estimate:
+        problems.append("frame %d not kept" % first)
+    elif sorted(estimate[0].kept) != sorted(taps):
+        problems.append("frame %d keeps lags %s, expected %s"
+                        % (first, estimate[0].kept, sorted(taps)))
+    else:
+        for lag, tap in sorted(taps.items()):
+            value = int(estimate[0].taps_i[lag]) + 1j * int(estimate[0].taps_q[lag])
+            error = abs(value - tap) / abs(tap)
+            if error > tap_tolerance:
+                problems.append("tap at lag %d off by %.1f%%" % (lag, 100 * error))
+
+    # Body of the first path's frame: every sample from h + N on, and the
+    # channel's header tail removed from the first L of them. A body line
+    # names the strobe of sample k + 5,000, and a phase has no reset.
+    body = {}
+    for event, value_i, value_q in result.body:
+        index = event - OUTPUT_DELAY
+        if first <= index < first + mode.frame:
+            body[index] = (value_i, value_q)
+    start = first + mode.length
+    header = [index for index in body if index < start]
+    if header:
+        problems.append("header samples %d to %d of frame %d sent as body"
+                        % (min(header), max(header), first))
+    last = min(start + mode.window, len(samples[0]) - OUTPUT_DELAY)
+    dropped = [index for index in range(start, last) if index not in body]
+    if dropped:
+        problems.append("body samples %d to %d of frame %d not sent"
+                        % (min(dropped), max(dropped), first))
+    amplitude = 16 * 512.0 * abs(1 + 1j)
+    worst = 0.0
+    for index in range(start, start + mode.window):
+        tail = 0j
+        for delay, gain in channel:
+            position = index - first - delay
+            if 0 <= position < mode.length:
+                tail += gain * 16 * 512.0 * (1 + 1j) * mode.header[position]
+        wanted = 16 * (int(samples[0][index]) + 1j * int(samples[1][index])) - tail
+        sent = body.get(index)
+        if sent is None:
+            continue
+        worst = max(worst, abs(sent[0] + 1j * sent[1] - wanted) / amplitude)
+    if worst > body_tolerance:
+        problems.append("body of frame %d leaves %.0f%% of the header amplitude"
+                        % (first, 100 * worst))
     return problems
 
 

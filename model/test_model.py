@@ -213,6 +213,69 @@ def test_whole_case_fast_and_slow():
     assert len(fast.body) > 3000
 
 
+def precursor_shift(code, late, lag=7, gain=1.3):
+    mode = MODES[code]
+    rng = np.random.default_rng(9)
+    amplitude = 512.0
+    levels = np.array([-3.0, -1.0, 1.0, 3.0]) / np.sqrt(5.0)
+    lead = 600
+    data = (rng.choice(levels, 2 * lead) + 1j * rng.choice(levels, 2 * lead)) * amplitude
+    sent = np.concatenate([data[:lead], mode.header * (1 + 1j) * amplitude, data[lead:]])
+    received = sent.copy()
+    received[lag:] += gain * sent[:-lag]
+    segment = received[lead + late:lead + late + mode.last + 1]
+    samples_i = np.round(segment.real).astype(np.int64)
+    samples_q = np.round(segment.imag).astype(np.int64)
+    return run_passes(mode, samples_i, samples_q, 2, 2500, DESIGN_LANES)
+
+
+def test_precursor_gives_shift():
+    for code in (PN420, PN945):
+        nc = MODES[code].nc
+        for late in (1, 3, 9, 16):
+            result = precursor_shift(code, late)
+            assert nc - late in result.kept, "%s: first path not at lag %d" % (
+                MODES[code].name, nc - late)
+            assert result.shift == late, "%s: shift %d for a lock %d late" % (
+                MODES[code].name, result.shift, late)
+        assert precursor_shift(code, 0).shift == 0
+
+
+def test_echo_in_precursor_range_costs_frame():
+    mode = MODES[PN420]
+    result = precursor_shift(PN420, 0, lag=mode.nc - 10, gain=0.5)
+    assert result.shift == 10
+
+
+def multipath_phase(name):
+    import make_cases
+    case = make_cases.PHASES[name]()
+    model = FsdModel()
+    result = model.run(case.stimulus.events())
+    problems = make_cases.check_case(case, result, (model.epoch["i"], model.epoch["q"]),
+                                     DESIGN_LANES)
+    return case, result, problems
+
+
+def test_late_lock_realigned():
+    for name in ("multipath_420", "multipath_945"):
+        case, result, problems = multipath_phase(name)
+        head_start, first = case.expect_multipath[:2]
+        assert result.locks[0]["header"] > head_start, "%s: lock not late" % name
+        outcomes = [frame.outcome for frame in result.headers]
+        assert outcomes[:2] == ["realigned", "kept"], "%s: outcomes %s" % (name, outcomes)
+        assert result.headers[1].header == first
+        assert not problems, "%s: %s" % (name, "; ".join(problems))
+
+
+def test_lane_search_looks_back():
+    for name in ("multipath_595", "multipath_595_edge"):
+        case, result, problems = multipath_phase(name)
+        assert result.locks[0]["header"] == case.expect_multipath[0], "%s: lock on %d" % (
+            name, result.locks[0]["header"])
+        assert not problems, "%s: %s" % (name, "; ".join(problems))
+
+
 # --------------------------------------------------------------------------
 # Packets
 # --------------------------------------------------------------------------
