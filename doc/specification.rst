@@ -128,18 +128,19 @@ Event                           Takes effect at the strobe of sample
 =============================== ===========================================
 Register write, restart,        the first sample after the packet's check
 status request                  word
-Working set loaded (locked)     h + S(mode) - 1 for each header after
-                                the first of a lock, and the lock point
+Working set loaded (locked)     the decision on the header before h, and
+                                the lock point
 Working set loaded (unlocked)   every sample
-Passes start for header h       h + S(mode), or the lock point (3.3, 3.4)
+Passes start for header h       h + C(mode) after a kept frame, the
+                                decision after a realigned frame (3.5), or
+                                the lock point (3.3, 3.4)
 Decision on header h            h + F + C(mode) - 1
 Descriptor packets of frame h   h + N + 5,000
 SI packet of frame h            h + N + 37 + 5,000
 =============================== ===========================================
 
 C(mode) is the offset of the last correlated sample, N - 1 for PN420 and
-PN945 (419 and 944) and Nc + L - 2 for PN595 (1,025). S(mode) = C(mode)
-for every header after the first of a lock.
+PN945 (419 and 944) and Nc + L - 2 for PN595 (1,025).
 
 While the block is unlocked the working set follows the shadows at every
 strobe, so a threshold or mode select written during the search takes
@@ -171,6 +172,11 @@ lock point) with mode and h = n* - N + 1, loads the working set and starts
 the passes for h at that strobe. A restart or a change of mode_select
 during the search ends it.
 
+A post-echo at lag d as strong as the first path or stronger keeps the
+metric level or rising for d samples past the first path's peak. n*, and
+with it h, can then lie up to about d samples after the first path's header
+start. The first decision corrects this (3.5).
+
 After the block is unlocked at the strobe of sample s, by a decision, a
 restart or a mode change, the first sample that can start a search (of
 either kind) is s+1.
@@ -184,25 +190,71 @@ such a strobe it correlates candidates s + j, j = 0 .. LANES-1, with s =
 t - 594 - (LANES-1), as lane results of section 4.2 over the stored samples
 (without residual), and normalizes each to a tap e[j] (section 4.3).
 Candidates with s + j < 0 are skipped. If the largest mag(e[j]) (the
-earliest on a tie) is at least SEARCH_THRESHOLD, the block locks at the
-strobe of sample t+48 with mode PN595 and h = s + j, and loads the working
-set there. The passes for h start at the strobe of h + C(PN595) or at the
-lock point, whichever is later, because the correlation window of a late
-candidate reaches past t+48. Only one search runs at a time, so no sweep
-starts while a lock is pending. The candidate set moves by 4,375 mod 48 = 7 samples a frame
-relative to the headers, so every timing is tried within seven frames.
+earliest on a tie) is at least SEARCH_THRESHOLD, its candidate c = s + j is
+chosen.
+
+The chosen candidate can be a post-echo. It is the larger when the echo is
+stronger than the first path, and the only one when the first path lies
+just ahead of the sweep. At the next search strobe, t+48, the lane array
+therefore correlates the look-back candidates c - LANES .. c - 1 in the
+same way, skipping those below 0. The block locks at the strobe of sample
+t+96 with mode PN595 and h set to the earliest look-back candidate whose
+magnitude is at least SEARCH_THRESHOLD, or to c if there is none, and loads
+the working set there. Each sweep compares with the SEARCH_THRESHOLD of the
+working set at its own strobe. A path up to LANES samples ahead of the
+chosen candidate is found this way.
+
+The passes for h start at the strobe of h + C(PN595) or at the lock point,
+whichever is later. With 12 lanes h >= t - 617, so h + C is at least 312
+samples after the lock point and the passes always start at h + C. Only
+one search runs at a time, so no sweep starts while a lock is pending. The
+candidate set moves by 4,375 mod 48 = 7 samples a frame relative to the
+headers, so every timing is tried within seven frames.
 
 3.5 Frame tracking and lock
 ---------------------------
 
 Once locked, the next header is expected at h+F, in the same mode. The
 decision on header h is taken at h + F + C(mode) - 1, when the passes of h
-have ended (section 6). If the last pass of h kept at least one tap, the
-descriptor of h is queued for the output path, frame h's tap half is marked
-valid, the working set is loaded, and the passes of h+F start at the next
-strobe, once sample h + F + C(mode) is stored. Otherwise the block is
-unlocked from that strobe on, frame h gets no descriptor and the search
-starts again at the next sample.
+have ended (section 6). It has three outcomes, listed below.
+
+============ ================================ ================================
+Outcome      Last pass of h                   Action
+============ ================================ ================================
+Kept         at least one kept tap, none in   Descriptor of h queued, tap half
+             the pre-cursor range             of h marked valid, next header
+                                              at h+F
+Realigned    at least one kept tap in the     No descriptor, block stays
+             pre-cursor range (cyclic modes)  locked, next header at h+F-d
+Lost lock    no kept tap                      No descriptor, block unlocked
+============ ================================ ================================
+
+After a kept frame the working set is loaded at the decision, and the
+passes of h+F start at the next strobe, once sample h + F + C(mode) is
+stored. After a lost lock the block is unlocked from that strobe on and the
+search starts again at the next sample.
+
+In the cyclic modes a path d samples ahead of h appears at the wrapped lag
+Nc - d (section 4.2). The pre-cursor range is therefore the last G = 16
+lags of the window, Nc - 16 .. Nc - 1, and a kept lag l in it is read as a
+path at lag l - Nc. For a realigned frame, d = Nc minus the smallest kept
+lag in the range, so 1 <= d <= 16. Frame h gets no descriptor, because its
+body would be stripped d samples late, and its tap half stays invalid. The
+working set is loaded at the decision, the next header is expected at
+h' = h + F - d, and the passes of h' start at the decision strobe, as at a
+lock point, because every sample through h' + C(mode) is already stored.
+The decision count advances as for every decision, so h' takes the other
+half and SEQUENCE skips the realigned frame. The rule is applied at every
+decision, so the block keeps to the first path if the channel changes.
+
+The range has a cost. An echo at a lag of Nc - 16 or more (239 to 254 for
+PN420, 495 to 510 for PN945) cannot be told from a pre-cursor in the cyclic
+correlation. Its frame is realigned, and the block then tracks a header
+start Nc - l samples ahead of the first path's, with the first path at lag
+Nc - l and the echo seen in part at lag 0, so the bodies it sends start
+Nc - l samples early. Such echoes are not supported. A lock ahead of the
+first path's header start is not corrected either, because a smallest kept
+lag above 0 can also be an echo behind a first path below TAP_THRESHOLD.
 
 The decision comes one strobe before the last correlated sample of the
 next header because that sample is the peak of the next header's
@@ -257,9 +309,11 @@ overflow because the residual is limited to 12 bits and Nc is at most 595.
 The cyclic window is the last Nc samples of the header (165 to 419 and 434
 to 944), so an echo lies in it in full up to lag B (165 and 434). Above that
 lag a share of the window holds the previous body, and each pass recovers
-that share of what is left of the tap. PN595 reads positions up to N+L-2,
-and b_(p-1) there is the tail of the previous pass (section 4.4), so an echo
-that reaches past the header cancels in full.
+that share of what is left of the tap. A path d samples ahead of h, left by
+a late lock, wraps to lag Nc - d and is seen over Nc - d samples of the
+window. PN595 reads positions up to N+L-2, and b_(p-1) there is the tail of
+the previous pass (section 4.4), so an echo that reaches past the header
+cancels in full.
 
 4.3 Normalization and thresholding
 ----------------------------------
@@ -358,15 +412,17 @@ correlation. The measured lengths are given after the budget table.
 
 A pass for header h starts at the strobe of h + C(mode) at the earliest and
 must end before the header's first sample is overwritten, 5,120 samples
-after it arrived. For PN420 the next header's passes bind first. At the
-15-cycle minimum strobe spacing the cycles available are:
+after it arrived. For PN420 the next header's passes bind first. After a
+realigned frame (3.5) the passes start at the decision, h + C(mode) + d - 1,
+which is up to 15 samples later, and the cyclic rows below allow for it.
+At the 15-cycle minimum strobe spacing the cycles available are:
 
 ======= ===================================== =========
 Mode    Bound                                 Cycles
 ======= ===================================== =========
-PN420   next header, F samples                 63,000
+PN420   next header, F - 16 samples            62,760
 PN595   history, 5,120 - 1,026 samples        61,410
-PN945   history, 5,120 - 945 samples          62,625
+PN945   history, 5,120 - 945 - 15 samples     62,400
 ======= ===================================== =========
 
 The pass lengths below follow from the formulas, and PMAX is the largest
@@ -402,8 +458,8 @@ Lanes   PN420 pass   PN595 pass   PN945 pass
 ======= ============ ============ ============
 
 The decision on header h at h + F + C - 1 comes after its passes have ended in
-every mode, because F samples of at least 15 cycles exceed P passes in every
-row above.
+every mode, because F - 16 samples of at least 15 cycles exceed P passes in
+every row above.
 
 7 Memories
 ==========
@@ -527,4 +583,6 @@ The RTL changed once after the freeze, for review findings R19 to R22
 (design review, section 1): the cyclic correlation window, the decision
 point, the PN595 residual over the channel tail and the tap half flags.
 The change and its layout are recorded in run record "Review Findings after
-Freeze".
+Freeze". The realigned decision of section 3.5 and the look-back sweep of
+section 3.4 (design review, finding R17) are in the reference model and
+this specification, and the RTL follows.
