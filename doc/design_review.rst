@@ -99,7 +99,7 @@ R13  medium   Decisions taken when the passes    Every decision is taken at a na
               end depend on the cycles between   sample strobe (specification 3.2), midpass_16 give one outcome at two
               strobes, so the model cannot       the header decision at h+F+C,      spacings.
               predict when the search restarts.  after the passes of every mode.
-R14  medium   PN595: the lock point t+48 falls   Passes start at h + C or at the    Bench run pn595 (lock at 1,295,
+R14  medium   PN595: the lock point t+48 falls   Passes start at h + C or at the    Bench run pn595 (lock at 1,343,
               up to 383 samples before h + C,    lock point, whichever is later     passes at h + C).
               so the first passes would read     (specification 3.4).
               samples not yet stored.
@@ -111,12 +111,17 @@ R16  low      TAP_THRESHOLD = 0 kept zero taps,  0 acts as 1 (specification 4.3)
               which the taps packet cannot find                                     TAP_THRESHOLD 0).
               by value, so it came out shorter
               than its header.
-R17  medium   With multipath, the acquisition    None yet. The cases use channels   Open. Not covered by a run; the
-              peak can land up to 9 samples      whose lock lands on the header,    case generator stops on a lock
-              after the header start. The main   and the case generator checks it.  away from the transmitted header.
-              path then appears at a wrapped lag A fix would back h off by a few
-              near Nc and its rebuilt tail       samples and widen the window.
-              mis-strips the start of the body.
+R17  medium   With multipath, the acquisition    A cyclic decision whose last pass  Bench run estimation, phases
+              peak can land up to 9 samples      keeps a lag l in Nc-16 to Nc-1     multipath_420, multipath_420_3,
+              after the header start. The main   reads it as a path d = Nc-l ahead: multipath_945, multipath_595 and
+              path then appears at a wrapped lag no descriptor, next header at      multipath_595_edge: lock, taps at
+              near Nc and its rebuilt tail mis-  h+F-d (specification 3.5). The     lags 0 and d within 5%, every body
+              strips the start of the body. The  PN595 search adds a look-back      sample from h+N on. The RTL before
+              PN595 search locks on a post-echo  sweep of the 12 candidates ahead   the fix fails the run at the first
+              that is the larger candidate of    of the chosen one and locks at     of them. Model tests of the shift,
+              its sweep, or the only one when    t+96 on the earliest above         the realigned frame and the look-
+              the first path lies just ahead of  SEARCH_THRESHOLD (3.4). Fixed in   back.
+              it.                                the model, and the RTL follows.
 R18  low      A lost lock cannot put two modes   None needed: the mode change with  Bench runs packets (restart) and
               in the delay line, since the       frames in the delay line is        mode_change (lost lock).
               earliest relock comes after the    reached through a restart or a
