@@ -182,3 +182,75 @@ Echoes at lags above N-Nc in the cyclic modes (166 to 254 for PN420, 435 to
 510 for PN945) are still seen in part, and after P passes a share of
 ((l - N + Nc) / Nc)^P of such a tap is missing. The header length sets that
 bound.
+
+
+4 Review of the R17 change
+==========================
+
+The R17 change was worked through in the reference model with concrete
+cases before its RTL is written. The cases covered ordinary operation (one
+path, a weaker post-echo and echoes near the top of the tap window in each
+mode), relock and restart (restarts and mode changes at and after a
+realigning decision, realignments in a row and with a kept frame queued,
+and the PN595 look-back with restarts, threshold writes and candidates
+below sample 0), and the schedule budget at 12, 16, 20 and 24 lanes. The
+cases without an entry held, and the faults found are listed below.
+
+==== ======== ================================== ================================== ==================================
+ID   Severity Failing case                       Fix                                Covered by
+==== ======== ================================== ================================== ==================================
+R24  high     A false tap in the pre-cursor      Pending. Suggested: take the       Pending. Model runs of the PN420
+              range realigns a frame that was    pre-cursor test on a_P of the last channel above and of
+              locked on the first path, and the  pass, ahead of the lane limit, and multipath_420_3 at TAP_THRESHOLD
+              block then tracks a header start   accept a lag in Nc-16 to Nc-1 only 1,000.
+              up to 16 samples early until it    if its magnitude is at least
+              loses lock. PN420 with paths at    TAP_THRESHOLD and at least half
+              lags 0 and 220 (gain 0.4) and      the largest mag(a_P). In a trial
+              TAP_THRESHOLD 500: lock on 100,    of the model this rule clears R24
+              frame 4,300 keeps a tap of         to R26 and keeps the five
+              magnitude 540 (3% of the main tap) multipath phases passing.
+              at lag 249, d = 6, and every later
+              frame is tracked at 8,494 + kF.
+              Phase multipath_420_3 with
+              TAP_THRESHOLD 1,000 is realigned
+              by 13 on a false tap at lag 242
+              and tracks 4,290.
+R25  medium   Kept lags are taken in increasing  Pending. The rule of R24 reads a_P Pending. Multipath phases rerun at
+              order up to LANES, so lags below   ahead of the lane limit.           TAP_THRESHOLD 256 and 1,000.
+              Nc-16 can fill the lanes and leave
+              the first path out, and the late
+              lock of R17 stays uncorrected. At
+              TAP_THRESHOLD 256 (the reset
+              value) phases multipath_420,
+              multipath_420_3 and multipath_945
+              keep 12 lags below Nc-16 and every
+              frame is kept 9, 3 and 6 samples
+              late. multipath_420 still fails at
+              1,000.
+R26  medium   The pre-cursor range counts from h Pending. The rule of R24 keeps the Pending. Model run of the PN420
+              and not from the first path, so an frame on 98 as before the change.  channel above.
+              early lock moves an echo that      Without it, the unsupported range
+              section 3.5 calls supported into   starts 5 lags lower (234 for
+              it. With an echo the acquisition   PN420, 490 for PN945).
+              lands up to 5 samples early. PN420
+              with paths at lags 0 and 238 (gain
+              0.4): lock on 98, the echo is kept
+              at lag 240, d = 15, and the block
+              tracks 17 samples ahead of the
+              first path.
+R27  low      Section 6 leaves out the start at  Pending. Suggested: add the        Pending. Budget arithmetic, no
+              the lock point, up to 65 samples   lock-point start to the cyclic     run.
+              after h + C. PN945 then has 4,110  rows and bound them by the first
+              samples, or 61,650 cycles, and     sample the passes read, h + N -
+              three passes at 16 lanes need      Nc, which gives PN945 68,160
+              61,885 with the 5% margin, so the  cycles, and quote F - 66 in the
+              PMAX of 3 at 16 lanes breaks the   decision sentence.
+              section's rule. 12, 20 and 24
+              lanes fit. The decision sentence
+              quotes F - 16 samples where the
+              first header after a lock has F -
+              66, which still holds.
+==== ======== ================================== ================================== ==================================
+
+R24 to R26 have one cause. The pre-cursor test reads the kept set after the
+lane limit and takes any kept lag in the range, whatever its size.
