@@ -313,12 +313,17 @@ def run_passes(mode, samples_i, samples_q, passes, tap_threshold, lanes,
     result.taps_q = taps_q
     result.kept = [int(lag) for lag in kept]
 
-    # A kept lag in the last PRECURSOR_RANGE lags of a cyclic window is a
-    # path ahead of the header start, wrapped by the cyclic correlation.
+    # A lag in the last PRECURSOR_RANGE lags of a cyclic window is a path
+    # ahead of the header start, wrapped by the cyclic correlation. It is
+    # read from the last estimate ahead of the lane limit, and it must reach
+    # half the largest magnitude of the window, so that noise or a weak echo
+    # near the top of the window cannot move a lock on the first path.
     if mode.cyclic:
-        early = [lag for lag in result.kept if lag >= mode.nc - PRECURSOR_RANGE]
-        if early:
-            result.shift = mode.nc - early[0]
+        largest = int(magnitude.max())
+        for lag in range(mode.nc - PRECURSOR_RANGE, mode.nc):
+            if magnitude[lag] >= tap_threshold and 2 * int(magnitude[lag]) >= largest:
+                result.shift = mode.nc - lag
+                break
 
     result.tail_i = build_i[length:length + window].copy()
     result.tail_q = build_q[length:length + window].copy()

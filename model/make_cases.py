@@ -870,7 +870,7 @@ def case_unlocked_search():
     return case
 
 
-def multipath_case(name, code, lag, gain, degrees, seed, head_start=100):
+def multipath_case(name, code, lag, gain, degrees, seed, head_start=100, tap_threshold=2500):
     mode = MODES[code]
     if mode.cyclic:
         summary = ("Forced %s through a first path and a post-echo of gain %.1f at "
@@ -904,7 +904,7 @@ def multipath_case(name, code, lag, gain, degrees, seed, head_start=100):
         locked = head_start
         search = search_point(head_start + lag)
         case.expect_lock_sample = search + 2 * SEARCH_PERIOD
-    values = register_values(code, 3, 2500, acq_threshold, 6000)
+    values = register_values(code, 3, tap_threshold, acq_threshold, 6000)
     case.registers.append(("before sample 0", values))
 
     stimulus = case.stimulus
@@ -914,8 +914,11 @@ def multipath_case(name, code, lag, gain, degrees, seed, head_start=100):
     if mode.cyclic:
         case.notes.append("The search peaks %d samples after header %d, and the block "
                           "locks on %d. Frame %d is realigned without a descriptor, "
-                          "and frame %d must be kept with taps at lags 0 and %d."
-                          % (locked - head_start, head_start, locked, locked, first, lag))
+                          "and frame %d must be kept with taps at lags 0 and %d. "
+                          "TAP_THRESHOLD is %d, and the pre-cursor is read from the "
+                          "estimate of every lag, whether or not the lanes keep it."
+                          % (locked - head_start, head_start, locked, locked, first, lag,
+                             tap_threshold))
         case.expect_outcomes = [(locked, "realigned"), (first, "kept")]
     else:
         sweep = search - (mode.nc - 1) - (DESIGN_LANES - 1)
@@ -959,9 +962,12 @@ PHASES = {
     "full_lanes_420":  lambda: full_lanes_case("full_lanes_420", PN420, 27),
     "full_lanes_595":  lambda: full_lanes_case("full_lanes_595", PN595, 28),
     "full_lanes_945":  lambda: full_lanes_case("full_lanes_945", PN945, 29),
-    "multipath_420":   lambda: multipath_case("multipath_420", PN420, 9, 1.4, 30.0, 43),
-    "multipath_420_3": lambda: multipath_case("multipath_420_3", PN420, 3, 1.0, -50.0, 47),
-    "multipath_945":   lambda: multipath_case("multipath_945", PN945, 6, 1.2, 75.0, 54),
+    "multipath_420":   lambda: multipath_case("multipath_420", PN420, 9, 1.4, 30.0, 43,
+                                              tap_threshold=256),
+    "multipath_420_3": lambda: multipath_case("multipath_420_3", PN420, 3, 1.0, -50.0, 47,
+                                              tap_threshold=1000),
+    "multipath_945":   lambda: multipath_case("multipath_945", PN945, 6, 1.2, 75.0, 54,
+                                              tap_threshold=256),
     "multipath_595":   lambda: multipath_case("multipath_595", PN595, 5, 1.2, 0.0, 44, 642),
     "multipath_595_edge": lambda: multipath_case("multipath_595_edge", PN595, 7, 0.7, 30.0,
                                                  45, 639),
@@ -1024,7 +1030,8 @@ CASES = {
         "path's), a TAP_THRESHOLD just above a weak tap, fourteen paths in "
         "each mode so that every lane builds a kept tap, and post-echoes at "
         "lags 3 to 9 that move the lock past the first path's header start "
-        "in each mode.",
+        "in each mode, two of them at the reset TAP_THRESHOLD, where the "
+        "lanes fill before the first path's wrapped lag.",
         ["long_echo_945", "long_echo_420", "long_echo_595", "tail_stall",
          "threshold_edge", "full_lanes_420", "full_lanes_595", "full_lanes_945",
          "multipath_420", "multipath_420_3", "multipath_945", "multipath_595",

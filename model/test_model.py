@@ -213,7 +213,7 @@ def test_whole_case_fast_and_slow():
     assert len(fast.body) > 3000
 
 
-def precursor_shift(code, late, lag=7, gain=1.3):
+def precursor_shift(code, late, lag=7, gain=1.3, degrees=0.0, tap_threshold=2500):
     mode = MODES[code]
     rng = np.random.default_rng(9)
     amplitude = 512.0
@@ -222,11 +222,11 @@ def precursor_shift(code, late, lag=7, gain=1.3):
     data = (rng.choice(levels, 2 * lead) + 1j * rng.choice(levels, 2 * lead)) * amplitude
     sent = np.concatenate([data[:lead], mode.header * (1 + 1j) * amplitude, data[lead:]])
     received = sent.copy()
-    received[lag:] += gain * sent[:-lag]
+    received[lag:] += gain * np.exp(1j * np.deg2rad(degrees)) * sent[:-lag]
     segment = received[lead + late:lead + late + mode.last + 1]
     samples_i = np.round(segment.real).astype(np.int64)
     samples_q = np.round(segment.imag).astype(np.int64)
-    return run_passes(mode, samples_i, samples_q, 2, 2500, DESIGN_LANES)
+    return run_passes(mode, samples_i, samples_q, 2, tap_threshold, DESIGN_LANES)
 
 
 def test_precursor_gives_shift():
@@ -242,9 +242,56 @@ def test_precursor_gives_shift():
 
 
 def test_echo_in_precursor_range_costs_frame():
+    # An echo at Nc-10 is read as a pre-cursor once it reaches half the
+    # first path's magnitude, and only then.
     mode = MODES[PN420]
-    result = precursor_shift(PN420, 0, lag=mode.nc - 10, gain=0.5)
-    assert result.shift == 10
+    weak = precursor_shift(PN420, 0, lag=mode.nc - 10, gain=0.5)
+    assert mode.nc - 10 in weak.kept and weak.shift == 0, "weak echo: shift %d" % weak.shift
+    strong = precursor_shift(PN420, 0, lag=mode.nc - 10, gain=0.7)
+    assert strong.shift == 10, "strong echo: shift %d" % strong.shift
+
+
+def test_precursor_behind_full_lanes():
+    # At the reset TAP_THRESHOLD the lanes fill with lags below the range, so
+    # the pre-cursor must come from the estimate and not from the kept set.
+    for code in (PN420, PN945):
+        nc = MODES[code].nc
+        for late in (3, 9):
+            result = precursor_shift(code, late, tap_threshold=256)
+            assert len(result.kept) == DESIGN_LANES and nc - late not in result.kept, \
+                "%s: lanes not full below lag %d" % (MODES[code].name, nc - late)
+            assert result.shift == late, "%s: shift %d for a lock %d late" % (
+                MODES[code].name, result.shift, late)
+
+
+def test_early_lock_echo_not_precursor():
+    # A lock 2 samples early moves an echo at lag 238 to lag 240, inside the
+    # range. Weaker than half the first path, it must not realign the frame.
+    result = precursor_shift(PN420, -2, lag=238, gain=0.4, degrees=60.0)
+    assert 240 in result.kept, "echo not kept at lag 240"
+    assert result.shift == 0, "echo at lag 240 read as a pre-cursor, shift %d" % result.shift
+
+
+def test_noise_tap_in_precursor_range_ignored():
+    # A tap of 3% of the first path at lag 249 must not move a good lock
+    import make_cases
+    mode = MODES[PN420]
+    signal = make_cases.Transmission(4)
+    channel = [make_cases.path(0, 1.0), make_cases.path(220, 0.4, 60)]
+    header = 100
+    signal.filler(header, channel)
+    for _ in range(3):
+        signal.frame(PN420, channel)
+    part_i, part_q = signal.receive(10.0, header + 3 * mode.frame)
+    threshold = make_cases.acquisition_threshold(part_i, part_q, [(PN420, header)])
+    stimulus = make_cases.Stimulus()
+    stimulus.words(make_cases.write_packet(
+        0, make_cases.register_values(PN420, 2, 500, threshold, 6000)), 0)
+    stimulus.samples(part_i, part_q, 15, first_cycle=8)
+    result = FsdModel().run(stimulus.events())
+    frames = [(frame.header, frame.outcome) for frame in result.headers[:2]]
+    assert 249 in result.headers[1].result.kept, "no tap at lag 249 in frame 4300"
+    assert frames == [(header, "kept"), (header + mode.frame, "kept")], frames
 
 
 def multipath_phase(name):
@@ -258,7 +305,7 @@ def multipath_phase(name):
 
 
 def test_late_lock_realigned():
-    for name in ("multipath_420", "multipath_945"):
+    for name in ("multipath_420", "multipath_420_3", "multipath_945"):
         case, result, problems = multipath_phase(name)
         head_start, first = case.expect_multipath[:2]
         assert result.locks[0]["header"] > head_start, "%s: lock not late" % name
