@@ -175,7 +175,9 @@ during the search ends it.
 A post-echo at lag d as strong as the first path or stronger keeps the
 metric level or rising for d samples past the first path's peak. n*, and
 with it h, can then lie up to about d samples after the first path's header
-start. The first decision corrects this (3.5).
+start. The first decision corrects this (3.5). Data alone can also move n*,
+so a single-path lock can land 1 to 4 samples late, and its realignment then
+costs the first frame.
 
 After the block is unlocked at the strobe of sample s, by a decision, a
 restart or a mode change, the first sample that can start a search (of
@@ -221,11 +223,11 @@ have ended (section 6). It has three outcomes, listed below.
 ============ ================================ ================================
 Outcome      Last pass of h                   Action
 ============ ================================ ================================
-Kept         at least one kept tap, none in   Descriptor of h queued, tap half
-             the pre-cursor range             of h marked valid, next header
+Kept         at least one kept tap and no     Descriptor of h queued, tap half
+             pre-cursor                       of h marked valid, next header
                                               at h+F
-Realigned    at least one kept tap in the     No descriptor, block stays
-             pre-cursor range (cyclic modes)  locked, next header at h+F-d
+Realigned    a pre-cursor (cyclic modes)      No descriptor, block stays
+                                              locked, next header at h+F-d
 Lost lock    no kept tap                      No descriptor, block unlocked
 ============ ================================ ================================
 
@@ -236,10 +238,25 @@ search starts again at the next sample.
 
 In the cyclic modes a path d samples ahead of h appears at the wrapped lag
 Nc - d (section 4.2). The pre-cursor range is therefore the last G = 16
-lags of the window, Nc - 16 .. Nc - 1, and a kept lag l in it is read as a
-path at lag l - Nc. For a realigned frame, d = Nc minus the smallest kept
-lag in the range, so 1 <= d <= 16. Frame h gets no descriptor, because its
-body would be stripped d samples late, and its tap half stays invalid. The
+lags of the window, Nc - 16 .. Nc - 1. The test reads the estimate a_P of
+the last pass (section 4.3) at every lag, ahead of the lane limit, so a
+first path is found even when the lanes are full. With M the largest
+mag(a_P[l]) over all lags 0 .. L-1, a lag l in the range is a pre-cursor
+when
+
+- mag(a_P[l]) >= TAP_THRESHOLD (0 acting as 1), and
+- 2 mag(a_P[l]) >= M, compared as integers.
+
+For a realigned frame, d = Nc minus the smallest pre-cursor lag, so
+1 <= d <= 16. Because L = Nc in the cyclic modes, the range holds the last
+16 lags of thresholding. Peak search keeps M as a running maximum over all
+lags and holds the magnitudes of the range, and it makes the test once the
+last lag is in. M is taken over the whole window and not over the lags up
+to l, because after a late lock the first path, and often its echo, lie
+above lags of the range that hold only correlation noise.
+
+Frame h gets no descriptor, because its body would be stripped d samples
+late, and its tap half stays invalid. The
 working set is loaded at the decision, the next header is expected at
 h' = h + F - d, and the passes of h' start at the decision strobe, as at a
 lock point, because every sample through h' + C(mode) is already stored.
@@ -247,14 +264,20 @@ The decision count advances as for every decision, so h' takes the other
 half and SEQUENCE skips the realigned frame. The rule is applied at every
 decision, so the block keeps to the first path if the channel changes.
 
-The range has a cost. An echo at a lag of Nc - 16 or more (239 to 254 for
-PN420, 495 to 510 for PN945) cannot be told from a pre-cursor in the cyclic
-correlation. Its frame is realigned, and the block then tracks a header
-start Nc - l samples ahead of the first path's, with the first path at lag
-Nc - l and the echo seen in part at lag 0, so the bodies it sends start
-Nc - l samples early. Such echoes are not supported. A lock ahead of the
-first path's header start is not corrected either, because a smallest kept
-lag above 0 can also be an echo behind a first path below TAP_THRESHOLD.
+The range has a cost. An echo at a lag l of Nc - 16 or more (239 to 254
+for PN420, 495 to 510 for PN945) whose estimate reaches half the largest
+cannot be told from a pre-cursor in the cyclic correlation. In PN420 an
+echo of gain 0.5 at lag Nc - 10 stays below half and is kept as an echo,
+while one of 0.7 is read as a pre-cursor. Its frame is then realigned, and
+the block tracks a header start Nc - l samples ahead of the first path's,
+with the first path at lag Nc - l and the echo seen in part at lag 0, so
+the bodies it sends start Nc - l samples early. Such echoes are not
+supported. A lock ahead of the first path's header start is not corrected
+either, because a smallest kept lag above 0 can also be an echo behind a
+first path below TAP_THRESHOLD. An early lock of up to 5 samples moves an
+echo at a lag just below Nc - 16 into the range, and the half-maximum test
+keeps such an echo from realigning the frame while it is weaker than half
+the first path.
 
 The decision comes one strobe before the last correlated sample of the
 next header because that sample is the peak of the next header's
@@ -410,25 +433,35 @@ chip chain carries over from one sweep to the next (one fill a pass, and a
 sweep of Nc' + 1 cycles), and thresholding and tap loading overlap the
 correlation. The measured lengths are given after the budget table.
 
-A pass for header h starts at the strobe of h + C(mode) at the earliest and
-must end before the header's first sample is overwritten, 5,120 samples
-after it arrived. For PN420 the next header's passes bind first. After a
-realigned frame (3.5) the passes start at the decision, h + C(mode) + d - 1,
-which is up to 15 samples later, and the cyclic rows below allow for it.
-At the 15-cycle minimum strobe spacing the cycles available are:
+The passes for header h start x samples after the strobe of h + C(mode).
+x is 0 after a kept frame. After a realigned frame (3.5) the passes start
+at the decision, h + C(mode) + d - 1, so x is at most 15. At a cyclic lock
+point n + 65 the header ends at n* >= n, so x is at most 65. A PN595 lock
+point comes at least 312 samples before h + C (3.4), and PN595 passes
+always start with x = 0.
 
-======= ===================================== =========
-Mode    Bound                                 Cycles
-======= ===================================== =========
-PN420   next header, F - 16 samples            62,760
-PN595   history, 5,120 - 1,026 samples        61,410
-PN945   history, 5,120 - 945 - 15 samples     62,400
-======= ===================================== =========
+The passes must end before the decision on h, F - 1 - x samples after they
+start, and before the first sample they read is overwritten, 5,120 samples
+after it arrived. That sample is h + N - Nc in the cyclic modes (4.2) and
+h in PN595, whose passes start at h + 1,025. At the 15-cycle minimum strobe
+spacing, the cycles available for each start are given in the table below,
+which gives the binding bound of each mode.
+
+======= ============================= ========== ========== ==========
+Mode    Bound (samples)               x = 0      x = 15     x = 65
+======= ============================= ========== ========== ==========
+PN420   decision, F - 1 - x           62,985     62,760     62,010
+PN595   history, 5,120 - 1,026        61,410     \-          \-
+PN945   history, 5,120 - Nc - x       69,135     68,910     68,160
+======= ============================= ========== ========== ==========
 
 The pass lengths below follow from the formulas, and PMAX is the largest
-pass count whose total, with 5% margin, fits every mode. The PN595 tap
-window of 432 is the largest multiple of 16 for which three passes fit at 16
-lanes.
+pass count whose total, with 5% margin, fits every mode at every start. It
+is the same at every lane count as with the start at h + C alone. Counted
+from h rather than from h + N - Nc, the PN945 history would leave 61,650
+cycles at the lock point, short of the 61,885 that three passes need at 16
+lanes. The PN595 tap window of 432 is the largest multiple of 16 for which
+three passes fit at 16 lanes.
 
 ======= ============ ============ ============ ============
 Lanes   PN420 pass   PN595 pass   PN945 pass   PMAX
@@ -458,8 +491,8 @@ Lanes   PN420 pass   PN595 pass   PN945 pass
 ======= ============ ============ ============
 
 The decision on header h at h + F + C - 1 comes after its passes have ended in
-every mode, because F - 16 samples of at least 15 cycles exceed P passes in
-every row above.
+every mode, because even at a lock point F - 66 samples of at least 15
+cycles exceed P passes in every row above.
 
 7 Memories
 ==========
@@ -584,5 +617,6 @@ The RTL changed once after the freeze, for review findings R19 to R22
 point, the PN595 residual over the channel tail and the tap half flags.
 The change and its layout are recorded in run record "Review Findings after
 Freeze". The realigned decision of section 3.5 and the look-back sweep of
-section 3.4 (design review, finding R17) are in the reference model and
-this specification, and the RTL follows.
+section 3.4 (design review, finding R17), with the pre-cursor test of
+findings R24 to R26 (design review, section 4), are in the reference model
+and this specification, and the RTL follows.
