@@ -112,7 +112,7 @@ R16  low      TAP_THRESHOLD = 0 kept zero taps,  0 acts as 1 (specification 4.3)
               by value, so it came out shorter
               than its header.
 R17  medium   With multipath, the acquisition    A cyclic decision whose last pass  Bench run estimation, phases
-              peak can land up to 9 samples      keeps a lag l in Nc-16 to Nc-1     multipath_420, multipath_420_3,
+              peak can land up to 9 samples      finds a lag l in Nc-16 to Nc-1     multipath_420, multipath_420_3,
               after the header start. The main   reads it as a path d = Nc-l ahead: multipath_945, multipath_595 and
               path then appears at a wrapped lag no descriptor, next header at      multipath_595_edge: lock, taps at
               near Nc and its rebuilt tail mis-  h+F-d (specification 3.5). The     lags 0 and d within 5%, every body
@@ -199,58 +199,64 @@ cases without an entry held, and the faults found are listed below.
 ==== ======== ================================== ================================== ==================================
 ID   Severity Failing case                       Fix                                Covered by
 ==== ======== ================================== ================================== ==================================
-R24  high     A false tap in the pre-cursor      Pending. Suggested: take the       Pending. Model runs of the PN420
-              range realigns a frame that was    pre-cursor test on a_P of the last channel above and of
-              locked on the first path, and the  pass, ahead of the lane limit, and multipath_420_3 at TAP_THRESHOLD
-              block then tracks a header start   accept a lag in Nc-16 to Nc-1 only 1,000.
-              up to 16 samples early until it    if its magnitude is at least
-              loses lock. PN420 with paths at    TAP_THRESHOLD and at least half
-              lags 0 and 220 (gain 0.4) and      the largest mag(a_P). In a trial
-              TAP_THRESHOLD 500: lock on 100,    of the model this rule clears R24
-              frame 4,300 keeps a tap of         to R26 and keeps the five
-              magnitude 540 (3% of the main tap) multipath phases passing.
-              at lag 249, d = 6, and every later
+R24  high     A false tap in the pre-cursor      The pre-cursor test reads a_P of   Model test
+              range realigns a frame that was    the last pass at every lag, ahead  test_noise_tap_in_precursor_range_ignored
+              locked on the first path, and the  of the lane limit, and takes a lag (the PN420 channel above) and
+              block then tracks a header start   in Nc-16 to Nc-1 only if its       test_late_lock_realigned on phase
+              up to 16 samples early until it    magnitude is at least              multipath_420_3, now at
+              loses lock. PN420 with paths at    TAP_THRESHOLD and at least half    TAP_THRESHOLD 1,000. Bench run
+              lags 0 and 220 (gain 0.4) and      the largest magnitude of the       estimation, phase multipath_420_3.
+              TAP_THRESHOLD 500: lock on 100,    window (specification 3.5). Peak
+              frame 4,300 keeps a tap of         search holds the running maximum
+              magnitude 540 (3% of the main tap) and the 16 magnitudes of the
+              at lag 249, d = 6, and every later range.
               frame is tracked at 8,494 + kF.
               Phase multipath_420_3 with
               TAP_THRESHOLD 1,000 is realigned
               by 13 on a false tap at lag 242
               and tracks 4,290.
-R25  medium   Kept lags are taken in increasing  Pending. The rule of R24 reads a_P Pending. Multipath phases rerun at
-              order up to LANES, so lags below   ahead of the lane limit.           TAP_THRESHOLD 256 and 1,000.
-              Nc-16 can fill the lanes and leave
-              the first path out, and the late
-              lock of R17 stays uncorrected. At
-              TAP_THRESHOLD 256 (the reset
-              value) phases multipath_420,
+R25  medium   Kept lags are taken in increasing  The rule of R24 reads a_P ahead of Model test
+              order up to LANES, so lags below   the lane limit, so full lanes      test_precursor_behind_full_lanes.
+              Nc-16 can fill the lanes and leave cannot hide the first path.        Bench run estimation, phases
+              the first path out, and the late                                      multipath_420 and multipath_945,
+              lock of R17 stays uncorrected. At                                     now at the reset TAP_THRESHOLD of
+              TAP_THRESHOLD 256 (the reset                                          256, where the realigned frame
+              value) phases multipath_420,                                          keeps 12 lags below the range.
               multipath_420_3 and multipath_945
               keep 12 lags below Nc-16 and every
               frame is kept 9, 3 and 6 samples
               late. multipath_420 still fails at
               1,000.
-R26  medium   The pre-cursor range counts from h Pending. The rule of R24 keeps the Pending. Model run of the PN420
-              and not from the first path, so an frame on 98 as before the change.  channel above.
-              early lock moves an echo that      Without it, the unsupported range
-              section 3.5 calls supported into   starts 5 lags lower (234 for
-              it. With an echo the acquisition   PN420, 490 for PN945).
+R26  medium   The pre-cursor range counts from h The rule of R24. The echo at lag   Model test
+              and not from the first path, so an 240 is below half the first path,  test_early_lock_echo_not_precursor
+              early lock moves an echo that      so the frame stays kept on 98 as   (lock 2 early, echo at lag 240).
+              section 3.5 calls supported into   before the change.
+              it. With an echo the acquisition
               lands up to 5 samples early. PN420
               with paths at lags 0 and 238 (gain
               0.4): lock on 98, the echo is kept
               at lag 240, d = 15, and the block
               tracks 17 samples ahead of the
               first path.
-R27  low      Section 6 leaves out the start at  Pending. Suggested: add the        Pending. Budget arithmetic, no
-              the lock point, up to 65 samples   lock-point start to the cyclic     run.
-              after h + C. PN945 then has 4,110  rows and bound them by the first
-              samples, or 61,650 cycles, and     sample the passes read, h + N -
-              three passes at 16 lanes need      Nc, which gives PN945 68,160
-              61,885 with the 5% margin, so the  cycles, and quote F - 66 in the
-              PMAX of 3 at 16 lanes breaks the   decision sentence.
-              section's rule. 12, 20 and 24
-              lanes fit. The decision sentence
-              quotes F - 16 samples where the
+R27  low      Section 6 leaves out the start at  Section 6 gives each cyclic mode   Budget arithmetic in section 6, no
+              the lock point, up to 65 samples   its start at h+C, after a          run. FIGURE pass_cycles of every
+              after h + C. PN945 then has 4,110  realignment (15 later) and at the  bench run against the measured
+              samples, or 61,650 cycles, and     lock point (65 later), bounds the  table.
+              three passes at 16 lanes need      history by the first sample the
+              61,885 with the 5% margin, so the  passes read (h+N-Nc), and quotes
+              PMAX of 3 at 16 lanes breaks the   F-66 in the decision sentence.
+              section's rule. 12, 20 and 24      PMAX stays 2, 3, 3 and 4 at 12,
+              lanes fit. The decision sentence   16, 20 and 24 lanes. PN945 has
+              quotes F - 16 samples where the    68,160 cycles at the lock point.
               first header after a lock has F -
               66, which still holds.
 ==== ======== ================================== ================================== ==================================
 
-R24 to R26 have one cause. The pre-cursor test reads the kept set after the
-lane limit and takes any kept lag in the range, whatever its size.
+R24 to R26 have one cause. The pre-cursor test read the kept set after the
+lane limit and took any kept lag in the range, whatever its size. The
+comparison is made with the largest magnitude of the whole window rather
+than a running maximum up to the lag under test. In model runs of 384
+single-path locks 1 to 6 samples late (PN420 and PN945, TAP_THRESHOLD 256
+to 2,500), a running maximum took a lag up to 15 below the first path for
+the pre-cursor in 200 of them, and the whole-window maximum read every one
+right.
