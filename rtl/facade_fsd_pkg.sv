@@ -61,6 +61,9 @@ package facade_fsd_pkg;
   localparam int FRAME_BODY       = 3780;
   localparam int FRAME_L_MAX      = 511;
 
+  // last lags of a cyclic window read as a path ahead of the header
+  localparam int PRECURSOR_RANGE  = 16;
+
   // ==========================================================================
   // Delay line and history
   // ==========================================================================

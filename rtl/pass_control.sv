@@ -148,6 +148,7 @@ module pass_control
   logic [12:0] frame_position;
   logic [23:0] frame_header;
   logic [4:0]  frame_kept;
+  logic [4:0]  frame_shift;
   logic [9:0]  frame_peak_lag;
   logic [16:0] frame_peak_magnitude;
   logic [2:0]  frame_passes;
@@ -156,6 +157,8 @@ module pass_control
   logic [11:0] decision_count;
   logic        decision_due;
   logic        positive;
+  logic        realign;
+  logic        realign_now;
   logic        search_lock;
   logic        lock_now;
   logic [23:0] lock_header;
@@ -168,6 +171,8 @@ module pass_control
   logic [5:0]  search_phase;
   logic        search_strobe;
   logic        search_found;
+  logic        look_back_done;
+  logic        engine_look_back;
   logic [23:0] search_base;
   logic [4:0]  search_first;
   logic [16:0] search_threshold;
@@ -179,6 +184,7 @@ module pass_control
   logic        peak_done;
   logic        peak_found;
   logic [9:0]  peak_lag;
+  logic [4:0]  peak_shift;
 
   // A header is decided at h + F + C - 1, one strobe before the next
   // header's last correlated sample, where its acquisition metric peaks. A
@@ -186,14 +192,16 @@ module pass_control
   // the next passes wait for frame_ready.
   assign decision_due  = locked && (frame_position == 13'(frame_f(lock_mode) + frame_c(lock_mode) - 2));
   assign positive      = frame_kept != '0;
+  assign realign       = frame_shift != '0;
+  assign realign_now   = sample_strobe && !restart_strobe && decision_due && realign;
   assign search_strobe = search_phase == 6'd46;
-  assign search_lock   = !locked && search_found && search_strobe && !restart_strobe;
+  assign search_lock   = !locked && search_found && look_back_done && search_strobe && !restart_strobe;
   assign lock_now      = !locked && !restart_strobe && (acq_lock || search_lock);
   assign lock_header   = acq_lock ? acq_header : search_base;
   assign engine_abort  = (sample_strobe && restart_strobe) || cfg_mode_changed;
 
   assign working_load = sample_strobe && (restart_strobe || decision_due || lock_now);
-  assign half_accept  = sample_strobe && !restart_strobe && decision_due && positive;
+  assign half_accept  = sample_strobe && !restart_strobe && decision_due && positive && !realign;
 
   // Lock state
   always_ff @(posedge clock or negedge reset_n) begin
@@ -212,7 +220,7 @@ module pass_control
       end else if (decision_due) begin
         locked         <= positive;
         lock_mode      <= positive ? lock_mode : MODE_NONE;
-        frame_position <= 13'(frame_c(lock_mode) - 1);
+        frame_position <= 13'(frame_c(lock_mode) - 1) + 13'(frame_shift);
       end else if (locked) begin
         frame_position <= frame_position + 13'd1;
       end else if (lock_now) begin
@@ -222,7 +230,8 @@ module pass_control
         frame_position <= 13'(sample_index - lock_header);
       end
     end else if (start_pending && start_after_decision) begin
-      frame_header <= frame_header + 24'(frame_f(lock_mode));
+      // half_start clears frame_shift at the end of this same cycle
+      frame_header <= frame_header + 24'(frame_f(lock_mode)) - 24'(frame_shift);
     end
   end
 
@@ -237,8 +246,8 @@ module pass_control
     end else begin
       decision_taken       <= sample_strobe && !restart_strobe && decision_due;
       descriptor_push      <= half_accept;
-      start_pending        <= sample_strobe && (half_accept || lock_now);
-      start_after_decision <= half_accept;
+      start_pending        <= sample_strobe && (half_accept || realign_now || lock_now);
+      start_after_decision <= half_accept || realign_now;
       decision_count       <= decision_count + 12'(decision_taken);
     end
   end
@@ -273,6 +282,9 @@ module pass_control
     if (sample_strobe && decision_due && !restart_strobe) begin
       assert (engine_idle && !frame_waiting);
     end
+    if (realign_now) begin
+      assert (positive && (lock_mode != MODE_PN595) && (frame_shift <= 5'(PRECURSOR_RANGE)));
+    end
   end
 
   // ==========================================================================
@@ -293,7 +305,7 @@ module pass_control
       search_request <= 1'b0;
     end else begin
       search_request <= sample_strobe && search_strobe && !locked && !restart_strobe
-                        && !acq_lock && !search_found && search_eligible;
+                        && !acq_lock && !(search_found && look_back_done) && search_eligible;
       if (sample_strobe) begin
         search_phase <= (search_phase == 6'd47) ? 6'd0 : search_phase + 6'd1;
         if (sample_index == '1)
@@ -302,13 +314,25 @@ module pass_control
     end
   end
 
+  // The chosen candidate c can be a post-echo, so the next search strobe
+  // sweeps c - LANES .. c - 1 and the strobe after it locks. search_base
+  // holds c between the sweeps and the lock header after the second, and
+  // the lock strobe reads it before its own update.
   always_ff @(posedge clock) begin
-    if (sample_strobe && search_strobe) begin
+    if (sample_strobe && search_strobe && search_found) begin
+      search_base <= search_base - 24'(LANES);
+      if (!index_wrapped && (search_base < 24'(LANES)))
+        search_first <= 5'(24'(LANES) - search_base);
+      else
+        search_first <= '0;
+    end else if (sample_strobe && search_strobe) begin
       search_base <= sample_index - 24'(SEARCH_LENGTH - 1);
       if (!index_wrapped && (sample_index < 24'(SEARCH_LENGTH - 1)))
         search_first <= 5'(24'(SEARCH_LENGTH - 1) - sample_index);
       else
         search_first <= '0;
+    end else if (peak_done && engine_search && engine_look_back) begin
+      search_base <= search_base + (peak_found ? 24'(peak_lag) : 24'(LANES));
     end else if (peak_done && engine_search && peak_found) begin
       search_base <= search_base + 24'(peak_lag);
     end
@@ -316,11 +340,15 @@ module pass_control
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      search_found <= 1'b0;
+      search_found   <= 1'b0;
+      look_back_done <= 1'b0;
     end else if (engine_abort || (sample_strobe && search_lock)) begin
-      search_found <= 1'b0;
+      search_found   <= 1'b0;
+      look_back_done <= 1'b0;
+    end else if (peak_done && engine_search && engine_look_back) begin
+      look_back_done <= 1'b1;
     end else if (peak_done && engine_search) begin
-      search_found <= peak_found;
+      search_found   <= peak_found;
     end
   end
 
@@ -328,6 +356,9 @@ module pass_control
   always_ff @(posedge clock) begin
     if (sample_strobe && search_strobe) begin
       assert (engine_idle || !engine_search);
+    end
+    if (peak_done && engine_search && engine_look_back) begin
+      assert (search_found && !look_back_done);
     end
   end
 
@@ -413,15 +444,16 @@ module pass_control
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      engine_state  <= ENGINE_IDLE;
-      engine_search <= 1'b0;
-      engine_mode   <= MODE_PN945;
-      pass_number   <= '0;
-      pass_begin    <= 1'b0;
-      fill_skipped  <= 1'b0;
-      chain_ready   <= 1'b0;
-      issue_count   <= '0;
-      sweeps_left   <= '0;
+      engine_state     <= ENGINE_IDLE;
+      engine_search    <= 1'b0;
+      engine_look_back <= 1'b0;
+      engine_mode      <= MODE_PN945;
+      pass_number      <= '0;
+      pass_begin       <= 1'b0;
+      fill_skipped     <= 1'b0;
+      chain_ready      <= 1'b0;
+      issue_count      <= '0;
+      sweeps_left      <= '0;
     end else if (engine_abort) begin
       engine_state  <= ENGINE_IDLE;
       pass_begin    <= 1'b0;
@@ -431,23 +463,25 @@ module pass_control
       case (engine_state)
         ENGINE_IDLE: begin
           if (search_start) begin
-            engine_state  <= chain_ready ? ENGINE_SWEEP : ENGINE_FILL;
-            engine_search <= 1'b1;
-            engine_mode   <= MODE_PN595;
-            pass_number   <= 3'd1;
-            pass_begin    <= 1'b1;
-            fill_skipped  <= chain_ready;
-            issue_count   <= chain_ready ? 11'(SEARCH_LENGTH) : 11'(LANES);
-            sweeps_left   <= 6'd1;
+            engine_state     <= chain_ready ? ENGINE_SWEEP : ENGINE_FILL;
+            engine_search    <= 1'b1;
+            engine_look_back <= search_found;
+            engine_mode      <= MODE_PN595;
+            pass_number      <= 3'd1;
+            pass_begin       <= 1'b1;
+            fill_skipped     <= chain_ready;
+            issue_count      <= chain_ready ? 11'(SEARCH_LENGTH) : 11'(LANES);
+            sweeps_left      <= 6'd1;
           end else if (frame_ready) begin
-            engine_state  <= ready_now ? ENGINE_SWEEP : ENGINE_FILL;
-            engine_search <= 1'b0;
-            engine_mode   <= lock_mode;
-            pass_number   <= 3'd1;
-            pass_begin    <= 1'b1;
-            fill_skipped  <= ready_now;
-            issue_count   <= ready_now ? 11'(sweep_length(lock_mode)) : 11'(LANES);
-            sweeps_left   <= sweep_total(lock_mode);
+            engine_state     <= ready_now ? ENGINE_SWEEP : ENGINE_FILL;
+            engine_search    <= 1'b0;
+            engine_look_back <= 1'b0;
+            engine_mode      <= lock_mode;
+            pass_number      <= 3'd1;
+            pass_begin       <= 1'b1;
+            fill_skipped     <= ready_now;
+            issue_count      <= ready_now ? 11'(sweep_length(lock_mode)) : 11'(LANES);
+            sweeps_left      <= sweep_total(lock_mode);
           end
         end
         ENGINE_FILL: begin
@@ -526,14 +560,17 @@ module pass_control
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       frame_kept           <= '0;
+      frame_shift          <= '0;
       frame_peak_lag       <= '0;
       frame_peak_magnitude <= '0;
     end else if (half_start) begin
       frame_kept           <= '0;
+      frame_shift          <= '0;
       frame_peak_lag       <= '0;
       frame_peak_magnitude <= '0;
     end else if (peak_done && !engine_search && (engine_state == ENGINE_THRESHOLD)) begin
       frame_kept           <= peak_kept;
+      frame_shift          <= peak_shift;
       frame_peak_lag       <= peak_lag;
       frame_peak_magnitude <= peak_magnitude;
     end
@@ -949,6 +986,7 @@ module pass_control
     .pass_abort      (engine_abort),
     .mode            (engine_mode),
     .search          (engine_search),
+    .look_back       (engine_look_back),
     .residual        (pass_number != 3'd1),
     .threshold       (engine_search ? search_threshold : cfg_tap_threshold),
     .first_candidate (search_first),
@@ -970,7 +1008,8 @@ module pass_control
     .found           (peak_found),
     .kept_count      (peak_kept),
     .peak_lag        (peak_lag),
-    .peak_magnitude  (peak_magnitude)
+    .peak_magnitude  (peak_magnitude),
+    .precursor_shift (peak_shift)
   );
 
   // ==========================================================================

@@ -16,6 +16,7 @@ module peak_search
   input  logic        pass_abort,
   input  logic [1:0]  mode,
   input  logic        search,
+  input  logic        look_back,
   input  logic        residual,
   input  logic [16:0] threshold,
   input  logic [4:0]  first_candidate,
@@ -40,7 +41,8 @@ module peak_search
   output logic        found,
   output logic [4:0]  kept_count,
   output logic [9:0]  peak_lag,
-  output logic [16:0] peak_magnitude
+  output logic [16:0] peak_magnitude,
+  output logic [4:0]  precursor_shift
 );
 
   localparam logic [4:0] LANE_COUNT = 5'(LANES);
@@ -308,8 +310,11 @@ module peak_search
   assign magnitude_q = estimate_q[15] ? 16'(-estimate_q) : 16'(estimate_q);
   assign magnitude   = 17'(magnitude_i) + 17'(magnitude_q);
   assign keep        = !search && (magnitude >= threshold) && (kept_count < LANE_COUNT);
-  assign candidate   = search ? (estimate_lag >= 10'(first_candidate)) : keep;
-  assign better      = candidate && (!best_found || (magnitude > peak_magnitude));
+  assign candidate   = search ? (estimate_lag >= 10'(first_candidate)) && (magnitude >= threshold) : keep;
+
+  // A look-back sweep takes the earliest candidate, a first sweep and a
+  // pass the largest
+  assign better      = candidate && (!best_found || (!look_back && (magnitude > peak_magnitude)));
   assign last_lag    = (estimate_lag == lag_limit - 10'd1);
 
   always_ff @(posedge gated_clock or negedge reset_n) begin
@@ -335,7 +340,66 @@ module peak_search
     end
   end
 
-  assign found = best_found && (peak_magnitude >= threshold);
+  assign found = best_found;
+
+  // ==========================================================================
+  // Pre-cursor
+  // ==========================================================================
+
+  // The cyclic tap window is Nc lags, so the pre-cursor range is the last
+  // PRECURSOR_RANGE lags to arrive. Each is compared with the largest
+  // magnitude of the whole window, known only after the last lag, so the
+  // range is held in a shift register and tested again after every lag of
+  // it. The test after the last lag stands. Entry j then holds lag Nc-1-j.
+
+  logic [16:0]                largest;
+  logic [16:0]                range_magnitude [PRECURSOR_RANGE];
+  logic [PRECURSOR_RANGE-1:0] range_pass;
+  logic                       range_lag;
+  logic                       precursor_check;
+  logic [4:0]                 precursor_first;
+
+  assign range_lag = estimate_lag >= 10'(frame_nc(mode) - PRECURSOR_RANGE);
+
+  always_ff @(posedge gated_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      largest         <= '0;
+      precursor_check <= 1'b0;
+    end else if (begin_pass) begin
+      largest         <= '0;
+      precursor_check <= 1'b0;
+    end else begin
+      if (estimate_valid && (magnitude > largest))
+        largest <= magnitude;
+      precursor_check <= estimate_valid && range_lag;
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    if (estimate_valid && range_lag) begin
+      range_magnitude[0] <= magnitude;
+      range_pass         <= {range_pass[PRECURSOR_RANGE-2:0], magnitude >= threshold};
+      for (int j = 1; j < PRECURSOR_RANGE; j++)
+        range_magnitude[j] <= range_magnitude[j-1];
+    end
+  end
+
+  // The smallest passing lag is the highest entry, and d = entry + 1
+  always_comb begin
+    precursor_first = '0;
+    for (int j = 0; j < PRECURSOR_RANGE; j++)
+      if (range_pass[j] && ({range_magnitude[j], 1'b0} >= {1'b0, largest}))
+        precursor_first = 5'(j + 1);
+  end
+
+  always_ff @(posedge gated_clock or negedge reset_n) begin
+    if (!reset_n)
+      precursor_shift <= '0;
+    else if (begin_pass)
+      precursor_shift <= '0;
+    else if (precursor_check)
+      precursor_shift <= precursor_first;
+  end
 
   // ==========================================================================
   // Tap write back
@@ -437,6 +501,6 @@ module peak_search
   // ==========================================================================
 
   assign busy = drain || (pending != '0) || operand_valid || product_valid || update_valid
-             || estimate_valid || tap_write || load || finishing || done;
+             || estimate_valid || tap_write || load || finishing || done || precursor_check;
 
 endmodule
