@@ -99,7 +99,7 @@ R13  medium   Decisions taken when the passes    Every decision is taken at a na
               end depend on the cycles between   sample strobe (specification 3.2), midpass_16 give one outcome at two
               strobes, so the model cannot       the header decision at h+F+C,      spacings.
               predict when the search restarts.  after the passes of every mode.
-R14  medium   PN595: the lock point t+48 falls   Passes start at h + C or at the    Bench run pn595 (lock at 1,295,
+R14  medium   PN595: the lock point t+48 falls   Passes start at h + C or at the    Bench run pn595 (lock at 1,343,
               up to 383 samples before h + C,    lock point, whichever is later     passes at h + C).
               so the first passes would read     (specification 3.4).
               samples not yet stored.
@@ -111,12 +111,17 @@ R16  low      TAP_THRESHOLD = 0 kept zero taps,  0 acts as 1 (specification 4.3)
               which the taps packet cannot find                                     TAP_THRESHOLD 0).
               by value, so it came out shorter
               than its header.
-R17  medium   With multipath, the acquisition    None yet. The cases use channels   Open. Not covered by a run; the
-              peak can land up to 9 samples      whose lock lands on the header,    case generator stops on a lock
-              after the header start. The main   and the case generator checks it.  away from the transmitted header.
-              path then appears at a wrapped lag A fix would back h off by a few
-              near Nc and its rebuilt tail       samples and widen the window.
-              mis-strips the start of the body.
+R17  medium   With multipath, the acquisition    A cyclic decision whose last pass  Bench run estimation, phases
+              peak can land up to 9 samples      finds a lag l in Nc-16 to Nc-1     multipath_420, multipath_420_3,
+              after the header start. The main   reads it as a path d = Nc-l ahead: multipath_945, multipath_595 and
+              path then appears at a wrapped lag no descriptor, next header at      multipath_595_edge: lock, taps at
+              near Nc and its rebuilt tail mis-  h+F-d (specification 3.5). The     lags 0 and d within 5%, every body
+              strips the start of the body. The  PN595 search adds a look-back      sample from h+N on. The RTL before
+              PN595 search locks on a post-echo  sweep of the 12 candidates ahead   the fix fails the run at the first
+              that is the larger candidate of    of the chosen one and locks at     of them. Model tests of the shift,
+              its sweep, or the only one when    t+96 on the earliest above         the realigned frame and the look-
+              the first path lies just ahead of  SEARCH_THRESHOLD (3.4). Fixed in   back.
+              it.                                the model, and the RTL follows.
 R18  low      A lost lock cannot put two modes   None needed: the mode change with  Bench runs packets (restart) and
               in the delay line, since the       frames in the delay line is        mode_change (lost lock).
               earliest relock comes after the    reached through a restart or a
@@ -177,3 +182,81 @@ Echoes at lags above N-Nc in the cyclic modes (166 to 254 for PN420, 435 to
 510 for PN945) are still seen in part, and after P passes a share of
 ((l - N + Nc) / Nc)^P of such a tap is missing. The header length sets that
 bound.
+
+
+4 Review of the R17 change
+==========================
+
+The R17 change was worked through in the reference model with concrete
+cases before its RTL is written. The cases covered ordinary operation (one
+path, a weaker post-echo and echoes near the top of the tap window in each
+mode), relock and restart (restarts and mode changes at and after a
+realigning decision, realignments in a row and with a kept frame queued,
+and the PN595 look-back with restarts, threshold writes and candidates
+below sample 0), and the schedule budget at 12, 16, 20 and 24 lanes. The
+cases without an entry held, and the faults found are listed below.
+
+==== ======== ================================== ================================== ==================================
+ID   Severity Failing case                       Fix                                Covered by
+==== ======== ================================== ================================== ==================================
+R24  high     A false tap in the pre-cursor      The pre-cursor test reads a_P of   Model test
+              range realigns a frame that was    the last pass at every lag, ahead  test_noise_tap_in_precursor_range_ignored
+              locked on the first path, and the  of the lane limit, and takes a lag (the PN420 channel above) and
+              block then tracks a header start   in Nc-16 to Nc-1 only if its       test_late_lock_realigned on phase
+              up to 16 samples early until it    magnitude is at least              multipath_420_3, now at
+              loses lock. PN420 with paths at    TAP_THRESHOLD and at least half    TAP_THRESHOLD 1,000. Bench run
+              lags 0 and 220 (gain 0.4) and      the largest magnitude of the       estimation, phase multipath_420_3.
+              TAP_THRESHOLD 500: lock on 100,    window (specification 3.5). Peak
+              frame 4,300 keeps a tap of         search holds the running maximum
+              magnitude 540 (3% of the main tap) and the 16 magnitudes of the
+              at lag 249, d = 6, and every later range.
+              frame is tracked at 8,494 + kF.
+              Phase multipath_420_3 with
+              TAP_THRESHOLD 1,000 is realigned
+              by 13 on a false tap at lag 242
+              and tracks 4,290.
+R25  medium   Kept lags are taken in increasing  The rule of R24 reads a_P ahead of Model test
+              order up to LANES, so lags below   the lane limit, so full lanes      test_precursor_behind_full_lanes.
+              Nc-16 can fill the lanes and leave cannot hide the first path.        Bench run estimation, phases
+              the first path out, and the late                                      multipath_420 and multipath_945,
+              lock of R17 stays uncorrected. At                                     now at the reset TAP_THRESHOLD of
+              TAP_THRESHOLD 256 (the reset                                          256, where the realigned frame
+              value) phases multipath_420,                                          keeps 12 lags below the range.
+              multipath_420_3 and multipath_945
+              keep 12 lags below Nc-16 and every
+              frame is kept 9, 3 and 6 samples
+              late. multipath_420 still fails at
+              1,000.
+R26  medium   The pre-cursor range counts from h The rule of R24. The echo at lag   Model test
+              and not from the first path, so an 240 is below half the first path,  test_early_lock_echo_not_precursor
+              early lock moves an echo that      so the frame stays kept on 98 as   (lock 2 early, echo at lag 240).
+              section 3.5 calls supported into   before the change.
+              it. With an echo the acquisition
+              lands up to 5 samples early. PN420
+              with paths at lags 0 and 238 (gain
+              0.4): lock on 98, the echo is kept
+              at lag 240, d = 15, and the block
+              tracks 17 samples ahead of the
+              first path.
+R27  low      Section 6 leaves out the start at  Section 6 gives each cyclic mode   Budget arithmetic in section 6, no
+              the lock point, up to 65 samples   its start at h+C, after a          run. FIGURE pass_cycles of every
+              after h + C. PN945 then has 4,110  realignment (15 later) and at the  bench run against the measured
+              samples, or 61,650 cycles, and     lock point (65 later), bounds the  table.
+              three passes at 16 lanes need      history by the first sample the
+              61,885 with the 5% margin, so the  passes read (h+N-Nc), and quotes
+              PMAX of 3 at 16 lanes breaks the   F-66 in the decision sentence.
+              section's rule. 12, 20 and 24      PMAX stays 2, 3, 3 and 4 at 12,
+              lanes fit. The decision sentence   16, 20 and 24 lanes. PN945 has
+              quotes F - 16 samples where the    68,160 cycles at the lock point.
+              first header after a lock has F -
+              66, which still holds.
+==== ======== ================================== ================================== ==================================
+
+R24 to R26 have one cause. The pre-cursor test read the kept set after the
+lane limit and took any kept lag in the range, whatever its size. The
+comparison is made with the largest magnitude of the whole window rather
+than a running maximum up to the lag under test. In model runs of 384
+single-path locks 1 to 6 samples late (PN420 and PN945, TAP_THRESHOLD 256
+to 2,500), a running maximum took a lag up to 15 below the first path for
+the pre-cursor in 200 of them, and the whole-window maximum read every one
+right.
