@@ -77,10 +77,11 @@ equiv_placed: $(NETLIST) $(FLOW)/7_detail_place.v
 	$(EQUIV_PLACED_RUN)
 
 # --------------------------------------------------------------------------
-# Early sign-off and floorplan check
+# Early sign-off, floorplan check and tool layer
 # --------------------------------------------------------------------------
 ci_early: $(CI_DATABASE)
 	$(SIGNOFF_RUN) $(SIGNOFF_CONF) --early $(CI_DEF) --out $(CI_SIGNOFF)/early
 
 ci_check:
 	$(MAKE) --no-print-directory check
+	$(MAKE) --no-print-directory check_tool_layer
