@@ -870,7 +870,8 @@ def case_unlocked_search():
     return case
 
 
-def multipath_case(name, code, lag, gain, degrees, seed, head_start=100, tap_threshold=2500):
+def multipath_case(name, code, lag, gain, degrees, seed, head_start=100, tap_threshold=2500,
+                   late=(3, 9), extra=()):
     mode = MODES[code]
     if mode.cyclic:
         summary = ("Forced %s through a first path and a post-echo of gain %.1f at "
@@ -886,6 +887,7 @@ def multipath_case(name, code, lag, gain, degrees, seed, head_start=100, tap_thr
     case = Case(name, summary)
     signal = Transmission(seed)
     channel = [path(0, 1.0), path(lag, gain, degrees)]
+    channel += [path(*more) for more in extra]
     signal.filler(head_start, channel)
     frames = 3 if mode.cyclic else 2
     for _ in range(frames):
@@ -896,9 +898,9 @@ def multipath_case(name, code, lag, gain, degrees, seed, head_start=100, tap_thr
     if mode.cyclic:
         acq_threshold = acquisition_threshold(part_i, part_q, [(code, head_start)])
         locked = acquired_header(part_i, part_q, code, acq_threshold)
-        if not 3 <= locked - head_start <= 9:
+        if not late[0] <= locked - head_start <= late[1]:
             raise SystemExit("%s: acquisition peak %d samples after the header start, "
-                             "not 3 to 9" % (name, locked - head_start))
+                             "not %d to %d" % (name, locked - head_start, late[0], late[1]))
     else:
         acq_threshold = 2048
         locked = head_start
@@ -910,7 +912,7 @@ def multipath_case(name, code, lag, gain, degrees, seed, head_start=100, tap_thr
     stimulus = case.stimulus
     stimulus.words(write_packet(0, values), 0)
     stimulus.samples(part_i, part_q, 15, first_cycle=8)
-    taps = {0: 16 * 512.0 * (1 + 1j), lag: 16 * 512.0 * (1 + 1j) * channel[1][1]}
+    taps = {delay: 16 * 512.0 * (1 + 1j) * value for delay, value in channel}
     if mode.cyclic:
         case.notes.append("The search peaks %d samples after header %d, and the block "
                           "locks on %d. Frame %d is realigned without a descriptor, "
@@ -931,6 +933,24 @@ def multipath_case(name, code, lag, gain, degrees, seed, head_start=100, tap_thr
         if sweep + int(np.argmax(magnitudes)) != head_start + lag:
             raise SystemExit("%s: the lane search at sample %d does not find the echo"
                              % (name, search))
+        if extra:
+            # Two look-back candidates must pass, the later one the larger
+            chosen = head_start + lag
+            passing = []
+            for candidate in range(chosen - DESIGN_LANES, chosen):
+                window_i = part_i[candidate:candidate + mode.nc]
+                window_q = part_q[candidate:candidate + mode.nc]
+                value = (abs(normalize(mode, int(window_i @ mode.chips)))
+                         + abs(normalize(mode, int(window_q @ mode.chips))))
+                if value >= 6000:
+                    passing.append((candidate, value))
+            if len(passing) < 2 or passing[0][0] != head_start \
+                    or max(value for _, value in passing) == passing[0][1]:
+                raise SystemExit("%s: the look-back sweep does not hold a larger "
+                                 "candidate behind the first path" % name)
+            case.notes.append("The look-back sweep finds candidates %s at or above "
+                              "SEARCH_THRESHOLD and must take the earliest."
+                              % ", ".join("%d (%d)" % item for item in passing))
         if sweep > head_start:
             where = "covers the echo but not the first path"
         else:
@@ -939,17 +959,116 @@ def multipath_case(name, code, lag, gain, degrees, seed, head_start=100, tap_thr
                           "header %d at sample %d and keep taps at lags 0 and %d."
                           % (search, where, head_start, case.expect_lock_sample, lag))
         case.expect_outcomes = [(first, "kept")]
-    case.notes.append("The channel taps are I %d Q %d at lag 0 and I %d Q %d at lag %d, "
-                      "and the kept taps must lie within 5%% of them. Frame %d must "
-                      "send every body sample from %d on, and its first %d must differ "
-                      "from 16 times the input less the channel's header tail by at "
-                      "most 10%% of the header amplitude."
-                      % (round(taps[0].real), round(taps[0].imag),
-                         round(taps[lag].real), round(taps[lag].imag), lag,
+    case.notes.append("The channel taps are %s, and the kept taps must lie within 5%% "
+                      "of them. Frame %d must send every body sample from %d on, and "
+                      "its first %d must differ from 16 times the input less the "
+                      "channel's header tail by at most 10%% of the header amplitude."
+                      % (", ".join("I %d Q %d at lag %d" % (round(tap.real), round(tap.imag),
+                                                            delay)
+                                   for delay, tap in sorted(taps.items())),
                          first, first + mode.length, mode.window))
     case.expect_locks = [(code, locked)]
     case.expect_multipath = (head_start, first, channel, taps, 0.05, 0.10)
     case.checks.append("multipath")
+    return case
+
+
+def realign_relock_case():
+    case = Case("realign_relock",
+                "Forced PN420 through one path for two frames, then a new path of "
+                "gain 0.4 five samples ahead of it, with the old path cut to 0.4. "
+                "The frame where the new path appears is realigned although its "
+                "taps are far below those of the frames before. A header is then "
+                "missing and the old path gone, lock is lost at its decision, and "
+                "the block must lock again on the next header at its metric peak, "
+                "which only a decision on the realigned timing reaches.")
+    mode = MODES[PN420]
+    signal = Transmission(70)
+    strong = [path(5, 1.0)]
+    weak = [path(0, 0.4, 40), path(5, 0.4)]
+    head_start = 100
+    signal.filler(head_start, strong)
+    for _ in range(2):
+        signal.frame(PN420, strong)
+    for _ in range(2):
+        signal.frame(PN420, weak)
+    signal.filler(mode.frame, weak)
+    for _ in range(3):
+        signal.frame(PN420, weak[:1])
+    missing = head_start + 4 * mode.frame
+    count = missing + 2 * mode.frame + mode.length + mode.window + OUTPUT_DELAY + 40
+    part_i, part_q = signal.receive(10.0, count)
+    acq_threshold = acquisition_threshold(part_i, part_q, [(PN420, head_start + 5)])
+    weak_threshold = acquisition_threshold(part_i, part_q, [(PN420, missing + mode.frame)])
+    values = register_values(1, 3, 2500, acq_threshold, 6000)
+    case.registers.append(("before sample 0", values))
+    case.registers.append(("ACQ_THRESHOLD after sample %d" % (head_start + 2 * mode.frame),
+                           [weak_threshold]))
+
+    stimulus = case.stimulus
+    stimulus.words(write_packet(0, values), 0)
+    stimulus.samples(part_i, part_q, 15, first_cycle=8)
+    stimulus.words(write_packet(3, [weak_threshold]), stimulus.after(head_start + 2 * mode.frame))
+
+    # The new path lies at h0 + 2F, and the relock search starts after the
+    # decision on the missing header
+    first = acquired_header(part_i, part_q, PN420, acq_threshold)
+    change = first + 2 * mode.frame
+    shift = first - head_start
+    metric = acquisition_metric(part_i, part_q, mode.nc, mode.length - mode.nc)
+    start = missing + mode.frame + mode.decision + 1
+    crossing = start + int(np.flatnonzero(metric[start:] >= weak_threshold)[0])
+    relock = crossing + int(np.argmax(metric[crossing:crossing + 64])) - mode.length + 1
+    if not (1 <= shift <= 16 and relock == missing + mode.frame):
+        raise SystemExit("realign_relock: locks on %d and %d" % (first, relock))
+    case.notes.append("The block locks on %d. Frame %d must be realigned by %d, frame %d "
+                      "kept with taps at lags 0 and 5, frame %d lose lock, and the block "
+                      "must lock on %d and keep it."
+                      % (first, change, shift, change + mode.frame - shift, missing, relock))
+    case.expect_locks = [(PN420, first), (PN420, relock)]
+    case.expect_outcomes = [(change, "realigned"), (change + mode.frame - shift, "kept"),
+                            (missing, "lost lock"), (relock, "kept")]
+    return case
+
+
+def realign_to_595_case():
+    case = Case("realign_to_595",
+                "Forced PN420 with a post-echo that moves the lock 9 samples late, "
+                "and CONTROL.mode_select written to PN595 to take effect at the "
+                "realigning decision. The block unlocks there, and the lane search "
+                "then locks on the PN595 frames that follow, whose frame must be "
+                "kept as a PN595 frame with no shift left from the PN420 passes.")
+    m420 = MODES[PN420]
+    m595 = MODES[PN595]
+    signal = Transmission(43)
+    channel = [path(0, 1.0), path(9, 1.4, 30)]
+    head_start = 100
+    signal.filler(head_start, channel)
+    for _ in range(2):
+        signal.frame(PN420, channel)
+    signal.filler(20, channel)
+    for _ in range(2):
+        signal.frame(PN595, [path(0, 1.0), path(5, 0.5, 60)])
+    first595 = head_start + 2 * m420.frame + 20
+    count = first595 + m595.length + m595.window + OUTPUT_DELAY + 40
+    part_i, part_q = signal.receive(10.0, count)
+    acq_threshold = acquisition_threshold(part_i, part_q, [(PN420, head_start)])
+    locked = acquired_header(part_i, part_q, PN420, acq_threshold)
+    values = register_values(1, 3, 2500, acq_threshold, 6000)
+    case.registers.append(("before sample 0", values))
+
+    stimulus = case.stimulus
+    stimulus.words(write_packet(0, values), 0)
+    stimulus.samples(part_i, part_q, 15, first_cycle=8)
+    decision = locked + m420.frame + m420.decision
+    case.registers.append(("CONTROL at sample %d" % decision, [2]))
+    stimulus.words(write_packet(0, [2]), stimulus.after(decision - 1, 3))
+    lock = search_lock_point(first595)
+    case.notes.append("The block locks on %d and realigns it at sample %d, where the "
+                      "mode write unlocks it. The lane search must lock on PN595 header "
+                      "%d at sample %d and keep its frame." % (locked, decision, first595, lock))
+    case.expect_locks = [(PN420, locked), (PN595, first595)]
+    case.expect_outcomes = [(locked, "realigned"), (first595, "kept")]
     return case
 
 
@@ -971,6 +1090,12 @@ PHASES = {
     "multipath_595":   lambda: multipath_case("multipath_595", PN595, 5, 1.2, 0.0, 44, 642),
     "multipath_595_edge": lambda: multipath_case("multipath_595_edge", PN595, 7, 0.7, 30.0,
                                                  45, 639),
+    "multipath_945_16": lambda: multipath_case("multipath_945_16", PN945, 16, 1.3, 0.0, 60,
+                                               tap_threshold=1000, late=(16, 16)),
+    "multipath_595_three": lambda: multipath_case("multipath_595_three", PN595, 8, 1.6, 0.0,
+                                                  46, 640, extra=((3, 1.25, 0.0),)),
+    "realign_relock":  realign_relock_case,
+    "realign_to_595":  realign_to_595_case,
     "unlocked_write":  case_unlocked_write,
     "unlocked_search": case_unlocked_search,
 }
@@ -1035,7 +1160,8 @@ CASES = {
         ["long_echo_945", "long_echo_420", "long_echo_595", "tail_stall",
          "threshold_edge", "full_lanes_420", "full_lanes_595", "full_lanes_945",
          "multipath_420", "multipath_420_3", "multipath_945", "multipath_595",
-         "multipath_595_edge"]),
+         "multipath_595_edge", "multipath_945_16", "multipath_595_three",
+         "realign_relock", "realign_to_595"]),
     "unlocked":        lambda: phased_case(
         "unlocked",
         "Register writes while unlocked take effect at the next strobe: "
