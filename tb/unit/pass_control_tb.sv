@@ -25,6 +25,11 @@ module pass_control_tb;
   // +spacing sets the cycles between strobes, +quiet stops the background
   // tail reads and +trace prints the engine states.
   //
+  // +late=D (PN420, PN945) gives the lock D samples after the header start.
+  // The first decision must then realign by D without a descriptor, and
+  // frames 1 and 2 are checked on the true start. +header=N moves the first
+  // header, so that a PN595 sweep can cover the echo but not the first path.
+  //
   // The background tail reads also meet the residual tail reads of PN595
   // passes 2 and later. Each such meeting must hold the issue for a cycle,
   // and a PN595 run with background reads must see at least one.
@@ -41,6 +46,7 @@ module pass_control_tb;
   int restart_offset;
   int mode_change_test;
   int gain;
+  int late;
 
   int length_n;
   int length_pre;
@@ -61,6 +67,8 @@ module pass_control_tb;
       restart_offset = 300;
     if (!$value$plusargs("gain=%d", gain))
       gain = 1;
+    if (!$value$plusargs("late=%d", late))
+      late = 0;
     case (mode_number)
       420:     mode_code = 1;
       595:     mode_code = 2;
@@ -73,10 +81,11 @@ module pass_control_tb;
     length_l   = frame_l(2'(mode_code));
     length_c   = frame_c(2'(mode_code));
     scale_k    = frame_k(2'(mode_code));
-    header_first  = (mode_code == 2) ? 1030 : 1200;
-    silent_frame  = restart_test ? 3 : 2;
+    if (!$value$plusargs("header=%d", header_first))
+      header_first = (mode_code == 2) ? 1030 : 1200;
+    silent_frame  = (restart_test || (late != 0)) ? 3 : 2;
     frame_count   = silent_frame + 1;
-    lock_point    = header_first + length_n + 64;
+    lock_point    = header_first + length_n + 64 + late;
     restart_point = header_first + length_f + length_c + restart_offset;
   end
 
@@ -237,6 +246,7 @@ module pass_control_tb;
   int reference_kept;
   int reference_peak_lag;
   int reference_peak_magnitude;
+  int reference_shift;
 
   task automatic reference_passes(input int header, input int passes, input int threshold);
     int     build_i    [1500];
@@ -258,6 +268,8 @@ module pass_control_tb;
     int     chip;
     int     base;
     int     position;
+    int     estimate_magnitude [512];
+    int     largest;
 
     for (int index = 0; index < 1500; index++) begin
       build_i[index] = 0;
@@ -304,6 +316,7 @@ module pass_control_tb;
         estimate_i = saturate(tap_i[lag] + update_i, 16);
         estimate_q = saturate(tap_q[lag] + update_q, 16);
         magnitude  = ((estimate_i < 0) ? -estimate_i : estimate_i) + ((estimate_q < 0) ? -estimate_q : estimate_q);
+        estimate_magnitude[lag] = magnitude;
         if ((magnitude >= threshold) && (kept < LANES)) begin
           tap_i[lag] = estimate_i;
           tap_q[lag] = estimate_q;
@@ -332,6 +345,17 @@ module pass_control_tb;
         build_q[position] = saturate(sum_q, 16);
       end
       reference_kept = kept;
+    end
+
+    // Pre-cursor from the last estimate of every lag, ahead of the lane limit
+    reference_shift = 0;
+    largest = 0;
+    for (int lag = 0; lag < length_l; lag++)
+      largest = (estimate_magnitude[lag] > largest) ? estimate_magnitude[lag] : largest;
+    if (mode_code != 2) begin
+      for (int lag = length_nc - 1; lag >= length_nc - PRECURSOR_RANGE; lag--)
+        if ((estimate_magnitude[lag] >= threshold) && (2 * estimate_magnitude[lag] >= largest))
+          reference_shift = length_nc - lag;
     end
 
     for (int lag = 0; lag < 512; lag++) begin
@@ -629,7 +653,7 @@ module pass_control_tb;
           if ((mode_code != 2) && (strobe_count == lock_point)) begin
             acq_lock   <= 1'b1;
             acq_mode   <= 2'(mode_code);
-            acq_header <= 24'(header_first);
+            acq_header <= 24'(header_first + late);
           end
           if (restart_test && !mode_change_test && (strobe_count == restart_point))
             restart_strobe <= 1'b1;
@@ -769,6 +793,10 @@ module pass_control_tb;
     reference_passes(header, pmax(LANES), 256);
     $display("FRAME header %0d kept %0d peak_lag %0d peak_magnitude %0d",
              header, reference_kept, reference_peak_lag, reference_peak_magnitude);
+    if (reference_shift != 0) begin
+      $display("ERROR header %0d kept with a pre-cursor %0d samples ahead", header, reference_shift);
+      error_count++;
+    end
     if ((descriptor_header != 24'(header)) || (descriptor_mode != 2'(mode_code))
         || (descriptor_passes != 3'(pmax(LANES))) || (descriptor_kept != 5'(reference_kept))
         || (descriptor_peak_lag != 10'(reference_peak_lag))
@@ -813,17 +841,35 @@ module pass_control_tb;
 
   int decision_strobe;
   int header_now;
+  int realigned_count;
+  int lock_sample;
+  int sweep_sample;
 
   initial begin
     expected_sequence = 0;
     frames_checked    = 0;
     pass_figure       = 0;
     header_now        = 0;
+    lock_sample       = -1;
     wait (reset_n);
     forever begin
       @(posedge clock);
-      if (sample_strobe && (mode_code == 2) && !locked && u_pass_control.search_lock)
+      if (sample_strobe && (mode_code == 2) && !locked && u_pass_control.search_lock) begin
         $display("LOCK PN595 at sample %0d header %0d", sample_index, u_pass_control.search_base);
+        // The first sweep whose candidates reach the first path finds it
+        // or its echo, and the look-back sweep puts the lock 96 later
+        sweep_sample = header_first + FRAME_NC_PN595 - 1;
+        while ((sweep_sample % 48) != 47)
+          sweep_sample++;
+        if ((lock_sample < 0) && ((int'(u_pass_control.search_base) != header_first)
+                                  || (int'(sample_index) != sweep_sample + 96))) begin
+          $display("ERROR PN595 lock on %0d at sample %0d, expected %0d at %0d",
+                   u_pass_control.search_base, sample_index, header_first, sweep_sample + 96);
+          error_count++;
+        end
+        if (lock_sample < 0)
+          lock_sample = int'(sample_index);
+      end
       if (descriptor_push) begin
         header_now = int'(descriptor_header);
         if (int'(sample_index) != header_now + length_f + length_c - 1) begin
@@ -836,6 +882,40 @@ module pass_control_tb;
         end
         check_frame(header_now);
         expected_sequence++;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Realignment
+  // ==========================================================================
+
+  // The decision on the late header must drop it without a descriptor,
+  // keep the lock and move the next header to the first path's start.
+
+  initial begin
+    realigned_count = 0;
+    wait (reset_n);
+    forever begin
+      @(posedge clock);
+      if ((late != 0) && sample_strobe && locked
+          && (int'(sample_index) == header_first + late + length_f + length_c - 1)) begin
+        reference_passes(header_first + late, pmax(LANES), 256);
+        @(posedge clock);
+        if (descriptor_push || !locked || (reference_shift != late)) begin
+          $display("ERROR realignment: descriptor %0d locked %0d reference shift %0d, expected %0d",
+                   descriptor_push, locked, reference_shift, late);
+          error_count++;
+        end
+        @(posedge clock);
+        if (int'(u_pass_control.frame_header) != header_first + length_f) begin
+          $display("ERROR next header %0d after the realignment, expected %0d",
+                   u_pass_control.frame_header, header_first + length_f);
+          error_count++;
+        end
+        $display("REALIGNED header %0d by %0d at sample %0d", header_first + late, late, sample_index);
+        expected_sequence++;
+        realigned_count++;
       end
     end
   end
@@ -966,6 +1046,10 @@ module pass_control_tb;
     $display("STALLS %0d held issues, %0d residual tail reads", stall_count, residual_tail_count);
     if (frames_checked != 2) begin
       $display("ERROR %0d frames checked, expected 2", frames_checked);
+      error_count++;
+    end
+    if (realigned_count != ((late != 0) ? 1 : 0)) begin
+      $display("ERROR %0d realigned frames with +late=%0d", realigned_count, late);
       error_count++;
     end
     if ((mode_code == 2) && (residual_tail_count == 0)) begin
