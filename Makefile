@@ -257,7 +257,7 @@ define view_header
 	@grep -q "$(VIEW_HEADER)" $(1)
 endef
 
-$(VIEWS)/$(TOP)_%.lib: $(FINAL_DEF) $(VIEW_SDC) flow/views.tcl
+$(VIEWS)/$(TOP)_%.lib: $(FINAL_DEF) $(VIEW_SDC) flow/views.tcl tools/view_commands.tcl
 	$(call stage,views_$*,CORNER=$* IN=$(FINAL_ODB) SDC_FILE=$(VIEW_SDC) SPEF=$(FINAL)/$(TOP).$*.spef \
 		LIBERTY=$@ $(PNR_RUN) flow/views.tcl)
 	$(call view_header,$@)

@@ -22,7 +22,13 @@ read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
+# Time each input of a gate alone, as sign-off does. By default the router
+# takes inputs that carry one signal as switching together, such as the
+# select and its inverse at the a22oi muxes behind fe_strobe and fe_ctrl,
+# and that took up to 35 ps off the early delays in the hold arcs.
 if {[info exists ::env(LIBERTY)]} {
+    source tools/view_commands.tcl
+    time_inputs_apart
     write_timing_model -library_name ${top_name}_$corner -cell_name $top_name $::env(LIBERTY)
 }
 if {[info exists ::env(LEF)]} {
