@@ -10,7 +10,7 @@ Run Record: Black-Box Timing of the Views
 1 Check
 =======
 
-The views of the final layout of commit 0336f43 were timed as a black box
+The views of the final layout of commit ea54154 were timed as a black box
 and compared with the block's own port slack. ``tests/view_check/run.sh``
 runs the steps below at the slow and the fast corner, in OpenROAD, in the
 func mode:
@@ -34,61 +34,92 @@ has no path through the views, or when either run stops.
 2 Results
 =========
 
-The worst slack of each port group on the layout of commit 0336f43 is
-listed below, next to the difference recorded on commit 37e8839.
+The worst slack of each port group is listed below. The views before the
+change are those committed with ea54154, and the views after it were written
+from the same layout by ``flow/views.tcl`` with each gate input timed alone
+(section 3).
 
 ====== ========= ====== ========= ========= ============ ============
-Corner Ports     Check  Block     Views     Views minus  Before,
-                        (ns)      (ns)      block (ps)   37e8839 (ps)
+Corner Ports     Check  Block     Views     Views minus  Before
+                        (ns)      (ns)      block (ps)   (ps)
 ====== ========= ====== ========= ========= ============ ============
-slow   fe\_*     setup  1.7981    1.7972    -1.0         +5.7
-slow   fe\_*     hold   0.5383    0.5266    -11.7        -11.6
-slow   scan_in   setup  4.8293    4.8346    +5.3         +5.6
-slow   scan_in   hold   0.4941    0.4890    -5.1         -5.8
-slow   eq\_*     setup  3.6989    3.6933    -5.6         -6.8
-slow   eq\_*     hold   0.7818    0.7867    +4.8         +5.8
-slow   scan_out  setup  4.6638    4.6580    -5.8         -7.3
-slow   scan_out  hold   0.6939    0.6986    +4.7         +5.3
-fast   fe\_*     setup  3.4081    3.4097    +1.6         +4.7
-fast   fe\_*     hold   0.1695    0.1627    -6.8         -7.3
-fast   scan_in   setup  5.7350    5.7396    +4.6         +4.9
-fast   scan_in   hold   0.1573    0.1521    -5.2         -5.5
-fast   eq\_*     setup  4.5170    4.5120    -4.9         -5.4
-fast   eq\_*     hold   0.2421    0.2465    +4.4         +4.7
-fast   scan_out  setup  5.7066    5.7016    -5.0         -5.5
-fast   scan_out  hold   0.2216    0.2262    +4.6         +4.9
+slow   fe\_*     setup  0.9931    0.9940    +0.9         +0.9
+slow   fe\_*     hold   0.5312    0.5295    -1.7         -29.0
+slow   scan_in   setup  4.8336    4.8351    +1.5         +1.5
+slow   scan_in   hold   0.5360    0.5341    -1.9         -1.9
+slow   eq\_*     setup  3.6590    3.6570    -2.0         -2.0
+slow   eq\_*     hold   0.7745    0.7761    +1.6         +1.6
+slow   scan_out  setup  4.4863    4.4840    -2.2         -2.2
+slow   scan_out  hold   0.7345    0.7362    +1.7         +1.7
+fast   fe\_*     setup  3.1246    3.1254    +0.8         +0.8
+fast   fe\_*     hold   0.1718    0.1707    -1.1         -2.0
+fast   scan_in   setup  5.7582    5.7593    +1.1         +1.1
+fast   scan_in   hold   0.1745    0.1733    -1.2         -1.2
+fast   eq\_*     setup  4.4921    4.4910    -1.1         -1.1
+fast   eq\_*     hold   0.2418    0.2427    +0.9         +0.9
+fast   scan_out  setup  5.6460    5.6447    -1.3         -1.3
+fast   scan_out  hold   0.2373    0.2382    +0.9         +0.9
 ====== ========= ====== ========= ========= ============ ============
 
-Every group agrees within 11.7 ps, and all but the slow fe\_* hold within
-6.8 ps. The committed views were written again from this layout with
-``make release_views``, and sign-off's ``rebuilt`` check passed on them.
+Every group now agrees within 2.2 ps, and the script ends with
+``16 passed, 0 failed``. Before the change the slow fe\_* hold failed at
+-29.0 ps. The committed views were replaced by the new ones. Their LEF
+abstract came out the same.
 
 3 Causes of the Differences
 ===========================
 
-The clock pin gives about 2.5 ps of each difference. The top's
-sg13g2_buf_8 drives the pin's lumped capacitance of the timing model
-(98.5 fF at the slow corner), while the block's driver sees the routed
-port net and its smaller effective capacitance. The lines below are from
-the hold paths of fe_i[4] at the slow corner, late clock.
+The router times the inputs of a gate that carry one signal as switching
+together, which shortens the early delay of the gate. The timing model is
+written by the router, so its hold arcs took in that shorter delay. The
+block is timed in OpenROAD, as in sign-off, where each input is timed alone.
+
+The front-end inputs are loaded through a22oi muxes in u_input_port. The
+load enable, the AND of fe_strobe and fe_ctrl, reaches B2 and its inverse
+reaches A1 of each mux, so the two inputs switch on one edge. The early
+delay of the arc B2 to Y of ``_49119_`` at the slow corner is shown below,
+from the router and from OpenROAD on the same layout and SDC.
 
 ::
 
-    block  0.0985    0.0936    0.0602    0.0602 ^ clk_core (in)
-    top    0.0985    0.0949    0.0628    0.0628 ^ clk_core (in)
+    router    B2 v -> Y ^  Table value = 0.13937
+                           Inputs that switch together: delay -0.03486
+              _49119_/Y    0.0993 (derated)
+    OpenROAD  B2 v -> Y ^  Table value = 0.13940
+              _49119_/Y    0.1324 (derated)
 
-The remaining 2 to 3 ps of the systematic part, and the further 6.6 ps of
-the slow fe\_* hold, lie in the model's setup and hold arcs. These arcs are
-tables over the clock and data transitions at the pins. Setting the
-transitions of the specification's drivers (set_input_transition from a
-session with the full SDC) before write_timing_model left every figure of
-the table above unchanged to 0.1 ps, so the session's port transitions are
-not their cause. The lookup of the fe\_* hold arc gives 0.9113 ns where the
-block's own margin from the pins is 0.9022 ns. The cause of that 9 ps was
-not found, and the change was not kept.
+The router thus read the hold slack of fe_strobe on the block as 0.5029 ns
+against 0.5421 ns in OpenROAD, and the model gave the black box 0.5022 ns.
+The worst hold slack of each input on the block, by edge, was compared with
+the black box. The largest differences are listed below.
 
-The tolerance stays at 15 ps. A tighter bound of 5 ps would fail the slow
-fe\_* hold and most of the groups through the clock offset above.
+============ ====== ========= ============= ============
+Input        Edge   Block     Views before  Views after
+                    (ns)      (ps)          (ps)
+============ ====== ========= ============= ============
+fe_ctrl      rise   0.6700    -40.0         -1.1
+fe_strobe    fall   0.5421    -39.9         -1.4
+fe_strobe    rise   0.5884    -34.7         -1.4
+fe_q[4]      rise   0.6109    -10.0         -1.9
+fe_i[9]      fall   0.5312    -8.1          -1.7
+============ ====== ========= ============= ============
+
+The data inputs pass the same muxes on B1 and were 2 to 10 ps pessimistic
+for the same reason. This was the unexplained part of the fe\_* hold on
+earlier layouts. ``flow/views.tcl`` now has the router time each input alone
+before the timing model is written. With that setting the router reads the
+block's fe_strobe hold as 0.5413 ns, within 1 ps of OpenROAD. Only hold arcs
+changed, on 23 fe\_* pins at the slow corner (by 4.7 to 39.0 ps) and 24 at
+the fast corner (by 1.2 to 16.1 ps). Setup arcs and clock-to-output stayed
+the same.
+
+The remaining 1 to 2 ps come from the clock pin. The top's sg13g2_buf_8
+drives the pin's lumped capacitance of the timing model, while the block's
+driver sees the routed port net and its smaller effective capacitance. The
+clock pin's arrival differs by 0.4 ps and its slew by 2 ps at the slow
+corner.
+
+The tolerance stays at 15 ps.
 
 4 Wrong Views
 =============
@@ -101,14 +132,14 @@ slow groups still passed.
 Corner Ports     Check  Block     Views     Views minus
                         (ns)      (ns)      block (ps)
 ====== ========= ====== ========= ========= ============
-fast   fe\_*     setup  3.4081    2.7647    -643.4
-fast   fe\_*     hold   0.1695    -0.3314   -500.9
-fast   scan_in   setup  5.7350    5.8000    +65.0
-fast   scan_in   hold   0.1573    -0.3688   -526.1
-fast   eq\_*     setup  4.5170    2.7506    -1766.4
-fast   eq\_*     hold   0.2421    1.6396    +1397.5
-fast   scan_out  setup  5.7066    3.7153    -1991.4
-fast   scan_out  hold   0.2216    1.5516    +1330.0
+fast   fe\_*     setup  3.1246    2.0310    -1093.6
+fast   fe\_*     hold   0.1718    -0.3982   -570.0
+fast   scan_in   setup  5.7582    5.8688    +110.6
+fast   scan_in   hold   0.1745    -0.3925   -567.0
+fast   eq\_*     setup  4.4921    2.6420    -1850.1
+fast   eq\_*     hold   0.2418    1.6944    +1452.6
+fast   scan_out  setup  5.6460    3.4691    -2177.0
+fast   scan_out  hold   0.2373    1.6545    +1417.2
 ====== ========= ====== ========= ========= ============
 
 The script ended with ``8 passed, 8 failed`` and exit 1.
@@ -120,8 +151,8 @@ The Liberty views are of the func mode, in which scan_en and test_mode are
 held at 0 and have no arcs. scan_en's budget in capture and shift, and the
 bound on rst_core_n, which is a set_max_delay and has no place in a timing
 model, are timed by sign-off on the block only. The reference arrival that
-the top needs for the budgets is not part of the views. It was 1.5455 ns
-early and 1.7082 ns late at the slow corner, and 0.6289 and 0.6951 ns at
+the top needs for the budgets is not part of the views. It was 1.6141 ns
+early and 1.7840 ns late at the slow corner, and 0.6623 and 0.7320 ns at
 the fast corner, measured from the clock edge ahead of the clk_core driver.
 
 Sign-off times an output's budget against the late arrival at the reference
@@ -129,4 +160,4 @@ register for setup, with no reconvergence credit. The router's own timer
 uses the early arrival with the credit, which read the same outputs about
 115 ps worse on commit 37e8839 (eq\_* setup 3.5316 ns at the slow corner on
 the flow's SPEF, against 3.6463 ns). The view check follows sign-off.
-Sign-off's own port slack was not taken on the layout of commit 0336f43.
+Sign-off's own port slack was not taken on the layout of commit ea54154.
