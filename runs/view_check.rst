@@ -28,7 +28,7 @@ the output delays. The timing model gives clock-to-output at nominal delay,
 so the top applies the block's 5% derates. Its setup and hold arcs come
 already derated, and ``-cell_delay`` does not reach them.
 
-The script fails when any group differs by more than 15 ps, when a group
+The script fails when any group differs by more than 5 ps, when a group
 has no path through the views, or when either run stops.
 
 2 Results
@@ -119,7 +119,8 @@ driver sees the routed port net and its smaller effective capacitance. The
 clock pin's arrival differs by 0.4 ps and its slew by 2 ps at the slow
 corner.
 
-The tolerance stays at 15 ps.
+With every group within 2.2 ps, the tolerance was lowered from 15 ps to
+5 ps.
 
 4 Wrong Views
 =============

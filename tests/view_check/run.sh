@@ -11,7 +11,7 @@ views=${VIEWS:-build/views}
 final=${FINAL:-build/flow/final}
 threads=${THREADS:-4}
 # Largest difference in port slack allowed, in ns
-tolerance=${TOLERANCE:-0.015}
+tolerance=${TOLERANCE:-0.005}
 mkdir -p "$work"
 start=$(date +%s)
 
