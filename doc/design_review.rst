@@ -260,3 +260,37 @@ single-path locks 1 to 6 samples late (PN420 and PN945, TAP_THRESHOLD 256
 to 2,500), a running maximum took a lag up to 15 below the first path for
 the pre-cursor in 200 of them, and the whole-window maximum read every one
 right.
+
+5 Findings on the signed-off layout
+===================================
+
+A reading of the repository at layout_4 gave the findings below. Each was
+closed on layout_5, which also carries the R17 change.
+
+==== ======== ================================== ================================== ==================================
+ID   Severity Failing case                       Fix                                Covered by
+==== ======== ================================== ================================== ==================================
+R28  medium   The detailed route and clock tree  The router's own commands are      ``make check_tool_layer`` in CI
+              scripts called the router's own    called through procedures in       (0 uses in flow/, constraints/
+              repair, wiring check and net layer ``tools/pnr_commands.tcl``, which  and tests/; fails on a planted
+              commands, so the layout scripts    the flow sources through the tool  call). Run record "Post-Route
+              did not run on OpenROAD alone.     layer's make include.              Repair as an ECO Stage": same DEF
+                                                                                    before and after.
+R29  medium   Post-route repair sat inside       Stage 10_1_eco (``make eco``)      Run record "Post-Route Repair as
+              detailed routing, so no ECO script extracts the routed database at    an ECO Stage" (212 hold ends below
+              existed and its changes were not   both corners, sizes and buffers    the margin repaired, 0 markers)
+              reported.                          the violators, reroutes only the   and its second run on its own
+                                                 touched nets and reports each      output (``eco: 0 changes``).
+                                                 change.                            Layout_5.
+R30  medium   The reset reached its 1,739 pins   Stage 5_4_reset_tree builds a      Run record "Planned Reset Tree";
+              through up to 19 buffers built by  four-level tree from the           ``make reset_report`` on layout_5
+              repair. The recovery path to the   synchronizer after placement       (recovery, removal and insertion
+              packet decoder arrived at 7.19 ns  (specification 9.10).              at both corners).
+              of 8.70.
+R31  low      Specification section 9 stated the Section 9 derives channels, halos, Specification section 9.
+              floorplan without deriving it, and pins, straps, clock and reset
+              kept the planned 31,000 cells      trees, and gives the placed count
+              against 46,900 placed.             with per-unit counts as the plan.
+R32  low      The integration notes mixed        Every figure of the notes comes    Integration notes, last section
+              layout_3 and layout_4 figures.     from layout_5, with its report.    (sources of the figures).
+==== ======== ================================== ================================== ==================================
