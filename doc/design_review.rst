@@ -120,8 +120,9 @@ R17  medium   With multipath, the acquisition    A cyclic decision whose last pa
               PN595 search locks on a post-echo  sweep of the 12 candidates ahead   the fix fails the run at the first
               that is the larger candidate of    of the chosen one and locks at     of them. Model tests of the shift,
               its sweep, or the only one when    t+96 on the earliest above         the realigned frame and the look-
-              the first path lies just ahead of  SEARCH_THRESHOLD (3.4). Fixed in   back.
-              it.                                the model, and the RTL follows.
+              the first path lies just ahead of  SEARCH_THRESHOLD (3.4). Fixed in   back. Layout_5.
+              it.                                the model, and in the RTL at
+                                                 c02c49d.
 R18  low      A lost lock cannot put two modes   None needed: the mode change with  Bench runs packets (restart) and
               in the delay line, since the       frames in the delay line is        mode_change (lost lock).
               earliest relock comes after the    reached through a restart or a

@@ -1065,11 +1065,12 @@ reason from a report, a review finding or a failing test, and is recorded
 in ``runs/`` with that reason. Coverage (90% of lines and branches) runs in
 every CI run from the freeze on.
 
-The RTL changed once after the freeze, for review findings R19 to R22
-(design review, section 1): the cyclic correlation window, the decision
-point, the PN595 residual over the channel tail and the tap half flags.
-The change and its layout are recorded in run record "Review Findings after
-Freeze". The realigned decision of section 3.5 and the look-back sweep of
-section 3.4 (design review, finding R17), with the pre-cursor test of
-findings R24 to R26 (design review, section 4), are in the reference model
-and this specification, and the RTL follows.
+The RTL changed twice after the freeze. The first change, for review
+findings R19 to R23 (design review, section 3), moved the cyclic
+correlation window and the decision point, added the PN595 residual over
+the channel tail and left the tap half flags to passes and reset. It is
+recorded in run record "Review Findings after Freeze". The second, at
+commit c02c49d, added the realigned decision of section 3.5 and the
+look-back sweep of section 3.4 (finding R17), with the pre-cursor test of
+findings R24 to R26 (design review, section 4). It is recorded in run
+record "Multipath Timing, ECO Stage, Reset Tree".

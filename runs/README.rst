@@ -25,6 +25,9 @@ layout_1             0920112 sign-off     +1.03    0.00     +0.117   0         0
 layout_2             c097df1 sign-off     +0.78    0.00     +0.132   0         0     46,504    833,427
 layout_3             48142d4 sign-off     +0.87    0.00     +0.132   0         0     46,493    833,425
 layout_4             84590b2 sign-off     +0.65    0.00     +0.127   0         0     46,900    838,310
+eco_1                95e99bd final        +0.65    0.00     +0.129   0         0     46,844    838,580
+reset_tree           47dfd3f final        +0.85    0.00     +0.124   0         0     46,383    841,488
+layout_5             ca9bf74 sign-off     +0.95    0.00     +0.138   0         0     48,872    877,709
 ==================== ======= ============ ======== ======== ======== ========= ===== ========= ===========
 
 For the placement runs, area is the synthesized cell area that sized the
@@ -34,3 +37,25 @@ kept); layout_2's to layout_4's are the router's own at the slow corner
 for setup and the worst of both corners for hold, and their cell counts
 include tie cells and antenna diodes. Overflow is the global router's count
 of gcell edges short of tracks, and DRC the detailed router's markers.
+
+Eco_1 and reset_tree are the first runs of the ECO stage and of the
+planned reset tree, each on layout_4's RTL with the flow of its own commit.
+Layout_5 carries both and the RTL change for design review finding R17.
+Its sign-off figures are kept in ``runs/signoff.csv``.
+
+2 Records
+=========
+
+Each record below is the file of the run's name, or of its subject.
+
+=============== ===============================================================
+File            Run
+=============== ===============================================================
+lanes.rst       Lane count from cell counts (lanes_16, lanes_12)
+layout.rst      First layouts (layout_1 to layout_3)
+layout_4.rst    Review findings after freeze (layout_4)
+eco_1.rst       Post-route repair as an ECO stage (eco_1)
+reset_tree.rst  Planned reset tree (reset_tree)
+layout_5.rst    Multipath timing, ECO stage and reset tree (layout_5)
+view_check.rst  Black-box timing of the hand-off views on layout_5
+=============== ===============================================================

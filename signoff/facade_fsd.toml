@@ -6,7 +6,7 @@
 include = "signoff/facade_fsd.limits.toml"
 design  = "design.json"
 
-# Eight SRAMs and about 44,000 cells on a 3.6 mm2 die
+# Eight SRAMs and about 49,000 cells on a 3.6 mm2 die
 patience = 2
 
 # --------------------------------------------------------------------------
