@@ -14,8 +14,10 @@ facade_fsd is delivered as one hard macro with its own power grid. It sits
 between the front end, across a channel on its west side, and the
 equalizer, which abuts its east side. The outline is fixed at RTL freeze.
 
-Every figure in these notes is from layout_4 (commit 84590b2), the layout
-that passed sign-off. Section 12 names the report behind each figure.
+Every figure in these notes is from layout_5, the layout built by commit
+ca9bf74, which passed sign-off with 31 checks. The release is a later commit
+that builds the same layout. Section 12 names the report behind each
+figure.
 
 The physical figures are listed below.
 
@@ -30,12 +32,13 @@ Core                                 2381.28 x 1477.98 um, 10.08 um (east and
 Memories                             Eight RM_IHPSG13_1P_512x64_c2_bm_bist,
                                      four against each of the west and east
                                      edges
-Standard cells                       46,900 placed, fillers left out
+Standard cells                       48,872 placed, fillers left out
 Signal routing                       Metal1 to Metal5
 Block grid                           Metal5 straps east-west, TopMetal1 straps
                                      north-south
 Supply pins                          VDD and VSS, the TopMetal1 straps
-Left to the chip                     TopMetal2, over the whole macro
+Left to the chip                     TopMetal2 over the whole macro, and
+                                     metal fill on every layer (section 9)
 ==================================== ==========================================
 
 2 Pins
@@ -51,19 +54,20 @@ positions along the edge measured from the south-west corner.
 ======= ================================= ===== ========= ======== =======================
 Edge    Pins                              Count Direction Layer    Position (um)
 ======= ================================= ===== ========= ======== =======================
-West    fe_strobe, fe_ctrl                2     in        Metal3   y = 445.62, 446.46
+West    fe_strobe, fe_ctrl                2     in        Metal3   y = 373.38, 374.22
 West    fe_i[11:0], fe_q[11:0]            24    in        Metal3   y = 521.22 to 540.54
-East    eq_i[15:0], eq_q[15:0]            32    out       Metal3   y = 277.62 to 364.98
-East    eq_ctrl, eq_strobe                2     out       Metal3   y = 343.98, 351.54
+East    eq_i[15:0], eq_q[15:0]            32    out       Metal3   y = 317.10 to 350.70
+East    eq_strobe, eq_ctrl                2     out       Metal3   y = 332.22, 333.90
 South   scan_in[7:0]                      8     in        Metal2   x = 804.96 to 811.68
-South   rst_core_n, test_mode             2     in        Metal2   x = 1122.72, 1125.60
+South   scan_en                           1     in        Metal2   x = 1181.28
+South   rst_core_n, test_mode             2     in        Metal2   x = 1187.04, 1188.96
+South   scan_out[7:0]                     8     out       Metal2   x = 1193.76 to 1207.20
 South   clk_core                          1     in        Metal2   x = 1200.48
-South   scan_out[7:0]                     8     out       Metal2   x = 1196.64 to 1208.16
-South   scan_en                           1     in        Metal2   x = 1552.80
 ======= ================================= ===== ========= ======== =======================
 
-The positions are placed by the flow inside fixed regions, and a later
-layout can move a pin within its region. The regions are given below.
+The eq\_* pins are interleaved, and clk_core lies among the scan_out
+pins. The positions are placed by the flow inside fixed regions, and a
+later layout can move a pin within its region. The regions are given below.
 
 =================== ============================================================
 Pins                Region
@@ -98,16 +102,17 @@ VDD    31       2.20 um    x = 61.48 + 75.60 k, k = 0 to 30   75.60 um
 
 The IR budget of 3% of the supply covers the drop from the chip's supply to
 the macro's cells, and it is split as below. The macro's figure is sign-off's
-static drop from the TopMetal1 pins with ideal supplies on them.
+static drop from the TopMetal1 pins with ideal supplies on them. VDD drops
+less (0.067%, 0.80 mV).
 
 =================================== ==================================
 Figure                              Value
 =================================== ==================================
-Power, bench workload               39.39 mW
-Supply current at 1.2 V             32.8 mA
+Power, bench workload               40.10 mW
+Supply current at 1.2 V             33.4 mA
 IR budget, each rail                3%, 36.0 mV
-Drop inside the macro               0.074%, 0.88 mV
-Left to the chip above the pins     2.926%, 35.1 mV
+Drop inside the macro (VSS)         0.083%, 0.99 mV
+Left to the chip above the pins     2.917%, 35.0 mV
 =================================== ==================================
 
 A TopMetal1 strap carries about 1.1 mA, against 33 mA allowed by its width.
@@ -118,26 +123,42 @@ about 1.9 mV along them. TopMetal2 straps across the macro remove that.
 =======
 
 clk_core enters at the middle of the south edge. Inside the macro it
-drives a register tree through two delay buffers and a trunk up the centre
+drives a register tree through one delay buffer and a trunk up the centre
 column, and four buffer chains to the SRAM clock pins. The chip's tree sees
-the insertion delays below, from the clk_core pin. Arrivals are the
-midpoint of the early and late arrivals, so the 5% derate cancels.
+the insertion delays below, from the clk_core pin, as measured by the
+router's clock check on extracted wires. Arrivals are the midpoint of the
+early and late arrivals, so the 5% derate cancels.
 
 =================================== ================== ==================
 Figure                              Slow, 1.08 V 125 C Fast, 1.32 V -40 C
 =================================== ================== ==================
-Mean register arrival               1.642 ns           0.670 ns
-Register arrival range              1.573 to 1.699 ns  0.633 to 0.698 ns
-Register skew                       0.126 ns           0.065 ns
-SRAM clock pin arrival              0.695 to 0.779 ns  0.301 to 0.327 ns
-SRAM lead on the mean               0.863 to 0.947 ns  0.343 to 0.369 ns
-Port registers from the mean        at most 0.064 ns   at most 0.033 ns
+Mean register arrival               1.699 ns           0.697 ns
+Register arrival range              1.593 to 1.766 ns  0.658 to 0.728 ns
+Register skew                       0.173 ns           0.070 ns
+SRAM clock pin arrival              0.776 to 0.840 ns  0.335 to 0.360 ns
+SRAM lead on the mean               0.859 to 0.923 ns  0.337 to 0.362 ns
+Port registers from the mean        at most 0.084 ns   at most 0.030 ns
 =================================== ================== ==================
+
+Sign-off measures the same tree with the clk_core driver and the derates in
+place, and its figures differ from the router's. They are listed below for
+the func mode.
+
+=================================== ================== ==================
+Sign-off figure                     Slow, 1.08 V 125 C Fast, 1.32 V -40 C
+=================================== ================== ==================
+Mean register clock arrival         1.758 ns           0.766 ns
+Port registers from the mean        at most 0.085 ns   at most 0.042 ns
+=================================== ================== ==================
+
+Sign-off also reports a clock skew of 0.156 ns and a port skew of 0.099 ns.
+The port skew is that of the capture mode, where every register counts as
+a port register.
 
 The chip should balance clk_core so that the mean register arrival inside
 the macro lines up with the clock of the front end and equalizer registers
-that talk to it. That means driving the clk_core pin 1.642 ns early at the
-slow corner and 0.670 ns early at the fast corner. The difference between
+that talk to it. That means driving the clk_core pin 1.699 ns early at the
+slow corner and 0.697 ns early at the fast corner. The difference between
 the two corners, and any skew left in the chip's tree, counts against the
 port budgets of section 6. The Liberty views carry the tree as minimum and
 maximum clock tree paths on clk_core.
@@ -168,8 +189,8 @@ rst_core_n          all           Asynchronous, see section 8
 
 Inside the macro this leaves 4.54 ns from an ``fe_*`` pin to its first
 register and 4.94 ns from an ``eq_*`` register to its pin. The worst slacks
-of sign-off over every mode and corner are 0.751 ns for setup and 0.136 ns
-for hold.
+of sign-off over every mode and corner are 1.001 ns for setup (slow
+corner) and 0.130 ns for hold (fast corner).
 
 7 Test
 ======
@@ -187,10 +208,10 @@ shift      1          1          Scan flops on their scan inputs, clock gates
                                  open, every SRAM disabled
 ========== ========== ========== ==================================================
 
-Scan uses eight chains from scan_in[i] to scan_out[i] through 7,505 scan
-flops. Chain 0 holds 939 flops and chains 1 to 7 hold 938 each, so a full
-load takes 939 shift clocks. The 16 clock gates open while scan_en is 1. A
-chain never ends on the first stage of the reset synchronizer. The SRAMs
+Scan uses eight chains from scan_in[i] to scan_out[i] through all 7,823
+registers. Chains 0 to 6 hold 978 flops each and chain 7 holds 977, so a
+full load takes 978 shift clocks. The 16 clock gates open while scan_en is
+1. A chain never ends on the first stage of the reset synchronizer. The SRAMs
 are not in the chains and their BIST ports are tied inside the macro, so
 the chip has no test access to the memories.
 
@@ -211,18 +232,19 @@ bypassed, and rst_core_n reaches every register directly.
 9 Metal Fill
 ============
 
-The flow fills the empty sites of the rows with filler cells
-(sg13g2_fill_1 to sg13g2_fill_8) and inserts no metal fill on any layer.
-Metal fill is left to the chip. It must be inserted on the merged layout,
-over the macro as well, because the LEF obstructs every layer up to
-TopMetal1. The density rules were not checked on the macro.
+Metal fill is left to the chip. The flow fills the empty sites of the rows
+with filler cells (sg13g2_fill_1 to sg13g2_fill_8) and inserts no metal
+fill on any layer. The chip must insert it on the merged layout, over the
+macro as well, because the LEF obstructs every layer up to TopMetal1. The
+density rules were not checked on the macro.
 
 10 Hand-off Views
 =================
 
 ``make views`` writes the views below under ``build/views/`` from the final
 database. Each Liberty view is written in a session with one corner loaded,
-so the fast view keeps the fast clock-to-output.
+so the fast view keeps the fast clock-to-output. Its hold arcs are timed
+with each gate input switching alone, as sign-off times the block.
 
 ======================== ===============================================
 File                     Contents
@@ -251,49 +273,63 @@ output delays subtract them.
 ======== ============= ============
 Corner   Early (ns)    Late (ns)
 ======== ============= ============
-Slow     1.5455        1.7082
-Fast     0.6289        0.6951
+Slow     1.6141        1.7840
+Fast     0.6623        0.7320
 ======== ============= ============
 
-Timed this way, the views give the block's port slack within 12 ps at both
-corners (run record "Black-Box Timing of the Views", section 2).
+Timed this way, the views give the block's port slack within 2.2 ps at
+both corners for every port group (run record "Black-Box Timing of the
+Views", sections 2 and 5).
 
 11 Known Weaknesses
 ===================
 
-The points below are open or covered only in part in this release.
+The points below are open, or covered only in part, in this release.
 
 =================================== ==========================================
 Point                               State
 =================================== ==========================================
-Late acquisition peak under         Open. With strong multipath the PN420 and
-multipath                           PN945 metric can peak a sample or more
-                                    after the header's end, and the body is
-                                    then mis-stripped.
+Early cyclic locks                  Not corrected. A lock ahead of the first
+                                    path's header start is kept, because a
+                                    smallest kept lag above 0 can also be an
+                                    echo behind a weak first path.
+Echoes at lags Nc - 16 to Nc - 1    Kept as echoes while their estimate is
+in PN420 and PN945                  below half the largest. A larger one is
+                                    read as a pre-cursor, the frame is
+                                    realigned and the bodies start Nc - l
+                                    samples early. Such echoes are not
+                                    supported (FACADE-FSD Specification,
+                                    section 3.5).
 Echoes above lag N - Nc in PN420    Seen in part. After P passes a share
 and PN945                           ((l - N + Nc) / Nc)^P of such a tap is
                                     missing.
-Extra DRC rules                     Clean in a run apart from the whole
-                                    sign-off. Density was not checked.
-RTL to netlist check                29 of 24,890 compare points rest on
-                                    20,000 random cycles, not on a proof.
-Equivalence                         Proved in two steps, RTL to synthesis and
-                                    synthesis to placement.
+Extra DRC rules                     Not part of the whole sign-off run. They
+                                    are run apart from it, in a copy of the
+                                    configuration with extra_rules = true.
+Density                             Not checked by either DRC run.
 Static IR drop                      Measured from the TopMetal1 pins with
-                                    ideal supplies. The chip's share is not
-                                    included.
-Cell count                          46,900 placed against a first estimate of
-                                    31,000, within the ceiling of 62,000.
+                                    ideal supplies. The chip's share above
+                                    the pins is not included.
+RTL to netlist check                30 of 25,844 compare points (acquisition
+                                    multipliers) rest on 64 random runs of
+                                    20,000 cycles, not on a proof.
+Equivalence                         Proved in two steps, RTL to synthesis and
+                                    synthesis to the final netlist, not in
+                                    one.
+Timing model                        Clock-to-output arcs are at nominal
+                                    delay, so the chip's timing must apply
+                                    the 5% derate to them (section 10).
 Tap half valid flag                 Never low when a taps packet reads it, so
-                                    its mutants survive as equivalent.
+                                    its mutant survives.
 Unit testbenches                    Run apart, not in CI or sign-off.
 =================================== ==========================================
 
 12 Sources of the Figures
 =========================
 
-The figures of these notes come from the layout_4 build and its sign-off
-run, as listed below. A later layout replaces them from the same sources.
+The figures of these notes come from the layout_5 build (commit ca9bf74)
+and its whole sign-off run, as listed below. A later layout replaces them
+from the same sources.
 
 =================================== ==================================================
 Figures                             Source
@@ -301,13 +337,22 @@ Figures                             Source
 Outline, core, margins              build/flow/logs/1_floorplan.log
 Pins, positions, layers, regions,   build/views/facade_fsd.lef, build/flow/logs/
 obstructions, supply straps         1_floorplan.log
-Placed cell count                   Floorplan check of ``make check_route``
-Clock arrivals, skew, SRAM lead,    build/flow/reports/clock_check.txt
-port registers
+Placed cell count                   Floorplan check of ``make check_route``,
+                                    report.json (placed_cells)
+Clock arrivals, register skew, SRAM build/flow/reports/clock_check.txt
+lead, port registers
+Sign-off clock arrival, clock skew, build/signoff/facade_fsd/report.json
+port skew                           (clock_latency_ns, clock_skew_ns,
+                                    port_skew_ns, clocks check)
+Reference arrival for the port      Run record "Black-Box Timing of the
+budgets, view agreement             Views", sections 2 and 5
 Setup and hold slack                runs/signoff.csv (setup_slack_ns, hold_slack_ns)
 Power                               runs/signoff.csv (power_mw)
-Static IR drop                      Sign-off ir check, README section 1 and run
-                                    record "Review Findings after Freeze", section 3
+Static IR drop                      report.json (ir_drop_pct, ir_drop_mv) and the
+                                    ir check's items
 Scan chains                         build/flow/scan_chains.txt
+Filler cells, no metal fill         flow/final.tcl, notes of the drc check
+Compare points, extra DRC rules,    report.json, notes of the rtl and drc checks
+density
 Port budgets, modes, reset bounds   signoff/facade_fsd.limits.toml, constraints/
 =================================== ==================================================
