@@ -577,9 +577,11 @@ by placement.
 9 Floorplan
 ===========
 
-The figures of this section are counted from layout_4 (commit 84590b2),
+The figures of this section are counted from layout_5 (commit ca9bf74),
 the signed-off layout, unless another run is named. Its final DEF, netlist
-and flow reports are the sources.
+and flow reports are the sources. The channel, tier and halo wire counts of
+9.4 to 9.6 were taken on the routed wires of layout_4, which is named
+there.
 
 9.1 Lane count
 --------------
@@ -594,15 +596,17 @@ estimate of 31,000. The counts were 49,323 placed cells at 16 lanes and
 
 The outline is a rectangle of 8:5, long side east-west, sized for 53%
 starting utilization. The core area is the synthesized cell area and the
-eight SRAMs over 0.53. With the layout_4 netlist that is (663,677 um2 +
-1,200,819 um2) / 0.53 = 3,517,917 um2. The die height h follows from the
-ratio and the core margins mx and my:
+eight SRAMs over 0.53. The die height h follows from the ratio and the core
+margins mx and my:
 
     (1.6 h - 2 mx) (h - 2 my) = core area
 
 The height is then rounded up to whole rows and the width to whole sites.
 The outline was frozen with the netlist of commit c097df1 and is given
-below.
+below. The layout_5 netlist has grown since. Its sum, (693,477 um2 +
+1,200,819 um2) / 0.53 = 3,574,145 um2, is 1.6% above the frozen core, so
+the layout starts at 53.83%, within the 1% that the floorplan check
+allows.
 
 ==================== ====================== ======================================
 Item                 Value                  Derivation
@@ -613,84 +617,90 @@ Margins mx, my       10.08 um, 11.34 um     21 sites and 3 rows, which keep the
                                             tracks (from the die origin) in step
                                             with the rows
 Die                  2401.44 x 1500.66 um   Core and margins, aspect 1.6003
-Starting utilization 52.98%                 Layout_4 netlist (52.93% with the
+Starting utilization 53.83%                 Layout_5 netlist (52.93% with the
                                             netlist of c097df1)
-Final utilization    57.94%                 838,310 um2 of placed cells and the
+Final utilization    59.06%                 877,709 um2 of placed cells and the
                                             SRAMs, against a bound of 65%
 ==================== ====================== ======================================
 
 9.3 Size
 --------
 
-The planned size is 46,900 placed standard cells at 12 lanes, the count of
-layout_4 without fillers. Ties, antenna diodes, hold cells and the clock
-tree are included. The first estimate of the plan was 31,000 cells, and the
-ceiling of 62,000 in the sign-off limits is twice that estimate.
+The planned size is 48,872 placed standard cells at 12 lanes, the count of
+layout_5 without fillers. Ties, antenna diodes, hold cells, the clock tree
+and the reset tree are included. The first estimate of the plan was 31,000
+cells, and the ceiling of 62,000 in the sign-off limits is twice that
+estimate.
 
 The counts per RTL unit are listed below. Registers, clock gates and SRAMs
 carry their unit in their instance names. Every other cell is counted with
 the unit of the first register, clock gate or SRAM that its output reaches.
 The synthesized column comes from the synthesized netlist and the placed
-column from the final netlist of layout_4. Cells that the layout adds to
-the clock, hold and port paths are counted apart. The first estimates are
-the ones that the plan gave (run record "Lane Count from Cell Counts").
+column from the final netlist of layout_5. Cells that the layout adds to
+the clock, reset, hold and port paths are counted apart. The first
+estimates are the ones that the plan gave (run record "Lane Count from Cell
+Counts").
 
 ============================= ============ ============ ============
 Unit                          First        Synthesized  Placed
                               estimate
 ============================= ============ ============ ============
-Lane array, 12 lanes          500 a lane   12,260       13,316
-Pass control without lanes                 7,913        8,964
-Acquisition                   3,500        4,911        5,372
-Status packer                 1,000        3,625        4,153
-History and its 5 wrappers    2,500        2,779        3,617
-Output path                                2,524        2,787
-Walsh correlator              3,000        2,320        2,641
-Rebuild store and 2 wrappers               1,022        1,423
-Packet decoder                             625          717
-Tap store and wrapper                      471          621
-Configuration registers                    448          558
-Input port                                 333          441
+Lane array, 12 lanes          500 a lane   12,276       13,474
+Pass control without lanes                 9,923        10,908
+Acquisition                   3,500        4,982        5,202
+Status packer                 1,000        3,640        4,114
+History and its 5 wrappers    2,500        2,717        3,470
+Output path                                2,532        2,848
+Walsh correlator              3,000        2,329        2,632
+Rebuild store and 2 wrappers               1,015        1,411
+Packet decoder                             626          650
+Tap store and wrapper                      470          621
+Configuration registers                    448          532
+Input port                                 326          424
 Reset synchronizer                         2            3
-Clock tree                                              1,225
-Hold cells                                              807
-Ties                                       2            174
+Clock tree                                              1,313
+Hold cells                                              756
+Reset tree                                              255
+Ties                                       2            178
 Port buffers                                            77
-Antenna diodes                                          2
-Other                                      8            2
-Total                         31,000       39,243       46,900
+Antenna diodes                                          1
+Other                                      8            3
+Total                         31,000       41,296       48,872
 ============================= ============ ============ ============
 
 The 8 other synthesized cells drive scan_out before the chains are
-stitched. The plan's estimates by unit cover 16,000 of the 31,000 cells
-(the lanes at 12), and the other units have no estimate to compare.
+stitched, and the 3 other placed cells reach no register. The plan's
+estimates by unit cover 16,000 of the 31,000 cells (the lanes at 12), and
+the other units have no estimate to compare.
 
 The estimate was missed for two reasons. First, the units came out larger
-than estimated. A lane takes 1,022 synthesized cells against 500, so the
-array alone is 6,260 cells over its estimate, and the status packer and
-acquisition are 2,625 and 1,411 over. Only the Walsh correlator came out
+than estimated. A lane takes 1,023 synthesized cells against 500, so the
+array alone is 6,276 cells over its estimate, and the status packer and
+acquisition are 2,640 and 1,482 over. Only the Walsh correlator came out
 below its estimate. Second, the estimate counted synthesized logic, and the
-layout adds 7,657 cells to it, as follows.
+layout adds 7,576 cells to it, as follows.
 
 ============================= ============ ==========================================
 Addition                      Cells        Cause
 ============================= ============ ==========================================
-Timing and electrical repair  5,372        8,113 buffers and inverters added, 2,741
-                                           synthesized cells removed or replaced
-                                           (the two ties and the scan_out drivers
-                                           among them)
-Clock tree                    1,225        Register tree, SRAM clock chains and
+Timing and electrical repair  4,996        8,283 cells added (7,780 of them buffers
+                                           and inverters), 3,287 synthesized cells
+                                           removed or replaced (the two ties and
+                                           the scan_out drivers among them)
+Clock tree                    1,313        Register tree, SRAM clock chains and
                                            their delay buffers (9.9)
-Hold cells                    807          521 at SRAM data, mask and address pins,
-                                           281 at scan data pins, 5 others
-Ties                          174          1,144 constant SRAM pins and other
-                                           constants, at most 8 loads a tie
+Hold cells                    756          412 at SRAM data, mask and address pins,
+                                           311 at scan data pins, 33 others
+Reset tree                    255          Buffers from the bypass mux to the
+                                           RESET_B pins (9.10)
+Ties                          178          1,310 constant pins, 1,304 of them on
+                                           the SRAMs, at most 8 loads a tie
 Port buffers                  77           One at every signal pin but three
-Antenna diodes                2            Router repair
+Antenna diodes                1            Router repair
 ============================= ============ ==========================================
 
-Scan adds no cells, because each of the 7,505 flops is swapped one for one
-for a scan flop, but it adds about 109,000 um2 of cell area (14.5 um2 a
+Scan adds no cells, because each of the 7,823 flops is swapped one for one
+for a scan flop, but it adds about 114,000 um2 of cell area (14.6 um2 a
 flop). The 16 clock gates are part of the synthesized count.
 
 9.4 SRAM banks and channels
@@ -791,8 +801,8 @@ Nets between the north and south halves of the design cross the tier band
 on Metal2 and Metal4, whose tracks are 0.48 um apart. The centre column
 has 1,650 tracks on each layer. The via stacks under the 21 TopMetal1 straps
 that cross the column take five tracks each (no run longer than 40 um uses
-them), which leaves 1,545. The table gives the usable tracks and the
-busiest row of the band.
+them in layout_4), which leaves 1,545. The table gives the usable tracks
+and the busiest row of the band, counted on layout_4.
 
 ======== ============ ============== ============== ============== ========
 Layer    Long runs    After the      Usable         Busiest row    Share
@@ -814,11 +824,11 @@ channel band of the centre column.
 Every macro has a halo of 10.08 um in which no row is placed. The width is
 21 sites, 21 Metal2 and Metal4 tracks and 24 Metal3 and Metal5 tracks, and
 it equals the east-west core margin. Along a pin edge the halo carries the
-pin escapes that turn towards the centre column. The busiest one, at the
-inner corner of u_rebuild_0, carries 41 east-west wires (20 on Metal3, 21 on
-Metal5) of its 48 tracks. Along the inner edges of the middle pairs the
-halos carry 31 (west) and 28 (east) north-south wires at the core's middle
-row, 19 and 17 of them on Metal4 of 21 tracks.
+pin escapes that turn towards the centre column. In layout_4 the busiest
+one, at the inner corner of u_rebuild_0, carries 41 east-west wires (20 on
+Metal3, 21 on Metal5) of its 48 tracks. Along the inner edges of the middle
+pairs the halos carry 31 (west) and 28 (east) north-south wires at the
+core's middle row, 19 and 17 of them on Metal4 of 21 tracks.
 
 The keep-outs are listed below.
 
@@ -836,9 +846,10 @@ East corridor                    x = 1586.72 to 1596.80, y =       A second halo
 
 The residual stage joins the header rebuild in the north-east channel and
 the tail store in the south-east channel, so its bus runs along the inner
-edge of the east middle pair. At the core's middle row the halo and the
-corridor together (20.16 um, 42 tracks a layer, with no TopMetal1 strap
-over them) carry 62 north-south wires, 25 on Metal2 and 37 on Metal4. That is 90% of their 69 usable tracks (31 on Metal2, 38 on
+edge of the east middle pair. At the core's middle row of layout_4 the
+halo and the corridor together (20.16 um, 42 tracks a layer, with no
+TopMetal1 strap over them) carry 62 north-south wires, 25 on Metal2 and 37
+on Metal4. That is 90% of their 69 usable tracks (31 on Metal2, 38 on
 Metal4). A single halo has 34 usable tracks. With it, the first layout of
 the RTL of commit 16730ce stopped at global routing with one gcell edge
 over capacity at the inner corner of u_history_4 (run record "Review
@@ -856,24 +867,25 @@ port writes the history, four of whose five banks are on the west. The
 clock, reset and test pins are on the south edge on Metal2, under the
 centre column. No signal pin is on the north edge. The regions are set by
 the floorplan, and the pin placer puts each pin inside its region with at
-least two tracks between pins. In layout_4 the input port's registers lie
-around (881, 391) um and the output path's around (1430, 357) um.
+least two tracks between pins. In layout_5 the input port's registers lie
+around (788, 391) um and the output path's around (1432, 400) um.
 
 ================== ========== ======== ========================== ==========================
-Pins               Edge       Layer    Region (um)                Layout_4 positions (um)
+Pins               Edge       Layer    Region (um)                Layout_5 positions (um)
 ================== ========== ======== ========================== ==========================
-fe_strobe,         west       Metal3   y = 212.76 to 541.35, the  y = 445.62 to 540.54
+fe_strobe,         west       Metal3   y = 212.76 to 541.35, the  y = 373.38 to 540.54
 fe_ctrl, fe_i,                         south-west channel less
 fe_q (26)                              the halos
-eq_strobe,         east       Metal3   y = 212.76 to 541.35, the  y = 277.62 to 364.98
+eq_strobe,         east       Metal3   y = 212.76 to 541.35, the  y = 317.10 to 350.70
 eq_ctrl, eq_i,                         south-east channel less
 eq_q (34)                              the halos
 clk_core           south      Metal2   Middle of the edge         x = 1200.48
 scan_in (8),       south      Metal2   x = 804.64 to 1596.80, the scan_in 804.96 to 811.68,
-scan_out (8),                          centre column              rst_core_n 1122.72,
-rst_core_n,                                                       test_mode 1125.60,
-test_mode, scan_en                                                scan_out 1196.64 to
-                                                                  1208.16, scan_en 1552.80
+scan_out (8),                          centre column              scan_en 1181.28,
+rst_core_n,                                                       rst_core_n 1187.04,
+test_mode, scan_en                                                test_mode 1188.96,
+                                                                  scan_out 1193.76 to
+                                                                  1207.20
 ================== ========== ======== ========================== ==========================
 
 Each region is 328.59 um long (782 Metal3 tracks) on the west and east
@@ -902,15 +914,15 @@ TopMetal1    north-south 2.20 um    75.60 um, offset     31 VDD,      Supply pin
 ============ =========== ========== ==================== ============ ===============================
 
 The grid is checked below against the current and the IR budget. The
-sign-off power of layout_4 on the bench workload is 39.39 mW. At 1.2 V the
-supply current is 32.8 mA. The budget is 3% of 1.2 V, or 36.0 mV, on each
+sign-off power of layout_5 on the bench workload is 40.10 mW. At 1.2 V the
+supply current is 33.4 mA. The budget is 3% of 1.2 V, or 36.0 mV, on each
 rail.
 
 ================================= ==================== ====================
 Element                           Current              Limit of its width
 ================================= ==================== ====================
-TopMetal1 strap (31 VDD straps)   1.06 mA              33 mA (15 mA/um)
-Metal1 rail, per via stack        4.0 uA               0.44 mA (1 mA/um)
+TopMetal1 strap (31 VDD straps)   1.08 mA              33 mA (15 mA/um)
+Metal1 rail, per via stack        4.1 uA               0.44 mA (1 mA/um)
 ================================= ==================== ====================
 
 The rail figure assumes the whole current spread evenly over the 2.32 mm2
@@ -918,10 +930,10 @@ of core outside the SRAMs. A via stack then feeds 75.6 um of rail and one
 row height of cells. Its 18 ohm (four 5-cut arrays and a 2-cut TopVia1)
 and half a rail segment give 0.09 mV at that mean density. The drop
 measured by sign-off from the TopMetal1 pins, with ideal supplies on them,
-is 0.88 mV (0.074%) at the worst point. The chip's grid above the pins may
-therefore take up to 35.1 mV (2.926%). A chip grid that feeds the straps
-only at their north and south ends adds about 1.9 mV along them (14.3 ohm
-a strap, 1.06 mA spread along it).
+is 0.99 mV (0.083%, VSS) at the worst point. The chip's grid above the
+pins may therefore take up to 35.0 mV (2.917%). A chip grid that feeds the
+straps only at their north and south ends adds about 1.9 mV along them
+(14.3 ohm a strap, 1.08 mA spread along it).
 
 The grid is thus far denser than the current requires, and its cost is in
 routing tracks. The via stacks take five Metal2 and Metal4 tracks under
@@ -934,10 +946,10 @@ the rails under them unconnected.
 9.9 Clock tree
 --------------
 
-The clock enters at the middle of the south edge. Two sg13g2_buf_8 beside
-the pin delay the whole register tree. The trunk then runs about 700 um
-north up the centre column to the root buffer (sg13g2_buf_16 at 1305.6,
-699.3 um), from which the register tree spreads. The eight SRAM clock pins
+The clock enters at the middle of the south edge. One sg13g2_buf_8 beside
+the pin delays the whole register tree. The trunk then runs about 700 um
+north up the centre column to the root buffer (sg13g2_buf_16 at 1107.4,
+725.8 um), from which the register tree spreads. The eight SRAM clock pins
 are taken off the net before the tree is built and get four chains of
 their own, one per channel. A chain runs from the clock pin north up the
 centre column and then along its channel, with buffers at most 400 um
@@ -947,39 +959,41 @@ that face the channel. The parts of the tree are listed below.
 =============================== ====== ===========================================
 Part                            Cells  Cells used
 =============================== ====== ===========================================
-Delay ahead of the register     2      sg13g2_buf_8
+Delay ahead of the register     1      sg13g2_buf_8
 tree
-Register tree                   1,201  52 sg13g2_buf_16, 369 sg13g2_buf_8,
-                                       714 sg13g2_buf_4, 66 sg13g2_buf_2
-North SRAM chains, 2            10     sg13g2_buf_16
-South SRAM chains, 2            12     3 sg13g2_buf_16 and 3 sg13g2_buf_8
+Register tree                   1,286  69 sg13g2_buf_16, 410 sg13g2_buf_8,
+                                       796 sg13g2_buf_4, 11 sg13g2_buf_2
+North SRAM chains, 2            12     5 sg13g2_buf_16 and 1 sg13g2_buf_8
                                        ahead of each
-Clock gates                     16     sg13g2_slgcp_1, 4,797 registers behind
+South SRAM chains, 2            14     3 sg13g2_buf_16 and 4 sg13g2_buf_8
+                                       ahead of each
+Clock gates                     16     sg13g2_slgcp_1, 5,108 registers behind
                                        them
 =============================== ====== ===========================================
 
-Every register is 8 or 9 buffers from the pin (2,067 and 5,438 registers).
-The south chains are shorter than the north ones and would clock their
-macros too early, so each has three delay buffers ahead of it.
+A register is 8 to 11 buffers from the pin, the clock gate not counted
+(1,023, 3,541, 3,042 and 217 registers). The south chains are shorter than
+the north ones and would clock their macros too early, so each has four
+delay buffers ahead of it, and each north chain one.
 
 The SRAM clock pins lead the mean register arrival so that the macros'
 input hold is paid by clock lead and not by delay cells. At the slow corner
 the macro's hold on A_DIN and A_BM is 0.99 ns (Liberty, 0.11 ns clock and
-data slew). The earliest register is clocked 0.07 ns before the mean, and
+data slew). The earliest register is clocked 0.11 ns before the mean, and
 the 5% derate moves its clock 0.08 ns earlier and the SRAM clock 0.04 ns
 later. The register's clock-to-output is about 0.40 ns after the early
 derate. With the hold uncertainty (0.05 ns) and the hold margin of repair
 (0.10 ns) the lead must be at least
 
-    0.99 + 0.05 + 0.10 + 0.07 + 0.12 - 0.40 = 0.93 ns
+    0.99 + 0.05 + 0.10 + 0.11 + 0.12 - 0.40 = 0.97 ns
 
 The tree aims at 0.95 ns on placement estimates, and the routed lead lies
-between 0.863 and 0.947 ns. The check on the routed tree accepts 0.75 to
+between 0.859 and 0.923 ns. The check on the routed tree accepts 0.75 to
 1.05 ns. A larger lead takes the same time from the register-to-SRAM setup
 paths (1.25 ns cost about 0.3 ns of setup slack in a trial, run record
 "First Layouts to Sign-off"). At the fast corner the same sum is 0.42 ns
-(hold 0.37 ns, clock-to-output 0.19 ns) against a lead of 0.343 to 0.369
-ns. The 521 hold cells at the SRAM inputs make up the difference at both
+(hold 0.37 ns, clock-to-output 0.19 ns) against a lead of 0.337 to 0.362
+ns. The 412 hold cells at the SRAM inputs make up the difference at both
 corners.
 
 The tree figures are listed below, on placement estimates after the clock
@@ -989,29 +1003,34 @@ late, from the clk_core pin.
 ================================= ================= ================= =================
 Figure                            Placement, slow   Routed, slow      Routed, fast
 ================================= ================= ================= =================
-Mean register arrival             1.749 ns          1.642 ns          0.670 ns
-Register arrival range                              1.573 to 1.699 ns 0.633 to 0.698 ns
-Register skew                                       0.126 ns          0.065 ns
-SRAM clock pin arrival            0.770 to 0.833 ns 0.695 to 0.779 ns 0.301 to 0.327 ns
-SRAM lead on the mean             0.916 to 0.979 ns 0.863 to 0.947 ns 0.343 to 0.369 ns
-Port registers from the mean                        at most 0.064 ns  at most 0.033 ns
+Mean register arrival             1.776 ns          1.699 ns          0.697 ns
+Register arrival range                              1.593 to 1.766 ns 0.658 to 0.728 ns
+Register skew                                       0.173 ns          0.070 ns
+SRAM clock pin arrival            0.850 to 0.864 ns 0.776 to 0.840 ns 0.335 to 0.360 ns
+SRAM lead on the mean             0.912 to 0.925 ns 0.859 to 0.923 ns 0.337 to 0.362 ns
+Port registers from the mean                        at most 0.084 ns  at most 0.030 ns
 ================================= ================= ================= =================
 
 With the 5% derate applied, the final stage reports clock latencies from
-0.286 ns (an SRAM clock pin, fast corner) to 1.783 ns (a register, slow
-corner). The skew bound of the tree is 0.15 ns on estimates and 0.30 ns
-routed. The 147 registers on port paths are held within 0.5 ns of the mean,
-the larger of 3% of the period and 0.5 ns.
+0.318 ns (an SRAM clock pin, fast corner) to 1.854 ns (a register, slow
+corner). Sign-off, with the clk_core driver and the derates in place, gives
+a mean register arrival of 1.758 ns (slow) and 0.766 ns (fast), a clock
+skew of 0.156 ns and a port skew of at most 0.099 ns. The skew bound of the
+tree is 0.15 ns on estimates and 0.30 ns routed. The 147 registers on port
+paths are held within 0.5 ns of the mean, the larger of 3% of the period
+and 0.5 ns.
 
 9.10 Reset tree
 ---------------
 
-The figures of this subsection come from the run record "Planned Reset
-Tree" and are measured on extracted wires.
+The figures of this subsection are those of layout_5 from ``make
+reset_report`` (build/flow/reports/reset_tree.txt), measured on extracted
+wires. The run record "Planned Reset Tree" describes how the tree was
+chosen, with the figures of its first layout.
 
 The reset tree is rooted at the bypass mux behind the synchronizer's second
 stage. The mux passes stage_2 in operation and rst_core_n while test_mode
-is 1. It stands beside the synchronizer at (934.6, 247.6) um, 250 um from
+is 1. It stands beside the synchronizer at (1049.8, 168.2) um, 168 um from
 the south edge where rst_core_n enters, and drives only a trunk buffer next
 to it. The tree is built after global placement. The sinks are split by
 recursive bisection into groups of at most 8, which is the fanout limit,
@@ -1021,39 +1040,39 @@ buf_16 whose input capacitance times 20 covers its pins plus the wire
 estimate (rectilinear spanning tree at 0.173 fF/um). The tree is
 dont_touch, so repair leaves it as built.
 
-The 1,739 RESET_B pins give ceil(1739 / 8) = 218 leaves, then 28, then 4
+The 1,769 RESET_B pins give ceil(1769 / 8) = 222 leaves, then 28, then 4
 buffers and the trunk. Every sink is therefore four buffers from the root.
 The levels are given below, with routed wire lengths.
 
 ======== ======= ============================== ======== ============ ==========
 Level    Buffers Cells                          Fanout   Wire, total  Wire, max
 ======== ======= ============================== ======== ============ ==========
-Trunk    1       buf_16                         4        1,529 um     1,529 um
-1        4       buf_16                         7        4,693 um     1,881 um
-2        28      24 buf_8, 3 buf_16, 1 buf_4    7 to 8   11,303 um    1,194 um
-Leaves   218     190 buf_4, 27 buf_8, 1 buf_16  7 to 8   28,556 um    810 um
+Trunk    1       buf_16                         4        2,022 um     2,022 um
+1        4       buf_16                         7        5,155 um     1,879 um
+2        28      26 buf_8, 2 buf_16             7 to 8   12,113 um    935 um
+Leaves   222     193 buf_4, 26 buf_8, 3 buf_2   7 to 8   29,317 um    604 um
 ======== ======= ============================== ======== ============ ==========
 
-The tree holds 251 buffers of 4,384 um2 and 46.1 mm of wire. Insertion
+The tree holds 255 buffers of 4,373 um2 and 48.6 mm of wire. Insertion
 delay is measured from the mux output to each RESET_B pin on late rising
-arrivals. At the slow corner the latest reset arrival is 3.263 ns: launch
-clock latency 1.662 ns, clock to Q 0.356 ns, mux 0.243 ns and tree
-1.002 ns. The required time is 9.744 ns (period 8.70 ns, capture latency
-1.483 ns, uncertainty 0.26 ns, pessimism removal 0.055 ns, recovery time
-0.235 ns), which leaves a recovery slack of 6.481 ns. The figures at both
-corners are given below.
+arrivals. On the worst recovery path at the slow corner the reset arrives
+at 3.343 ns: launch clock latency 1.715 ns, clock to Q 0.352 ns, mux
+0.243 ns and tree 1.033 ns. The required time is 9.781 ns (period 8.70 ns,
+capture latency 1.530 ns, uncertainty 0.26 ns, pessimism removal 0.040 ns,
+recovery time 0.229 ns), which leaves a recovery slack of 6.438 ns. The
+figures at both corners are given below.
 
 ====================================== ==================== ====================
 Figure                                 Slow (1.08 V, 125 C) Fast (1.32 V, -40 C)
 ====================================== ==================== ====================
-Insertion delay                        0.779 to 1.003 ns    0.308 to 0.421 ns
-Recovery slack                         6.481 ns             7.644 ns
-Removal slack                          1.226 ns             0.442 ns
-Bypass slack, capture mode (20 ns)     18.346 ns            19.320 ns
+Insertion delay                        0.847 to 1.071 ns    0.344 to 0.443 ns
+Recovery slack                         6.438 ns             7.616 ns
+Removal slack                          1.210 ns             0.463 ns
+Bypass slack, capture mode (20 ns)     18.240 ns            19.286 ns
 ====================================== ==================== ====================
 
-Sign-off gives a removal slack of 1.248 ns at the slow corner and
-0.472 ns at the fast corner.
+Sign-off gives a removal slack of 1.226 ns at the slow corner and
+0.496 ns at the fast corner.
 
 10 RTL Freeze
 =============
