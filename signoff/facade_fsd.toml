@@ -123,6 +123,12 @@ command = "make -o build/flow/final/facade_fsd.def check_route THREADS=4"
 says    = "FAIL  every slice and broadcast source register at its site"
 
 [[fault]]
+name    = "reset_parasitics_missing"
+build   = "rm build/flow/final/facade_fsd.slow.spef"
+command = "make -o build/flow/final/facade_fsd.def reset_report THREADS=4"
+says    = "reset_report: no slow parasitics"
+
+[[fault]]
 name    = "slow_view_as_fast"
 build   = "cp build/views/facade_fsd_slow.lib build/views/facade_fsd_fast.lib"
 command = "tests/view_check/run.sh"
