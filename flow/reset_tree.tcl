@@ -332,6 +332,9 @@ foreach level [lsort -integer [dict keys $summary]] {
         [tcl::mathfunc::min {*}$load_list] [tcl::mathfunc::max {*}$load_list]]
 }
 
+# Cells made through odb get their supply pins only from the rules
+global_connect
+
 estimate_parasitics -placement
 puts "reset_tree: [llength $tree_cells] buffers, placement estimate"
 report_checks -path_delay max -through [get_pins $root_pin] -format end -digits 3 \
