@@ -145,16 +145,50 @@ fast   scan_out  hold   0.2373    1.6545    +1417.2
 
 The script ended with ``8 passed, 8 failed`` and exit 1.
 
-5 Not Checked
+5 Release Layout
+================
+
+The release layout (commit 07e4f67, with the reset tree joined to the
+supplies where it is made) was checked again with the views written from it
+and the tolerance of 5 ps. The script ended with ``16 passed, 0 failed``:
+
+====== ========= ====== ========= ========= ============
+Corner Ports     Check  Block     Views     Views minus
+                        (ns)      (ns)      block (ps)
+====== ========= ====== ========= ========= ============
+slow   fe\_*     setup  1.0216    1.0223    +0.7
+slow   fe\_*     hold   0.5113    0.5096    -1.7
+slow   scan_in   setup  4.8403    4.8417    +1.4
+slow   scan_in   hold   0.5194    0.5174    -1.9
+slow   eq\_*     setup  3.6536    3.6517    -1.9
+slow   eq\_*     hold   0.7867    0.7882    +1.5
+slow   scan_out  setup  4.6194    4.6173    -2.1
+slow   scan_out  hold   0.6775    0.6791    +1.6
+fast   fe\_*     setup  3.1327    3.1333    +0.6
+fast   fe\_*     hold   0.1710    0.1700    -1.0
+fast   scan_in   setup  5.7613    5.7624    +1.1
+fast   scan_in   hold   0.1729    0.1718    -1.1
+fast   eq\_*     setup  4.4851    4.4839    -1.1
+fast   eq\_*     hold   0.2517    0.2526    +0.9
+fast   scan_out  setup  5.6883    5.6872    -1.1
+fast   scan_out  hold   0.2207    0.2216    +0.9
+====== ========= ====== ========= ========= ============
+
+The reference arrival that the budgets count from was 1.6184 ns early and
+1.7888 ns late at the slow corner, and 0.6637 and 0.7336 ns at the fast
+corner, at u_pass_control.u_peak_search.range_magnitude registers near the
+mean.
+
+6 Not Checked
 =============
 
 The Liberty views are of the func mode, in which scan_en and test_mode are
 held at 0 and have no arcs. scan_en's budget in capture and shift, and the
 bound on rst_core_n, which is a set_max_delay and has no place in a timing
 model, are timed by sign-off on the block only. The reference arrival that
-the top needs for the budgets is not part of the views. It was 1.6141 ns
-early and 1.7840 ns late at the slow corner, and 0.6623 and 0.7320 ns at
-the fast corner, measured from the clock edge ahead of the clk_core driver.
+the top needs for the budgets is not part of the views (section 5 gives
+it for the release layout), measured from the clock edge ahead of the
+clk_core driver.
 
 Sign-off times an output's budget against the late arrival at the reference
 register for setup, with no reconvergence credit. The router's own timer
