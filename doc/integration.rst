@@ -14,9 +14,12 @@ facade_fsd is delivered as one hard macro with its own power grid. It sits
 between the front end, across a channel on its west side, and the
 equalizer, which abuts its east side. The outline is fixed at RTL freeze.
 
-Every figure in these notes is from layout_5, the layout built by commit
-ca9bf74, which passed sign-off with 31 checks. The release is a later commit
-that builds the same layout. Section 12 names the report behind each
+Every figure in these notes is from release_1.0, the release layout built
+by commit 07e4f67, which passed sign-off with 32 checks. The one
+exception is the reference arrival of section 10, which names its own run.
+Release_1.0 differs from layout_5 (commit ca9bf74) in that the reset tree's
+buffers are joined to the supplies where they are made, which changed
+repair and routing slightly. Section 12 names the report behind each
 figure.
 
 The physical figures are listed below.
@@ -32,7 +35,7 @@ Core                                 2381.28 x 1477.98 um, 10.08 um (east and
 Memories                             Eight RM_IHPSG13_1P_512x64_c2_bm_bist,
                                      four against each of the west and east
                                      edges
-Standard cells                       48,872 placed, fillers left out
+Standard cells                       48,229 placed, fillers left out
 Signal routing                       Metal1 to Metal5
 Block grid                           Metal5 straps east-west, TopMetal1 straps
                                      north-south
@@ -103,16 +106,16 @@ VDD    31       2.20 um    x = 61.48 + 75.60 k, k = 0 to 30   75.60 um
 The IR budget of 3% of the supply covers the drop from the chip's supply to
 the macro's cells, and it is split as below. The macro's figure is sign-off's
 static drop from the TopMetal1 pins with ideal supplies on them. VDD drops
-less (0.067%, 0.80 mV).
+less (0.058%, 0.69 mV).
 
 =================================== ==================================
 Figure                              Value
 =================================== ==================================
-Power, bench workload               40.10 mW
+Power, bench workload               40.08 mW
 Supply current at 1.2 V             33.4 mA
 IR budget, each rail                3%, 36.0 mV
-Drop inside the macro (VSS)         0.083%, 0.99 mV
-Left to the chip above the pins     2.917%, 35.0 mV
+Drop inside the macro (VSS)         0.079%, 0.95 mV
+Left to the chip above the pins     2.921%, 35.05 mV
 =================================== ==================================
 
 A TopMetal1 strap carries about 1.1 mA, against 33 mA allowed by its width.
@@ -132,12 +135,12 @@ early and late arrivals, so the 5% derate cancels.
 =================================== ================== ==================
 Figure                              Slow, 1.08 V 125 C Fast, 1.32 V -40 C
 =================================== ================== ==================
-Mean register arrival               1.699 ns           0.697 ns
-Register arrival range              1.593 to 1.766 ns  0.658 to 0.728 ns
-Register skew                       0.173 ns           0.070 ns
-SRAM clock pin arrival              0.776 to 0.840 ns  0.335 to 0.360 ns
-SRAM lead on the mean               0.859 to 0.923 ns  0.337 to 0.362 ns
-Port registers from the mean        at most 0.084 ns   at most 0.030 ns
+Mean register arrival               1.703 ns           0.699 ns
+Register arrival range              1.596 to 1.777 ns  0.658 to 0.729 ns
+Register skew                       0.182 ns           0.071 ns
+SRAM clock pin arrival              0.777 to 0.837 ns  0.336 to 0.359 ns
+SRAM lead on the mean               0.867 to 0.926 ns  0.340 to 0.363 ns
+Port registers from the mean        at most 0.083 ns   at most 0.028 ns
 =================================== ================== ==================
 
 Sign-off measures the same tree with the clk_core driver and the derates in
@@ -147,18 +150,18 @@ the func mode.
 =================================== ================== ==================
 Sign-off figure                     Slow, 1.08 V 125 C Fast, 1.32 V -40 C
 =================================== ================== ==================
-Mean register clock arrival         1.758 ns           0.766 ns
-Port registers from the mean        at most 0.085 ns   at most 0.042 ns
+Mean register clock arrival         1.764 ns           0.770 ns
+Port registers from the mean        at most 0.085 ns   at most 0.039 ns
 =================================== ================== ==================
 
-Sign-off also reports a clock skew of 0.156 ns and a port skew of 0.099 ns.
+Sign-off also reports a clock skew of 0.159 ns and a port skew of 0.101 ns.
 The port skew is that of the capture mode, where every register counts as
 a port register.
 
 The chip should balance clk_core so that the mean register arrival inside
 the macro lines up with the clock of the front end and equalizer registers
-that talk to it. That means driving the clk_core pin 1.699 ns early at the
-slow corner and 0.697 ns early at the fast corner. The difference between
+that talk to it. That means driving the clk_core pin 1.703 ns early at the
+slow corner and 0.699 ns early at the fast corner. The difference between
 the two corners, and any skew left in the chip's tree, counts against the
 port budgets of section 6. The Liberty views carry the tree as minimum and
 maximum clock tree paths on clk_core.
@@ -189,8 +192,8 @@ rst_core_n          all           Asynchronous, see section 8
 
 Inside the macro this leaves 4.54 ns from an ``fe_*`` pin to its first
 register and 4.94 ns from an ``eq_*`` register to its pin. The worst slacks
-of sign-off over every mode and corner are 1.001 ns for setup (slow
-corner) and 0.130 ns for hold (fast corner).
+of sign-off over every mode and corner are 1.007 ns for setup (slow
+corner) and 0.126 ns for hold (fast corner).
 
 7 Test
 ======
@@ -266,9 +269,10 @@ section 6. The clock-to-output arcs are at nominal delay, so the chip's
 timing must apply 5% cell and net derates to them. The port budgets of
 section 6 count from the clock arrival at a reference register inside the
 macro, which is not part of the views. Its arrivals are given below from
-the clock edge at the input of the sg13g2_buf_8 that drives clk_core. Input
-delays add the late arrival for setup and the early one for hold, and
-output delays subtract them.
+the clock edge at the input of the sg13g2_buf_8 that drives clk_core. They
+were measured by the view check on the layout of commit ea54154 and not
+again on release_1.0. Input delays add the late arrival for setup and the
+early one for hold, and output delays subtract them.
 
 ======== ============= ============
 Corner   Early (ns)    Late (ns)
@@ -277,9 +281,9 @@ Slow     1.6141        1.7840
 Fast     0.6623        0.7320
 ======== ============= ============
 
-Timed this way, the views give the block's port slack within 2.2 ps at
-both corners for every port group (run record "Black-Box Timing of the
-Views", sections 2 and 5).
+Timed this way on that layout, the views gave the block's port slack
+within 2.2 ps at both corners for every port group (run record "Black-Box
+Timing of the Views", sections 2 and 5).
 
 11 Known Weaknesses
 ===================
@@ -310,7 +314,7 @@ Density                             Not checked by either DRC run.
 Static IR drop                      Measured from the TopMetal1 pins with
                                     ideal supplies. The chip's share above
                                     the pins is not included.
-RTL to netlist check                30 of 25,844 compare points (acquisition
+RTL to netlist check                27 of 25,844 compare points (acquisition
                                     multipliers) rest on 64 random runs of
                                     20,000 cycles, not on a proof.
 Equivalence                         Proved in two steps, RTL to synthesis and
@@ -327,9 +331,10 @@ Unit testbenches                    Run apart, not in CI or sign-off.
 12 Sources of the Figures
 =========================
 
-The figures of these notes come from the layout_5 build (commit ca9bf74)
-and its whole sign-off run, as listed below. A later layout replaces them
-from the same sources.
+The figures of these notes come from the release_1.0 build (commit
+07e4f67, final DEF sha256 b7b5f066) and its whole sign-off run, as listed
+below. The reference arrival of section 10 is the one exception. A later
+layout replaces them from the same sources.
 
 =================================== ==================================================
 Figures                             Source
@@ -337,7 +342,7 @@ Figures                             Source
 Outline, core, margins              build/flow/logs/1_floorplan.log
 Pins, positions, layers, regions,   build/views/facade_fsd.lef, build/flow/logs/
 obstructions, supply straps         1_floorplan.log
-Placed cell count                   Floorplan check of ``make check_route``,
+Placed cell count                   build/flow/final/facade_fsd.v,
                                     report.json (placed_cells)
 Clock arrivals, register skew, SRAM build/flow/reports/clock_check.txt
 lead, port registers
@@ -345,9 +350,10 @@ Sign-off clock arrival, clock skew, build/signoff/facade_fsd/report.json
 port skew                           (clock_latency_ns, clock_skew_ns,
                                     port_skew_ns, clocks check)
 Reference arrival for the port      Run record "Black-Box Timing of the
-budgets, view agreement             Views", sections 2 and 5
-Setup and hold slack                runs/signoff.csv (setup_slack_ns, hold_slack_ns)
-Power                               runs/signoff.csv (power_mw)
+budgets, view agreement             Views", sections 2 and 5, on the layout
+                                    of commit ea54154
+Setup and hold slack                report.json (setup_slack_ns, hold_slack_ns)
+Power                               report.json (power_mw)
 Static IR drop                      report.json (ir_drop_pct, ir_drop_mv) and the
                                     ir check's items
 Scan chains                         build/flow/scan_chains.txt
