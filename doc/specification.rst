@@ -577,11 +577,11 @@ by placement.
 9 Floorplan
 ===========
 
-The figures of this section are counted from layout_5 (commit ca9bf74),
-the signed-off layout, unless another run is named. Its final DEF, netlist
-and flow reports are the sources. The channel, tier and halo wire counts of
-9.4 to 9.6 were taken on the routed wires of layout_4, which is named
-there.
+The figures of this section are counted from release_1.0 (commit 07e4f67,
+final DEF sha256 b7b5f066), the signed-off release layout, unless another
+run is named. Its final DEF, netlist and flow reports are the sources. The
+channel, tier and halo wire counts of 9.4 to 9.6 were taken on the routed
+wires of layout_4, which is named there.
 
 9.1 Lane count
 --------------
@@ -603,7 +603,7 @@ margins mx and my:
 
 The height is then rounded up to whole rows and the width to whole sites.
 The outline was frozen with the netlist of commit c097df1 and is given
-below. The layout_5 netlist has grown since. Its sum, (693,477 um2 +
+below. The release_1.0 netlist has grown since. Its sum, (693,477 um2 +
 1,200,819 um2) / 0.53 = 3,574,145 um2, is 1.6% above the frozen core, so
 the layout starts at 53.83%, within the 1% that the floorplan check
 allows.
@@ -617,18 +617,18 @@ Margins mx, my       10.08 um, 11.34 um     21 sites and 3 rows, which keep the
                                             tracks (from the die origin) in step
                                             with the rows
 Die                  2401.44 x 1500.66 um   Core and margins, aspect 1.6003
-Starting utilization 53.83%                 Layout_5 netlist (52.93% with the
-                                            netlist of c097df1)
-Final utilization    59.06%                 877,709 um2 of placed cells and the
+Starting utilization 53.83%                 Release_1.0 netlist (52.93% with
+                                            the netlist of c097df1)
+Final utilization    58.93%                 873,343 um2 of placed cells and the
                                             SRAMs, against a bound of 65%
 ==================== ====================== ======================================
 
 9.3 Size
 --------
 
-The planned size is 48,872 placed standard cells at 12 lanes, the count of
-layout_5 without fillers. Ties, antenna diodes, hold cells, the clock tree
-and the reset tree are included. The first estimate of the plan was 31,000
+The planned size is 48,229 placed standard cells at 12 lanes, the count of
+release_1.0 without fillers. Ties, antenna diodes, hold cells, the clock
+tree and the reset tree are included. The first estimate of the plan was 31,000
 cells, and the ceiling of 62,000 in the sign-off limits is twice that
 estimate.
 
@@ -636,7 +636,7 @@ The counts per RTL unit are listed below. Registers, clock gates and SRAMs
 carry their unit in their instance names. Every other cell is counted with
 the unit of the first register, clock gate or SRAM that its output reaches.
 The synthesized column comes from the synthesized netlist and the placed
-column from the final netlist of layout_5. Cells that the layout adds to
+column from the final netlist of release_1.0. Cells that the layout adds to
 the clock, reset, hold and port paths are counted apart. The first
 estimates are the ones that the plan gave (run record "Lane Count from Cell
 Counts").
@@ -645,27 +645,27 @@ Counts").
 Unit                          First        Synthesized  Placed
                               estimate
 ============================= ============ ============ ============
-Lane array, 12 lanes          500 a lane   12,276       13,474
-Pass control without lanes                 9,923        10,908
-Acquisition                   3,500        4,982        5,202
-Status packer                 1,000        3,640        4,114
-History and its 5 wrappers    2,500        2,717        3,470
-Output path                                2,532        2,848
-Walsh correlator              3,000        2,329        2,632
-Rebuild store and 2 wrappers               1,015        1,411
-Packet decoder                             626          650
-Tap store and wrapper                      470          621
-Configuration registers                    448          532
-Input port                                 326          424
+Lane array, 12 lanes          500 a lane   12,276       13,351
+Pass control without lanes                 9,923        10,736
+Acquisition                   3,500        4,982        5,125
+Status packer                 1,000        3,640        4,031
+History and its 5 wrappers    2,500        2,717        3,450
+Output path                                2,532        2,766
+Walsh correlator              3,000        2,329        2,597
+Rebuild store and 2 wrappers               1,015        1,387
+Packet decoder                             626          637
+Tap store and wrapper                      470          612
+Configuration registers                    448          527
+Input port                                 326          409
 Reset synchronizer                         2            3
 Clock tree                                              1,313
-Hold cells                                              756
+Hold cells                                              770
 Reset tree                                              255
 Ties                                       2            178
 Port buffers                                            77
-Antenna diodes                                          1
+Antenna diodes                                          2
 Other                                      8            3
-Total                         31,000       41,296       48,872
+Total                         31,000       41,296       48,229
 ============================= ============ ============ ============
 
 The 8 other synthesized cells drive scan_out before the chains are
@@ -678,25 +678,25 @@ than estimated. A lane takes 1,023 synthesized cells against 500, so the
 array alone is 6,276 cells over its estimate, and the status packer and
 acquisition are 2,640 and 1,482 over. Only the Walsh correlator came out
 below its estimate. Second, the estimate counted synthesized logic, and the
-layout adds 7,576 cells to it, as follows.
+layout adds 6,933 cells to it, as follows.
 
 ============================= ============ ==========================================
 Addition                      Cells        Cause
 ============================= ============ ==========================================
-Timing and electrical repair  4,996        8,283 cells added (7,780 of them buffers
+Timing and electrical repair  4,338        7,625 cells added (7,124 of them buffers
                                            and inverters), 3,287 synthesized cells
                                            removed or replaced (the two ties and
                                            the scan_out drivers among them)
 Clock tree                    1,313        Register tree, SRAM clock chains and
                                            their delay buffers (9.9)
-Hold cells                    756          412 at SRAM data, mask and address pins,
-                                           311 at scan data pins, 33 others
+Hold cells                    770          422 at SRAM data, mask and address pins,
+                                           310 at scan data pins, 38 others
 Reset tree                    255          Buffers from the bypass mux to the
                                            RESET_B pins (9.10)
 Ties                          178          1,310 constant pins, 1,304 of them on
                                            the SRAMs, at most 8 loads a tie
 Port buffers                  77           One at every signal pin but three
-Antenna diodes                1            Router repair
+Antenna diodes                2            Router repair
 ============================= ============ ==========================================
 
 Scan adds no cells, because each of the 7,823 flops is swapped one for one
@@ -867,11 +867,11 @@ port writes the history, four of whose five banks are on the west. The
 clock, reset and test pins are on the south edge on Metal2, under the
 centre column. No signal pin is on the north edge. The regions are set by
 the floorplan, and the pin placer puts each pin inside its region with at
-least two tracks between pins. In layout_5 the input port's registers lie
-around (788, 391) um and the output path's around (1432, 400) um.
+least two tracks between pins. In release_1.0 the input port's registers
+lie around (788, 391) um and the output path's around (1432, 400) um.
 
 ================== ========== ======== ========================== ==========================
-Pins               Edge       Layer    Region (um)                Layout_5 positions (um)
+Pins               Edge       Layer    Region (um)                Release_1.0 positions (um)
 ================== ========== ======== ========================== ==========================
 fe_strobe,         west       Metal3   y = 212.76 to 541.35, the  y = 373.38 to 540.54
 fe_ctrl, fe_i,                         south-west channel less
@@ -914,9 +914,9 @@ TopMetal1    north-south 2.20 um    75.60 um, offset     31 VDD,      Supply pin
 ============ =========== ========== ==================== ============ ===============================
 
 The grid is checked below against the current and the IR budget. The
-sign-off power of layout_5 on the bench workload is 40.10 mW. At 1.2 V the
-supply current is 33.4 mA. The budget is 3% of 1.2 V, or 36.0 mV, on each
-rail.
+sign-off power of release_1.0 on the bench workload is 40.08 mW. At 1.2 V
+the supply current is 33.4 mA. The budget is 3% of 1.2 V, or 36.0 mV, on
+each rail.
 
 ================================= ==================== ====================
 Element                           Current              Limit of its width
@@ -930,8 +930,8 @@ of core outside the SRAMs. A via stack then feeds 75.6 um of rail and one
 row height of cells. Its 18 ohm (four 5-cut arrays and a 2-cut TopVia1)
 and half a rail segment give 0.09 mV at that mean density. The drop
 measured by sign-off from the TopMetal1 pins, with ideal supplies on them,
-is 0.99 mV (0.083%, VSS) at the worst point. The chip's grid above the
-pins may therefore take up to 35.0 mV (2.917%). A chip grid that feeds the
+is 0.95 mV (0.079%, VSS) at the worst point. The chip's grid above the
+pins may therefore take up to 35.05 mV (2.921%). A chip grid that feeds the
 straps only at their north and south ends adds about 1.9 mV along them
 (14.3 ohm a strap, 1.08 mA spread along it).
 
@@ -988,12 +988,12 @@ derate. With the hold uncertainty (0.05 ns) and the hold margin of repair
     0.99 + 0.05 + 0.10 + 0.11 + 0.12 - 0.40 = 0.97 ns
 
 The tree aims at 0.95 ns on placement estimates, and the routed lead lies
-between 0.859 and 0.923 ns. The check on the routed tree accepts 0.75 to
+between 0.867 and 0.926 ns. The check on the routed tree accepts 0.75 to
 1.05 ns. A larger lead takes the same time from the register-to-SRAM setup
 paths (1.25 ns cost about 0.3 ns of setup slack in a trial, run record
 "First Layouts to Sign-off"). At the fast corner the same sum is 0.42 ns
-(hold 0.37 ns, clock-to-output 0.19 ns) against a lead of 0.337 to 0.362
-ns. The 412 hold cells at the SRAM inputs make up the difference at both
+(hold 0.37 ns, clock-to-output 0.19 ns) against a lead of 0.340 to 0.363
+ns. The 422 hold cells at the SRAM inputs make up the difference at both
 corners.
 
 The tree figures are listed below, on placement estimates after the clock
@@ -1003,19 +1003,19 @@ late, from the clk_core pin.
 ================================= ================= ================= =================
 Figure                            Placement, slow   Routed, slow      Routed, fast
 ================================= ================= ================= =================
-Mean register arrival             1.776 ns          1.699 ns          0.697 ns
-Register arrival range                              1.593 to 1.766 ns 0.658 to 0.728 ns
-Register skew                                       0.173 ns          0.070 ns
-SRAM clock pin arrival            0.850 to 0.864 ns 0.776 to 0.840 ns 0.335 to 0.360 ns
-SRAM lead on the mean             0.912 to 0.925 ns 0.859 to 0.923 ns 0.337 to 0.362 ns
-Port registers from the mean                        at most 0.084 ns  at most 0.030 ns
+Mean register arrival             1.776 ns          1.703 ns          0.699 ns
+Register arrival range                              1.596 to 1.777 ns 0.658 to 0.729 ns
+Register skew                                       0.182 ns          0.071 ns
+SRAM clock pin arrival            0.850 to 0.864 ns 0.777 to 0.837 ns 0.336 to 0.359 ns
+SRAM lead on the mean             0.912 to 0.925 ns 0.867 to 0.926 ns 0.340 to 0.363 ns
+Port registers from the mean                        at most 0.083 ns  at most 0.028 ns
 ================================= ================= ================= =================
 
 With the 5% derate applied, the final stage reports clock latencies from
-0.318 ns (an SRAM clock pin, fast corner) to 1.854 ns (a register, slow
+0.319 ns (an SRAM clock pin, fast corner) to 1.866 ns (a register, slow
 corner). Sign-off, with the clk_core driver and the derates in place, gives
-a mean register arrival of 1.758 ns (slow) and 0.766 ns (fast), a clock
-skew of 0.156 ns and a port skew of at most 0.099 ns. The skew bound of the
+a mean register arrival of 1.764 ns (slow) and 0.770 ns (fast), a clock
+skew of 0.159 ns and a port skew of at most 0.101 ns. The skew bound of the
 tree is 0.15 ns on estimates and 0.30 ns routed. The 147 registers on port
 paths are held within 0.5 ns of the mean, the larger of 3% of the period
 and 0.5 ns.
@@ -1023,7 +1023,7 @@ and 0.5 ns.
 9.10 Reset tree
 ---------------
 
-The figures of this subsection are those of layout_5 from ``make
+The figures of this subsection are those of release_1.0 from ``make
 reset_report`` (build/flow/reports/reset_tree.txt), measured on extracted
 wires. The run record "Planned Reset Tree" describes how the tree was
 chosen, with the figures of its first layout.
@@ -1047,32 +1047,32 @@ The levels are given below, with routed wire lengths.
 ======== ======= ============================== ======== ============ ==========
 Level    Buffers Cells                          Fanout   Wire, total  Wire, max
 ======== ======= ============================== ======== ============ ==========
-Trunk    1       buf_16                         4        2,022 um     2,022 um
-1        4       buf_16                         7        5,155 um     1,879 um
-2        28      26 buf_8, 2 buf_16             7 to 8   12,113 um    935 um
-Leaves   222     193 buf_4, 26 buf_8, 3 buf_2   7 to 8   29,317 um    604 um
+Trunk    1       buf_16                         4        2,013 um     2,013 um
+1        4       buf_16                         7        5,215 um     1,907 um
+2        28      26 buf_8, 2 buf_16             7 to 8   12,090 um    939 um
+Leaves   222     193 buf_4, 26 buf_8, 3 buf_2   7 to 8   29,315 um    607 um
 ======== ======= ============================== ======== ============ ==========
 
 The tree holds 255 buffers of 4,373 um2 and 48.6 mm of wire. Insertion
 delay is measured from the mux output to each RESET_B pin on late rising
 arrivals. On the worst recovery path at the slow corner the reset arrives
-at 3.343 ns: launch clock latency 1.715 ns, clock to Q 0.352 ns, mux
-0.243 ns and tree 1.033 ns. The required time is 9.781 ns (period 8.70 ns,
-capture latency 1.530 ns, uncertainty 0.26 ns, pessimism removal 0.040 ns,
-recovery time 0.229 ns), which leaves a recovery slack of 6.438 ns. The
+at 3.351 ns: launch clock latency 1.718 ns, clock to Q 0.353 ns, mux
+0.242 ns and tree 1.038 ns. The required time is 9.788 ns (period 8.70 ns,
+capture latency 1.535 ns, uncertainty 0.26 ns, pessimism removal 0.040 ns,
+recovery time 0.228 ns), which leaves a recovery slack of 6.436 ns. The
 figures at both corners are given below.
 
 ====================================== ==================== ====================
 Figure                                 Slow (1.08 V, 125 C) Fast (1.32 V, -40 C)
 ====================================== ==================== ====================
-Insertion delay                        0.847 to 1.071 ns    0.344 to 0.443 ns
-Recovery slack                         6.438 ns             7.616 ns
-Removal slack                          1.210 ns             0.463 ns
-Bypass slack, capture mode (20 ns)     18.240 ns            19.286 ns
+Insertion delay                        0.847 to 1.077 ns    0.344 to 0.460 ns
+Recovery slack                         6.436 ns             7.612 ns
+Removal slack                          1.204 ns             0.464 ns
+Bypass slack, capture mode (20 ns)     18.233 ns            19.269 ns
 ====================================== ==================== ====================
 
-Sign-off gives a removal slack of 1.226 ns at the slow corner and
-0.496 ns at the fast corner.
+Sign-off gives a removal slack of 1.220 ns at the slow corner and
+0.486 ns at the fast corner.
 
 10 RTL Freeze
 =============
