@@ -266,7 +266,8 @@ right.
 ===================================
 
 A reading of the repository at layout_4 gave the findings below. Each was
-closed on layout_5, which also carries the R17 change.
+closed on layout_5, which also carries the R17 change, and holds on the
+release layout release_1.0 (run record "Release 1.0").
 
 ==== ======== ================================== ================================== ==================================
 ID   Severity Failing case                       Fix                                Covered by

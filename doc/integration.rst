@@ -269,21 +269,21 @@ section 6. The clock-to-output arcs are at nominal delay, so the chip's
 timing must apply 5% cell and net derates to them. The port budgets of
 section 6 count from the clock arrival at a reference register inside the
 macro, which is not part of the views. Its arrivals are given below from
-the clock edge at the input of the sg13g2_buf_8 that drives clk_core. They
-were measured by the view check on the layout of commit ea54154 and not
-again on release_1.0. Input delays add the late arrival for setup and the
-early one for hold, and output delays subtract them.
+the clock edge at the input of the sg13g2_buf_8 that drives clk_core, as
+the view check measured them on release_1.0. Input delays add the late
+arrival for setup and the early one for hold, and output delays subtract
+them.
 
 ======== ============= ============
 Corner   Early (ns)    Late (ns)
 ======== ============= ============
-Slow     1.6141        1.7840
-Fast     0.6623        0.7320
+Slow     1.6184        1.7888
+Fast     0.6637        0.7336
 ======== ============= ============
 
-Timed this way on that layout, the views gave the block's port slack
-within 2.2 ps at both corners for every port group (run record "Black-Box
-Timing of the Views", sections 2 and 5).
+Timed this way, the views gave the block's port slack within 2.1 ps at
+both corners for every port group (run record "Black-Box Timing of the
+Views", section 5).
 
 11 Known Weaknesses
 ===================
@@ -350,8 +350,7 @@ Sign-off clock arrival, clock skew, build/signoff/facade_fsd/report.json
 port skew                           (clock_latency_ns, clock_skew_ns,
                                     port_skew_ns, clocks check)
 Reference arrival for the port      Run record "Black-Box Timing of the
-budgets, view agreement             Views", sections 2 and 5, on the layout
-                                    of commit ea54154
+budgets, view agreement             Views", section 5
 Setup and hold slack                report.json (setup_slack_ns, hold_slack_ns)
 Power                               report.json (power_mw)
 Static IR drop                      report.json (ir_drop_pct, ir_drop_mv) and the

@@ -28,6 +28,7 @@ layout_4             84590b2 sign-off     +0.65    0.00     +0.127   0         0
 eco_1                95e99bd final        +0.65    0.00     +0.129   0         0     46,844    838,580
 reset_tree           47dfd3f final        +0.85    0.00     +0.124   0         0     46,383    841,488
 layout_5             ca9bf74 sign-off     +0.95    0.00     +0.138   0         0     48,872    877,709
+release_1.0          07e4f67 sign-off     +0.92    0.00     +0.137   0         0     48,229    873,343
 ==================== ======= ============ ======== ======== ======== ========= ===== ========= ===========
 
 For the placement runs, area is the synthesized cell area that sized the
@@ -40,8 +41,9 @@ of gcell edges short of tracks, and DRC the detailed router's markers.
 
 Eco_1 and reset_tree are the first runs of the ECO stage and of the
 planned reset tree, each on layout_4's RTL with the flow of its own commit.
-Layout_5 carries both and the RTL change for design review finding R17.
-Its sign-off figures are kept in ``runs/signoff.csv``.
+Layout_5 carries both and the RTL change for design review finding R17,
+and its sign-off figures are kept in ``runs/signoff.csv``. Release_1.0
+is layout_5 with the reset tree joined to the supplies where it is made.
 
 2 Records
 =========
@@ -57,5 +59,6 @@ layout_4.rst    Review findings after freeze (layout_4)
 eco_1.rst       Post-route repair as an ECO stage (eco_1)
 reset_tree.rst  Planned reset tree (reset_tree)
 layout_5.rst    Multipath timing, ECO stage and reset tree (layout_5)
-view_check.rst  Black-box timing of the hand-off views on layout_5
+release_1.0.rst Release 1.0 (release_1.0)
+view_check.rst  Black-box timing of the hand-off views
 =============== ===============================================================
