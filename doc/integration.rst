@@ -307,9 +307,10 @@ in PN420 and PN945                  below half the largest. A larger one is
 Echoes above lag N - Nc in PN420    Seen in part. After P passes a share
 and PN945                           ((l - N + Nc) / Nc)^P of such a tap is
                                     missing.
-Extra DRC rules                     Not part of the whole sign-off run. They
-                                    are run apart from it, in a copy of the
-                                    configuration with extra_rules = true.
+Extra DRC rules                     Not part of the release run. Run apart
+                                    on release_1.0 (862 rules, no marker) in
+                                    a copy of the configuration with
+                                    extra_rules = true.
 Density                             Not checked by either DRC run.
 Static IR drop                      Measured from the TopMetal1 pins with
                                     ideal supplies. The chip's share above

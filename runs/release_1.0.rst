@@ -79,9 +79,50 @@ eight chains of 978 and 977 flops (24 of 24), the four-state reset check
 registers at their sites), the reset tree report and the view check
 (16 of 16 port groups within 2.1 ps).
 
-3 Not Checked
+3 Clean Clone
 =============
 
+A clean clone of the release commit 21f727f, with an empty HOME and a new
+build folder, ran ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` in
+51 minutes (3,067 s). It rebuilt the layout from the RTL to the same final
+DEF (SHA-256 b7b5f066...), the views and the netlists, and every step
+passed:
+
+.. code-block:: text
+
+   PASS  rebuilt      3 of 3 items passed, 1 s
+   PASS  rtl          7 of 7 items passed, 2636 s
+   PASS  faults       5 of 5 items passed, 151 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS facade_fsd: 31 passed; not applicable: lock, frozen, levels
+   24 passed, 0 failed        (scan shift)
+   8 passed, 0 failed         (reset check)
+   0 failed                   (post-route checks)
+   16 passed, 0 failed        (view check)
+   signoff: 0 of 6 steps failed
+
+Its figures equal those of the release run in section 2 (setup slack
+1.0073 ns, hold slack 0.12554 ns, 40.08 mW), and so the README. The lock
+check had nothing to compare in the clone, which has no locked copy of the
+limits beside it. The CI entry point passed on another clean clone of the
+same commit with an empty HOME: 6 passed, 0 failed in 453 s.
+
+4 Extra DRC Rules
+=================
+
 The kit's extra DRC rules are left out of the release run, as a release
-run of over 10,000 cells leaves them out, and density is not checked. The
-rtl check rests 30 of its 25,844 compare points on 20,000 random cycles.
+run of over 10,000 cells leaves them out. They were run apart on the GDS
+of release_1.0 with ``signoff run --only drc`` and a copy of the
+configuration with ``extra_rules = true``, kept outside the repository:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3458 s
+           note: density was not checked
+   deck pass ran 862 KLayout rules; drc_violations 0
+
+5 Not Checked
+=============
+
+Density is checked by neither DRC run. The rtl check rests 27 of its
+25,844 compare points on 20,000 random cycles.
