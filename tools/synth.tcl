@@ -24,13 +24,11 @@ read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 
-# Pads, scan flops and test clock gates stay out of mapping. The scan flops
-# come in after the floorplan, and sg13g2_slgcp_1 only where the RTL
-# instantiates it. Flops with Q_N have no scan twin in the swap table.
+# Pads and scan flops stay out of mapping. The scan flops come in after the
+# floorplan. Flops with Q_N have no scan twin in the swap table.
 set_dont_use -quiet {
     sg13g2_IOPad*
     sg13g2_sdf*
-    sg13g2_slgcp_1
     sg13g2_lgcp_1
     sg13g2_sighold
     sg13g2_dlygate*
@@ -75,13 +73,23 @@ set_keep_registers
 # --------------------------------------------------------------------------
 # Constraints and mapping
 # --------------------------------------------------------------------------
+set ::synthesis_run 1
 read_sdc -read_dir /opt/signoff -read_dir [file dirname $sdc_file] $sdc_file
+
+# --------------------------------------------------------------------------
+# Clock gating
+# --------------------------------------------------------------------------
+# Register enables become test clock gates. Their SCE pins come out tied
+# low, and the scan swap after the floorplan joins them to scan_en.
+set_clock_gating -cells sg13g2_slgcp_1
+
 synthesize -stages $out_dir/stages
 
 # --------------------------------------------------------------------------
 # Results
 # --------------------------------------------------------------------------
 write_netlist $out_dir/$top.v
+write_hints $out_dir/hints
 write_register_record $out_dir/$top.registers.tsv
 write_reference -findings $out_dir/reference.findings $out_dir/reference.v
 
