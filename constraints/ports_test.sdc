@@ -29,5 +29,14 @@ set reset_bound [dict get {
 # reach the synchronizer, and in the test modes every register through the
 # bypass, within half a period. Removal is cut because the synchronizer, or
 # the tester in the test modes, times the release.
-set_max_delay -ignore_clock_latency $reset_bound -from [get_ports rst_core_n]
-set_false_path -hold -from [get_ports rst_core_n]
+#
+# Synthesis builds no reset net and sets ::synthesis_run. It gets the same
+# budget as a plain input delay instead, because an exception on the reset
+# keeps every enable behind a reset register out of clock gating.
+if {[info exists ::synthesis_run] && $::synthesis_run} {
+    set_input_delay {*}$core_edge [expr {$core_period - $reset_bound}] \
+        [get_ports {rst_core_n test_mode}]
+} else {
+    set_max_delay -ignore_clock_latency $reset_bound -from [get_ports rst_core_n]
+    set_false_path -hold -from [get_ports rst_core_n]
+}

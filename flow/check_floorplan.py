@@ -150,9 +150,10 @@ def check_outline(report, design, settings, sizes):
     area = sum(sizes[master][0] * sizes[master][1]
                for master, _ in design.components.values() if master in sizes)
     utilization = 100.0 * area / core_area
+    # The outline is frozen, so a smaller netlist only lowers utilization
     target = 100.0 * float(settings["core_utilization"])
-    report.item(abs(utilization - target) <= 1.0,
-                "core utilization at floorplan %.2f %% (target %.0f +-1)" % (utilization, target))
+    report.item(utilization <= target + 1.0,
+                "core utilization at floorplan %.2f %% (at most %.0f)" % (utilization, target + 1.0))
 
     width, height = design.die[2] - design.die[0], design.die[3] - design.die[1]
     aspect_x, aspect_y = (float(v) for v in settings["die_aspect"])

@@ -175,11 +175,14 @@ proc delay_ahead_of {pins name net_name} {
     update_estimates
 }
 
+# The first buffer ahead of the tree always goes in. It keeps the root wire
+# off the clock port, whose load the chip drives and the timing views model
+# as a lumped pin capacitance.
 set root_pads 0
 for {set round 0} {$round < 40} {incr round} {
     set mean [mean_clock_arrival $clock_port slow]
     set latest [tcl::mathfunc::max {*}[dict values [sram_arrivals]]]
-    if {$mean - $latest >= $sram_clock_lead - $sram_clock_tolerance} {
+    if {$round > 0 && $mean - $latest >= $sram_clock_lead - $sram_clock_tolerance} {
         break
     }
     set pins {}

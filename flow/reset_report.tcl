@@ -47,7 +47,20 @@ proc worst_path {args} {
 # Root and tree
 # --------------------------------------------------------------------------
 # The root is the bypass mux behind the synchronizer's last stage, and its
-# select must still be test_mode.
+# select must still be test_mode. Hold buffers that lead a stage only to
+# scan data pins are no part of the reset path.
+proc scan_data_only {inst {depth 0}} {
+    if {$depth > 20 || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} { return 0 }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {![$load isInputSignal] || [[$load getMTerm] getName] eq "SCD"} continue
+            if {![scan_data_only [$load getInst] [expr {$depth + 1}]]} { return 0 }
+        }
+    }
+    return 1
+}
+
 set roots {}
 foreach inst [$block getInsts] {
     if {![string match "$reset_sync_prefix*" [plain_name $inst]] || ![[$inst getMaster] isSequential]} {
@@ -59,7 +72,8 @@ foreach inst [$block getInsts] {
         }
         foreach load [[$iterm getNet] getITerms] {
             set other [$load getInst]
-            if {[$load isInputSignal] && ![[$other getMaster] isSequential] && $other ni $roots} {
+            if {[$load isInputSignal] && ![[$other getMaster] isSequential] && $other ni $roots
+                    && ![scan_data_only $other]} {
                 lappend roots $other
             }
         }

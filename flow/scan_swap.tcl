@@ -57,6 +57,46 @@ foreach inst $plain {
 }
 
 puts "scan_swap: $swapped flops swapped to scan flops"
+
+# --------------------------------------------------------------------------
+# Clock gate test enables
+# --------------------------------------------------------------------------
+# Synthesis ties the SCE pin of the gates that it infers low. Each is moved
+# to scan_en, so that shift clocks every chain as the RTL's own gates do.
+# The RTL's gates already reach scan_en, some through buffers.
+set joined 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set test_pin [$inst findITerm SCE]
+    set net [$test_pin getNet]
+    if {$net eq $enable_net} continue
+    set drivers {}
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { lappend drivers [[[$iterm getInst] getMaster] getName] }
+        }
+    }
+    if {![llength $drivers]} {
+        error "scan_swap: [$inst getName] SCE has no driver"
+    }
+    if {$drivers ne "sg13g2_tielo"} continue
+    $test_pin disconnect
+    $test_pin connect $enable_net
+    incr joined
+}
+
+# Tie cells left without a load
+set unloaded 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_tielo"} continue
+    set net [[$inst findITerm L_LO] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] <= 1} {
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} { odb::dbNet_destroy $net }
+        incr unloaded
+    }
+}
+puts "scan_swap: $joined inferred clock gates joined to $scan_enable_port, $unloaded unloaded tie cells removed"
 if {[llength $others]} {
     puts "scan_swap: sequential cells left without scan: [llength $others]"
     foreach other [lrange $others 0 19] {
