@@ -29,6 +29,7 @@ eco_1                95e99bd final        +0.65    0.00     +0.129   0         0
 reset_tree           47dfd3f final        +0.85    0.00     +0.124   0         0     46,383    841,488
 layout_5             ca9bf74 sign-off     +0.95    0.00     +0.138   0         0     48,872    877,709
 release_1.0          07e4f67 sign-off     +0.92    0.00     +0.137   0         0     48,229    873,343
+power_1              07e4f67 sign-off     +0.92    0.00     +0.137   0         0     48,229    873,343
 ==================== ======= ============ ======== ======== ======== ========= ===== ========= ===========
 
 For the placement runs, area is the synthesized cell area that sized the
@@ -44,6 +45,8 @@ planned reset tree, each on layout_4's RTL with the flow of its own commit.
 Layout_5 carries both and the RTL change for design review finding R17,
 and its sign-off figures are kept in ``runs/signoff.csv``. Release_1.0
 is layout_5 with the reset tree joined to the supplies where it is made.
+Power_1 is release_1.0 again, with its sign-off power split by group,
+unit and SRAM requester.
 
 2 Records
 =========
@@ -60,5 +63,6 @@ eco_1.rst       Post-route repair as an ECO stage (eco_1)
 reset_tree.rst  Planned reset tree (reset_tree)
 layout_5.rst    Multipath timing, ECO stage and reset tree (layout_5)
 release_1.0.rst Release 1.0 (release_1.0)
+power_1.rst     Power and cell baseline of release 1.0 (power_1)
 view_check.rst  Black-box timing of the hand-off views
 =============== ===============================================================
