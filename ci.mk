@@ -10,7 +10,7 @@ CI_SIGNOFF    := build/signoff_ci
 CI_DATABASE   := $(FLOW)/7_detail_place.odb
 CI_DEF        := $(FLOW)/7_detail_place.def
 CI_MODES      := func capture shift
-CI_STEPS      := function flow constraints equiv early check
+CI_STEPS      := function unit flow constraints equiv early check
 
 .PHONY: ci equiv_placed $(addprefix ci_,$(CI_STEPS))
 
@@ -42,6 +42,21 @@ ci:
 # --------------------------------------------------------------------------
 ci_function:
 	$(SIGNOFF_RUN) $(SIGNOFF_CONF) --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF)/function
+
+# --------------------------------------------------------------------------
+# Unit testbenches
+# --------------------------------------------------------------------------
+# The cell and SRAM models come from a design check of their own, which
+# takes seconds, so the step also runs without the function step.
+CI_UNIT       := $(CI_DIR)/unit
+CI_UNIT_JOBS  := 4
+
+ci_unit:
+	@mkdir -p $(CI_UNIT)
+	@$(SIGNOFF_RUN) $(SIGNOFF_CONF) --only design --out $(CI_SIGNOFF)/unit > $(CI_UNIT)/models.log 2>&1 || \
+		{ tail -5 $(CI_UNIT)/models.log; exit 1; }
+	BUILD=$(CI_UNIT) MODELS=$(CI_SIGNOFF)/unit/design/bench/models.sv JOBS=$(CI_UNIT_JOBS) \
+		tb/unit/run.sh
 
 # --------------------------------------------------------------------------
 # Layout through placement

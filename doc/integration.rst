@@ -326,7 +326,7 @@ Timing model                        Clock-to-output arcs are at nominal
                                     the 5% derate to them (section 10).
 Tap half valid flag                 Never low when a taps packet reads it, so
                                     its mutant survives.
-Unit testbenches                    Run apart, not in CI or sign-off.
+Unit testbenches                    Run in CI, not in sign-off.
 =================================== ==========================================
 
 12 Sources of the Figures

@@ -44,7 +44,13 @@ for bench in reset_sync_tb walsh_correlator_tb history_tb output_path_tb status_
 done
 
 # Acquisition stimulus from the reference model
-python3 tb/unit/acquisition_tb.py "$BUILD/acquisition_case" > "$BUILD/acquisition_case.log" 2>&1
+# A missing case file reads as zero events and the bench would pass, so a
+# failed generator removes the bench binary and its run fails.
+rm -rf "$BUILD/acquisition_case"
+if ! python3 tb/unit/acquisition_tb.py "$BUILD/acquisition_case" > "$BUILD/acquisition_case.log" 2>&1; then
+  echo "STIMULUS FAIL  acquisition_tb  (see $BUILD/acquisition_case.log)"
+  rm -f "$BUILD/acquisition_tb/Vacquisition_tb"
+fi
 
 # ============================================================================
 # Runs
