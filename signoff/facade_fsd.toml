@@ -149,3 +149,18 @@ max    = 2401.45
 figure = "die_height_um"
 min    = 1500.65
 max    = 1500.67
+
+# --------------------------------------------------------------------------
+# Power and area recovery of release 1.1
+# --------------------------------------------------------------------------
+# Goals of the release, not limits of the specification: 15% under the
+# 40.08 mW of release 1.0 on the workload run, and at most 45,000 placed
+# standard cells.
+
+[[goal]]
+figure = "power_mw"
+max    = 34.0
+
+[[goal]]
+figure = "placed_cells"
+max    = 45000
