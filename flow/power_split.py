@@ -302,6 +302,26 @@ def nearest_units(design, classes, anchors):
     return unit
 
 
+def gated_unit(design, gate):
+    """Unit of the first register behind a clock gate that synthesis inferred."""
+    nets = list(design.instances[gate][1]["GCLK"])
+    seen = set()
+    while nets:
+        net = nets.pop(0)
+        if net in seen:
+            continue
+        seen.add(net)
+        for load, pin in design.loads[net]:
+            if load == "PORT":
+                continue
+            unit = unit_of(load)
+            if unit is not None:
+                return unit
+            for output in ("X", "Y", "GCLK"):
+                nets.extend(design.instances[load][1].get(output, []))
+    return None
+
+
 def clock_source(design, classes, name, pin="CLK"):
     """Clock gate ahead of a register clock pin, or None for the root."""
     net = design.instances[name][1][pin][0]
@@ -388,6 +408,8 @@ def main():
     for name, cls in classes.items():
         if cls in ("register", "sram") or power[name][0].startswith("sg13g2_slgcp"):
             anchors[name] = unit_of(name)
+            if anchors[name] is None and power[name][0].startswith("sg13g2_slgcp"):
+                anchors[name] = gated_unit(design, name)
             if anchors[name] is None:
                 fail("%s carries no known unit" % name)
 
