@@ -128,6 +128,9 @@ set clock_root_cell         sg13g2_buf_16
 set clock_tree_cells        {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size      8
 set clock_max_skew          0.15
+set clock_gate_cell         sg13g2_slgcp_1
+# Root cell behind a clock gate by its sink count
+set gated_root_cells        {4 sg13g2_buf_2 8 sg13g2_buf_4}
 
 # Hold repair keeps 0.1 ns in hand at every end. The SRAM inputs read up to
 # 0.02 ns worse in sign-off's extraction than in the flow's own.
