@@ -596,15 +596,28 @@ def main():
            "Their clock"],
           rows)
 
+    # The RTL's own gates are listed one by one, inferred ones by unit
     rows = []
+    inferred = defaultdict(list)
     for gate in sorted(name for name in instances if instances[name][0].startswith("sg13g2_slgcp")):
+        if unit_of(gate) is None:
+            inferred[anchors[gate]].append(gate)
+            continue
         members = [name for name in registers if gate_of[name] == gate]
         rates = [act(name + ".Q")[0] / frequency for name in members]
-        rows.append([gate.replace(".u_clock_gate.u_cell", ""), len(members), "%.4f" % act(gate + ".GATE")[1],
+        rows.append([gate.replace(".u_clock_gate.u_cell", ""), 1, len(members), "%.4f" % act(gate + ".GATE")[1],
                      "%.4f" % (sum(rates) / len(rates) if rates else 0.0),
                      mw(sum(clock_pin[name] for name in members)), mw(power[gate][4])])
-    table("Clock gates: enable duty (static probability of GATE) and the flops behind them",
-          ["Gate", "Flops", "Duty", "Q rate", "Clock pin", "Gate"], rows)
+    for unit in sorted(inferred):
+        gates = inferred[unit]
+        members = [name for name in registers if gate_of[name] in gates]
+        rates = [act(name + ".Q")[0] / frequency for name in members]
+        rows.append(["inferred, " + unit, len(gates), len(members),
+                     "%.4f" % (sum(act(gate + ".GATE")[1] for gate in gates) / len(gates)),
+                     "%.4f" % (sum(rates) / len(rates) if rates else 0.0),
+                     mw(sum(clock_pin[name] for name in members)), mw(sum(power[gate][4] for gate in gates))])
+    table("Clock gates: mean enable duty (static probability of GATE) and the flops behind them",
+          ["Gate", "Gates", "Flops", "Duty", "Q rate", "Clock pin", "Gate power"], rows)
 
     # ----------------------------------------------------------------------
     # Cell classes
