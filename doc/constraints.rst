@@ -166,6 +166,14 @@ set_max_delay with -ignore_clock_latency at half the period of the mode
 checks are cut. The synchronized reset out of reset_sync is an ordinary
 clk_core path in func, with its recovery and removal checks in place.
 
+Synthesis builds no reset net and reads the SDC with ``::synthesis_run``
+set. rst_core_n and test_mode then take an input delay of the period less
+the bound (4.35 ns in func) in place of the two exceptions, which gives the
+reset the same budget. Synthesis keeps the enable multiplexer of any
+register behind a clear that lies under an exception, so with the bound in
+place it made almost no clock gates. Layout and sign-off read the SDC
+without the variable.
+
 7 Exceptions
 ============
 

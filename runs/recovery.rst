@@ -1,0 +1,148 @@
+..  ==========================================================================
+..  recovery.rst
+..  Run record: power and area recovery for release 1.1
+..  ==========================================================================
+
+==========================================
+Run Record: Power and Area Recovery at 1.1
+==========================================
+
+1 Cause
+=======
+
+The baseline of release_1.0 (run record "Power and Cell Baseline of Release
+1.0") put 30.8 mW of the 40.08 mW into the clock: 20.2 mW in the clock pins
+of the registers and 10.6 mW in the tree. Of the 7,823 registers, 5,789 load
+through an enable, but only the 16 gates that the RTL instantiates stopped
+their clock, so 5,182 registers that change in under 1% of cycles were
+clocked in every cycle. Each enable also cost a multiplexer in front of
+every bit, about 11,000 cells of the 41,304 synthesized.
+
+Synthesis can turn an enable into a test clock gate (sg13g2_slgcp_1) and
+drop the multiplexer, but it did so for 96 bits only, all in the input
+port. A series of synthesis runs on the release 1.0 RTL found the cause.
+Synthesis keeps the multiplexer of any enable that lies behind a clear which
+is neither timed nor a recognized reset, and the reset bound (a max-delay
+exception from rst_core_n, with no input delay) made every register's clear
+such a pin. The input port's enables come from ports, which is why they
+alone were gated.
+
+============================================ ======= ========= ===========
+Synthesis run                                Gates   Bits      Cells
+============================================ ======= ========= ===========
+Release 1.0 script, no gating                16      (RTL)     41,304
+Gating on, the sign-off SDC                  16      96        41,153
+Gating on, SDC without the reset exception   16      96        41,153
+Gating on, rst_core_n and test_mode timed    1,015   5,653     30,759
+The same, gates allowed 64 bits              795     5,669     30,750
+============================================ ======= ========= ===========
+
+Removing set_max_fanout, the case analysis, the derates or the clock
+uncertainty changed nothing. The gates of the last two rows follow the
+enables of the RTL, which cover 5 to 7 bits each on average, so larger
+groups saved few gates and were not laid out.
+
+2 Fix
+=====
+
+Synthesis now reads rst_core_n and test_mode with a plain input delay of
+the period less the reset bound (4.35 ns in func), which gives the reset
+the same budget and no exception. Layout and sign-off read the SDC as
+before. The gates come out of synthesis with SCE tied low, and the scan
+swap after the floorplan joins each one to scan_en, as the RTL's own gates
+are. The RTL, its mutants and the bench are those of release 1.0. The
+equivalence job of the RTL against the synthesized netlist reads each
+inferred gate back as the enable of its registers, and the job of the
+placed netlist against the synthesized one pairs registers one to one with
+scan_en at 0. Both passed.
+
+Two faults showed on the first layout and were fixed before its figures
+were taken.
+
+* The tree builder placed its root buffer in the middle of the die, and
+  the clock port drove 720 um of wire (0.161 pF at the pin). The timing
+  views lump that wire into the pin, and the view check failed every port
+  group by 10 to 25 ps. A buffer now always stands beside the clock pin
+  ahead of the tree, and the views agree within 2.6 ps.
+* A hold buffer on the scan path out of the synchronizer's first stage
+  looked like a second reset root to the reset tree report. Buffers that
+  lead only to scan data pins are now skipped.
+
+The floorplan check's utilization item took 53% +-1 as its target. With the
+outline frozen, a smaller netlist lowers utilization (51.87% at the
+floorplan), so the item now bounds it from above at 54%.
+
+The second run took the clock tree behind the gates. The tree builder gives
+every clock net the main root's cell, so each of the 1,013 gates that drive
+a few registers had a buf_16 behind it, which cost 2.6 mW. Those roots are
+now sized by their sink count, buf_2 for up to 4 sinks and buf_4 for up to
+8.
+
+3 Results
+=========
+
+Each run below is a whole flow run to the final layout, with sign-off's
+power on that layout's own workload simulation (``signoff run --only
+power,slack,clocks,electrical``). Cells are placed standard cells without
+fill, counted from the final DEF. Release_1.0 is the baseline.
+
+================== ======= ========= ========= ======== ======== ========== ==========
+Run                Commit  Power     Clock     Setup    Hold     Placed     Cell area
+                           (mW)      tree (mW) (ns)     (ns)     cells      (um2)
+================== ======= ========= ========= ======== ======== ========== ==========
+release_1.0        07e4f67 40.08     10.60     +1.007   +0.126   48,229     873,343
+gating_1           b937ba6 28.31     10.63     +1.017   +0.112   38,985     851,451
+gate_roots         7959681 26.63     8.96      +1.041   +0.118   39,608     825,485
+================== ======= ========= ========= ======== ======== ========== ==========
+
+The register clock pins fell from 20.18 mW to 7.85 mW. The tree kept its
+cost in gating_1, because 1,015 gates each took a leaf buffer's place and a
+buf_16 behind it. Gate_roots took 1.67 mW of that back.
+
+Gate_roots has 2,160 hold buffers, against 770 in release_1.0, and most sit
+at the mask and data pins of u_rebuild_0 and u_taps. These pins hold 0.395
+ns at the fast corner behind an SRAM clock that leads the mean register
+arrival by 0.95 ns. Their drivers are ungated registers, which now arrive
+ahead of the mean because the gated registers are two cells deeper. In
+the path below (10_detail_route, fast corner, before the ECO stage) the
+driver's clock arrives at 0.800 ns against a mean of 0.886 ns, and two hold
+buffers bring the slack to 0.146 ns.
+
+.. code-block:: text
+
+   0.001    0.800 ^ u_tap_store.taps_write_mask[30]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+   0.158    0.957 ^ u_tap_store.taps_write_mask[30]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+   0.052    1.009 ^ hold12347/X (sg13g2_buf_1)
+   0.042    1.052 ^ hold12369/X (sg13g2_buf_1)
+   0.003    0.461 ^ u_taps.u_macro/A_CLK (RM_IHPSG13_1P_512x64_c2_bm_bist)
+   0.395    0.906   library hold time
+            0.146   slack (MET)
+
+The hold buffers cost 0.09 mW and stay well inside the cell goal.
+
+4 Levers Not Taken
+==================
+
+The levers below were judged against the baseline and left for a later
+release. Each is an RTL change after the freeze, which needs a review of
+its own cases first.
+
+* SRAM read capture. The 512 capture registers of the eight SRAM wrappers
+  load every cycle and cost about 1.5 mW in gate_roots. A gate whose enable
+  is the read issued a cycle before would stop them.
+* Repeated SRAM reads. Reads of a word already read (the rebuild word once
+  for each position, acquisition words read at the strobe before) cost 0.8
+  mW in sign-off's figure and 2.8 mW of access energy.
+* Hold margin. The repair's hold margin of 0.10 ns was kept, since the cell
+  goal is met with room and a smaller margin needs its correlation at both
+  corners.
+
+Sign-off books 7.0 mW less on the SRAMs than their accesses cost (run record
+"Power and Cell Baseline of Release 1.0", section 2.1). Counted in full,
+gate_roots would be 33.64 mW against 47.08 mW for release_1.0.
+
+5 Not Checked
+=============
+
+Power at the slow and fast corners was not taken. Glitch power is left out,
+since the workload simulation has no cell delays.
