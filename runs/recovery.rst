@@ -141,7 +141,21 @@ Sign-off books 7.0 mW less on the SRAMs than their accesses cost (run record
 "Power and Cell Baseline of Release 1.0", section 2.1). Counted in full,
 gate_roots would be 33.64 mW against 47.08 mW for release_1.0.
 
-5 Not Checked
+5 Changed Checks on Bad Inputs
+==============================
+
+Both changed checks were run once on a planted fault in a copy of
+gating_1's build.
+
+* Floorplan check with core_utilization set to 0.45 in a copy of the
+  settings: ``FAIL  core utilization at floorplan 51.87 % (at most 46)``,
+  exit 1.
+* Reset tree report with the D pin of u_pass_control.capture_seen moved
+  onto the hold buffer chain out of the synchronizer's first stage, so that
+  the chain reaches a functional pin: ``reset_report: 2 cells behind the
+  synchronizer, expected the bypass mux``, exit 1.
+
+6 Not Checked
 =============
 
 Power at the slow and fast corners was not taken. Glitch power is left out,
