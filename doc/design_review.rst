@@ -296,3 +296,115 @@ R31  low      Specification section 9 stated the Section 9 derives channels, hal
 R32  low      The integration notes mixed        Every figure of the notes comes    Integration notes, last section
               layout_3 and layout_4 figures.     from layout_5, with its report.    (sources of the figures).
 ==== ======== ================================== ================================== ==================================
+
+6 Release 1.1 power work
+========================
+
+Release 1.1 keeps the RTL of release 1.0. Synthesis turns register enables
+into 1,015 further sg13g2_slgcp_1 gates (clockgate$_N) in front of 5,651
+register bits, and the scan swap stage moves their SCE pins from a tie cell
+to scan_en. The change was worked through on the synthesized and final
+netlists of layout gate_roots, with four-state simulation of the final
+netlist and timing of its DEF and parasitics at both corners. Rows with
+severity none are cases that held.
+
+==== ======== ================================== ================================== ==================================
+ID   Severity Failing case                       Fix                                Covered by
+==== ======== ================================== ================================== ==================================
+R33  none     Lane 3 tap registers. tap_i and    None needed.                       Enumeration of every GATE cone of
+              tap_q sit behind clockgate$_790 to                                    the synthesized netlist against
+              _795, whose GATE is                                                   the RTL condition (16,384 of
+              broadcast_load alone. tap_delay                                       16,384 cases equal for
+              sits behind _806 and _807, whose                                      clockgate$_806 and _807).
+              GATE is broadcast_load or
+              broadcast_rebuild and not
+              rebuild_done and (tap_delay not 0
+              or not rebuild_running), the
+              RTL's load condition exactly.
+R34  none     Output path entries. entry[0]      None needed.                       The same enumeration (16 of 16
+              sits behind clockgate$_54 to _66                                      cases for each of the 26 gates).
+              with GATE = pop or
+              (descriptor_push and not
+              entry_valid[0]), entry[1] behind
+              _41 to _53 with GATE =
+              descriptor_push.
+R35  none     Configuration, restart and mode    None needed.                       Gate-level runs of the final
+              change. The cfg_* gates                                               netlist with the testbench, bench
+              (clockgate$_29 to _39) take load                                      runs mode_change, packets,
+              through a 30-input cone and the                                       midpass_15 and reset: each passes
+              shadow gates take shadow_write                                        bit-exact.
+              through 62 inputs, too wide to
+              enumerate, so the restart, mode
+              change and mid-pass write paths
+              were run on the final netlist.
+R36  none     Reset. 1,365 registers with        None needed.                       Four-state reset check of the
+              asynchronous reset sit behind                                         final netlist, 8 of 8. At 0.5 ns
+              inferred gates. Their RESET_B                                         all 1,031 gate latches are
+              comes from the reset tree and                                         unknown, at 4.3 ns (before the
+              passes no gate, so they clear with                                    first rising edge) none. No reset
+              the gate open or closed. No GATE                                      register is unknown in the first
+              cone reads rst_core_n, test_mode,                                     5 cycles after either release.
+              scan_en or the synchronizer.
+R37  none     Shift. Every SCE of the 1,031      None needed.                       Netlist trace of every SCE. Scan
+              gates reaches scan_en through                                         shift of the final netlist, 24 of
+              buffers and an even number of                                         24. With only clockgate$_806's SCE
+              inverters, and none is tied low.                                      tied low, chain 3 fails 3 of its
+              5,651 of the 7,823 chain flops sit                                    checks, so the run does exercise
+              behind inferred gates, and 458                                        the inferred gates.
+              chain steps enter an inferred
+              domain from another one.
+R38  none     Capture. With scan_en 0 the gates  None needed.                       Capture-mode timing of the final
+              follow their functional enables,                                      layout: SCE setup slack 25.106 ns
+              as the enable multiplexers of                                         (slow), hold slack 0.307 ns
+              release 1.0 did, so capture tests                                     (fast).
+              the enable logic and a register
+              whose enable is 0 holds its value.
+R39  none     Gate enable timing. The gates take None needed.                       Timing of layout gate_roots at
+              the clock at the leaf level, and a                                    both corners in func, capture and
+              register behind two gates is                                          shift. Setup at GATE 1.078 ns slow
+              clocked later. The tightest case                                      (clockgate$_192 from
+              launches from acq_read_index[18]                                      u_acquisition.acq_read_index[18])
+              at 1.969 ns against a gate clock                                      and 3.667 ns fast
+              at 1.321 ns (slow corner).                                            (clockgate$_116), hold at GATE
+                                                                                    0.528 ns slow (clockgate$_702) and
+                                                                                    0.194 ns fast (clockgate$_698).
+                                                                                    Shift hold 0.123 ns fast.
+R40  low      The scan swap stage joins an SCE   None in this release. The scan     Scan shift of the final netlist
+              to scan_en only when a tie-low     shift run fails on a single gate   and its run with one SCE tied low
+              cell drives it, and passes over    left low (R37), and the stage      (R37). The stage's log of layout
+              any other driver (a buffered tie,  reports 1,015 gates joined, equal  gate_roots.
+              a tie-high) without a message. Its to the inferred count.
+              count is never compared with the
+              number of inferred gates.
+R41  low      Both equivalence claims hold with  None needed. The SCE wiring and    R37 and R39.
+              scan_en at 0, and the synthesis    the timing that the enable reading
+              claim also with test_mode at 0 and rely on are checked apart from
+              clock gates read as enables. A     the equivalence runs.
+              wrong SCE, or a GATE that misses
+              its setup, would pass both.
+==== ======== ================================== ================================== ==================================
+
+The plan of the power work was read before any run, and gave the findings
+below.
+
+==== ======== ================================== ================================== ==================================
+ID   Severity Failing case                       Fix                                Covered by
+==== ======== ================================== ================================== ==================================
+P1   medium   SRAM access energy sits on the     The power split puts the SRAMs'    Run record power_1, the split of
+              macros' clock pin, so a split by   A_CLK internal power in the SRAM   the baseline.
+              pin type books about a quarter of  group.
+              the power as clock network.
+P2   medium   The placement and clock tree       Each lever is judged on the final  Runs gating_1 and gate_roots.
+              stages have no clock activity and  layout of a whole flow run, with
+              miss the cells of the ECO stage.   sign-off power on that layout's
+                                                 own workload simulation.
+P3   medium   A surviving mutant of new RTL      No RTL change was made. The gates  Mutant figures of the release run.
+              gating cannot be answered in a     come from synthesis, so the RTL,
+              locked bench of twelve runs.       its mutants and its equivalence
+                                                 reference are those of release
+                                                 1.0.
+P4   low      A bounded goal that is missed      power_mw and placed_cells are      The goal rule in the project's
+              would fail the release run on a    goals, bounded once a layout met   configuration.
+              job target that is no              them.
+              specification limit.
+==== ======== ================================== ================================== ==================================
