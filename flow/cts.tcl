@@ -55,33 +55,6 @@ clock_tree_synthesis \
     -max_skew             $clock_max_skew
 report_cts -out_file $reports/cts_tree.txt
 
-# --------------------------------------------------------------------------
-# Roots behind clock gates
-# --------------------------------------------------------------------------
-# The builder gives every gated net the main root's cell, though most gates
-# drive a handful of registers. Such a root takes the smallest tree cell for
-# its sink count, which saves the buf_16's internal power on each gate.
-set gated_roots 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
-    set net [[$inst findITerm GCLK] getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] != 2} continue
-    foreach iterm [$net getITerms] {
-        set root [$iterm getInst]
-        if {$root eq $inst || [[$root getMaster] getName] ne $clock_root_cell} continue
-        set sinks [llength [[[$root findITerm X] getNet] getITerms]]
-        incr sinks -1
-        foreach {limit cell} $gated_root_cells {
-            if {$sinks <= $limit} {
-                $root swapMaster [[ord::get_db] findMaster $cell]
-                incr gated_roots
-                break
-            }
-        }
-    }
-}
-puts "cts: $gated_roots roots behind clock gates resized"
-
 read_constraints_on_tree
 update_estimates
 

@@ -123,14 +123,14 @@ set tie_reach               40.0
 # --------------------------------------------------------------------------
 # Clock tree
 # --------------------------------------------------------------------------
-# Liberty's fanout limit of 8 binds the tree's leaves too
-set clock_root_cell         sg13g2_buf_16
+# Liberty's fanout limit of 8 binds the tree's leaves too. The builder puts
+# the root cell behind every clock gate as well, and most gates drive a
+# few registers, so the root is small. The buffer beside the clock pin
+# drives the trunk.
+set clock_root_cell         sg13g2_buf_4
 set clock_tree_cells        {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size      8
 set clock_max_skew          0.15
-set clock_gate_cell         sg13g2_slgcp_1
-# Root cell behind a clock gate by its sink count
-set gated_root_cells        {4 sg13g2_buf_2 8 sg13g2_buf_4}
 
 # Hold repair keeps 0.1 ns in hand at every end. The SRAM inputs read up to
 # 0.02 ns worse in sign-off's extraction than in the flow's own.
