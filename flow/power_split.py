@@ -338,6 +338,45 @@ def clock_source(design, classes, name, pin="CLK"):
 
 
 # --------------------------------------------------------------------------
+# Cells by unit
+# --------------------------------------------------------------------------
+# Cells that the layout adds to the clock, reset, hold and port paths are
+# counted apart, every other cell with the unit that its output reaches.
+APART = {"clock": "Clock tree", "hold": "Hold cells", "reset": "Reset tree", "tie": "Ties",
+         "port": "Port buffers"}
+CELL_ROWS = [unit for prefix, unit in UNITS if unit != "Peak search"]
+CELL_ROWS = sorted(set(CELL_ROWS), key=CELL_ROWS.index) + list(APART.values()) + ["Antenna diodes", NO_UNIT]
+
+
+def cells_by_unit(instances, ports):
+    design = Design(instances, ports)
+    classes = {name: cell_class(name, cell) for name, (cell, pins) in instances.items()}
+    anchors = {}
+    for name, cls in classes.items():
+        if cls in ("register", "sram") or instances[name][0].startswith("sg13g2_slgcp"):
+            anchors[name] = unit_of(name) or gated_unit(design, name)
+            if anchors[name] is None:
+                fail("%s carries no known unit" % name)
+    nearest = nearest_units(design, classes, anchors)
+    counts = defaultdict(int)
+    for name, cls in classes.items():
+        if cls == "sram":
+            continue
+        if name in anchors:
+            row = anchors[name]
+        elif cls == "filler":
+            if not instances[name][0].startswith("sg13g2_antenna"):
+                continue
+            row = "Antenna diodes"
+        elif cls in APART and not instances[name][0].startswith("sg13g2_slgcp"):
+            row = APART[cls]
+        else:
+            row = nearest.get(name, NO_UNIT)
+        counts["Pass control without lanes" if row == "Peak search" else row] += 1
+    return counts
+
+
+# --------------------------------------------------------------------------
 # Report
 # --------------------------------------------------------------------------
 def mw(watts):
@@ -635,8 +674,18 @@ def main():
     table("Cells by class in the final netlist", ["Class", "Cells"], rows)
     table("Repair and clock cells by name", ["Name", "Cells"],
           [[key, value] for cls in ("repair", "clock") for key, value in sorted(names[cls].items())])
+    placed_by_unit = cells_by_unit(instances, ports)
     if args.synthesized:
-        synthesized, _ = read_netlist(args.synthesized)
+        synthesized, synthesized_ports = read_netlist(args.synthesized)
+        synthesized_by_unit = cells_by_unit(synthesized, synthesized_ports)
+        table("Cells by unit, synthesized and placed", ["Unit", "Synthesized", "Placed"],
+              [[row, synthesized_by_unit.get(row, ""), placed_by_unit.get(row, "")] for row in CELL_ROWS]
+              + [["Total", sum(synthesized_by_unit.values()), sum(placed_by_unit.values())]])
+    else:
+        table("Cells by unit, placed", ["Unit", "Placed"],
+              [[row, placed_by_unit.get(row, "")] for row in CELL_ROWS]
+              + [["Total", sum(placed_by_unit.values())]])
+    if args.synthesized:
         kept = [name for name in instances if classes[name] != "filler" or name.startswith("ANTENNA")]
         added = [name for name in kept if name not in synthesized]
         removed = [name for name in synthesized if name not in instances]
