@@ -14,13 +14,14 @@ facade_fsd is delivered as one hard macro with its own power grid. It sits
 between the front end, across a channel on its west side, and the
 equalizer, which abuts its east side. The outline is fixed at RTL freeze.
 
-Every figure in these notes is from release_1.0, the release layout built
-by commit 07e4f67, which passed sign-off with 32 checks. The one
-exception is the reference arrival of section 10, which names its own run.
-Release_1.0 differs from layout_5 (commit ca9bf74) in that the reset tree's
-buffers are joined to the supplies where they are made, which changed
-repair and routing slightly. Section 12 names the report behind each
-figure.
+Every figure in these notes is from release_1.1, the release layout built
+from commit 7959681 on (final DEF sha256 b7686bab), and its whole sign-off
+run. A figure from another run names that run. Release_1.1 has the RTL of
+release_1.0 and differs in the flow. Synthesis turns the register enables
+into 1,015 clock gates, a buffer stands beside the clock pin ahead of the
+tree, and the root buffer behind each gate is sized by its sink count (run
+record "Power and Area Recovery at 1.1"). Section 12 names the report
+behind each figure.
 
 The physical figures are listed below.
 
@@ -35,7 +36,7 @@ Core                                 2381.28 x 1477.98 um, 10.08 um (east and
 Memories                             Eight RM_IHPSG13_1P_512x64_c2_bm_bist,
                                      four against each of the west and east
                                      edges
-Standard cells                       48,229 placed, fillers left out
+Standard cells                       39,608 placed, fillers left out
 Signal routing                       Metal1 to Metal5
 Block grid                           Metal5 straps east-west, TopMetal1 straps
                                      north-south
@@ -57,20 +58,21 @@ positions along the edge measured from the south-west corner.
 ======= ================================= ===== ========= ======== =======================
 Edge    Pins                              Count Direction Layer    Position (um)
 ======= ================================= ===== ========= ======== =======================
-West    fe_strobe, fe_ctrl                2     in        Metal3   y = 373.38, 374.22
-West    fe_i[11:0], fe_q[11:0]            24    in        Metal3   y = 521.22 to 540.54
-East    eq_i[15:0], eq_q[15:0]            32    out       Metal3   y = 317.10 to 350.70
-East    eq_strobe, eq_ctrl                2     out       Metal3   y = 332.22, 333.90
-South   scan_in[7:0]                      8     in        Metal2   x = 804.96 to 811.68
-South   scan_en                           1     in        Metal2   x = 1181.28
-South   rst_core_n, test_mode             2     in        Metal2   x = 1187.04, 1188.96
-South   scan_out[7:0]                     8     out       Metal2   x = 1193.76 to 1207.20
+West    fe_strobe, fe_ctrl                2     in        Metal3   y = 519.54, 523.74
+West    fe_i[11:0], fe_q[11:0]            24    in        Metal3   y = 520.38 to 540.54
+East    eq_i[15:0], eq_q[15:0]            32    out       Metal3   y = 404.46 to 451.50
+East    eq_strobe, eq_ctrl                2     out       Metal3   y = 422.94, 454.02
+South   scan_en                           1     in        Metal2   x = 804.96
+South   scan_in[7:0]                      8     in        Metal2   x = 805.92 to 812.64
+South   scan_out[7:0]                     8     out       Metal2   x = 1197.60 to 1207.20
 South   clk_core                          1     in        Metal2   x = 1200.48
+South   rst_core_n, test_mode             2     in        Metal2   x = 1225.44, 1228.32
 ======= ================================= ===== ========= ======== =======================
 
-The eq\_* pins are interleaved, and clk_core lies among the scan_out
-pins. The positions are placed by the flow inside fixed regions, and a
-later layout can move a pin within its region. The regions are given below.
+The fe\_* and eq\_* pins are interleaved, and clk_core lies among the
+scan_out pins. The positions are placed by the flow inside fixed regions,
+and a later layout can move a pin within its region. The regions are given
+below.
 
 =================== ============================================================
 Pins                Region
@@ -106,42 +108,54 @@ VDD    31       2.20 um    x = 61.48 + 75.60 k, k = 0 to 30   75.60 um
 The IR budget of 3% of the supply covers the drop from the chip's supply to
 the macro's cells, and it is split as below. The macro's figure is sign-off's
 static drop from the TopMetal1 pins with ideal supplies on them. VDD drops
-less (0.058%, 0.69 mV).
+less (0.055%, 0.66 mV).
 
 =================================== ==================================
 Figure                              Value
 =================================== ==================================
-Power, bench workload               40.08 mW
-Supply current at 1.2 V             33.4 mA
+Power, bench workload               26.63 mW
+Supply current at 1.2 V             22.2 mA
 IR budget, each rail                3%, 36.0 mV
-Drop inside the macro (VSS)         0.079%, 0.95 mV
-Left to the chip above the pins     2.921%, 35.05 mV
+Drop inside the macro (VSS)         0.069%, 0.83 mV
+Left to the chip above the pins     2.931%, 35.17 mV
 =================================== ==================================
 
-A TopMetal1 strap carries about 1.1 mA, against 33 mA allowed by its width.
-A chip grid that feeds the straps only at their north and south ends adds
-about 1.9 mV along them. TopMetal2 straps across the macro remove that.
+The power figure books the SRAM accesses low (section 11). With their
+access energy in full it is about 33.6 mW, or 28.0 mA, and the supply
+should be sized for that. A TopMetal1 strap carries about 0.72 mA, against
+33 mA allowed by its width. A chip grid that feeds the straps only at their
+north and south ends adds about 1.3 mV along them. TopMetal2 straps across
+the macro remove that.
 
 5 Clock
 =======
 
 clk_core enters at the middle of the south edge. Inside the macro it
-drives a register tree through one delay buffer and a trunk up the centre
-column, and four buffer chains to the SRAM clock pins. The chip's tree sees
-the insertion delays below, from the clk_core pin, as measured by the
-router's clock check on extracted wires. Arrivals are the midpoint of the
-early and late arrivals, so the 5% derate cancels.
+drives one delay buffer beside the pin, a trunk up the centre column and
+the register tree behind it, and four buffer chains to the SRAM clock pins.
+The register tree holds the 1,031 clock gates and a root buffer behind
+each. Because the delay buffer stands beside the pin, the clk_core pin
+loads the chip's tree with 0.0467 pF in the slow Liberty view and 0.0514
+pF in the fast one. The chip's tree sees the insertion delays below, from
+the clk_core pin, as measured by the router's clock check on extracted
+wires. Arrivals are the midpoint of the early and late arrivals, so the 5%
+derate cancels.
 
 =================================== ================== ==================
 Figure                              Slow, 1.08 V 125 C Fast, 1.32 V -40 C
 =================================== ================== ==================
-Mean register arrival               1.703 ns           0.699 ns
-Register arrival range              1.596 to 1.777 ns  0.658 to 0.729 ns
-Register skew                       0.182 ns           0.071 ns
-SRAM clock pin arrival              0.777 to 0.837 ns  0.336 to 0.359 ns
-SRAM lead on the mean               0.867 to 0.926 ns  0.340 to 0.363 ns
-Port registers from the mean        at most 0.083 ns   at most 0.028 ns
+Mean register arrival               1.856 ns           0.751 ns
+Register arrival range              1.639 to 2.258 ns  0.671 to 0.875 ns
+Register skew                       0.619 ns           0.204 ns
+SRAM clock pin arrival              0.871 to 0.919 ns  0.376 to 0.396 ns
+SRAM lead on the mean               0.938 to 0.986 ns  0.355 to 0.375 ns
+Port registers from the mean        at most 0.218 ns   at most 0.080 ns
 =================================== ================== ==================
+
+The register skew at the slow corner is above the clock check's bound of
+0.30 ns (section 11). The late end is the registers behind both an RTL
+gate and an inferred gate. The port registers stay within 0.22 ns of the
+mean.
 
 Sign-off measures the same tree with the clk_core driver and the derates in
 place, and its figures differ from the router's. They are listed below for
@@ -150,18 +164,18 @@ the func mode.
 =================================== ================== ==================
 Sign-off figure                     Slow, 1.08 V 125 C Fast, 1.32 V -40 C
 =================================== ================== ==================
-Mean register clock arrival         1.764 ns           0.770 ns
-Port registers from the mean        at most 0.085 ns   at most 0.039 ns
+Mean register clock arrival         1.917 ns           0.818 ns
+Port registers from the mean        at most 0.213 ns   at most 0.078 ns
 =================================== ================== ==================
 
-Sign-off also reports a clock skew of 0.159 ns and a port skew of 0.101 ns.
+Sign-off also reports a clock skew of 0.602 ns and a port skew of 0.390 ns.
 The port skew is that of the capture mode, where every register counts as
 a port register.
 
 The chip should balance clk_core so that the mean register arrival inside
 the macro lines up with the clock of the front end and equalizer registers
-that talk to it. That means driving the clk_core pin 1.703 ns early at the
-slow corner and 0.699 ns early at the fast corner. The difference between
+that talk to it. That means driving the clk_core pin 1.856 ns early at the
+slow corner and 0.751 ns early at the fast corner. The difference between
 the two corners, and any skew left in the chip's tree, counts against the
 port budgets of section 6. The Liberty views carry the tree as minimum and
 maximum clock tree paths on clk_core.
@@ -192,8 +206,8 @@ rst_core_n          all           Asynchronous, see section 8
 
 Inside the macro this leaves 4.54 ns from an ``fe_*`` pin to its first
 register and 4.94 ns from an ``eq_*`` register to its pin. The worst slacks
-of sign-off over every mode and corner are 1.007 ns for setup (slow
-corner) and 0.126 ns for hold (fast corner).
+of sign-off over every mode and corner are 1.041 ns for setup (slow
+corner) and 0.118 ns for hold (fast corner).
 
 7 Test
 ======
@@ -213,10 +227,11 @@ shift      1          1          Scan flops on their scan inputs, clock gates
 
 Scan uses eight chains from scan_in[i] to scan_out[i] through all 7,823
 registers. Chains 0 to 6 hold 978 flops each and chain 7 holds 977, so a
-full load takes 978 shift clocks. The 16 clock gates open while scan_en is
-1. A chain never ends on the first stage of the reset synchronizer. The SRAMs
-are not in the chains and their BIST ports are tied inside the macro, so
-the chip has no test access to the memories.
+full load takes 978 shift clocks. All 1,031 clock gates, the 16 of the RTL
+and the 1,015 that synthesis infers, open while scan_en is 1. A chain never
+ends on the first stage of the reset synchronizer. The SRAMs are not in the
+chains and their BIST ports are tied inside the macro, so the chip has no
+test access to the memories.
 
 8 Reset
 =======
@@ -270,20 +285,22 @@ timing must apply 5% cell and net derates to them. The port budgets of
 section 6 count from the clock arrival at a reference register inside the
 macro, which is not part of the views. Its arrivals are given below from
 the clock edge at the input of the sg13g2_buf_8 that drives clk_core, as
-the view check measured them on release_1.0. Input delays add the late
-arrival for setup and the early one for hold, and output delays subtract
-them.
+the block timing of the view check measured them on release_1.1. The
+reference register is the one nearest the mean arrival, a lane register
+at both corners. Input delays add the late arrival for setup and the early
+one for hold, and output delays subtract them.
 
 ======== ============= ============
 Corner   Early (ns)    Late (ns)
 ======== ============= ============
-Slow     1.6184        1.7888
-Fast     0.6637        0.7336
+Slow     1.7635        1.9491
+Fast     0.7136        0.7887
 ======== ============= ============
 
-Timed this way, the views gave the block's port slack within 2.1 ps at
-both corners for every port group (run record "Black-Box Timing of the
-Views", section 5).
+Timed this way, the views of release_1.0 gave the block's port slack
+within 2.1 ps at both corners for every port group (run record "Black-Box
+Timing of the Views", section 5). The comparison of the views with the
+block was not repeated here on release_1.1.
 
 11 Known Weaknesses
 ===================
@@ -310,14 +327,29 @@ and PN945                           ((l - N + Nc) / Nc)^P of such a tap is
 Extra DRC rules                     Not part of the release run. Run apart
                                     on release_1.0 (862 rules, no marker) in
                                     a copy of the configuration with
-                                    extra_rules = true.
+                                    extra_rules = true, and not repeated on
+                                    release_1.1.
 Density                             Not checked by either DRC run.
 Static IR drop                      Measured from the TopMetal1 pins with
                                     ideal supplies. The chip's share above
                                     the pins is not included.
-RTL to netlist check                27 of 25,844 compare points (acquisition
-                                    multipliers) rest on 64 random runs of
-                                    20,000 cycles, not on a proof.
+SRAM access power                   Booked low by sign-off, which takes
+                                    A_MEN, A_WEN and A_REN as independent
+                                    when it weights each access energy. The
+                                    power figure is about 7.0 mW under the
+                                    access energy, 33.6 mW in full against
+                                    26.63 mW (run record "Power and Cell
+                                    Baseline of Release 1.0", section 2.1).
+Register skew                       0.619 ns at the slow corner, above the
+                                    bound of 0.30 ns of the router's clock
+                                    check, which fails on release_1.1. The
+                                    registers behind an RTL gate and an
+                                    inferred gate arrive late. Sign-off's
+                                    setup and hold pass with it.
+RTL to netlist check                On release_1.0, 27 of 25,844 compare
+                                    points (acquisition multipliers) rest on
+                                    64 random runs of 20,000 cycles, not on a
+                                    proof.
 Equivalence                         Proved in two steps, RTL to synthesis and
                                     synthesis to the final netlist, not in
                                     one.
@@ -332,10 +364,10 @@ Unit testbenches                    Run in CI, not in sign-off.
 12 Sources of the Figures
 =========================
 
-The figures of these notes come from the release_1.0 build (commit
-07e4f67, final DEF sha256 b7b5f066) and its whole sign-off run, as listed
-below. The reference arrival of section 10 is the one exception. A later
-layout replaces them from the same sources.
+The figures of these notes come from the release_1.1 build (built from
+commit 7959681 on, final DEF sha256 b7686bab) and its whole sign-off run,
+as listed below, unless a row names another run.
+A later layout replaces them from the same sources.
 
 =================================== ==================================================
 Figures                             Source
@@ -345,15 +377,22 @@ Pins, positions, layers, regions,   build/views/facade_fsd.lef, build/flow/logs/
 obstructions, supply straps         1_floorplan.log
 Placed cell count                   build/flow/final/facade_fsd.v,
                                     report.json (placed_cells)
-Clock arrivals, register skew, SRAM build/flow/reports/clock_check.txt
-lead, port registers
+Clock arrivals, register skew, SRAM build/flow/reports/clock_check.txt,
+lead, port registers                written again from the final database
+Clock pin load                      views/facade_fsd_slow.lib,
+                                    views/facade_fsd_fast.lib (pin
+                                    clk_core)
 Sign-off clock arrival, clock skew, build/signoff/facade_fsd/report.json
 port skew                           (clock_latency_ns, clock_skew_ns,
                                     port_skew_ns, clocks check)
-Reference arrival for the port      Run record "Black-Box Timing of the
-budgets, view agreement             Views", section 5
+Reference arrival for the port      tests/view_check/block.tcl on the final
+budgets                             DEF and SPEF of each corner
+View agreement                      Run record "Black-Box Timing of the
+                                    Views", section 5 (release_1.0)
 Setup and hold slack                report.json (setup_slack_ns, hold_slack_ns)
 Power                               report.json (power_mw)
+SRAM access power in full           flow/power_split.py on sign-off's power
+                                    and activity folders
 Static IR drop                      report.json (ir_drop_pct, ir_drop_mv) and the
                                     ir check's items
 Scan chains                         build/flow/scan_chains.txt

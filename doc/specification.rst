@@ -564,10 +564,17 @@ runs at one sample a cycle.
 There is one clock, clk_core, at 8.70 ns in operation and 40 ns from the
 tester. rst_core_n is asserted asynchronously and released through a
 two-flop synchronizer (reset_sync). test_mode bypasses the synchronizer.
-Clock gates (clock_gate around sg13g2_slgcp_1) stop each lane, the
-acquisition unit, peak search, the Walsh correlator and the packet logic
-when idle, with scan_en on their test enable. SRAM clocks are not gated,
-and the SRAM enable is low while scan_en is 1.
+
+The RTL instantiates 16 clock gates (clock_gate around sg13g2_slgcp_1),
+which stop each lane, the acquisition unit, peak search, the Walsh
+correlator and the packet logic when idle. Synthesis infers 1,015 more
+from the load enables of the RTL's registers (instances clockgate$_N, for
+5,653 register bits) and drops the enable multiplexer of every bit that it
+gates. Of the inferred gates, 686 stand behind an RTL gate. Every gate has
+scan_en on its test enable. The inferred gates leave synthesis with the
+test enable tied low, and the scan swap after the floorplan joins it to
+scan_en. SRAM clocks are not gated, and the SRAM enable is low while
+scan_en is 1.
 
 The three sign-off modes are func (8.70 ns, scan_en = 0, test_mode = 0),
 capture (40 ns, test_mode = 1, scan_en free) and shift (40 ns, scan_en = 1,
@@ -577,11 +584,12 @@ by placement.
 9 Floorplan
 ===========
 
-The figures of this section are counted from release_1.0 (commit 07e4f67,
-final DEF sha256 b7b5f066), the signed-off release layout, unless another
-run is named. Its final DEF, netlist and flow reports are the sources. The
-channel, tier and halo wire counts of 9.4 to 9.6 were taken on the routed
-wires of layout_4, which is named there.
+The figures of this section are counted from release_1.1 (built from
+commit 7959681 on, final DEF sha256 b7686bab), the release layout, unless
+another run is named. Its synthesized and final netlists, final DEF, flow
+reports and whole sign-off run are the sources. The channel, tier and halo
+wire counts of 9.4 to 9.6 are those of the routed wires of layout_4, which
+is named there, and were not counted again on release_1.1.
 
 9.1 Lane count
 --------------
@@ -602,11 +610,13 @@ margins mx and my:
     (1.6 h - 2 mx) (h - 2 my) = core area
 
 The height is then rounded up to whole rows and the width to whole sites.
-The outline was frozen with the netlist of commit c097df1 and is given
-below. The release_1.0 netlist has grown since. Its sum, (693,477 um2 +
-1,200,819 um2) / 0.53 = 3,574,145 um2, is 1.6% above the frozen core, so
-the layout starts at 53.83%, within the 1% that the floorplan check
-allows.
+The outline was frozen with the netlist of commit c097df1, which started
+at 52.93%, and is given below. It is kept for every later netlist. The
+release_1.1 netlist is smaller, because synthesis gates the register
+enables and drops their multiplexers. Its standard cells take 624,631 um2,
+so (624,631 um2 + 1,200,819 um2) / 3,519,484 um2 gives 51.87% in the same
+core, as the floorplan stage measured it. The floorplan check bounds the
+starting utilization from above at 54%.
 
 ==================== ====================== ======================================
 Item                 Value                  Derivation
@@ -617,55 +627,57 @@ Margins mx, my       10.08 um, 11.34 um     21 sites and 3 rows, which keep the
                                             tracks (from the die origin) in step
                                             with the rows
 Die                  2401.44 x 1500.66 um   Core and margins, aspect 1.6003
-Starting utilization 53.83%                 Release_1.0 netlist (52.93% with
-                                            the netlist of c097df1)
-Final utilization    58.93%                 873,343 um2 of placed cells and the
+Starting utilization 51.87%                 Release_1.1 netlist at the
+                                            floorplan (52.93% with the netlist
+                                            of c097df1)
+Final utilization    57.57%                 825,485 um2 of placed cells and the
                                             SRAMs, against a bound of 65%
 ==================== ====================== ======================================
 
 9.3 Size
 --------
 
-The planned size is 48,229 placed standard cells at 12 lanes, the count of
-release_1.0 without fillers. Ties, antenna diodes, hold cells, the clock
-tree and the reset tree are included. The first estimate of the plan was 31,000
-cells, and the ceiling of 62,000 in the sign-off limits is twice that
-estimate.
+The planned size is 39,608 placed standard cells at 12 lanes, the count of
+release_1.1 without fillers in its final DEF. Ties, hold cells, the clock
+tree and the reset tree are included. The layout needs no antenna diode.
+The first estimate of the plan was 31,000 cells, and the ceiling of 62,000
+in the sign-off limits is twice that estimate.
 
 The counts per RTL unit are listed below. Registers, clock gates and SRAMs
-carry their unit in their instance names. Every other cell is counted with
-the unit of the first register, clock gate or SRAM that its output reaches.
-The synthesized column comes from the synthesized netlist and the placed
-column from the final netlist of release_1.0. Cells that the layout adds to
-the clock, reset, hold and port paths are counted apart. The first
-estimates are the ones that the plan gave (run record "Lane Count from Cell
-Counts").
+carry their unit in their instance names, and a gate that synthesis
+inferred takes the unit of the first register behind it. Every other cell
+is counted with the unit of the first register, clock gate or SRAM that
+its output reaches. Cells that the layout adds to the clock, reset, hold
+and port paths are counted apart. The synthesized and placed columns are
+generated by flow/power_split.py (table "Cells by unit") from the
+synthesized and final netlists of release_1.1. The first estimates are the
+ones that the plan gave (run record "Lane Count from Cell Counts").
 
 ============================= ============ ============ ============
 Unit                          First        Synthesized  Placed
                               estimate
 ============================= ============ ============ ============
-Lane array, 12 lanes          500 a lane   12,276       13,351
-Pass control without lanes                 9,923        10,736
-Acquisition                   3,500        4,982        5,125
-Status packer                 1,000        3,640        4,031
-History and its 5 wrappers    2,500        2,717        3,450
-Output path                                2,532        2,766
-Walsh correlator              3,000        2,329        2,597
-Rebuild store and 2 wrappers               1,015        1,387
-Packet decoder                             626          637
-Tap store and wrapper                      470          612
-Configuration registers                    448          527
-Input port                                 326          409
-Reset synchronizer                         2            3
-Clock tree                                              1,313
-Hold cells                                              770
+Lane array, 12 lanes          500 a lane   9,283        10,327
+Pass control without lanes                 7,172        8,025
+Acquisition                   3,500        3,912        4,084
+History and its 5 wrappers    2,500        2,590        3,438
+Walsh correlator              3,000        2,260        2,536
+Output path                                2,020        2,240
+Status packer                 1,000        1,592        1,999
+Rebuild store and 2 wrappers               679          1,085
+Packet decoder                             467          492
+Tap store and wrapper                      421          567
+Configuration registers                    181          242
+Input port                                 162          202
+Reset synchronizer                         2            2
+Clock tree                                              1,695
+Hold cells                                              2,160
 Reset tree                                              255
 Ties                                       2            178
-Port buffers                                            77
-Antenna diodes                                          2
+Port buffers                                            78
+Antenna diodes                                          0
 Other                                      8            3
-Total                         31,000       41,296       48,229
+Total                         31,000       30,751       39,608
 ============================= ============ ============ ============
 
 The 8 other synthesized cells drive scan_out before the chains are
@@ -673,35 +685,48 @@ stitched, and the 3 other placed cells reach no register. The plan's
 estimates by unit cover 16,000 of the 31,000 cells (the lanes at 12), and
 the other units have no estimate to compare.
 
-The estimate was missed for two reasons. First, the units came out larger
-than estimated. A lane takes 1,023 synthesized cells against 500, so the
-array alone is 6,276 cells over its estimate, and the status packer and
-acquisition are 2,640 and 1,482 over. Only the Walsh correlator came out
+The 1,031 clock gates, 16 of the RTL and 1,015 inferred, are part of the
+synthesized count. Because synthesis drops the enable multiplexer of every
+bit that it gates, the synthesized count fell from 41,296 standard cells in
+release_1.0 to 30,751, and the placed count from 48,229 to 39,608.
+
+The estimate was still missed, for two reasons. First, the units came out
+larger than estimated. A lane takes 774 synthesized cells against 500, so
+the array alone is 3,283 cells over its estimate, and the status packer
+and acquisition are 592 and 412 over. Only the Walsh correlator came out
 below its estimate. Second, the estimate counted synthesized logic, and the
-layout adds 6,933 cells to it, as follows.
+layout adds 8,857 cells to it, as follows.
 
 ============================= ============ ==========================================
 Addition                      Cells        Cause
 ============================= ============ ==========================================
-Timing and electrical repair  4,338        7,625 cells added (7,124 of them buffers
-                                           and inverters), 3,287 synthesized cells
-                                           removed or replaced (the two ties and
-                                           the scan_out drivers among them)
-Clock tree                    1,313        Register tree, SRAM clock chains and
-                                           their delay buffers (9.9)
-Hold cells                    770          422 at SRAM data, mask and address pins,
-                                           310 at scan data pins, 38 others
+Timing and electrical repair  4,491        5,920 cells added (5,682 of them buffers
+                                           and inverters), 1,429 synthesized cells
+                                           removed or replaced (the two ties among
+                                           them)
+Clock tree                    1,695        Delay buffer beside the clock pin,
+                                           register tree, buffers behind the clock
+                                           gates and SRAM clock chains (9.9)
+Hold cells                    2,160        585 at SRAM data, mask and address pins,
+                                           1,143 at scan data pins, 432 others
 Reset tree                    255          Buffers from the bypass mux to the
                                            RESET_B pins (9.10)
-Ties                          178          1,310 constant pins, 1,304 of them on
+Ties                          178          1,312 constant pins, 1,304 of them on
                                            the SRAMs, at most 8 loads a tie
-Port buffers                  77           One at every signal pin but three
-Antenna diodes                2            Router repair
+Port buffers                  78           At the signal pins
+Antenna diodes                0            None needed after routing
 ============================= ============ ==========================================
+
+A hold cell counts at the SRAM pins when any path through it ends at one,
+and otherwise at scan data pins when any path ends at one. The hold cells
+at scan data pins grew from 310 in release_1.0 to 1,143 with the register
+skew of 9.9. On the 730 scan hops that carry hold cells, the capturing
+register is clocked 0.13 ns after the launching one on average (slow
+corner, routed), against -0.01 ns on the other hops.
 
 Scan adds no cells, because each of the 7,823 flops is swapped one for one
 for a scan flop, but it adds about 114,000 um2 of cell area (14.6 um2 a
-flop). The 16 clock gates are part of the synthesized count.
+flop).
 
 9.4 SRAM banks and channels
 ---------------------------
@@ -914,26 +939,26 @@ TopMetal1    north-south 2.20 um    75.60 um, offset     31 VDD,      Supply pin
 ============ =========== ========== ==================== ============ ===============================
 
 The grid is checked below against the current and the IR budget. The
-sign-off power of release_1.0 on the bench workload is 40.08 mW. At 1.2 V
-the supply current is 33.4 mA. The budget is 3% of 1.2 V, or 36.0 mV, on
+sign-off power of release_1.1 on the bench workload is 26.63 mW. At 1.2 V
+the supply current is 22.2 mA. The budget is 3% of 1.2 V, or 36.0 mV, on
 each rail.
 
 ================================= ==================== ====================
 Element                           Current              Limit of its width
 ================================= ==================== ====================
-TopMetal1 strap (31 VDD straps)   1.08 mA              33 mA (15 mA/um)
-Metal1 rail, per via stack        4.1 uA               0.44 mA (1 mA/um)
+TopMetal1 strap (31 VDD straps)   0.72 mA              33 mA (15 mA/um)
+Metal1 rail, per via stack        2.7 uA               0.44 mA (1 mA/um)
 ================================= ==================== ====================
 
 The rail figure assumes the whole current spread evenly over the 2.32 mm2
 of core outside the SRAMs. A via stack then feeds 75.6 um of rail and one
 row height of cells. Its 18 ohm (four 5-cut arrays and a 2-cut TopVia1)
-and half a rail segment give 0.09 mV at that mean density. The drop
+and half a rail segment give 0.06 mV at that mean density. The drop
 measured by sign-off from the TopMetal1 pins, with ideal supplies on them,
-is 0.95 mV (0.079%, VSS) at the worst point. The chip's grid above the
-pins may therefore take up to 35.05 mV (2.921%). A chip grid that feeds the
-straps only at their north and south ends adds about 1.9 mV along them
-(14.3 ohm a strap, 1.08 mA spread along it).
+is 0.83 mV (0.069%, VSS) at the worst point. The chip's grid above the
+pins may therefore take up to 35.17 mV (2.931%). A chip grid that feeds the
+straps only at their north and south ends adds about 1.3 mV along them
+(14.3 ohm a strap, 0.72 mA spread along it).
 
 The grid is thus far denser than the current requires, and its cost is in
 routing tracks. The via stacks take five Metal2 and Metal4 tracks under
@@ -946,79 +971,122 @@ the rails under them unconnected.
 9.9 Clock tree
 --------------
 
-The clock enters at the middle of the south edge. One sg13g2_buf_8 beside
-the pin delays the whole register tree. The trunk then runs about 700 um
-north up the centre column to the root buffer (sg13g2_buf_16 at 1107.4,
-725.8 um), from which the register tree spreads. The eight SRAM clock pins
-are taken off the net before the tree is built and get four chains of
-their own, one per channel. A chain runs from the clock pin north up the
-centre column and then along its channel, with buffers at most 400 um
-apart, routed on Metal4 and Metal5. Its last buffer drives the two macros
-that face the channel. The parts of the tree are listed below.
+The clock enters at the middle of the south edge. One sg13g2_buf_8 stands
+beside the pin (at 1197.1, 30.2 um) and delays the whole register tree. It
+also keeps the trunk's wire off the pin, because the timing views lump that
+wire into the pin's load. The trunk then runs about 700 um north up the
+centre column to the root buffer (sg13g2_buf_16 at 1272.5, 722.0 um), from
+which the register tree spreads to the 16 RTL clock gates, to the 329
+inferred gates that stand behind no RTL gate and to the 891 ungated
+registers. Behind each gate a root buffer drives its registers, or a small
+tree where the gate drives many. The tree builder gives each gate root the
+main root's cell (sg13g2_buf_16). Where a gate drives a single root, the
+clock tree stage then sizes that root by its sink count, sg13g2_buf_2 for
+up to 4 sinks and sg13g2_buf_4 for up to 8 (1,013 roots in release_1.1).
+The eight SRAM clock pins are taken off the net before the tree is built
+and get four chains of their own, one per channel. A chain runs from the
+clock pin north up the centre column and then along its channel, with
+buffers at most 400 um apart, routed on Metal4 and Metal5. Its last buffer
+drives the two macros that face the channel. The parts of the tree are
+listed below.
 
 =============================== ====== ===========================================
 Part                            Cells  Cells used
 =============================== ====== ===========================================
-Delay ahead of the register     1      sg13g2_buf_8
-tree
-Register tree                   1,286  69 sg13g2_buf_16, 410 sg13g2_buf_8,
-                                       796 sg13g2_buf_4, 11 sg13g2_buf_2
-North SRAM chains, 2            12     5 sg13g2_buf_16 and 1 sg13g2_buf_8
-                                       ahead of each
-South SRAM chains, 2            14     3 sg13g2_buf_16 and 4 sg13g2_buf_8
-                                       ahead of each
-Clock gates                     16     sg13g2_slgcp_1, 5,108 registers behind
+Delay beside the clock pin      1      sg13g2_buf_8
+Register tree, root to the      238    35 sg13g2_buf_16, 117 sg13g2_buf_8,
+gates and ungated registers            75 sg13g2_buf_4, 11 sg13g2_buf_2
+RTL clock gates                 16     sg13g2_slgcp_1, 5,108 registers behind
                                        them
+Inferred clock gates            1,015  sg13g2_slgcp_1, 5,651 registers behind
+                                       them, 686 gates behind an RTL gate
+Gate roots                      1,044  977 sg13g2_buf_4, 61 sg13g2_buf_2,
+                                       6 sg13g2_buf_8
+Buffers behind the gate roots   382    19 sg13g2_buf_16, 144 sg13g2_buf_8,
+                                       163 sg13g2_buf_4, 56 sg13g2_buf_2,
+                                       371 of them behind RTL gates
+North SRAM chains, 2            14     5 sg13g2_buf_16 and 2 sg13g2_buf_8
+                                       ahead of each
+South SRAM chains, 2            16     3 sg13g2_buf_16 and 5 sg13g2_buf_8
+                                       ahead of each
 =============================== ====== ===========================================
 
-A register is 8 to 11 buffers from the pin, the clock gate not counted
-(1,023, 3,541, 3,042 and 217 registers). The south chains are shorter than
-the north ones and would clock their macros too early, so each has four
-delay buffers ahead of it, and each north chain one.
+The 1,031 gates have 1,044 root buffers, and 4 registers hang on gate
+outputs directly. Synthesis reports 5,653 bits for the inferred gates, and
+5,651 registers stand behind them in the final netlist. The buffers from
+the pin to each register are listed below, gates not counted.
+
+============================== ============ ===========
+Registers                      Buffers from Registers
+                               the pin
+============================== ============ ===========
+Behind an RTL and an inferred  8            3,827
+gate
+Behind an inferred gate alone  9            1,824
+Behind an RTL gate alone       9            1,281
+Ungated                        10 or 11     650 and 241
+============================== ============ ===========
+
+The south chains are shorter than the north ones and would clock their
+macros too early, so each has five delay buffers ahead of it, and each
+north chain two.
 
 The SRAM clock pins lead the mean register arrival so that the macros'
 input hold is paid by clock lead and not by delay cells. At the slow corner
 the macro's hold on A_DIN and A_BM is 0.99 ns (Liberty, 0.11 ns clock and
-data slew). The earliest register is clocked 0.11 ns before the mean, and
+data slew). The earliest register is clocked 0.22 ns before the mean, and
 the 5% derate moves its clock 0.08 ns earlier and the SRAM clock 0.04 ns
 later. The register's clock-to-output is about 0.40 ns after the early
 derate. With the hold uncertainty (0.05 ns) and the hold margin of repair
 (0.10 ns) the lead must be at least
 
-    0.99 + 0.05 + 0.10 + 0.11 + 0.12 - 0.40 = 0.97 ns
+    0.99 + 0.05 + 0.10 + 0.22 + 0.12 - 0.40 = 1.08 ns
 
 The tree aims at 0.95 ns on placement estimates, and the routed lead lies
-between 0.867 and 0.926 ns. The check on the routed tree accepts 0.75 to
+between 0.938 and 0.986 ns. The check on the routed tree accepts 0.75 to
 1.05 ns. A larger lead takes the same time from the register-to-SRAM setup
 paths (1.25 ns cost about 0.3 ns of setup slack in a trial, run record
-"First Layouts to Sign-off"). At the fast corner the same sum is 0.42 ns
-(hold 0.37 ns, clock-to-output 0.19 ns) against a lead of 0.340 to 0.363
-ns. The 422 hold cells at the SRAM inputs make up the difference at both
-corners.
+"First Layouts to Sign-off"). At the fast corner the same sum is 0.46 ns
+(hold 0.37 ns, earliest register 0.08 ns before the mean, clock-to-output
+0.19 ns) against a lead of 0.355 to 0.375 ns. The 585 hold cells at the
+SRAM inputs (9.3) make up the difference at both corners. The earliest
+registers sit behind an inferred gate alone, one gate fewer than the
+3,827 registers behind two gates, which is why the sum is 0.11 ns larger
+than in release_1.0 (0.97 ns).
 
 The tree figures are listed below, on placement estimates after the clock
-tree stage and on the routed tree. Arrivals are the midpoint of early and
-late, from the clk_core pin.
+tree stage (flow/reports/cts.txt) and on the routed tree (the clock check
+of the flow, run on the final database with extracted wires). Arrivals are
+the midpoint of early and late, from the clk_core pin.
 
 ================================= ================= ================= =================
 Figure                            Placement, slow   Routed, slow      Routed, fast
 ================================= ================= ================= =================
-Mean register arrival             1.776 ns          1.703 ns          0.699 ns
-Register arrival range                              1.596 to 1.777 ns 0.658 to 0.729 ns
-Register skew                                       0.182 ns          0.071 ns
-SRAM clock pin arrival            0.850 to 0.864 ns 0.777 to 0.837 ns 0.336 to 0.359 ns
-SRAM lead on the mean             0.912 to 0.925 ns 0.867 to 0.926 ns 0.340 to 0.363 ns
-Port registers from the mean                        at most 0.083 ns  at most 0.028 ns
+Mean register arrival             1.934 ns          1.856 ns          0.751 ns
+Register arrival range                              1.639 to 2.258 ns 0.671 to 0.875 ns
+Register skew                                       0.619 ns          0.204 ns
+SRAM clock pin arrival            0.945 to 0.959 ns 0.871 to 0.919 ns 0.376 to 0.396 ns
+SRAM lead on the mean             0.974 to 0.989 ns 0.938 to 0.986 ns 0.355 to 0.375 ns
+Port registers from the mean                        at most 0.218 ns  at most 0.080 ns
 ================================= ================= ================= =================
 
+The routed register skew at the slow corner is above the bound of 0.30
+ns, so the clock check fails on release_1.1. The late end is the registers
+behind two gates. At the slow corner 685 registers arrive more than 0.15
+ns after the mean, 647 of them in peak search, and the latest is
+u_status_packer.tap_value[1][0] at 2.258 ns. Sign-off's setup and hold
+checks pass with this skew (setup slack 1.041 ns, hold slack 0.118 ns).
+
 With the 5% derate applied, the final stage reports clock latencies from
-0.319 ns (an SRAM clock pin, fast corner) to 1.866 ns (a register, slow
+0.357 ns (an SRAM clock pin, fast corner) to 2.371 ns (a register, slow
 corner). Sign-off, with the clk_core driver and the derates in place, gives
-a mean register arrival of 1.764 ns (slow) and 0.770 ns (fast), a clock
-skew of 0.159 ns and a port skew of at most 0.101 ns. The skew bound of the
-tree is 0.15 ns on estimates and 0.30 ns routed. The 147 registers on port
-paths are held within 0.5 ns of the mean, the larger of 3% of the period
-and 0.5 ns.
+a mean register arrival of 1.917 ns (slow) and 0.818 ns (fast), a clock
+skew of 0.602 ns and a port skew of at most 0.390 ns (capture mode, where
+every register counts as a port register, and 0.213 ns in func). Its worst
+clock slew is 148.4 ps (typical corner), against its bound of 150 ps. The
+skew bound of the tree is 0.15 ns on estimates and 0.30 ns routed. The 100
+registers on port paths of the func mode are held within 0.5 ns of the
+mean, the larger of 3% of the period and 0.5 ns.
 
 9.10 Reset tree
 ---------------
