@@ -32,6 +32,8 @@ release_1.0          07e4f67 sign-off     +0.92    0.00     +0.137   0         0
 power_1              07e4f67 sign-off     +0.92    0.00     +0.137   0         0     48,229    873,343
 gating_1             b937ba6 final        +0.98    0.00     +0.133   0         0     38,985    851,451
 gate_roots           7959681 final        +0.95    0.00     +0.123   0         0     39,608    825,485
+root_buf8            c66312e final        +1.02    0.00     +0.136   0         0     38,342    824,580
+root_buf4            c66312e final        +0.93    0.00     +0.134   0         0     39,285    823,128
 ==================== ======= ============ ======== ======== ======== ========= ===== ========= ===========
 
 For the placement runs, area is the synthesized cell area that sized the
@@ -49,8 +51,11 @@ and its sign-off figures are kept in ``runs/signoff.csv``. Release_1.0
 is layout_5 with the reset tree joined to the supplies where it is made.
 Power_1 is release_1.0 again, with its sign-off power split by group,
 unit and SRAM requester. Gating_1 takes clock gates from synthesis for the
-enables of the RTL, and gate_roots sizes the tree root behind each gate.
-Both were judged by sign-off's power on their final layouts.
+enables of the RTL. Gate_roots sized the tree root behind each gate after
+the tree was built and failed the routed skew bound. Root_buf8 and
+root_buf4 give the tree builder a smaller root cell instead, and root_buf4
+is the layout of release 1.1. Each was judged by sign-off's power on its
+final layout.
 
 2 Records
 =========
@@ -68,6 +73,6 @@ reset_tree.rst  Planned reset tree (reset_tree)
 layout_5.rst    Multipath timing, ECO stage and reset tree (layout_5)
 release_1.0.rst Release 1.0 (release_1.0)
 power_1.rst     Power and cell baseline of release 1.0 (power_1)
-recovery.rst    Power and area recovery (gating_1, gate_roots)
+recovery.rst    Power and area recovery (gating_1 to root_buf4)
 view_check.rst  Black-box timing of the hand-off views
 =============== ===============================================================

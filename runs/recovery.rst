@@ -72,11 +72,18 @@ The floorplan check's utilization item took 53% +-1 as its target. With the
 outline frozen, a smaller netlist lowers utilization (51.87% at the
 floorplan), so the item now bounds it from above at 54%.
 
-The second run took the clock tree behind the gates. The tree builder gives
+The next runs took the clock tree behind the gates. The tree builder gives
 every clock net the main root's cell, so each of the 1,013 gates that drive
-a few registers had a buf_16 behind it, which cost 2.6 mW. Those roots are
-now sized by their sink count, buf_2 for up to 4 sinks and buf_4 for up to
-8.
+a few registers had a buf_16 behind it, which cost 2.6 mW. Gate_roots sized
+those roots by their sink count after the tree was built (buf_2 up to 4
+sinks, buf_4 up to 8). That took the tree out of balance. The routed skew
+was 0.619 ns at the slow corner against the bound of 0.30 ns, the registers
+behind both an RTL gate and an inferred gate came latest (peak search and
+the status packer), and sign-off's clock slew reached 148 ps of its 150 ps
+limit. Gate_roots was therefore dropped. Root_buf8 and root_buf4 give the
+builder a buf_8 or a buf_4 as root cell on every net, so that it balances
+the smaller roots itself. The buffer beside the clock pin drives the trunk.
+Root_buf4 is kept.
 
 3 Results
 =========
@@ -84,29 +91,37 @@ now sized by their sink count, buf_2 for up to 4 sinks and buf_4 for up to
 Each run below is a whole flow run to the final layout, with sign-off's
 power on that layout's own workload simulation (``signoff run --only
 power,slack,clocks,electrical``). Cells are placed standard cells without
-fill, counted from the final DEF. Release_1.0 is the baseline.
+fill, counted from the final DEF, and skew is the routed register skew of
+the floorplan check at the slow corner. Release_1.0 is the baseline.
 
-================== ======= ========= ========= ======== ======== ========== ==========
-Run                Commit  Power     Clock     Setup    Hold     Placed     Cell area
-                           (mW)      tree (mW) (ns)     (ns)     cells      (um2)
-================== ======= ========= ========= ======== ======== ========== ==========
-release_1.0        07e4f67 40.08     10.60     +1.007   +0.126   48,229     873,343
-gating_1           b937ba6 28.31     10.63     +1.017   +0.112   38,985     851,451
-gate_roots         7959681 26.63     8.96      +1.041   +0.118   39,608     825,485
-================== ======= ========= ========= ======== ======== ========== ==========
+============= ======= ======== ======== ======= ======= ======= ======= ===========
+Run           Commit  Power    Clock    Setup   Hold    Skew    Placed  Cell area
+                      (mW)     tree     (ns)    (ns)    (ns)    cells   (um2)
+                               (mW)
+============= ======= ======== ======== ======= ======= ======= ======= ===========
+release_1.0   07e4f67 40.08    10.60    +1.007  +0.126  0.182   48,229  873,343
+gating_1      b937ba6 28.31    10.63    +1.017  +0.112  0.192   38,985  851,451
+gate_roots    7959681 26.63    8.96     +1.041  +0.118  0.619   39,608  825,485
+root_buf8     c66312e 27.18    9.56     +1.094  +0.120  0.186   38,342  824,580
+root_buf4     c66312e 26.90    9.28     +0.976  +0.131  0.199   39,285  823,128
+============= ======= ======== ======== ======= ======= ======= ======= ===========
 
-The register clock pins fell from 20.18 mW to 7.85 mW. The tree kept its
-cost in gating_1, because 1,015 gates each took a leaf buffer's place and a
-buf_16 behind it. Gate_roots took 1.67 mW of that back.
+Root_buf8 ran on commit c66312e with the root cell set to buf_8. The
+register clock pins fell from 20.18 mW to 7.85 mW. The tree kept its cost
+in gating_1, because 1,015 gates each took a leaf buffer's place and a
+buf_16 behind it. Root_buf4 takes 1.35 mW of that back and keeps the
+skew of release_1.0.
 
-Gate_roots has 2,160 hold buffers, against 770 in release_1.0, and most sit
-at the mask and data pins of u_rebuild_0 and u_taps. These pins hold 0.395
-ns at the fast corner behind an SRAM clock that leads the mean register
-arrival by 0.95 ns. Their drivers are ungated registers, which now arrive
-ahead of the mean because the gated registers are two cells deeper. In
-the path below (10_detail_route, fast corner, before the ECO stage) the
-driver's clock arrives at 0.800 ns against a mean of 0.886 ns, and two hold
-buffers bring the slack to 0.146 ns.
+Root_buf4 has 1,725 hold cells against 770 in release_1.0. Counted by the
+pin that each chain ends on, 482 sit at SRAM data, mask and address pins
+(422 in release_1.0), 908 at scan data pins (310) and 331 at other pins
+(38), and 4 reach no pin. Scan chains are stitched by location without
+regard to the gates, and 458 chain steps go from one clock domain into an
+inferred gate's domain, where the capturing flop is clocked later than the
+launching one. The SRAM pins hold 0.395 ns at the fast corner behind a
+clock that leads the mean register arrival. The path below, from
+gate_roots before the ECO stage (fast corner), shows such a pin whose
+driver is an ungated register.
 
 .. code-block:: text
 
@@ -118,7 +133,7 @@ buffers bring the slack to 0.146 ns.
    0.395    0.906   library hold time
             0.146   slack (MET)
 
-The hold buffers cost 0.09 mW and stay well inside the cell goal.
+The hold cells cost under 0.1 mW and stay well inside the cell goal.
 
 4 Levers Not Taken
 ==================
@@ -127,8 +142,8 @@ The levers below were judged against the baseline and left for a later
 release. Each is an RTL change after the freeze, which needs a review of
 its own cases first.
 
-* SRAM read capture. The 512 capture registers of the eight SRAM wrappers
-  load every cycle and cost about 1.5 mW in gate_roots. A gate whose enable
+* SRAM read capture. The 432 capture registers of the eight SRAM wrappers
+  load every cycle and cost about 1.2 mW. A gate whose enable
   is the read issued a cycle before would stop them.
 * Repeated SRAM reads. Reads of a word already read (the rebuild word once
   for each position, acquisition words read at the strobe before) cost 0.8
@@ -136,10 +151,13 @@ its own cases first.
 * Hold margin. The repair's hold margin of 0.10 ns was kept, since the cell
   goal is met with room and a smaller margin needs its correlation at both
   corners.
+* Scan order. Chains that stay inside one gate's domain where they can
+  would meet most shift hold by wire and save part of the 908 hold cells at
+  scan data pins.
 
 Sign-off books 7.0 mW less on the SRAMs than their accesses cost (run record
 "Power and Cell Baseline of Release 1.0", section 2.1). Counted in full,
-gate_roots would be 33.64 mW against 47.08 mW for release_1.0.
+root_buf4 would be about 33.9 mW against 47.08 mW for release_1.0.
 
 5 Changed Checks on Bad Inputs
 ==============================
