@@ -305,8 +305,10 @@ into 1,015 further sg13g2_slgcp_1 gates (clockgate$_N) in front of 5,651
 register bits, and the scan swap stage moves their SCE pins from a tie cell
 to scan_en. The change was worked through on the synthesized and final
 netlists of layout gate_roots, with four-state simulation of the final
-netlist and timing of its DEF and parasitics at both corners. Rows with
-severity none are cases that held.
+netlist and timing of its DEF and parasitics at both corners. The release
+layout release_1.1 has the same synthesized netlist and differs from
+gate_roots in its clock tree alone, and the gate timing of R39 was taken
+again on it. Rows with severity none are cases that held.
 
 ==== ======== ================================== ================================== ==================================
 ID   Severity Failing case                       Fix                                Covered by
@@ -368,7 +370,11 @@ R39  none     Gate enable timing. The gates take None needed.                   
               at 1.321 ns (slow corner).                                            (clockgate$_116), hold at GATE
                                                                                     0.528 ns slow (clockgate$_702) and
                                                                                     0.194 ns fast (clockgate$_698).
-                                                                                    Shift hold 0.123 ns fast.
+                                                                                    Shift hold 0.123 ns fast. On
+                                                                                    release_1.1 in func: setup 1.078
+                                                                                    ns slow and 3.502 ns fast, hold
+                                                                                    0.564 ns slow and 0.192 ns fast,
+                                                                                    over all 1,031 GATE pins.
 R40  low      The scan swap stage joins an SCE   None in this release. The scan     Scan shift of the final netlist
               to scan_en only when a tie-low     shift run fails on a single gate   and its run with one SCE tied low
               cell drives it, and passes over    left low (R37), and the stage      (R37). The stage's log of layout
