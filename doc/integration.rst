@@ -14,14 +14,15 @@ facade_fsd is delivered as one hard macro with its own power grid. It sits
 between the front end, across a channel on its west side, and the
 equalizer, which abuts its east side. The outline is fixed at RTL freeze.
 
-Every figure in these notes is from release_1.1, the release layout built
-from commit 7959681 on (final DEF sha256 b7686bab), and its whole sign-off
-run. A figure from another run names that run. Release_1.1 has the RTL of
-release_1.0 and differs in the flow. Synthesis turns the register enables
-into 1,015 clock gates, a buffer stands beside the clock pin ahead of the
-tree, and the root buffer behind each gate is sized by its sink count (run
-record "Power and Area Recovery at 1.1"). Section 12 names the report
-behind each figure.
+Every figure in these notes is from release_1.1, the release layout
+(layout root_buf4) built from commit c66312e on (final DEF sha256
+71eb3139), and its whole sign-off run. A figure from another run names
+that run. Release_1.1 has the RTL of release_1.0 and differs in the flow.
+Synthesis turns the register enables into 1,015 clock gates, a buffer
+stands beside the clock pin ahead of the tree and drives its trunk, and
+the tree builder takes sg13g2_buf_4 as root cell behind the gates and
+balances those roots with the rest of the tree (run record "Power and Area
+Recovery at 1.1"). Section 12 names the report behind each figure.
 
 The physical figures are listed below.
 
@@ -36,7 +37,7 @@ Core                                 2381.28 x 1477.98 um, 10.08 um (east and
 Memories                             Eight RM_IHPSG13_1P_512x64_c2_bm_bist,
                                      four against each of the west and east
                                      edges
-Standard cells                       39,608 placed, fillers left out
+Standard cells                       39,285 placed, fillers left out
 Signal routing                       Metal1 to Metal5
 Block grid                           Metal5 straps east-west, TopMetal1 straps
                                      north-south
@@ -107,21 +108,22 @@ VDD    31       2.20 um    x = 61.48 + 75.60 k, k = 0 to 30   75.60 um
 
 The IR budget of 3% of the supply covers the drop from the chip's supply to
 the macro's cells, and it is split as below. The macro's figure is sign-off's
-static drop from the TopMetal1 pins with ideal supplies on them. VDD drops
-less (0.055%, 0.66 mV).
+static drop from the TopMetal1 pins with ideal supplies on them. That
+figure is left to the release record, because sign-off's IR check of
+release_1.1 had not finished when these notes were written.
 
 =================================== ==================================
 Figure                              Value
 =================================== ==================================
-Power, bench workload               26.63 mW
-Supply current at 1.2 V             22.2 mA
+Power, bench workload               26.90 mW
+Supply current at 1.2 V             22.4 mA
 IR budget, each rail                3%, 36.0 mV
-Drop inside the macro (VSS)         0.069%, 0.83 mV
-Left to the chip above the pins     2.931%, 35.17 mV
+Drop inside the macro               Release record (not measured here)
+Left to the chip above the pins     36.0 mV less the drop inside
 =================================== ==================================
 
 The power figure books the SRAM accesses low (section 11). With their
-access energy in full it is about 33.6 mW, or 28.0 mA, and the supply
+access energy in full it is about 33.9 mW, or 28.3 mA, and the supply
 should be sized for that. A TopMetal1 strap carries about 0.72 mA, against
 33 mA allowed by its width. A chip grid that feeds the straps only at their
 north and south ends adds about 1.3 mV along them. TopMetal2 straps across
@@ -130,32 +132,30 @@ the macro remove that.
 5 Clock
 =======
 
-clk_core enters at the middle of the south edge. Inside the macro it
-drives one delay buffer beside the pin, a trunk up the centre column and
-the register tree behind it, and four buffer chains to the SRAM clock pins.
-The register tree holds the 1,031 clock gates and a root buffer behind
-each. Because the delay buffer stands beside the pin, the clk_core pin
-loads the chip's tree with 0.0467 pF in the slow Liberty view and 0.0514
-pF in the fast one. The chip's tree sees the insertion delays below, from
-the clk_core pin, as measured by the router's clock check on extracted
-wires. Arrivals are the midpoint of the early and late arrivals, so the 5%
-derate cancels.
+clk_core enters at the middle of the south edge. Inside the macro it drives
+one delay buffer beside the pin, a trunk up the centre column and the
+register tree behind it, and four buffer chains to the SRAM clock pins. The
+register tree holds the 1,031 clock gates and, behind 1,013 of them, a root
+buffer of their own. Because the delay buffer stands beside the pin, the
+clk_core pin loads the chip's tree with 0.0489 pF in the slow Liberty view
+and 0.0532 pF in the fast one. The chip's tree sees the insertion delays
+below, from the clk_core pin, as measured by the router's clock check on
+extracted wires. Arrivals are the midpoint of the early and late arrivals,
+so the 5% derate cancels.
 
 =================================== ================== ==================
 Figure                              Slow, 1.08 V 125 C Fast, 1.32 V -40 C
 =================================== ================== ==================
-Mean register arrival               1.856 ns           0.751 ns
-Register arrival range              1.639 to 2.258 ns  0.671 to 0.875 ns
-Register skew                       0.619 ns           0.204 ns
-SRAM clock pin arrival              0.871 to 0.919 ns  0.376 to 0.396 ns
-SRAM lead on the mean               0.938 to 0.986 ns  0.355 to 0.375 ns
-Port registers from the mean        at most 0.218 ns   at most 0.080 ns
+Mean register arrival               1.966 ns           0.799 ns
+Register arrival range              1.862 to 2.061 ns  0.750 to 0.828 ns
+Register skew                       0.199 ns           0.078 ns
+SRAM clock pin arrival              1.064 to 1.113 ns  0.460 to 0.479 ns
+SRAM lead on the mean               0.854 to 0.902 ns  0.320 to 0.339 ns
+Port registers from the mean        at most 0.093 ns   at most 0.025 ns
 =================================== ================== ==================
 
-The register skew at the slow corner is above the clock check's bound of
-0.30 ns (section 11). The late end is the registers behind both an RTL
-gate and an inferred gate. The port registers stay within 0.22 ns of the
-mean.
+The register skew is within the clock check's bound of 0.30 ns at both
+corners, and the port registers stay within 0.10 ns of the mean.
 
 Sign-off measures the same tree with the clk_core driver and the derates in
 place, and its figures differ from the router's. They are listed below for
@@ -164,18 +164,18 @@ the func mode.
 =================================== ================== ==================
 Sign-off figure                     Slow, 1.08 V 125 C Fast, 1.32 V -40 C
 =================================== ================== ==================
-Mean register clock arrival         1.917 ns           0.818 ns
-Port registers from the mean        at most 0.213 ns   at most 0.078 ns
+Mean register clock arrival         2.009 ns           0.845 ns
+Port registers from the mean        at most 0.091 ns   at most 0.020 ns
 =================================== ================== ==================
 
-Sign-off also reports a clock skew of 0.602 ns and a port skew of 0.390 ns.
+Sign-off also reports a clock skew of 0.183 ns and a port skew of 0.093 ns.
 The port skew is that of the capture mode, where every register counts as
 a port register.
 
 The chip should balance clk_core so that the mean register arrival inside
 the macro lines up with the clock of the front end and equalizer registers
-that talk to it. That means driving the clk_core pin 1.856 ns early at the
-slow corner and 0.751 ns early at the fast corner. The difference between
+that talk to it. That means driving the clk_core pin 1.966 ns early at the
+slow corner and 0.799 ns early at the fast corner. The difference between
 the two corners, and any skew left in the chip's tree, counts against the
 port budgets of section 6. The Liberty views carry the tree as minimum and
 maximum clock tree paths on clk_core.
@@ -206,8 +206,8 @@ rst_core_n          all           Asynchronous, see section 8
 
 Inside the macro this leaves 4.54 ns from an ``fe_*`` pin to its first
 register and 4.94 ns from an ``eq_*`` register to its pin. The worst slacks
-of sign-off over every mode and corner are 1.041 ns for setup (slow
-corner) and 0.118 ns for hold (fast corner).
+of sign-off over every mode and corner are 0.976 ns for setup (slow
+corner) and 0.131 ns for hold (fast corner).
 
 7 Test
 ======
@@ -286,21 +286,22 @@ section 6 count from the clock arrival at a reference register inside the
 macro, which is not part of the views. Its arrivals are given below from
 the clock edge at the input of the sg13g2_buf_8 that drives clk_core, as
 the block timing of the view check measured them on release_1.1. The
-reference register is the one nearest the mean arrival, a lane register
-at both corners. Input delays add the late arrival for setup and the early
-one for hold, and output delays subtract them.
+reference register is the one nearest the mean arrival, a register of the
+Walsh correlator at the slow corner and one of pass control at the fast
+corner. Input delays add the late arrival for setup and the early one for
+hold, and output delays subtract them.
 
 ======== ============= ============
 Corner   Early (ns)    Late (ns)
 ======== ============= ============
-Slow     1.7635        1.9491
-Fast     0.7136        0.7887
+Slow     1.8679        2.0646
+Fast     0.7593        0.8392
 ======== ============= ============
 
-Timed this way, the views of release_1.0 gave the block's port slack
-within 2.1 ps at both corners for every port group (run record "Black-Box
-Timing of the Views", section 5). The comparison of the views with the
-block was not repeated here on release_1.1.
+Timed this way, the views of release_1.1 give the block's port slack
+within 3.2 ps at the slow corner and 1.1 ps at the fast corner for every
+port group, against a tolerance of 5 ps (tests/view_check/run.sh, 16 of
+16 comparisons passed).
 
 11 Known Weaknesses
 ===================
@@ -336,16 +337,10 @@ Static IR drop                      Measured from the TopMetal1 pins with
 SRAM access power                   Booked low by sign-off, which takes
                                     A_MEN, A_WEN and A_REN as independent
                                     when it weights each access energy. The
-                                    power figure is about 7.0 mW under the
-                                    access energy, 33.6 mW in full against
-                                    26.63 mW (run record "Power and Cell
-                                    Baseline of Release 1.0", section 2.1).
-Register skew                       0.619 ns at the slow corner, above the
-                                    bound of 0.30 ns of the router's clock
-                                    check, which fails on release_1.1. The
-                                    registers behind an RTL gate and an
-                                    inferred gate arrive late. Sign-off's
-                                    setup and hold pass with it.
+                                    power figure is 7.0 mW under the access
+                                    energy, 33.9 mW in full against 26.90 mW
+                                    (run record "Power and Cell Baseline of
+                                    Release 1.0", section 2.1).
 RTL to netlist check                On release_1.0, 27 of 25,844 compare
                                     points (acquisition multipliers) rest on
                                     64 random runs of 20,000 cycles, not on a
@@ -364,10 +359,10 @@ Unit testbenches                    Run in CI, not in sign-off.
 12 Sources of the Figures
 =========================
 
-The figures of these notes come from the release_1.1 build (built from
-commit 7959681 on, final DEF sha256 b7686bab) and its whole sign-off run,
-as listed below, unless a row names another run.
-A later layout replaces them from the same sources.
+The figures of these notes come from the release_1.1 build (layout
+root_buf4, built from commit c66312e on, final DEF sha256 71eb3139) and its
+whole sign-off run, as listed below, unless a row names another run. A
+later layout replaces them from the same sources.
 
 =================================== ==================================================
 Figures                             Source
@@ -387,8 +382,8 @@ port skew                           (clock_latency_ns, clock_skew_ns,
                                     port_skew_ns, clocks check)
 Reference arrival for the port      tests/view_check/block.tcl on the final
 budgets                             DEF and SPEF of each corner
-View agreement                      Run record "Black-Box Timing of the
-                                    Views", section 5 (release_1.0)
+View agreement                      tests/view_check/run.sh on the final
+                                    DEF, SPEF and the committed views
 Setup and hold slack                report.json (setup_slack_ns, hold_slack_ns)
 Power                               report.json (power_mw)
 SRAM access power in full           flow/power_split.py on sign-off's power

@@ -584,12 +584,13 @@ by placement.
 9 Floorplan
 ===========
 
-The figures of this section are counted from release_1.1 (built from
-commit 7959681 on, final DEF sha256 b7686bab), the release layout, unless
-another run is named. Its synthesized and final netlists, final DEF, flow
-reports and whole sign-off run are the sources. The channel, tier and halo
-wire counts of 9.4 to 9.6 are those of the routed wires of layout_4, which
-is named there, and were not counted again on release_1.1.
+The figures of this section are counted from release_1.1 (layout root_buf4,
+built from commit c66312e on, final DEF sha256 71eb3139), the release
+layout, unless another run is named. Its synthesized and final netlists,
+final DEF, flow reports and whole sign-off run are the sources. The
+channel, tier and halo wire counts of 9.4 to 9.6 are those of the routed
+wires of layout_4, which is named there, and were not counted again on
+release_1.1.
 
 9.1 Lane count
 --------------
@@ -630,14 +631,14 @@ Die                  2401.44 x 1500.66 um   Core and margins, aspect 1.6003
 Starting utilization 51.87%                 Release_1.1 netlist at the
                                             floorplan (52.93% with the netlist
                                             of c097df1)
-Final utilization    57.57%                 825,485 um2 of placed cells and the
+Final utilization    57.51%                 823,128 um2 of placed cells and the
                                             SRAMs, against a bound of 65%
 ==================== ====================== ======================================
 
 9.3 Size
 --------
 
-The planned size is 39,608 placed standard cells at 12 lanes, the count of
+The planned size is 39,285 placed standard cells at 12 lanes, the count of
 release_1.1 without fillers in its final DEF. Ties, hold cells, the clock
 tree and the reset tree are included. The layout needs no antenna diode.
 The first estimate of the plan was 31,000 cells, and the ceiling of 62,000
@@ -670,14 +671,14 @@ Tap store and wrapper                      421          567
 Configuration registers                    181          242
 Input port                                 162          202
 Reset synchronizer                         2            2
-Clock tree                                              1,695
-Hold cells                                              2,160
+Clock tree                                              1,807
+Hold cells                                              1,725
 Reset tree                                              255
 Ties                                       2            178
 Port buffers                                            78
 Antenna diodes                                          0
 Other                                      8            3
-Total                         31,000       30,751       39,608
+Total                         31,000       30,751       39,285
 ============================= ============ ============ ============
 
 The 8 other synthesized cells drive scan_out before the chains are
@@ -688,14 +689,14 @@ the other units have no estimate to compare.
 The 1,031 clock gates, 16 of the RTL and 1,015 inferred, are part of the
 synthesized count. Because synthesis drops the enable multiplexer of every
 bit that it gates, the synthesized count fell from 41,296 standard cells in
-release_1.0 to 30,751, and the placed count from 48,229 to 39,608.
+release_1.0 to 30,751, and the placed count from 48,229 to 39,285.
 
 The estimate was still missed, for two reasons. First, the units came out
 larger than estimated. A lane takes 774 synthesized cells against 500, so
 the array alone is 3,283 cells over its estimate, and the status packer
 and acquisition are 592 and 412 over. Only the Walsh correlator came out
 below its estimate. Second, the estimate counted synthesized logic, and the
-layout adds 8,857 cells to it, as follows.
+layout adds 8,534 cells to it, as follows.
 
 ============================= ============ ==========================================
 Addition                      Cells        Cause
@@ -704,11 +705,12 @@ Timing and electrical repair  4,491        5,920 cells added (5,682 of them buff
                                            and inverters), 1,429 synthesized cells
                                            removed or replaced (the two ties among
                                            them)
-Clock tree                    1,695        Delay buffer beside the clock pin,
+Clock tree                    1,807        Delay buffer beside the clock pin,
                                            register tree, buffers behind the clock
                                            gates and SRAM clock chains (9.9)
-Hold cells                    2,160        585 at SRAM data, mask and address pins,
-                                           1,143 at scan data pins, 432 others
+Hold cells                    1,725        482 at SRAM data, mask and address pins,
+                                           908 at scan data pins, 331 at other
+                                           pins, 4 that reach no pin
 Reset tree                    255          Buffers from the bypass mux to the
                                            RESET_B pins (9.10)
 Ties                          178          1,312 constant pins, 1,304 of them on
@@ -718,11 +720,15 @@ Antenna diodes                0            None needed after routing
 ============================= ============ ==========================================
 
 A hold cell counts at the SRAM pins when any path through it ends at one,
-and otherwise at scan data pins when any path ends at one. The hold cells
-at scan data pins grew from 310 in release_1.0 to 1,143 with the register
-skew of 9.9. On the 730 scan hops that carry hold cells, the capturing
-register is clocked 0.13 ns after the launching one on average (slow
-corner, routed), against -0.01 ns on the other hops.
+at scan data pins when every path ends at one, and at other pins otherwise.
+Of the 331 at other pins, 50 also reach a scan data pin. The hold cells at
+scan data pins grew from 310 in release_1.0 to 908. The chains are stitched
+by location without regard to the gates, and 770 of the 783 scan hops that
+carry hold cells run from the clock of one gate (or of the ungated tree) to
+that of another, against 4,124 of the other 7,005 hops. On the hops with
+hold cells the capturing register is clocked 0.005 ns after the launching
+one on average at the fast corner (routed), against -0.001 ns on the other
+hops.
 
 Scan adds no cells, because each of the 7,823 flops is swapped one for one
 for a scan flop, but it adds about 114,000 um2 of cell area (14.6 um2 a
@@ -939,26 +945,27 @@ TopMetal1    north-south 2.20 um    75.60 um, offset     31 VDD,      Supply pin
 ============ =========== ========== ==================== ============ ===============================
 
 The grid is checked below against the current and the IR budget. The
-sign-off power of release_1.1 on the bench workload is 26.63 mW. At 1.2 V
-the supply current is 22.2 mA. The budget is 3% of 1.2 V, or 36.0 mV, on
+sign-off power of release_1.1 on the bench workload is 26.90 mW. At 1.2 V
+the supply current is 22.4 mA. The budget is 3% of 1.2 V, or 36.0 mV, on
 each rail.
 
 ================================= ==================== ====================
 Element                           Current              Limit of its width
 ================================= ==================== ====================
 TopMetal1 strap (31 VDD straps)   0.72 mA              33 mA (15 mA/um)
-Metal1 rail, per via stack        2.7 uA               0.44 mA (1 mA/um)
+Metal1 rail, per via stack        2.8 uA               0.44 mA (1 mA/um)
 ================================= ==================== ====================
 
 The rail figure assumes the whole current spread evenly over the 2.32 mm2
 of core outside the SRAMs. A via stack then feeds 75.6 um of rail and one
-row height of cells. Its 18 ohm (four 5-cut arrays and a 2-cut TopVia1)
-and half a rail segment give 0.06 mV at that mean density. The drop
-measured by sign-off from the TopMetal1 pins, with ideal supplies on them,
-is 0.83 mV (0.069%, VSS) at the worst point. The chip's grid above the
-pins may therefore take up to 35.17 mV (2.931%). A chip grid that feeds the
-straps only at their north and south ends adds about 1.3 mV along them
-(14.3 ohm a strap, 0.72 mA spread along it).
+row height of cells. Its 18 ohm (four 5-cut arrays and a 2-cut TopVia1) and
+half a rail segment give 0.06 mV at that mean density. The drop measured by
+sign-off from the TopMetal1 pins, with ideal supplies on them, is left to
+the release record, because the IR check of release_1.1 had not finished
+when these figures were taken. The chip's grid above the pins may take 36.0
+mV less that drop. A chip grid that feeds the straps only at their north
+and south ends adds about 1.3 mV along them (14.3 ohm a strap, 0.72 mA
+spread along it).
 
 The grid is thus far denser than the current requires, and its cost is in
 routing tracks. The via stacks take five Metal2 and Metal4 tracks under
@@ -972,87 +979,92 @@ the rails under them unconnected.
 --------------
 
 The clock enters at the middle of the south edge. One sg13g2_buf_8 stands
-beside the pin (at 1197.1, 30.2 um) and delays the whole register tree. It
-also keeps the trunk's wire off the pin, because the timing views lump that
-wire into the pin's load. The trunk then runs about 700 um north up the
-centre column to the root buffer (sg13g2_buf_16 at 1272.5, 722.0 um), from
-which the register tree spreads to the 16 RTL clock gates, to the 329
-inferred gates that stand behind no RTL gate and to the 891 ungated
-registers. Behind each gate a root buffer drives its registers, or a small
-tree where the gate drives many. The tree builder gives each gate root the
-main root's cell (sg13g2_buf_16). Where a gate drives a single root, the
-clock tree stage then sizes that root by its sink count, sg13g2_buf_2 for
-up to 4 sinks and sg13g2_buf_4 for up to 8 (1,013 roots in release_1.1).
-The eight SRAM clock pins are taken off the net before the tree is built
-and get four chains of their own, one per channel. A chain runs from the
-clock pin north up the centre column and then along its channel, with
-buffers at most 400 um apart, routed on Metal4 and Metal5. Its last buffer
-drives the two macros that face the channel. The parts of the tree are
-listed below.
+beside the pin (at 1190.9, 30.2 um), delays the whole register tree and
+drives its trunk. It also keeps the trunk's wire off the pin, because the
+timing views lump that wire into the pin's load. The trunk runs about 730
+um north up the centre column to the root buffer (sg13g2_buf_4 at 1211.5,
+759.8 um), from which the register tree spreads to the 16 RTL clock gates,
+to the 329 inferred gates that stand behind no RTL gate and to the 891
+ungated registers. The tree builder is given sg13g2_buf_4 as root cell
+(clock_root_cell in the layout settings) and puts a root of its own behind
+nearly every gate, which it balances with the rest of the tree. Where a
+gate drives many registers, a small tree follows its root. The eight SRAM
+clock pins are taken off the net before the tree is built and get four
+chains of their own, one per channel. A chain runs from the clock pin north
+up the centre column and then along its channel, with buffers at most 400
+um apart, routed on Metal4 and Metal5. Its last buffer drives the two
+macros that face the channel. The parts of the tree, counted from the final
+netlist, are listed below.
 
 =============================== ====== ===========================================
 Part                            Cells  Cells used
 =============================== ====== ===========================================
 Delay beside the clock pin      1      sg13g2_buf_8
-Register tree, root to the      238    35 sg13g2_buf_16, 117 sg13g2_buf_8,
-gates and ungated registers            75 sg13g2_buf_4, 11 sg13g2_buf_2
+Register tree, root to the      276    34 sg13g2_buf_16, 120 sg13g2_buf_8,
+gates and ungated registers            101 sg13g2_buf_4, 21 sg13g2_buf_2
 RTL clock gates                 16     sg13g2_slgcp_1, 5,108 registers behind
                                        them
 Inferred clock gates            1,015  sg13g2_slgcp_1, 5,651 registers behind
                                        them, 686 gates behind an RTL gate
-Gate roots                      1,044  977 sg13g2_buf_4, 61 sg13g2_buf_2,
-                                       6 sg13g2_buf_8
-Buffers behind the gate roots   382    19 sg13g2_buf_16, 144 sg13g2_buf_8,
-                                       163 sg13g2_buf_4, 56 sg13g2_buf_2,
-                                       371 of them behind RTL gates
-North SRAM chains, 2            14     5 sg13g2_buf_16 and 2 sg13g2_buf_8
+Buffers on the gate outputs     1,036  990 sg13g2_buf_4, 18 sg13g2_buf_16,
+                                       6 sg13g2_buf_8, 22 sg13g2_buf_2
+Buffers behind them             456    18 sg13g2_buf_16, 158 sg13g2_buf_8,
+                                       154 sg13g2_buf_4, 126 sg13g2_buf_2,
+                                       429 of them behind RTL gates
+North SRAM chains, 2            18     5 sg13g2_buf_16 and 4 sg13g2_buf_8
                                        ahead of each
-South SRAM chains, 2            16     3 sg13g2_buf_16 and 5 sg13g2_buf_8
+South SRAM chains, 2            20     3 sg13g2_buf_16 and 7 sg13g2_buf_8
                                        ahead of each
 =============================== ====== ===========================================
 
-The 1,031 gates have 1,044 root buffers, and 4 registers hang on gate
-outputs directly. Synthesis reports 5,653 bits for the inferred gates, and
-5,651 registers stand behind them in the final netlist. The buffers from
-the pin to each register are listed below, gates not counted.
+Of the buffers on the gate outputs, 1,013 are the builder's roots. 989 of
+them keep the root cell. The RTL gates of peak search, the Walsh
+correlator and seven lanes (174 to 824 registers each) have a
+sg13g2_buf_16 root, and 15 inferred gates of 5 or 6 registers have a
+sg13g2_buf_16 or sg13g2_buf_8 root. The other 23 buffers stand on gates
+without a root, two or three leaf buffers on each of 10 inferred gates of
+4 to 6 registers and two branch buffers on the acquisition unit's gate.
+Seven inferred gates drive their 19 registers directly. Synthesis
+reports 5,653 bits for the inferred gates, and 5,651 registers stand behind
+them in the final netlist. The buffers from the pin to each register are
+listed below, gates not counted.
 
-============================== ============ ===========
-Registers                      Buffers from Registers
+============================== ============== ===========================
+Registers                      Buffers from   Registers
                                the pin
-============================== ============ ===========
-Behind an RTL and an inferred  8            3,827
+============================== ============== ===========================
+Behind an RTL and an inferred  8, 9 or 10     6, 2,362 and 1,459
 gate
-Behind an inferred gate alone  9            1,824
-Behind an RTL gate alone       9            1,281
-Ungated                        10 or 11     650 and 241
-============================== ============ ===========
+Behind an inferred gate alone  10 or 11       168 and 1,656
+Behind an RTL gate alone       9, 10 or 11    16, 1,204 and 61
+Ungated                        11 or 12       117 and 774
+============================== ============== ===========================
 
-The south chains are shorter than the north ones and would clock their
-macros too early, so each has five delay buffers ahead of it, and each
-north chain two.
+The SRAM clock pins are 9 or 10 buffers from the pin. The south chains are
+shorter than the north ones and would clock their macros too early, so
+each has seven delay buffers ahead of it, and each north chain four.
 
 The SRAM clock pins lead the mean register arrival so that the macros'
 input hold is paid by clock lead and not by delay cells. At the slow corner
 the macro's hold on A_DIN and A_BM is 0.99 ns (Liberty, 0.11 ns clock and
-data slew). The earliest register is clocked 0.22 ns before the mean, and
-the 5% derate moves its clock 0.08 ns earlier and the SRAM clock 0.04 ns
+data slew). The earliest register is clocked 0.10 ns before the mean, and
+the 5% derate moves its clock 0.09 ns earlier and the SRAM clock 0.06 ns
 later. The register's clock-to-output is about 0.40 ns after the early
 derate. With the hold uncertainty (0.05 ns) and the hold margin of repair
 (0.10 ns) the lead must be at least
 
-    0.99 + 0.05 + 0.10 + 0.22 + 0.12 - 0.40 = 1.08 ns
+    0.99 + 0.05 + 0.10 + 0.10 + 0.15 - 0.40 = 0.99 ns
 
 The tree aims at 0.95 ns on placement estimates, and the routed lead lies
-between 0.938 and 0.986 ns. The check on the routed tree accepts 0.75 to
+between 0.854 and 0.902 ns. The check on the routed tree accepts 0.75 to
 1.05 ns. A larger lead takes the same time from the register-to-SRAM setup
 paths (1.25 ns cost about 0.3 ns of setup slack in a trial, run record
-"First Layouts to Sign-off"). At the fast corner the same sum is 0.46 ns
-(hold 0.37 ns, earliest register 0.08 ns before the mean, clock-to-output
-0.19 ns) against a lead of 0.355 to 0.375 ns. The 585 hold cells at the
-SRAM inputs (9.3) make up the difference at both corners. The earliest
-registers sit behind an inferred gate alone, one gate fewer than the
-3,827 registers behind two gates, which is why the sum is 0.11 ns larger
-than in release_1.0 (0.97 ns).
+"First Layouts to Sign-off"). At the fast corner the same sum is 0.44 ns
+(hold 0.37 ns, earliest register 0.05 ns before the mean, derates 0.06 ns,
+clock-to-output 0.19 ns) against a lead of 0.320 to 0.339 ns. The 482 hold
+cells at the SRAM inputs (9.3) make up the difference at both corners.
+The earliest registers are those of peak search behind its RTL gate, and
+the sum is 0.02 ns larger than in release_1.0 (0.97 ns).
 
 The tree figures are listed below, on placement estimates after the clock
 tree stage (flow/reports/cts.txt) and on the routed tree (the clock check
@@ -1062,29 +1074,28 @@ the midpoint of early and late, from the clk_core pin.
 ================================= ================= ================= =================
 Figure                            Placement, slow   Routed, slow      Routed, fast
 ================================= ================= ================= =================
-Mean register arrival             1.934 ns          1.856 ns          0.751 ns
-Register arrival range                              1.639 to 2.258 ns 0.671 to 0.875 ns
-Register skew                                       0.619 ns          0.204 ns
-SRAM clock pin arrival            0.945 to 0.959 ns 0.871 to 0.919 ns 0.376 to 0.396 ns
-SRAM lead on the mean             0.974 to 0.989 ns 0.938 to 0.986 ns 0.355 to 0.375 ns
-Port registers from the mean                        at most 0.218 ns  at most 0.080 ns
+Mean register arrival             2.060 ns          1.966 ns          0.799 ns
+Register arrival range                              1.862 to 2.061 ns 0.750 to 0.828 ns
+Register skew                                       0.199 ns          0.078 ns
+SRAM clock pin arrival            1.137 to 1.154 ns 1.064 to 1.113 ns 0.460 to 0.479 ns
+SRAM lead on the mean             0.906 to 0.923 ns 0.854 to 0.902 ns 0.320 to 0.339 ns
+Port registers from the mean                        at most 0.093 ns  at most 0.025 ns
 ================================= ================= ================= =================
 
-The routed register skew at the slow corner is above the bound of 0.30
-ns, so the clock check fails on release_1.1. The late end is the registers
-behind two gates. At the slow corner 685 registers arrive more than 0.15
-ns after the mean, 647 of them in peak search, and the latest is
-u_status_packer.tap_value[1][0] at 2.258 ns. Sign-off's setup and hold
-checks pass with this skew (setup slack 1.041 ns, hold slack 0.118 ns).
+The routed register skew is within the bound of 0.30 ns at both corners,
+and the clock check passes on release_1.1. At the slow corner the earliest
+register is u_pass_control.u_peak_search.best_found, behind its RTL gate
+(1.862 ns), and the latest is u_rebuild_store.tail_write_index[5], behind
+an inferred gate (2.061 ns).
 
-With the 5% derate applied, the final stage reports clock latencies from
-0.357 ns (an SRAM clock pin, fast corner) to 2.371 ns (a register, slow
-corner). Sign-off, with the clk_core driver and the derates in place, gives
-a mean register arrival of 1.917 ns (slow) and 0.818 ns (fast), a clock
-skew of 0.602 ns and a port skew of at most 0.390 ns (capture mode, where
-every register counts as a port register, and 0.213 ns in func). Its worst
-clock slew is 148.4 ps (typical corner), against its bound of 150 ps. The
-skew bound of the tree is 0.15 ns on estimates and 0.30 ns routed. The 100
+With the 5% derate applied, the final stage of the flow reports clock
+latencies from 0.493 ns (an SRAM clock pin) to 2.217 ns (a register).
+Sign-off, with the clk_core driver and the derates in place, gives a mean
+register arrival of 2.009 ns (slow) and 0.845 ns (fast), a clock skew of
+0.183 ns and a port skew of at most 0.093 ns (capture mode, where every
+register counts as a port register, and 0.091 ns in func). Its worst clock
+slew is 65.5 ps (typical corner), against its bound of 150 ps. The skew
+bound of the tree is 0.15 ns on estimates and 0.30 ns routed. The 100
 registers on port paths of the func mode are held within 0.5 ns of the
 mean, the larger of 3% of the period and 0.5 ns.
 
