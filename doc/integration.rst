@@ -22,7 +22,8 @@ Synthesis turns the register enables into 1,015 clock gates, a buffer
 stands beside the clock pin ahead of the tree and drives its trunk, and
 the tree builder takes sg13g2_buf_4 as root cell behind the gates and
 balances those roots with the rest of the tree (run record "Power and Area
-Recovery at 1.1"). Section 12 names the report behind each figure.
+Recovery at 1.1"). The verdict of the sign-off run is left to the release
+record. Section 12 names the report behind each figure.
 
 The physical figures are listed below.
 
@@ -108,9 +109,8 @@ VDD    31       2.20 um    x = 61.48 + 75.60 k, k = 0 to 30   75.60 um
 
 The IR budget of 3% of the supply covers the drop from the chip's supply to
 the macro's cells, and it is split as below. The macro's figure is sign-off's
-static drop from the TopMetal1 pins with ideal supplies on them. That
-figure is left to the release record, because sign-off's IR check of
-release_1.1 had not finished when these notes were written.
+static drop from the TopMetal1 pins with ideal supplies on them. VDD drops
+less (0.063%, 0.75 mV).
 
 =================================== ==================================
 Figure                              Value
@@ -118,8 +118,8 @@ Figure                              Value
 Power, bench workload               26.90 mW
 Supply current at 1.2 V             22.4 mA
 IR budget, each rail                3%, 36.0 mV
-Drop inside the macro               Release record (not measured here)
-Left to the chip above the pins     36.0 mV less the drop inside
+Drop inside the macro (VSS)         0.089%, 1.07 mV
+Left to the chip above the pins     2.911%, 34.93 mV
 =================================== ==================================
 
 The power figure books the SRAM accesses low (section 11). With their

@@ -960,12 +960,11 @@ The rail figure assumes the whole current spread evenly over the 2.32 mm2
 of core outside the SRAMs. A via stack then feeds 75.6 um of rail and one
 row height of cells. Its 18 ohm (four 5-cut arrays and a 2-cut TopVia1) and
 half a rail segment give 0.06 mV at that mean density. The drop measured by
-sign-off from the TopMetal1 pins, with ideal supplies on them, is left to
-the release record, because the IR check of release_1.1 had not finished
-when these figures were taken. The chip's grid above the pins may take 36.0
-mV less that drop. A chip grid that feeds the straps only at their north
-and south ends adds about 1.3 mV along them (14.3 ohm a strap, 0.72 mA
-spread along it).
+sign-off from the TopMetal1 pins, with ideal supplies on them, is 1.07 mV
+(0.089%, VSS) at the worst point. The chip's grid above the pins may
+therefore take up to 34.93 mV (2.911%). A chip grid that feeds the straps
+only at their north and south ends adds about 1.3 mV along them (14.3 ohm a
+strap, 0.72 mA spread along it).
 
 The grid is thus far denser than the current requires, and its cost is in
 routing tracks. The via stacks take five Metal2 and Metal4 tracks under
