@@ -14,16 +14,18 @@ facade_fsd is delivered as one hard macro with its own power grid. It sits
 between the front end, across a channel on its west side, and the
 equalizer, which abuts its east side. The outline is fixed at RTL freeze.
 
-Every figure in these notes is from release_1.1, the release layout
-(layout root_buf4) built from commit c66312e on (final DEF sha256
-71eb3139), and its whole sign-off run. A figure from another run names
-that run. Release_1.1 has the RTL of release_1.0 and differs in the flow.
-Synthesis turns the register enables into 1,015 clock gates, a buffer
-stands beside the clock pin ahead of the tree and drives its trunk, and
-the tree builder takes sg13g2_buf_4 as root cell behind the gates and
-balances those roots with the rest of the tree (run record "Power and Area
-Recovery at 1.1"). The verdict of the sign-off run is left to the release
-record. Section 12 names the report behind each figure.
+Every figure in these notes is from release_1.1, the release layout (layout
+root_buf4) built from commit c66312e on (final DEF sha256 71eb3139), and
+its whole sign-off run. A figure from another run names that run.
+Release_1.1 has the RTL of release_1.0 and differs in the flow. Synthesis
+turns the register enables into 1,015 clock gates, a buffer stands beside
+the clock pin ahead of the tree and drives its trunk, and the tree builder
+takes sg13g2_buf_4 as root cell behind the gates and balances those roots
+with the rest of the tree (run record "Power and Area Recovery at 1.1").
+Sign-off's setup, hold and clock figures were read from a partial sign-off
+run (power, slack, clocks, electrical) on the same final DEF, and its power
+split matches the whole run's. The verdict of the whole run is left to the
+release record. Section 12 names the report behind each figure.
 
 The physical figures are listed below.
 

@@ -587,10 +587,11 @@ by placement.
 The figures of this section are counted from release_1.1 (layout root_buf4,
 built from commit c66312e on, final DEF sha256 71eb3139), the release
 layout, unless another run is named. Its synthesized and final netlists,
-final DEF, flow reports and whole sign-off run are the sources. The
-channel, tier and halo wire counts of 9.4 to 9.6 are those of the routed
-wires of layout_4, which is named there, and were not counted again on
-release_1.1.
+final DEF, flow reports and sign-off are the sources. Sign-off's slack and
+clock figures are those of a partial sign-off run (power, slack, clocks,
+electrical) on the same final DEF. The channel, tier and halo wire counts
+of 9.4 to 9.6 are those of the routed wires of layout_4, which is named
+there, and were not counted again on release_1.1.
 
 9.1 Lane count
 --------------
