@@ -151,6 +151,13 @@ its own cases first.
 * Hold margin. The repair's hold margin of 0.10 ns was kept, since the cell
   goal is met with room and a smaller margin needs its correlation at both
   corners.
+* Repair. The repair stages add 5,920 cells (5,537 of them rebuffer cells)
+  and remove 1,429 on release_1.1, for 0.86 mW. The router's log does not
+  say which limit each rebuffer cell was for, so a plan of sizing before
+  buffering was not drawn up. The cell goal is met without it.
+* Slack. Setup slack stays at +0.976 ns, against the +0.10 ns that the
+  release may go down to. Spending it by downsizing would save part of the
+  3.6 mW of synthesized, repair and port logic at most.
 * Scan order. Chains that stay inside one gate's domain where they can
   would meet most shift hold by wire and save part of the 908 hold cells at
   scan data pins.
