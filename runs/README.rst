@@ -34,6 +34,7 @@ gating_1             b937ba6 final        +0.98    0.00     +0.133   0         0
 gate_roots           7959681 final        +0.95    0.00     +0.123   0         0     39,608    825,485
 root_buf8            c66312e final        +1.02    0.00     +0.136   0         0     38,342    824,580
 root_buf4            c66312e final        +0.93    0.00     +0.134   0         0     39,285    823,128
+release_1.1          c66312e sign-off     +0.93    0.00     +0.134   0         0     39,285    823,128
 ==================== ======= ============ ======== ======== ======== ========= ===== ========= ===========
 
 For the placement runs, area is the synthesized cell area that sized the
@@ -47,15 +48,16 @@ of gcell edges short of tracks, and DRC the detailed router's markers.
 Eco_1 and reset_tree are the first runs of the ECO stage and of the
 planned reset tree, each on layout_4's RTL with the flow of its own commit.
 Layout_5 carries both and the RTL change for design review finding R17,
-and its sign-off figures are kept in ``runs/signoff.csv``. Release_1.0
+and its sign-off figures were the record of release 1.0. Release_1.0
 is layout_5 with the reset tree joined to the supplies where it is made.
 Power_1 is release_1.0 again, with its sign-off power split by group,
 unit and SRAM requester. Gating_1 takes clock gates from synthesis for the
 enables of the RTL. Gate_roots sized the tree root behind each gate after
 the tree was built and failed the routed skew bound. Root_buf8 and
-root_buf4 give the tree builder a smaller root cell instead, and root_buf4
-is the layout of release 1.1. Each was judged by sign-off's power on its
-final layout.
+root_buf4 give the tree builder a smaller root cell instead. Each was
+judged by sign-off's power on its final layout. Release_1.1 is root_buf4
+taken through the whole sign-off, and its figures are kept in
+``runs/signoff.csv``.
 
 2 Records
 =========
@@ -74,5 +76,6 @@ layout_5.rst    Multipath timing, ECO stage and reset tree (layout_5)
 release_1.0.rst Release 1.0 (release_1.0)
 power_1.rst     Power and cell baseline of release 1.0 (power_1)
 recovery.rst    Power and area recovery (gating_1 to root_buf4)
+release_1.1.rst Release 1.1 (release_1.1)
 view_check.rst  Black-box timing of the hand-off views
 =============== ===============================================================
