@@ -504,15 +504,15 @@ after the request, captured in a register at the macro's outputs.
 ============ ================================= ===================================
 Instance     Contents                          Organization
 ============ ================================= ===================================
-u_history_0  5,120 samples of history           Slot k mod 5,120; word w = slot/2,
+u_history_0  5,120 samples of history          Slot k mod 5,120; word w = slot/2,
 to 4                                           bank w mod 5, address w div 5; bits
                                                23:0 hold the even slot, 55:32 the
                                                odd one, as {I, Q}
-u_taps       Taps of the last two frames        Word l = lag; bits 31:0 hold frame
+u_taps       Taps of the last two frames       Word l = lag; bits 31:0 hold frame
                                                half 0 and 63:32 half 1, as {I, Q}
-u_rebuild_0  Header rebuild of the frame in     Word m/2; bits 31:0 even m, 63:32
-             process                            odd m, as {I, Q}
-u_rebuild_1  Tails of the last two frames       Word i; bits 31:0 half 0, 63:32
+u_rebuild_0  Header rebuild of the frame in    Word m/2; bits 31:0 even m, 63:32
+             process                           odd m, as {I, Q}
+u_rebuild_1  Tails of the last two frames      Word i; bits 31:0 half 0, 63:32
                                                half 1, as {I, Q}
 ============ ================================= ===================================
 
