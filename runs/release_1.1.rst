@@ -132,7 +132,9 @@ slack 0.13094 ns, 26.903 mW, 30,751 synthesized cells), and so the README.
 The lock check had nothing to compare in the clone, which has no locked
 copy beside it. The CI entry point passed on a clean clone of 9c8713d,
 whose flow and checks equal the release commit's: 7 passed, 0 failed in
-651 s, on a machine busy with a whole sign-off run.
+651 s, on a machine busy with a whole sign-off run. On a clean clone of
+2f69785, which records the release, it passed again: 7 passed, 0 failed
+in 429 s.
 
 5 Extra DRC Rules
 =================
