@@ -3,9 +3,11 @@
 # Core clock, variation and test-mode case analysis
 # ==========================================================================
 
-# Core clock
+# Core clock: func is the main mode at 115 MHz, func_140 the 140 MHz
+# speed grade, which differs from func in its period alone
 set core_period [dict get {
     func     8.70
+    func_140 7.14
     capture 40.00
     shift   40.00
 } $timing_mode]
@@ -26,8 +28,9 @@ set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
 # Test straps
-switch $timing_mode {
-    func {
+switch -- $timing_mode {
+    func -
+    func_140 {
         # Operation keeps the reset synchronizer in circuit and every scan
         # mux, clock gate test enable and SRAM enable on its functional input.
         set_case_analysis 0 [get_ports test_mode]
@@ -43,5 +46,10 @@ switch $timing_mode {
         # clock gates are then open and the SRAMs disabled.
         set_case_analysis 1 [get_ports test_mode]
         set_case_analysis 1 [get_ports scan_en]
+    }
+    default {
+        # A mode without a branch would be timed with test_mode and scan_en
+        # free
+        error "clocks.sdc: no test straps for mode $timing_mode"
     }
 }

@@ -3,16 +3,19 @@
 # Timing constraints of facade_fsd for one mode
 # ==========================================================================
 
-# Mode from the sign-off session, else func
+# Mode from the sign-off session, else the mode that synthesis and layout
+# close (FLOW_MODE), else func
 if {[info exists ::SIGNOFF_MODE]} {
     set timing_mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
     set timing_mode $::env(SIGNOFF_MODE)
+} elseif {[info exists ::env(FLOW_MODE)] && $::env(FLOW_MODE) ne ""} {
+    set timing_mode $::env(FLOW_MODE)
 } else {
     set timing_mode func
 }
-if {$timing_mode ni {func capture shift}} {
-    error "facade_fsd.sdc: mode $timing_mode is not func, capture or shift"
+if {$timing_mode ni {func func_140 capture shift}} {
+    error "facade_fsd.sdc: mode $timing_mode is not func, func_140, capture or shift"
 }
 set constraints_dir [file dirname [info script]]
 

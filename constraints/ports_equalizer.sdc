@@ -6,6 +6,7 @@
 # Output budget by mode (ns)
 set equalizer_output [dict get {
     func     3.500
+    func_140 3.500
     capture 16.092
     shift   16.092
 } $timing_mode]

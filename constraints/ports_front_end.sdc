@@ -6,6 +6,7 @@
 # Input budget by mode (ns)
 set front_end_input [dict get {
     func     3.900
+    func_140 3.900
     capture 17.932
     shift   17.932
 } $timing_mode]

@@ -6,6 +6,7 @@
 # Scan budget by mode (ns)
 set tester_budget [dict get {
     func     2.175
+    func_140 1.785
     capture 10.000
     shift   10.000
 } $timing_mode]
@@ -21,6 +22,7 @@ set_output_delay {*}$core_edge -min 0.000          [get_ports scan_out*]
 # Reset bound by mode (ns)
 set reset_bound [dict get {
     func     4.350
+    func_140 3.570
     capture 20.000
     shift   20.000
 } $timing_mode]
