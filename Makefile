@@ -16,6 +16,11 @@ REPORTS := $(FLOW)/reports
 SDC_FILE ?= constraints/facade_fsd.sdc
 SDC_FILES := $(SDC_FILE) $(filter-out $(SDC_FILE),$(wildcard $(dir $(SDC_FILE))*.sdc))
 
+# Timing mode that synthesis and layout close: func (115 MHz) or the speed
+# grade func_140. Sign-off and the checks after layout name their own modes.
+FLOW_MODE ?= func
+FLOW_SDC   = SDC_FILE=$(SDC_FILE) FLOW_MODE=$(FLOW_MODE)
+
 # design.json gives the sources in order, rtl/*.sv stands in until it exists
 DESIGN_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 RTL_FILES ?=
@@ -35,7 +40,7 @@ all: place
 # they change, so a stage runs again on new content and not on new dates.
 define stamp
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(filter-out FORCE,$^); echo "$(1)"; } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(1)"; echo "mode $(FLOW_MODE)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -59,7 +64,7 @@ $(STAMPS)/synth.sha: $(SOURCES) $(SDC_FILES) tools/synth.tcl FORCE
 
 $(NETLIST): $(STAMPS)/synth.sha
 	@mkdir -p $(SYNTH_DIR)
-	$(call stage,synth,SYNTH_DIR=$(SYNTH_DIR) SDC_FILE=$(SDC_FILE) THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)" $(SYNTH_RUN))
+	$(call stage,synth,SYNTH_DIR=$(SYNTH_DIR) $(FLOW_SDC) THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)" $(SYNTH_RUN))
 	@grep -E "^(cells|registers|area|worst slack)" $(SYNTH_DIR)/results.txt
 
 equiv: $(NETLIST)
@@ -80,7 +85,7 @@ $(STAMPS)/floorplan.sha: $(NETLIST) flow/floorplan.tcl $(LAYOUT_COMMON) FORCE
 	$(call stamp,$(FREEZE_DIE_WIDTH) $(FREEZE_DIE_HEIGHT))
 
 $(FLOW)/1_floorplan.odb: $(STAMPS)/floorplan.sha
-	$(call stage,1_floorplan,NETLIST=$(NETLIST) SDC_FILE=$(SDC_FILE) OUT=$@ \
+	$(call stage,1_floorplan,NETLIST=$(NETLIST) $(FLOW_SDC) OUT=$@ \
 		FREEZE_DIE_WIDTH=$(FREEZE_DIE_WIDTH) FREEZE_DIE_HEIGHT=$(FREEZE_DIE_HEIGHT) \
 		$(PNR_RUN) flow/floorplan.tcl)
 	@grep "^floorplan:" $(LOGS)/1_floorplan.log | head -4
@@ -89,13 +94,13 @@ $(STAMPS)/scan_swap.sha: $(FLOW)/1_floorplan.odb flow/scan_swap.tcl $(LAYOUT_COM
 	$(call stamp)
 
 $(FLOW)/2_scan_swap.odb: $(STAMPS)/scan_swap.sha
-	$(call stage,2_scan_swap,IN=$(FLOW)/1_floorplan.odb SDC_FILE=$(SDC_FILE) OUT=$@ $(PNR_RUN) flow/scan_swap.tcl)
+	$(call stage,2_scan_swap,IN=$(FLOW)/1_floorplan.odb $(FLOW_SDC) OUT=$@ $(PNR_RUN) flow/scan_swap.tcl)
 
 $(STAMPS)/pdn.sha: $(FLOW)/2_scan_swap.odb flow/pdn.tcl $(LAYOUT_COMMON) FORCE
 	$(call stamp)
 
 $(FLOW)/3_pdn.odb: $(STAMPS)/pdn.sha
-	$(call stage,3_pdn,IN=$(FLOW)/2_scan_swap.odb SDC_FILE=$(SDC_FILE) OUT=$@ $(PNR_RUN) flow/pdn.tcl)
+	$(call stage,3_pdn,IN=$(FLOW)/2_scan_swap.odb $(FLOW_SDC) OUT=$@ $(PNR_RUN) flow/pdn.tcl)
 
 # --------------------------------------------------------------------------
 # Placement
@@ -106,48 +111,48 @@ $(STAMPS)/lane_place.sha: $(FLOW)/3_pdn.odb flow/lane_place.tcl $(LAYOUT_COMMON)
 	$(call stamp)
 
 $(FLOW)/4_lane_place.odb: $(STAMPS)/lane_place.sha
-	$(call stage,4_lane_place,IN=$(FLOW)/3_pdn.odb SDC_FILE=$(SDC_FILE) OUT=$@ LANE_SITES=$(FLOW)/lane_sites.txt \
+	$(call stage,4_lane_place,IN=$(FLOW)/3_pdn.odb $(FLOW_SDC) OUT=$@ LANE_SITES=$(FLOW)/lane_sites.txt \
 		$(PNR_RUN) flow/lane_place.tcl)
 
 $(STAMPS)/global_place_first.sha: $(FLOW)/4_lane_place.odb flow/global_place.tcl $(LAYOUT_COMMON) FORCE
 	$(call stamp)
 
 $(FLOW)/5_1_global_place.odb: $(STAMPS)/global_place_first.sha
-	$(call stage,5_1_global_place,IN=$(FLOW)/4_lane_place.odb SDC_FILE=$(SDC_FILE) OUT=$@ PASS=first \
+	$(call stage,5_1_global_place,IN=$(FLOW)/4_lane_place.odb $(FLOW_SDC) OUT=$@ PASS=first \
 		$(PNR_RUN) flow/global_place.tcl)
 
 $(STAMPS)/scan_stitch.sha: $(FLOW)/5_1_global_place.odb flow/scan_stitch.tcl $(LAYOUT_COMMON) FORCE
 	$(call stamp)
 
 $(FLOW)/5_2_scan_stitch.odb: $(STAMPS)/scan_stitch.sha
-	$(call stage,5_2_scan_stitch,IN=$(FLOW)/5_1_global_place.odb SDC_FILE=$(SDC_FILE) OUT=$@ SCAN_CHAINS=$(FLOW)/scan_chains.txt \
+	$(call stage,5_2_scan_stitch,IN=$(FLOW)/5_1_global_place.odb $(FLOW_SDC) OUT=$@ SCAN_CHAINS=$(FLOW)/scan_chains.txt \
 		$(PNR_RUN) flow/scan_stitch.tcl)
 
 $(STAMPS)/global_place.sha: $(FLOW)/5_2_scan_stitch.odb flow/global_place.tcl $(LAYOUT_COMMON) FORCE
 	$(call stamp)
 
 $(FLOW)/5_3_global_place.odb: $(STAMPS)/global_place.sha
-	$(call stage,5_3_global_place,IN=$(FLOW)/5_2_scan_stitch.odb SDC_FILE=$(SDC_FILE) OUT=$@ PASS=timed \
+	$(call stage,5_3_global_place,IN=$(FLOW)/5_2_scan_stitch.odb $(FLOW_SDC) OUT=$@ PASS=timed \
 		$(PNR_RUN) flow/global_place.tcl)
 
 $(STAMPS)/reset_tree.sha: $(FLOW)/5_3_global_place.odb flow/reset_tree.tcl $(LAYOUT_COMMON) FORCE
 	$(call stamp)
 
 $(FLOW)/5_4_reset_tree.odb: $(STAMPS)/reset_tree.sha
-	$(call stage,5_4_reset_tree,IN=$(FLOW)/5_3_global_place.odb SDC_FILE=$(SDC_FILE) OUT=$@ $(PNR_RUN) flow/reset_tree.tcl)
+	$(call stage,5_4_reset_tree,IN=$(FLOW)/5_3_global_place.odb $(FLOW_SDC) OUT=$@ $(PNR_RUN) flow/reset_tree.tcl)
 	@grep "^reset_tree:" $(LOGS)/5_4_reset_tree.log
 
 $(STAMPS)/repair.sha: $(FLOW)/5_4_reset_tree.odb flow/repair.tcl $(LAYOUT_COMMON) FORCE
 	$(call stamp)
 
 $(FLOW)/6_repair.odb: $(STAMPS)/repair.sha
-	$(call stage,6_repair,IN=$(FLOW)/5_4_reset_tree.odb SDC_FILE=$(SDC_FILE) OUT=$@ $(PNR_RUN) flow/repair.tcl)
+	$(call stage,6_repair,IN=$(FLOW)/5_4_reset_tree.odb $(FLOW_SDC) OUT=$@ $(PNR_RUN) flow/repair.tcl)
 
 $(STAMPS)/detail_place.sha: $(FLOW)/6_repair.odb flow/detail_place.tcl $(LAYOUT_COMMON) FORCE
 	$(call stamp)
 
 $(FLOW)/7_detail_place.odb: $(STAMPS)/detail_place.sha
-	$(call stage,7_detail_place,IN=$(FLOW)/6_repair.odb SDC_FILE=$(SDC_FILE) OUT=$@ REPORTS=$(REPORTS) \
+	$(call stage,7_detail_place,IN=$(FLOW)/6_repair.odb $(FLOW_SDC) OUT=$@ REPORTS=$(REPORTS) \
 		$(PNR_RUN) flow/detail_place.tcl)
 	@cat $(REPORTS)/place_wns.txt
 
@@ -162,7 +167,7 @@ $(STAMPS)/cts.sha: $(FLOW)/7_detail_place.odb flow/cts.tcl $(LAYOUT_CORNERS) FOR
 	$(call stamp)
 
 $(FLOW)/8_cts.odb: $(STAMPS)/cts.sha
-	$(call stage,8_cts,IN=$(FLOW)/7_detail_place.odb SDC_FILE=$(SDC_FILE) OUT=$@ REPORTS=$(REPORTS) \
+	$(call stage,8_cts,IN=$(FLOW)/7_detail_place.odb $(FLOW_SDC) OUT=$@ REPORTS=$(REPORTS) \
 		$(PNR_RUN) flow/cts.tcl)
 	@cat $(REPORTS)/cts.txt
 
@@ -178,7 +183,7 @@ $(STAMPS)/global_route.sha: $(FLOW)/8_cts.odb flow/global_route.tcl $(LAYOUT_COR
 	$(call stamp)
 
 $(FLOW)/9_global_route.odb: $(STAMPS)/global_route.sha
-	$(call stage,9_global_route,IN=$(FLOW)/8_cts.odb SDC_FILE=$(SDC_FILE) OUT=$@ REPORTS=$(REPORTS) \
+	$(call stage,9_global_route,IN=$(FLOW)/8_cts.odb $(FLOW_SDC) OUT=$@ REPORTS=$(REPORTS) \
 		$(PNR_RUN) flow/global_route.tcl)
 	@cat $(REPORTS)/global_route_wns.txt
 
@@ -186,7 +191,7 @@ $(STAMPS)/detail_route.sha: $(FLOW)/9_global_route.odb flow/detail_route.tcl $(L
 	$(call stamp)
 
 $(FLOW)/10_detail_route.odb: $(STAMPS)/detail_route.sha
-	$(call stage,10_detail_route,IN=$(FLOW)/9_global_route.odb SDC_FILE=$(SDC_FILE) OUT=$@ REPORTS=$(REPORTS) \
+	$(call stage,10_detail_route,IN=$(FLOW)/9_global_route.odb $(FLOW_SDC) OUT=$@ REPORTS=$(REPORTS) \
 		$(PNR_RUN) flow/detail_route.tcl)
 	@grep "^detail_route:" $(LOGS)/10_detail_route.log
 
@@ -198,7 +203,7 @@ $(STAMPS)/eco.sha: $(FLOW)/10_detail_route.odb flow/eco.tcl $(LAYOUT_CORNERS) FO
 	$(call stamp)
 
 $(FLOW)/10_1_eco.odb: $(STAMPS)/eco.sha
-	$(call stage,10_1_eco,IN=$(FLOW)/10_detail_route.odb SDC_FILE=$(SDC_FILE) OUT=$@ REPORTS=$(REPORTS) \
+	$(call stage,10_1_eco,IN=$(FLOW)/10_detail_route.odb $(FLOW_SDC) OUT=$@ REPORTS=$(REPORTS) \
 		WORK=$(FLOW)/eco $(PNR_RUN) flow/eco.tcl)
 	@grep "^eco:" $(LOGS)/10_1_eco.log
 
@@ -206,7 +211,7 @@ $(STAMPS)/final.sha: $(FLOW)/10_1_eco.odb flow/final.tcl $(LAYOUT_CORNERS) FORCE
 	$(call stamp)
 
 $(FINAL_DEF): $(STAMPS)/final.sha
-	$(call stage,11_final,IN=$(FLOW)/10_1_eco.odb SDC_FILE=$(SDC_FILE) FINAL=$(FINAL) REPORTS=$(REPORTS) \
+	$(call stage,11_final,IN=$(FLOW)/10_1_eco.odb $(FLOW_SDC) FINAL=$(FINAL) REPORTS=$(REPORTS) \
 		$(PNR_RUN) flow/final.tcl)
 	@cat $(REPORTS)/final_timing.txt
 
