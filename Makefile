@@ -345,6 +345,29 @@ RESET_REPORT = rm -f $(REPORTS)/reset_tree.txt; \
 reset_report: $(FINAL_DEF) flow/reset_report.tcl
 	@$(RESET_REPORT)
 
+# Ends of the routed layout classed by cause: setup at the slow corner and
+# hold at the fast one, in each functional mode. PARASITICS names a folder
+# with slow_*.spef and fast_*.spef (sign-off's), else the flow's own are read.
+CLASS_MODES ?= func func_140
+CLASS_BOUND ?= 0.0
+PARASITICS  ?=
+class_spef   = $(if $(PARASITICS),$(firstword $(wildcard $(PARASITICS)/$(1)_*.spef)),$(FINAL)/$(TOP).$(1).spef)
+
+.PHONY: path_classes
+path_classes: $(FINAL_DEF) flow/path_classes.tcl
+	@for mode in $(CLASS_MODES); do \
+		for run in "slow max setup" "fast min hold"; do \
+			set -- $$run; \
+			spef=$$([ "$$1" = slow ] && echo "$(call class_spef,slow)" || echo "$(call class_spef,fast)"); \
+			[ -s "$$spef" ] || { echo "path_classes: no $$1 parasitics"; exit 1; }; \
+			ODB=$(FINAL_ODB) SPEF=$$spef SDC_FILE=$(SDC_FILE) MODE=$$mode CORNER=$$1 SIDE=$$2 \
+				BOUND=$(CLASS_BOUND) REPORT=$(REPORTS)/path_classes_$${mode}_$$3.txt \
+				$(PNR_RUN) flow/path_classes.tcl > $(LOGS)/path_classes_$${mode}_$$3.log 2>&1 || \
+				{ tail -5 $(LOGS)/path_classes_$${mode}_$$3.log; exit 1; }; \
+			grep "^path_classes:" $(LOGS)/path_classes_$${mode}_$$3.log; \
+		done; \
+	done
+
 picture: $(FLOW)/placed.png $(FINAL)/$(TOP).png
 
 $(FLOW)/placed.png: $(FLOW)/7_detail_place.odb flow/picture.tcl
