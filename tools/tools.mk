@@ -31,6 +31,11 @@ GDS_RUN     = $(LAYOUT_PYTHON) flow/gds.py
 PICTURE_RUN = $(LAYOUT_PYTHON) flow/layout_picture.py
 SIGNOFF_RUN = $(SIGNOFF) run
 
+# Count of the clock gates that synthesis infers, from its log, for the
+# scan swap
+CLOCK_GATE_COUNT = $(PYTHON) tools/clock_gate_count.py --top $(TOP) --log $(LOGS)/synth.log \
+                   --out $(SYNTH_DIR)/clock_gates.txt
+
 # laypnr's commands that OpenROAD lacks must stay under tools/
 TOOL_LAYER_RUN = $(PYTHON) tools/check_tool_layer.py --tool $(PNR) --reference $(VIEWER)
 
