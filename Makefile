@@ -16,9 +16,10 @@ REPORTS := $(FLOW)/reports
 SDC_FILE ?= constraints/facade_fsd.sdc
 SDC_FILES := $(SDC_FILE) $(filter-out $(SDC_FILE),$(wildcard $(dir $(SDC_FILE))*.sdc))
 
-# Timing mode that synthesis and layout close: func (115 MHz) or the speed
-# grade func_140. Sign-off and the checks after layout name their own modes.
-FLOW_MODE ?= func
+# Timing mode that synthesis and layout close: the speed grade func_140,
+# which is func at 7.14 ns, so a layout that closes it closes func too.
+# Sign-off and the checks after layout name their own modes.
+FLOW_MODE ?= func_140
 FLOW_SDC   = SDC_FILE=$(SDC_FILE) FLOW_MODE=$(FLOW_MODE)
 
 # design.json gives the sources in order, rtl/*.sv stands in until it exists
@@ -66,6 +67,13 @@ $(NETLIST): $(STAMPS)/synth.sha
 	@mkdir -p $(SYNTH_DIR)
 	$(call stage,synth,SYNTH_DIR=$(SYNTH_DIR) $(FLOW_SDC) THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)" $(SYNTH_RUN))
 	@grep -E "^(cells|registers|area|worst slack)" $(SYNTH_DIR)/results.txt
+	@$(CLOCK_GATE_COUNT)
+
+# The clock gates that synthesis infers, which the scan swap must join
+CLOCK_GATES := $(SYNTH_DIR)/clock_gates.txt
+
+$(CLOCK_GATES): $(NETLIST)
+	@$(CLOCK_GATE_COUNT)
 
 equiv: $(NETLIST)
 	$(EQUIV_JOB)
@@ -90,11 +98,13 @@ $(FLOW)/1_floorplan.odb: $(STAMPS)/floorplan.sha
 		$(PNR_RUN) flow/floorplan.tcl)
 	@grep "^floorplan:" $(LOGS)/1_floorplan.log | head -4
 
-$(STAMPS)/scan_swap.sha: $(FLOW)/1_floorplan.odb flow/scan_swap.tcl $(LAYOUT_COMMON) FORCE
+$(STAMPS)/scan_swap.sha: $(FLOW)/1_floorplan.odb $(CLOCK_GATES) flow/scan_swap.tcl $(LAYOUT_COMMON) FORCE
 	$(call stamp)
 
 $(FLOW)/2_scan_swap.odb: $(STAMPS)/scan_swap.sha
-	$(call stage,2_scan_swap,IN=$(FLOW)/1_floorplan.odb $(FLOW_SDC) OUT=$@ $(PNR_RUN) flow/scan_swap.tcl)
+	$(call stage,2_scan_swap,IN=$(FLOW)/1_floorplan.odb $(FLOW_SDC) OUT=$@ CLOCK_GATES=$(CLOCK_GATES) \
+		$(PNR_RUN) flow/scan_swap.tcl)
+	@grep "^scan_swap:" $(LOGS)/2_scan_swap.log
 
 $(STAMPS)/pdn.sha: $(FLOW)/2_scan_swap.odb flow/pdn.tcl $(LAYOUT_COMMON) FORCE
 	$(call stamp)
@@ -367,6 +377,13 @@ path_classes: $(FINAL_DEF) flow/path_classes.tcl
 			grep "^path_classes:" $(LOGS)/path_classes_$${mode}_$$3.log; \
 		done; \
 	done
+
+# Hold cells of the routed layout by the pin that each chain ends on
+.PHONY: hold_cells
+hold_cells: $(FINAL_DEF) flow/hold_cells.tcl
+	@IN=$(FINAL_ODB) REPORT=$(REPORTS)/hold_cells.txt $(PNR_RUN) flow/hold_cells.tcl > $(LOGS)/hold_cells.log 2>&1 || \
+		{ tail -5 $(LOGS)/hold_cells.log; exit 1; }
+	@grep "^hold_cells:" $(LOGS)/hold_cells.log
 
 picture: $(FLOW)/placed.png $(FINAL)/$(TOP).png
 

@@ -9,7 +9,7 @@ CI_DIR        := build/ci
 CI_SIGNOFF    := build/signoff_ci
 CI_DATABASE   := $(FLOW)/7_detail_place.odb
 CI_DEF        := $(FLOW)/7_detail_place.def
-CI_MODES      := func capture shift
+CI_MODES      := func func_140 capture shift
 CI_STEPS      := function unit flow constraints equiv early check
 
 .PHONY: ci equiv_placed $(addprefix ci_,$(CI_STEPS))

@@ -63,27 +63,90 @@ puts "scan_swap: $swapped flops swapped to scan flops"
 # --------------------------------------------------------------------------
 # Synthesis ties the SCE pin of the gates that it infers low. Each is moved
 # to scan_en, so that shift clocks every chain as the RTL's own gates do.
-# The RTL's gates already reach scan_en, some through buffers.
+# The RTL's gates already reach scan_en, some through buffers. Any other
+# driver of an SCE pin, and a count of joined gates other than the one
+# that synthesis reports (CLOCK_GATES), stop the stage.
+proc count_from {file key} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {![regexp -line "^$key (\\d+)\$" $text -> value]} {
+        error "scan_swap: no $key in $file"
+    }
+    return $value
+}
+set inferred [count_from $::env(CLOCK_GATES) inferred_clock_gates]
+
+# True if the net is scan_en, or is reached from it through buffers and an
+# even number of inverters alone
+proc from_scan_enable {net enable_net} {
+    set inverted 0
+    for {set depth 0} {$depth < 16} {incr depth} {
+        if {$net eq $enable_net} {
+            return [expr {!$inverted}]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match sg13g2_inv_* $master]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![string match sg13g2_buf_* $master]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+    }
+    return 0
+}
+
 set joined 0
+set from_rtl 0
+set strange {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
     set test_pin [$inst findITerm SCE]
     set net [$test_pin getNet]
-    if {$net eq $enable_net} continue
+    if {$net eq "NULL"} {
+        lappend strange "[$inst getName] (no net)"
+        continue
+    }
+    if {[from_scan_enable $net $enable_net]} {
+        incr from_rtl
+        continue
+    }
     set drivers {}
-    if {$net ne "NULL"} {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { lappend drivers [[[$iterm getInst] getMaster] getName] }
-        }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { lappend drivers [[[$iterm getInst] getMaster] getName] }
     }
-    if {![llength $drivers]} {
-        error "scan_swap: [$inst getName] SCE has no driver"
+    if {$drivers ne "sg13g2_tielo"} {
+        lappend strange "[$inst getName] ([expr {[llength $drivers] ? [join $drivers ,] : "no driver"}])"
+        continue
     }
-    if {$drivers ne "sg13g2_tielo"} continue
     $test_pin disconnect
     $test_pin connect $enable_net
     incr joined
 }
+if {[llength $strange]} {
+    puts "scan_swap: FAIL [llength $strange] clock gates with an SCE driver that is neither a tie-low cell nor $scan_enable_port:"
+    foreach entry [lrange $strange 0 19] {
+        puts "  $entry"
+    }
+    error "scan_swap: clock gate test enables of another kind"
+}
+if {$joined != $inferred} {
+    puts "scan_swap: FAIL $joined inferred clock gates joined to $scan_enable_port, synthesis reports $inferred"
+    error "scan_swap: clock gate count differs"
+}
+puts "scan_swap: $from_rtl clock gates already on $scan_enable_port, $joined of $inferred inferred ones joined"
 
 # Tie cells left without a load
 set unloaded 0
@@ -96,7 +159,7 @@ foreach inst [$block getInsts] {
         incr unloaded
     }
 }
-puts "scan_swap: $joined inferred clock gates joined to $scan_enable_port, $unloaded unloaded tie cells removed"
+puts "scan_swap: $unloaded unloaded tie cells removed"
 if {[llength $others]} {
     puts "scan_swap: sequential cells left without scan: [llength $others]"
     foreach other [lrange $others 0 19] {

@@ -76,6 +76,9 @@ set scan_swap               {
 }
 # First synchronizer stage, never the last flop of a chain
 set scan_chain_no_end       {*u_reset_sync*stage_1*}
+# A chain stays in a clock domain if a flop of it lies among the next 48
+# by height
+set scan_domain_window      48
 
 # --------------------------------------------------------------------------
 # Power grid

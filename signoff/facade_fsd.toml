@@ -128,6 +128,15 @@ build   = "rm build/flow/final/facade_fsd.slow.spef"
 command = "make -o build/flow/final/facade_fsd.def reset_report THREADS=4"
 says    = "reset_report: no slow parasitics"
 
+# The scan swap joins as many inferred clock gates to scan_en as synthesis
+# reports, or stops
+[[fault]]
+name    = "clock_gate_count_differs"
+build   = "bash tests/faults/miscount_clock_gates.sh"
+command = "make -o build/synth/facade_fsd.v -o build/flow/1_floorplan.odb build/flow/2_scan_swap.odb THREADS=4"
+says    = "inferred clock gates joined to scan_en, synthesis reports"
+needs   = ["build/flow/1_floorplan.odb"]
+
 [[fault]]
 name    = "slow_view_as_fast"
 build   = "cp build/views/facade_fsd_slow.lib build/views/facade_fsd_fast.lib"
