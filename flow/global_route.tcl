@@ -24,6 +24,11 @@ dict for {layer share} $route_adjustments {
 set congestion $reports/congestion.rpt
 proc route_and_check {args} {
     file delete $::congestion
+    # Markers of an earlier route would be written again into the report
+    set category [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$category ne "NULL"} {
+        odb::dbMarkerCategory_destroy $category
+    }
     global_route {*}$args
     set edges 0
     if {[file exists $::congestion]} {
@@ -65,7 +70,15 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-route_and_check -end_incremental
+
+# The incremental route keeps the routes of unchanged nets. Where it leaves
+# an edge over the adjusted capacity around the new cells (one edge by one
+# track at the west bank's inner corner, in the first layout with scan
+# chains kept within clock domains), every net is routed again.
+if {[catch {route_and_check -end_incremental} message]} {
+    puts "global_route: $message; routing every net again"
+    route_and_check -congestion_report_file $congestion
+}
 
 estimate_parasitics -global_routing
 puts "global_route: after repair"

@@ -27,11 +27,42 @@ proc pin_capacitance {master pin} {
     get_property [lindex [get_lib_pins */$master/$pin] 0] capacitance
 }
 
+# True if the cell is a buffer or inverter whose output reaches scan data
+# pins and scan outputs alone, as where timing-driven placement buffers
+# the synchronizer's scan path
+proc scan_path_only {inst {depth 0}} {
+    set master [[$inst getMaster] getName]
+    if {$depth > 8 || !([string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master])} {
+        return 0
+    }
+    set net [output_net $inst]
+    if {[llength [$net getBTerms]]} {
+        foreach bterm [$net getBTerms] {
+            if {![string match "$::scan_out_port*" [plain_name $bterm]]} {
+                return 0
+            }
+        }
+    }
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+            continue
+        }
+        if {[[$load getMTerm] getName] eq "SCD"} {
+            continue
+        }
+        if {![scan_path_only [$load getInst] [expr {$depth + 1}]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # --------------------------------------------------------------------------
 # Root
 # --------------------------------------------------------------------------
 # The bypass mux behind the synchronizer's last stage drives the tree. Its
 # select must be test_mode, so that the tester still reaches every register.
+# Buffers on the synchronizer's scan path are no root.
 set sync_cells {}
 set roots {}
 foreach inst [$block getInsts] {
@@ -41,7 +72,8 @@ foreach inst [$block getInsts] {
     lappend sync_cells $inst
     foreach load [[output_net $inst] getITerms] {
         set other [$load getInst]
-        if {[$load isInputSignal] && ![[$other getMaster] isSequential] && $other ni $roots} {
+        if {[$load isInputSignal] && ![[$other getMaster] isSequential] && $other ni $roots &&
+            ![scan_path_only $other]} {
             lappend roots $other
         }
     }
