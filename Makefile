@@ -249,7 +249,7 @@ $(FLOW)/%.v: $(FLOW)/%.odb flow/write_netlist.tcl
 # Hand-off views
 # --------------------------------------------------------------------------
 VIEWS        := build/views
-VIEW_MODES   := func capture shift
+VIEW_MODES   := func func_140 capture shift
 VIEW_SDC     := $(VIEWS)/constraints/$(notdir $(SDC_FILE))
 FINAL_ODB    := $(FINAL)/$(TOP).odb
 ABSTRACT_ENV = IN=$(FINAL_ODB) SDC_FILE=$(SDC_FILE) SPEF=$(FINAL)/$(TOP).slow.spef CORNER=slow
@@ -345,7 +345,7 @@ check_tool_layer:
 
 # Reset tree on extracted wires, functional and through the test bypass
 RESET_REPORT = rm -f $(REPORTS)/reset_tree.txt; \
-	for mode in func capture; do \
+	for mode in func func_140 capture; do \
 		SIGNOFF_MODE=$$mode FINAL=$(FINAL) SDC_FILE=$(SDC_FILE) REPORT=$(REPORTS)/reset_tree.txt \
 			$(PNR_RUN) flow/reset_report.tcl > $(LOGS)/reset_report_$$mode.log 2>&1 || \
 			{ tail -5 $(LOGS)/reset_report_$$mode.log; exit 1; }; \

@@ -138,12 +138,14 @@ set root_wire [expr {[$root_net getWire] eq "NULL" ? 0 : [[$root_net getWire] ge
 # Tree report, functional mode
 # --------------------------------------------------------------------------
 set report [open $::env(REPORT) a]
-if {$mode eq "func"} {
+set functional_modes {func func_140}
+if {$mode in $functional_modes} {
+  if {$mode eq "func"} {
     puts $report "# Reset tree of $top_name on extracted wires"
     puts $report [format "root         %s (%s) at %s, select %s" $root_pin \
         [[$root getMaster] getName] [point $root] $reset_test_port]
     foreach inst [$block getInsts] {
-        if {[string match "$reset_sync_prefix*" [plain_name $inst]]} {
+        if {[string match "$reset_sync_prefix*" [plain_name $inst]] && [[$inst getMaster] isSequential]} {
             puts $report [format "synchronizer %s at %s" [plain_name $inst] [point $inst]]
         }
     }
@@ -181,6 +183,10 @@ if {$mode eq "func"} {
             [tcl::mathop::+ {*}$wires] [tcl::mathfunc::max {*}$wires]]
     }
     puts $report ""
+  } else {
+    puts $report ""
+    puts $report "# Reset timing of $top_name in mode $mode, on extracted wires"
+  }
 
     # Insertion delay is the late rising arrival at each sink less the one
     # at the root, as the recovery check sees it.
@@ -242,7 +248,7 @@ if {$mode eq "func"} {
 # --------------------------------------------------------------------------
 # With test_mode held high the port drives the tree through the mux, under
 # the constraints' bound for the test modes.
-if {$mode ne "func"} {
+if {$mode ni $functional_modes} {
     set failed 0
     foreach corner {slow fast} {
         lassign [worst_path -path_delay max -scenes $corner -from [get_ports $reset_port] \

@@ -3,10 +3,11 @@
 # Sign-off configuration of the facade_fsd hard macro
 # ==========================================================================
 
-include = "signoff/facade_fsd.limits.toml"
+# The specification's limits, and the 140 MHz speed grade's of release 1.2
+include = ["signoff/facade_fsd.limits.toml", "signoff/facade_fsd_grade.limits.toml"]
 design  = "design.json"
 
-# Eight SRAMs and about 49,000 cells on a 3.6 mm2 die
+# Eight SRAMs and about 40,000 cells on a 3.6 mm2 die
 patience = 2
 
 # --------------------------------------------------------------------------
@@ -31,6 +32,11 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[mode]]
 name = "func"
+sdc  = ["constraints/facade_fsd.sdc"]
+
+# The 140 MHz speed grade: func at 7.14 ns
+[[mode]]
+name = "func_140"
 sdc  = ["constraints/facade_fsd.sdc"]
 
 [[mode]]
@@ -58,7 +64,7 @@ reason = "flops are swapped to scan flops after the floorplan and stitched after
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n"]
-modes  = ["func"]
+modes  = ["func", "func_140"]
 reason = "outside reset, asserted at once and released through the two-flop reset_sync"
 
 [[crossing]]
