@@ -10,12 +10,15 @@ FACADE-FSD Timing Constraints
 1 Design
 ========
 
-facade_fsd has one clock, clk_core, and is timed in three modes: func for
-operation, capture for stuck-at capture from the tester, and shift for scan
-shift. One SDC entry file serves all three. It reads the Tcl variable
-SIGNOFF_MODE, or the environment variable of that name, and falls back to
-func, which is the mode read by synthesis and the layout flow. The entry
-file sources the others in the order below.
+facade_fsd has one clock, clk_core, and is timed in four modes: func for
+operation, func_140 for the 140 MHz speed grade of release 1.2, capture for
+stuck-at capture from the tester, and shift for scan shift. One SDC entry
+file serves all four. It reads the Tcl variable SIGNOFF_MODE, or the
+environment variable of that name, then FLOW_MODE, which the make flow
+sets to func_140 for synthesis and layout, and falls back to func. A mode
+that the file does not list stops it, and so does a mode without a branch
+in the case analysis of the test pins. The entry file sources the others
+in the order below.
 
 ==================================== =========================================
 File                                 Contents
@@ -37,7 +40,10 @@ models, and a later set_load would not reach them.
 =======
 
 clk_core runs at 115 MHz in operation (1/115 MHz = 8.696 ns, specified as
-8.70 ns) and at 25 MHz from the tester (40 ns). Uncertainty and on-chip
+8.70 ns) and at 25 MHz from the tester (40 ns). The speed grade func_140
+runs it at 7.14 ns and differs from func in the period alone; its limits
+stand in ``signoff/facade_fsd_grade.limits.toml``, a target of release 1.2
+beside the specification's locked limits. Uncertainty and on-chip
 variation are the same in every mode. The values are listed below.
 
 ========== ========== ============== ============= =========================
@@ -46,6 +52,7 @@ Mode       Period     Setup          Hold          Derate, cells and nets
                       (ns)           (ns)
 ========== ========== ============== ============= =========================
 func       8.70       0.26           0.05          0.95 early, 1.05 late
+func_140   7.14       0.26           0.05          0.95 early, 1.05 late
 capture    40.0       0.26           0.05          0.95 early, 1.05 late
 shift      40.0       0.26           0.05          0.95 early, 1.05 late
 ========== ========== ============== ============= =========================
@@ -127,15 +134,20 @@ Inside, a scan input keeps 8.70 - 2.175 - 0.26 = 6.265 ns in func and
 The port delays of each mode are collected below. Every minimum delay is
 0 ns, so the hold margin at the port registers comes from the block alone.
 
-=============== ========= ============ ============ ============
-Ports           Direction func (ns)    capture (ns) shift (ns)
-=============== ========= ============ ============ ============
-fe\_*           in        3.900        17.932       17.932
-eq\_*           out       3.500        16.092       16.092
-scan_in*        in        2.175        10.000       10.000
-scan_en         in        2.175        10.000       10.000
-scan_out*       out       2.175        10.000       10.000
-=============== ========= ============ ============ ============
+=============== ========= ============ ============ ============ ============
+Ports           Direction func (ns)    func_140     capture (ns) shift (ns)
+                                       (ns)
+=============== ========= ============ ============ ============ ============
+fe\_*           in        3.900        3.900        17.932       17.932
+eq\_*           out       3.500        3.500        16.092       16.092
+scan_in*        in        2.175        1.785        10.000       10.000
+scan_en         in        2.175        1.785        10.000       10.000
+scan_out*       out       2.175        1.785        10.000       10.000
+=============== ========= ============ ============ ============ ============
+
+The front-end and equalizer budgets of func_140 are the neighbours'
+figures in ns, unchanged from func; the tester's share stays 25% of the
+period and the reset bound half of it (3.57 ns).
 
 5 Drivers and loads
 ===================
@@ -162,8 +174,8 @@ rst_core_n is asynchronous and has no input delay. In func it reaches only
 the two flops of reset_sync, and in capture and shift it reaches every
 register through the test_mode bypass. Its assertion is bounded by
 set_max_delay with -ignore_clock_latency at half the period of the mode
-(4.35 ns in func, 20.0 ns in capture and shift), and its hold and removal
-checks are cut. The synchronized reset out of reset_sync is an ordinary
+(4.35 ns in func, 3.57 ns in func_140, 20.0 ns in capture and shift),
+and its hold and removal checks are cut. The synchronized reset out of reset_sync is an ordinary
 clk_core path in func, with its recovery and removal checks in place.
 
 Synthesis builds no reset net and reads the SDC with ``::synthesis_run``
@@ -183,8 +195,8 @@ multicycle path between registers of clk_core, and no clock group.
 =============================== ================ ==================================
 Exception                       Modes            Reason
 =============================== ================ ==================================
-set_case_analysis 0 test_mode   func             Synchronizer in circuit
-set_case_analysis 0 scan_en     func             Scan muxes and test enables off
+set_case_analysis 0 test_mode   func, func_140   Synchronizer in circuit
+set_case_analysis 0 scan_en     func, func_140   Scan muxes and test enables off
 set_case_analysis 1 test_mode   capture, shift   Reset bypass for the tester
 set_case_analysis 1 scan_en     shift            Scan muxes on their scan inputs
 set_max_delay from rst_core_n   all              Bound on an asynchronous input
@@ -195,11 +207,11 @@ set_false_path -hold rst_core_n all              Removal has no meaning for an
 8 Sign-off
 ==========
 
-The sign-off configuration lists the three modes, each with the entry file
-alone, and the tool sets SIGNOFF_MODE for each session. Scan is declared as
+The sign-off configuration lists the four modes, func first, each with the
+entry file alone, and the tool sets SIGNOFF_MODE for each session. Scan is declared as
 inserted at layout, with scan_en and test_mode held at 0 when the final
 netlist is compared with synthesis and the RTL. The reset crossing is of the
-reset scheme in func, and of the scheme other in capture and shift, because
+reset scheme in func and func_140, and of the scheme other in capture and shift, because
 test_mode bypasses the synchronizer there. The sign-off checks sdc,
 constrained and exceptions judge these files on every layout, and the early
 run judges them on the placed database before routing.

@@ -414,3 +414,70 @@ P4   low      A bounded goal that is missed      power_mw and placed_cells are  
               job target that is no              them.
               specification limit.
 ==== ======== ================================== ================================== ==================================
+
+7 Release 1.2 speed grade
+=========================
+
+Release 1.2 adds the timing mode func_140 (clk_core at 7.14 ns) and
+closes it on the layout that still closes func at 8.70 ns, with the RTL,
+bench and outline of release 1.1. The plan of the work was read once for
+faults before any run (S1 to S4), and the runs found three more (R42 to
+R44). The runs are those of run record "The 140 MHz Speed Grade".
+
+==== ======== ================================== ================================== ==================================
+ID   Severity Failing case                       Fix                                Covered by
+==== ======== ================================== ================================== ==================================
+S1   medium   The SRAM clock lead moves slack    The read class was closed by       Baseline_140: read -0.437 ns,
+              between read and register-to-SRAM  synthesis and repair at 7.14 ns,   inputs +1.135 ns. Grade_3: read
+              paths almost one for one, and the  which left each capture register   +0.456 ns, inputs +1.485 ns,
+              routed window of 0.75 to 1.05 ns   on its A_DOUT pin; the lead stays  enables +1.617 ns, lead 0.830 to
+              leaves it about 0.15 ns, so a read in the window.                     0.885 ns.
+              path at -0.58 ns can't close by
+              lead.
+S2   medium   A new mode fails sign-off's        The reset's scheme names func and  Sign-off's crossings and
+              crossings check where the reset's  func_140. The SDC stops on a mode  constrained checks in every mode
+              scheme lists func alone, and an    it does not list, and its          of the record run. An SDC read in
+              SDC case analysis without a        case-analysis switch has a default mode func_200 stops at the mode
+              default times an unmapped mode     branch that stops too.             check; with the mode added to that
+              with test_mode and scan_en free.                                      check and the period table alone,
+                                                                                    it stops at the default branch
+                                                                                    ("no test straps for mode
+                                                                                    func_200").
+S3   low      A_MEN and A_WEN have +0.32 to      The class script gives the         Grade_3: enables +1.617 ns, data
+              +0.45 ns of setup and pass the     enables' worst slack apart from    and address +1.485 ns (setup,
+              scan_en gating, so a sum on        the data, address and mask pins.   slow, func_140).
+              A_ADDR's -0.73 ns overstates their
+              margin by about 1 ns.
+S4   low      At 7.14 ns the locked workload     The integration notes give the     Integration notes section 5.
+              strobes at 9.34 Msample/s, 23.5%   figure as an upper bound, with a
+              above the front end's 7.56, so     rate-scaled estimate beside it.
+              power, current and IR at 140 MHz
+              on it exceed what the chip draws.
+R40  low      (Section 6.) The scan swap joined  Fixed: the stage stops on an SCE   The fault clock_gate_count_differs
+              an SCE to scan_en only behind a    driver that is neither a tie-low   of the sign-off configuration
+              tie-low cell and never compared    cell nor scan_en (through buffers  (count one higher: "FAIL 1015
+              the count with synthesis.          and an even number of inverters),  inferred clock gates joined to
+                                                 and on a joined count other than   scan_en, synthesis reports
+                                                 the one in synthesis's log.        1016"). Grade_3: 16 gates on
+                                                                                    scan_en, 1,015 of 1,015 joined.
+R42  medium   Timing-driven placement buffers    The repair stage dissolves every   Sign-off's electrical check in
+              the synthesized tie nets into      buffer and inverter tree on a      every mode: 76 pins over the
+              trees, which hide their loads from constant net first, so that each   slew limit in grade_2, none in
+              the tie repair. In grade_2 a buf_1 constant pin gets its own tie.     grade_3.
+              drove eight unused RESET_B pins up
+              to 1,000 um apart, 3.34 ns of slew
+              against 2.51.
+R43  low      The reset tree's root check took   Buffers whose output reaches only  Grade_2 and grade_3 build their
+              a buffer that placement put on the SCD pins and scan outputs are no   reset tree; the root is the
+              synchronizer's way to scan_out[3]  root.                              bypass mux in the reset report.
+              for a second root, and stopped.
+R44  low      The incremental global route after If it leaves an edge over the      Grade_2 and grade_3: the full
+              the repairs left one gcell edge    adjusted capacity, every net is    route ends with no edge over, and
+              over the adjusted capacity by one  routed again, with the old         detailed routing with 0 markers.
+              track at the west bank's inner     markers cleared first.
+              corner.
+==== ======== ================================== ================================== ==================================
+
+The scan chains of release 1.2 keep each clock domain's flops together
+(run record "The 140 MHz Speed Grade", section 4); the shift behaviour is
+unchanged, and the scan shift run of the final netlist passes 24 of 24.

@@ -562,7 +562,9 @@ runs at one sample a cycle.
 =========================
 
 There is one clock, clk_core, at 8.70 ns in operation and 40 ns from the
-tester. rst_core_n is asserted asynchronously and released through a
+tester. Since release 1.2 the block also closes a speed grade of 7.14 ns
+(140 MHz) with the same port budgets in ns; it is a target of that
+release, not a limit of this specification. rst_core_n is asserted asynchronously and released through a
 two-flop synchronizer (reset_sync). test_mode bypasses the synchronizer.
 
 The RTL instantiates 16 clock gates (clock_gate around sg13g2_slgcp_1),
@@ -576,10 +578,14 @@ test enable tied low, and the scan swap after the floorplan joins it to
 scan_en. SRAM clocks are not gated, and the SRAM enable is low while
 scan_en is 1.
 
-The three sign-off modes are func (8.70 ns, scan_en = 0, test_mode = 0),
-capture (40 ns, test_mode = 1, scan_en free) and shift (40 ns, scan_en = 1,
-test_mode = 1). Scan uses eight chains balanced to within one flop, stitched
-by placement.
+The sign-off modes are func (8.70 ns, scan_en = 0, test_mode = 0),
+func_140 (the speed grade: func at 7.14 ns), capture (40 ns, test_mode =
+1, scan_en free) and shift (40 ns, scan_en = 1, test_mode = 1). Synthesis
+and layout are timed in func_140, which closes func too. Scan uses eight
+chains balanced to within one flop, stitched by placement, and since
+release 1.2 each chain keeps the flops of one clock domain together where
+they lie near one another, so that fewer chain steps cross from one gate's
+clock to another's.
 
 9 Floorplan
 ===========

@@ -35,6 +35,10 @@ gate_roots           7959681 final        +0.95    0.00     +0.123   0         0
 root_buf8            c66312e final        +1.02    0.00     +0.136   0         0     38,342    824,580
 root_buf4            c66312e final        +0.93    0.00     +0.134   0         0     39,285    823,128
 release_1.1          c66312e sign-off     +0.93    0.00     +0.134   0         0     39,285    823,128
+baseline_140         1d1b34b sign-off     -0.58    -51.31   +0.131   0         0     39,285    823,128
+grade_1              b9b5c57 final        +0.30    0.00     +0.116   0         0     40,065    830,335
+grade_2              dde3ddb final        +0.22    0.00     +0.138   0         0     39,639    825,741
+grade_3              b7b739d final        +0.25    0.00     +0.140   0         0     39,292    822,279
 ==================== ======= ============ ======== ======== ======== ========= ===== ========= ===========
 
 For the placement runs, area is the synthesized cell area that sized the
@@ -59,6 +63,14 @@ judged by sign-off's power on its final layout. Release_1.1 is root_buf4
 taken through the whole sign-off, and its figures are kept in
 ``runs/signoff.csv``.
 
+Baseline_140 is release_1.1's layout timed by sign-off at the 140 MHz
+speed grade (mode func_140, 7.14 ns); its figures are sign-off's at 7.14
+ns. The grade runs time synthesis and layout in func_140, and their
+figures are the router's in that mode: grade_1 with nothing else changed,
+grade_2 with scan chains kept within clock domains, grade_3 with constant
+nets' buffer trees dissolved before the tie repair. Each was judged by
+sign-off's timing in all four modes on its final layout.
+
 2 Records
 =========
 
@@ -78,4 +90,5 @@ power_1.rst     Power and cell baseline of release 1.0 (power_1)
 recovery.rst    Power and area recovery (gating_1 to root_buf4)
 release_1.1.rst Release 1.1 (release_1.1)
 view_check.rst  Black-box timing of the hand-off views
+grade_140.rst   The 140 MHz speed grade (baseline_140 to grade_3)
 =============== ===============================================================
