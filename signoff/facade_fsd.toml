@@ -77,8 +77,9 @@ reason = "test_mode bypasses the synchronizer, so the tester drives every regist
 # Power
 # --------------------------------------------------------------------------
 
+# The bench's run named workload gives the activity. The speed grade's
+# power configuration runs it at its own period.
 [power]
-workload = "test=workload"
 
 # --------------------------------------------------------------------------
 # Decks
