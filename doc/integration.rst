@@ -14,18 +14,18 @@ facade_fsd is delivered as one hard macro with its own power grid. It sits
 between the front end, across a channel on its west side, and the
 equalizer, which abuts its east side. The outline is fixed at RTL freeze.
 
-Every figure in these notes is from release_1.1, the release layout (layout
-root_buf4) built from commit c66312e on (final DEF sha256 71eb3139), and
-its whole sign-off run. A figure from another run names that run.
-Release_1.1 has the RTL of release_1.0 and differs in the flow. Synthesis
-turns the register enables into 1,015 clock gates, a buffer stands beside
-the clock pin ahead of the tree and drives its trunk, and the tree builder
-takes sg13g2_buf_4 as root cell behind the gates and balances those roots
-with the rest of the tree (run record "Power and Area Recovery at 1.1").
-Sign-off's setup, hold and clock figures were read from a partial sign-off
-run (power, slack, clocks, electrical) on the same final DEF, and its power
-split matches the whole run's. The verdict of the whole run is left to the
-release record. Section 12 names the report behind each figure.
+Every figure in these notes is from release_1.2, the release layout
+(layout grade_3) built from commit b7b739d on (final DEF sha256
+2b74ea75), and its whole sign-off run, unless another run is named.
+Release_1.2 has the RTL of releases 1.0 and 1.1. It operates at two
+points: 115 MHz (mode func, 8.70 ns), the specification's, and the speed
+grade of 140 MHz (mode func_140, 7.14 ns), a target of release 1.2 with
+the same port budgets in ns. Synthesis and layout are timed at 7.14 ns,
+so the one layout closes both (run record "The 140 MHz Speed Grade").
+Figures at 140 MHz come from sign-off's power check run with the grade
+as its power mode (``signoff run signoff/facade_fsd_power_140.toml
+--only power,ir``) on the same layout. Section 12 names the report behind
+each figure.
 
 The physical figures are listed below.
 
@@ -40,7 +40,7 @@ Core                                 2381.28 x 1477.98 um, 10.08 um (east and
 Memories                             Eight RM_IHPSG13_1P_512x64_c2_bm_bist,
                                      four against each of the west and east
                                      edges
-Standard cells                       39,285 placed, fillers left out
+Standard cells                       39,292 placed, fillers left out
 Signal routing                       Metal1 to Metal5
 Block grid                           Metal5 straps east-west, TopMetal1 straps
                                      north-south
@@ -110,26 +110,46 @@ VDD    31       2.20 um    x = 61.48 + 75.60 k, k = 0 to 30   75.60 um
 ====== ======== ========== ================================== =================
 
 The IR budget of 3% of the supply covers the drop from the chip's supply to
-the macro's cells, and it is split as below. The macro's figure is sign-off's
-static drop from the TopMetal1 pins with ideal supplies on them. VDD drops
-less (0.063%, 0.75 mV).
+the macro's cells, and it is split as below at each operating point. The
+macro's figure is sign-off's static drop from the TopMetal1 pins with ideal
+supplies on them, at the power of the same column; VSS drops more than VDD
+at both.
 
-=================================== ==================================
-Figure                              Value
-=================================== ==================================
-Power, bench workload               26.90 mW
-Supply current at 1.2 V             22.4 mA
-IR budget, each rail                3%, 36.0 mV
-Drop inside the macro (VSS)         0.089%, 1.07 mV
-Left to the chip above the pins     2.911%, 34.93 mV
-=================================== ==================================
+=================================== ================== ==================
+Figure                              115 MHz (func)     140 MHz (func_140)
+=================================== ================== ==================
+Power, bench workload (1)           26.83 mW           32.70 mW
+Power with SRAM accesses in full    33.85 mW           41.24 mW
+Supply current at 1.2 V             22.4 mA            27.2 mA
+Supply current, SRAMs in full       28.2 mA            34.4 mA
+Workload input rate                 7.663 Msample/s    9.337 Msample/s
+IR budget, each rail                3%, 36.0 mV        3%, 36.0 mV
+Drop inside the macro, VSS          0.093%, 1.12 mV    0.114%, 1.36 mV
+Drop inside the macro, VDD          0.083%, 1.00 mV    0.102%, 1.22 mV
+Left to the chip above the pins     2.907%, 34.88 mV   2.886%, 34.64 mV
+=================================== ================== ==================
 
-The power figure books the SRAM accesses low (section 11). With their
-access energy in full it is about 33.9 mW, or 28.3 mA, and the supply
-should be sized for that. A TopMetal1 strap carries about 0.72 mA, against
-33 mA allowed by its width. A chip grid that feeds the straps only at their
-north and south ends adds about 1.3 mV along them. TopMetal2 straps across
-the macro remove that.
+(1) Sign-off's power on the locked workload at the typical corner
+(1.20 V, 25 C). The workload strobes a sample every 15 cycles, so at 7.14
+ns it runs at 9.34 Msample/s, 23.5% above the front end's 7.56: the 140
+MHz column is an upper bound for the chip at 140 MHz. Scaled to 7.56
+Msample/s, by keeping the clock network (10.96 mW) and the register clock
+pins (9.57 mW) and leakage at their 140 MHz figures and scaling the rest
+(12.16 mW of logic, register data, repair cells and SRAMs) by 7.56 /
+9.34 = 0.810, it is about 30.4 mW (25.3 mA), and about 37.3 mW (31.1 mA)
+with the SRAM accesses in full. The scaling keeps the gated part of the
+clock network at its full figure, so the estimate is high.
+
+The power figures book the SRAM accesses low (section 11): the power
+split (``flow/power_split.py``) gives the accesses in full as 7.01 mW more
+at 115 MHz and 8.55 mW more at 140 MHz, and the supply should be sized for
+those figures. Spread over the 31 VDD straps, the supply current puts
+about 0.72 mA on a TopMetal1 strap at 115 MHz and 1.11 mA at 140 MHz with
+the accesses in full, against 33 mA allowed by its width. A chip grid
+that feeds the straps only at their north and south ends adds about 1.3
+mV along them at 115 MHz (the estimate of release 1.1 for the same
+current), and about 2.0 mV at 140 MHz with the accesses in full, scaled by
+the current. TopMetal2 straps across the macro remove that.
 
 5 Clock
 =======
@@ -137,10 +157,11 @@ the macro remove that.
 clk_core enters at the middle of the south edge. Inside the macro it drives
 one delay buffer beside the pin, a trunk up the centre column and the
 register tree behind it, and four buffer chains to the SRAM clock pins. The
-register tree holds the 1,031 clock gates and, behind 1,013 of them, a root
-buffer of their own. Because the delay buffer stands beside the pin, the
-clk_core pin loads the chip's tree with 0.0489 pF in the slow Liberty view
-and 0.0532 pF in the fast one. The chip's tree sees the insertion delays
+register tree holds the 1,031 clock gates and, behind 1,025 of them, a root
+buffer of their own (a buffer on the gate's output net). Because the delay
+buffer stands beside the pin, the clk_core pin loads the chip's tree with
+0.0488 pF in the slow Liberty view and 0.0531 pF in the fast one. The tree
+is the same at both operating points. The chip's tree sees the insertion delays
 below, from the clk_core pin, as measured by the router's clock check on
 extracted wires. Arrivals are the midpoint of the early and late arrivals,
 so the 5% derate cancels.
@@ -148,26 +169,30 @@ so the 5% derate cancels.
 =================================== ================== ==================
 Figure                              Slow, 1.08 V 125 C Fast, 1.32 V -40 C
 =================================== ================== ==================
-Mean register arrival               1.966 ns           0.799 ns
-Register arrival range              1.862 to 2.061 ns  0.750 to 0.828 ns
-Register skew                       0.199 ns           0.078 ns
-SRAM clock pin arrival              1.064 to 1.113 ns  0.460 to 0.479 ns
-SRAM lead on the mean               0.854 to 0.902 ns  0.320 to 0.339 ns
-Port registers from the mean        at most 0.093 ns   at most 0.025 ns
+Mean register arrival               1.946 ns           0.788 ns
+Register arrival range              1.856 to 2.041 ns  0.741 to 0.823 ns
+Register skew                       0.185 ns           0.082 ns
+SRAM clock pin arrival              1.061 to 1.116 ns  0.458 to 0.480 ns
+SRAM lead on the mean               0.830 to 0.885 ns  0.308 to 0.330 ns
+Port registers from the mean        at most 0.065 ns   at most 0.029 ns
 =================================== ================== ==================
 
 The register skew is within the clock check's bound of 0.30 ns at both
-corners, and the port registers stay within 0.10 ns of the mean.
+corners, and the port registers stay within 0.07 ns of the mean. The SRAM
+lead stays in the routed check's window of 0.75 to 1.05 ns at the slow
+corner, as at 115 MHz in release 1.1; at 140 MHz it gives the SRAM read
+paths their margin (+0.456 ns at worst, run record "The 140 MHz Speed
+Grade", section 5).
 
 Sign-off measures the same tree with the clk_core driver and the derates in
-place, and its figures differ from the router's. They are listed below for
-the func mode.
+place, and its figures differ from the router's. They are listed below; the
+func and func_140 modes give the same arrivals.
 
 =================================== ================== ==================
 Sign-off figure                     Slow, 1.08 V 125 C Fast, 1.32 V -40 C
 =================================== ================== ==================
-Mean register clock arrival         2.009 ns           0.845 ns
-Port registers from the mean        at most 0.091 ns   at most 0.020 ns
+Mean register clock arrival         2.002 ns           0.852 ns
+Port registers from the mean        at most 0.051 ns   at most 0.039 ns
 =================================== ================== ==================
 
 Sign-off also reports a clock skew of 0.183 ns and a port skew of 0.093 ns.
@@ -176,8 +201,9 @@ a port register.
 
 The chip should balance clk_core so that the mean register arrival inside
 the macro lines up with the clock of the front end and equalizer registers
-that talk to it. That means driving the clk_core pin 1.966 ns early at the
-slow corner and 0.799 ns early at the fast corner. The difference between
+that talk to it. That means driving the clk_core pin 1.946 ns early at the
+slow corner and 0.788 ns early at the fast corner, at either operating
+point. The difference between
 the two corners, and any skew left in the chip's tree, counts against the
 port budgets of section 6. The Liberty views carry the tree as minimum and
 maximum clock tree paths on clk_core.
@@ -195,8 +221,10 @@ the macro are listed below.
 =================== ============= ===================================================
 Ports               Mode          Budget outside the macro
 =================== ============= ===================================================
-``fe_*``            func          Input delay at most 3.9 ns of 8.70 ns, at least 0
-``eq_*``            func          Output delay at most 3.5 ns, at least 0, 10 fF load
+``fe_*``            func,         Input delay at most 3.9 ns, of 8.70 ns or 7.14 ns,
+                    func_140      at least 0
+``eq_*``            func,         Output delay at most 3.5 ns, at least 0, 10 fF load
+                    func_140
 ``fe_*``, ``eq_*``  capture,      44.83% and 40.23% of the 40 ns period
                     shift
 scan_in, scan_en    all           Input delay at most 25% of the period
@@ -207,20 +235,34 @@ rst_core_n          all           Asynchronous, see section 8
 =================== ============= ===================================================
 
 Inside the macro this leaves 4.54 ns from an ``fe_*`` pin to its first
-register and 4.94 ns from an ``eq_*`` register to its pin. The worst slacks
-of sign-off over every mode and corner are 0.976 ns for setup (slow
-corner) and 0.131 ns for hold (fast corner).
+register and 4.94 ns from an ``eq_*`` register to its pin at 115 MHz, and
+2.98 ns and 3.38 ns at 140 MHz. The budgets outside are the neighbours'
+figures in ns at both points, so the chip's links keep their timing at
+140 MHz. At 140 MHz the worst input path has +0.420 ns (fe_strobe to a
+clock gate's enable) and the worst output path +1.770 ns (eq_strobe), at
+the slow corner. The worst slacks of sign-off over every mode and corner
+are listed below.
+
+=================================== ================== ==================
+Slack                               func, 8.70 ns      func_140, 7.14 ns
+=================================== ================== ==================
+Setup, slow corner                  +1.787 ns          +0.227 ns
+Setup, fast corner                  +3.567 ns          +2.007 ns
+Hold, slow corner                   +0.413 ns          +0.413 ns
+Hold, fast corner                   +0.111 ns          +0.111 ns
+=================================== ================== ==================
 
 7 Test
 ======
 
-The macro has full scan and is timed in three modes, set by test_mode and
+The macro has full scan and is timed in four modes, set by test_mode and
 scan_en as below. The tester clock is 40 ns.
 
 ========== ========== ========== ==================================================
 Mode       test_mode  scan_en    Behaviour
 ========== ========== ========== ==================================================
 func       0          0          Operation at 8.70 ns
+func_140   0          0          Operation at 7.14 ns, the speed grade
 capture    1          free       Reset synchronizer bypassed, scan_en timed to
                                  every scan enable, clock gate and SRAM enable
 shift      1          1          Scan flops on their scan inputs, clock gates
@@ -231,7 +273,10 @@ Scan uses eight chains from scan_in[i] to scan_out[i] through all 7,823
 registers. Chains 0 to 6 hold 978 flops each and chain 7 holds 977, so a
 full load takes 978 shift clocks. All 1,031 clock gates, the 16 of the RTL
 and the 1,015 that synthesis infers, open while scan_en is 1. A chain never
-ends on the first stage of the reset synchronizer. The SRAMs are not in the
+ends on the first stage of the reset synchronizer. Each chain keeps the
+flops of one clock domain together where they lie near one another, so
+1,413 chain steps change domain against 4,797 by location alone. The
+SRAMs are not in the
 chains and their BIST ports are tied inside the macro, so the chip has no
 test access to the memories.
 
@@ -245,7 +290,8 @@ rst_core_n is high, and accepts a word in the next cycle. Reset clears the
 control state (FACADE-FSD Interface, section 7) but not the SRAMs, and
 reads of history older than the reset return zero. The chip can drive
 rst_core_n from any clock domain. Inside the macro its assertion reaches
-the flops within 4.35 ns in func and 20.0 ns in capture and shift
+the flops within 4.35 ns in func, 3.57 ns in func_140 and 20.0 ns in
+capture and shift
 (set_max_delay from the pin). With test_mode at 1 the synchronizer is
 bypassed, and rst_core_n reaches every register directly.
 
@@ -277,6 +323,7 @@ facade_fsd.v             Scan-inserted netlist
 facade_fsd_slow.spef     Parasitics, maximum RC
 facade_fsd_fast.spef     Parasitics, minimum RC
 facade_fsd_func.sdc      Constraints of the func mode
+facade_fsd_func_140.sdc  Constraints of the func_140 mode (140 MHz)
 facade_fsd_capture.sdc   Constraints of the capture mode
 facade_fsd_shift.sdc     Constraints of the shift mode
 ======================== ===============================================
@@ -287,23 +334,24 @@ timing must apply 5% cell and net derates to them. The port budgets of
 section 6 count from the clock arrival at a reference register inside the
 macro, which is not part of the views. Its arrivals are given below from
 the clock edge at the input of the sg13g2_buf_8 that drives clk_core, as
-the block timing of the view check measured them on release_1.1. The
+the block timing of the view check measured them on release_1.2. The
 reference register is the one nearest the mean arrival, a register of the
-Walsh correlator at the slow corner and one of pass control at the fast
-corner. Input delays add the late arrival for setup and the early one for
+rebuild store at the slow corner and one of pass control at the fast
+corner. The Liberty views time the ports against the clock and hold for
+either period; the arrivals are the same at both operating points. Input delays add the late arrival for setup and the early one for
 hold, and output delays subtract them.
 
 ======== ============= ============
 Corner   Early (ns)    Late (ns)
 ======== ============= ============
-Slow     1.8679        2.0646
-Fast     0.7593        0.8392
+Slow     1.8483        2.0428
+Fast     0.7481        0.8268
 ======== ============= ============
 
-Timed this way, the views of release_1.1 give the block's port slack
-within 3.2 ps at the slow corner and 1.1 ps at the fast corner for every
+Timed this way, the views of release_1.2 give the block's port slack
+within 4.5 ps at the slow corner and 3.1 ps at the fast corner for every
 port group, against a tolerance of 5 ps (tests/view_check/run.sh, 16 of
-16 comparisons passed).
+16 comparisons passed, in func).
 
 11 Known Weaknesses
 ===================
@@ -340,9 +388,16 @@ SRAM access power                   Booked low by sign-off, which takes
                                     A_MEN, A_WEN and A_REN as independent
                                     when it weights each access energy. The
                                     power figure is 7.0 mW under the access
-                                    energy, 33.9 mW in full against 26.90 mW
-                                    (run record "Power and Cell Baseline of
-                                    Release 1.0", section 2.1).
+                                    energy at 115 MHz, 33.85 mW in full
+                                    against 26.83 mW, and 8.5 mW at 140 MHz,
+                                    41.24 mW against 32.70 mW (run record
+                                    "Power and Cell Baseline of Release
+                                    1.0", section 2.1, for the method).
+Power at 140 MHz                    On the locked workload, whose input rate
+                                    at 7.14 ns (9.34 Msample/s) is 23.5%
+                                    above the front end's: an upper bound.
+                                    The estimate at 7.56 Msample/s is scaled
+                                    by hand (section 4), not simulated.
 RTL to netlist check                On release_1.0, 27 of 25,844 compare
                                     points (acquisition multipliers) rest on
                                     64 random runs of 20,000 cycles, not on a
@@ -361,8 +416,8 @@ Unit testbenches                    Run in CI, not in sign-off.
 12 Sources of the Figures
 =========================
 
-The figures of these notes come from the release_1.1 build (layout
-root_buf4, built from commit c66312e on, final DEF sha256 71eb3139) and its
+The figures of these notes come from the release_1.2 build (layout
+grade_3, built from commit b7b739d on, final DEF sha256 2b74ea75) and its
 whole sign-off run, as listed below, unless a row names another run. A
 later layout replaces them from the same sources.
 
@@ -388,13 +443,23 @@ View agreement                      tests/view_check/run.sh on the final
                                     DEF, SPEF and the committed views
 Setup and hold slack                report.json (setup_slack_ns, hold_slack_ns)
 Power                               report.json (power_mw)
-SRAM access power in full           flow/power_split.py on sign-off's power
-                                    and activity folders
+Power, IR at 140 MHz                report.json (power_mw, ir_drop_pct,
+                                    ir_drop_mv, ir items) of ``signoff run
+                                    signoff/facade_fsd_power_140.toml
+                                    --only power,ir``
+SRAM access power in full, power    flow/power_split.py on sign-off's power
+by group                            and activity folders of each of the two
+                                    runs
 Static IR drop                      report.json (ir_drop_pct, ir_drop_mv) and the
                                     ir check's items
 Scan chains                         build/flow/scan_chains.txt
 Filler cells, no metal fill         flow/final.tcl, notes of the drc check
 Compare points, extra DRC rules,    report.json, notes of the rtl and drc checks
 density
-Port budgets, modes, reset bounds   signoff/facade_fsd.limits.toml, constraints/
+Port budgets, modes, reset bounds   signoff/facade_fsd.limits.toml,
+                                    signoff/facade_fsd_grade.limits.toml,
+                                    constraints/
+Worst input and output paths at     flow/path_classes.tcl on sign-off's
+140 MHz, SRAM read margin           parasitics (run record "The 140 MHz
+                                    Speed Grade")
 =================================== ==================================================

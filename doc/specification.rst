@@ -1159,6 +1159,44 @@ Bypass slack, capture mode (20 ns)     18.233 ns            19.269 ns
 Sign-off gives a removal slack of 1.220 ns at the slow corner and
 0.486 ns at the fast corner.
 
+9.11 Release 1.2
+----------------
+
+Release 1.2 (layout grade_3, built from commit b7b739d on, final DEF
+sha256 2b74ea75) has the RTL and floorplan of release 1.1 and is
+synthesized and laid out at the speed grade's 7.14 ns. The figures of 9.1
+to 9.10 stay those of the layouts named there; the ones that release 1.2
+moves are listed below, from its build and whole sign-off run.
+
+=================================== ================ ================
+Figure                              release_1.1      release_1.2
+=================================== ================ ================
+Synthesized cells (sign-off)        30,751           31,851
+Placed cells                        39,285           39,292
+Cell area                           823,128 um2      822,279 um2
+Starting utilization                51.87%           52.14%
+Final utilization (sign-off)        57.51%           57.48%
+Hold cells, all                     1,725            1,017
+Hold cells at SRAM inputs           482              599
+Hold cells at scan data pins        958              215
+Hold cells at other pins            281              202
+Chain steps that change domain      4,797 (1)        1,413
+SRAM clock lead, slow               0.854 to 0.902   0.830 to 0.885
+Register skew, router, slow         0.199 ns         0.185 ns
+Clock latency, sign-off, slow       2.009 ns         2.002 ns
+=================================== ================ ================
+
+Hold cells are counted by ``flow/hold_cells.tcl`` on both layouts, by the
+first pin that each chain of them ends on (an SRAM input before a scan
+data pin before any other), so release_1.1's split differs from the one
+in 9.3. (1) The count of release_1.2's netlist stitched by location, as
+release_1.1 was.
+
+Every constant pin now has a tie cell near it: the tie repair finds the
+pins once the buffer trees that timing-driven placement put on the
+constant nets are dissolved (design review R42), and joins neighbouring
+ties up to eight loads within 40 um, as before.
+
 10 RTL Freeze
 =============
 
