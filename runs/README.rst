@@ -39,6 +39,7 @@ baseline_140         1d1b34b sign-off     -0.58    -51.31   +0.131   0         0
 grade_1              b9b5c57 final        +0.30    0.00     +0.116   0         0     40,065    830,335
 grade_2              dde3ddb final        +0.22    0.00     +0.138   0         0     39,639    825,741
 grade_3              b7b739d final        +0.25    0.00     +0.140   0         0     39,292    822,279
+release_1.2          b7b739d sign-off     +0.25    0.00     +0.140   0         0     39,292    822,279
 ==================== ======= ============ ======== ======== ======== ========= ===== ========= ===========
 
 For the placement runs, area is the synthesized cell area that sized the
@@ -69,7 +70,9 @@ ns. The grade runs time synthesis and layout in func_140, and their
 figures are the router's in that mode: grade_1 with nothing else changed,
 grade_2 with scan chains kept within clock domains, grade_3 with constant
 nets' buffer trees dissolved before the tie repair. Each was judged by
-sign-off's timing in all four modes on its final layout.
+sign-off's timing in all four modes on its final layout. Release_1.2 is
+grade_3 taken through the whole sign-off, and its figures are kept in
+``runs/signoff.csv``.
 
 2 Records
 =========
@@ -91,4 +94,5 @@ recovery.rst    Power and area recovery (gating_1 to root_buf4)
 release_1.1.rst Release 1.1 (release_1.1)
 view_check.rst  Black-box timing of the hand-off views
 grade_140.rst   The 140 MHz speed grade (baseline_140 to grade_3)
+release_1.2.rst Release 1.2 (release_1.2)
 =============== ===============================================================
