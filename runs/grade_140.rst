@@ -113,18 +113,20 @@ release_1.1  c66312e +0.976   -0.584   +0.131   958/1,725 39,285   26.90  timing
                                                                           at 7.14 ns
 grade_1      b9b5c57 +1.904   +0.344   +0.111   762/1,375 40,065   27.72  all timing pass
 grade_2      dde3ddb +1.777   +0.217   +0.131   198/969   39,639   26.91  electrical fails
-grade_3      b7b739d +1.787   +0.227   +0.111   215/1,017 39,292   (1)    all timing pass
+grade_3      b7b739d +1.787   +0.227   +0.111   215/1,017 39,292   26.83  all timing pass
 ============ ======= ======== ======== ======== ========= ======== ====== =================
 
-(1) From the whole sign-off of the release layout, in its record. Power
-is sign-off's at 115 MHz on the workload run; hold cells are counted by
+Power is sign-off's at 115 MHz on the workload run, from ``signoff run
+--only power`` on grade_1's and grade_2's layouts and from the whole
+sign-off run of run record "Release 1.2" on grade_3's; hold cells are counted by
 ``flow/hold_cells.tcl`` (``make hold_cells``), by the first pin that each
 chain of them ends on. Release_1.1's 958 at scan pins differ from the 908
 of its record, which was counted by another rule; by this script's rule
 482 of its 1,725 sit at SRAM inputs and 281 at other pins.
 
 Grade_1: synthesis and every layout stage time the block in
-``func_140`` (``FLOW_MODE``), nothing else changed. Synthesis mapped 31,859
+``func_140`` (``FLOW_MODE``, given on make's command line at commit
+b9b5c57, where its default was still func), nothing else changed. Synthesis mapped 31,859
 cells (30,751 at 8.70 ns) and repair closed every class: the SRAM read
 paths came out at +0.486 ns with the capture registers on A_DOUT, and the
 lane loop, clock gate and other paths lost their buffers.
