@@ -110,3 +110,101 @@ the run (``flow/power_split.py``) gives 10.96 mW for the clock network,
 9.57 mW at the register clock pins and 2.99 mW booked for the SRAMs, and
 8.55 mW of SRAM access energy that sign-off leaves out. The integration
 notes, section 4, give the rate-scaled estimate.
+
+4 Release Sign-off
+==================
+
+``make signoff SIGNOFF_ARGS=--release THREADS=8`` ran on release_1.2 at
+the release commit fb9f79d in 59 minutes. The release run planted every
+fault of the configuration, the view check's and the new
+clock_gate_count_differs among them, compared the figures with
+``runs/signoff.csv`` and gave SIGNOFF PASS. The project's scripts passed
+on the same layout.
+
+.. code-block:: text
+
+   PASS  rebuilt      3 of 3 items passed, 1 s
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  bench        15 of 15 items passed, 46 s
+   PASS  crossings    8 of 8 items passed, 215 s
+   PASS  slack        78 of 78 items passed, 752 s
+   PASS  drc          3 of 3 items passed, 1447 s
+   PASS  power        3 of 3 items passed, 1476 s
+   PASS  lvs          10 of 10 items passed, 1580 s
+   PASS  clocks       20 of 20 items passed, 1656 s
+   PASS  ir           2 of 2 items passed, 2278 s
+   PASS  mutants      2 of 2 items passed, 2658 s
+   PASS  gatesim      24 of 24 items passed, 3115 s
+   PASS  rtl          7 of 7 items passed, 3317 s
+   PASS  goals        12 of 12 items passed, 0 s
+   PASS  faults       6 of 6 items passed, 112 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS facade_fsd: 32 passed; not applicable: frozen, levels
+   24 passed, 0 failed        (scan shift)
+   8 passed, 0 failed         (reset check)
+   0 failed                   (post-route checks)
+   16 passed, 0 failed        (view check)
+   signoff: 0 of 6 steps failed
+
+5 Clean Clone
+=============
+
+A clean clone of the release commit fb9f79d, with an empty HOME and a new
+build folder, ran ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` in 59
+minutes (3,557 s), beside the release run. It rebuilt the layout from the
+RTL to the same final DEF (sha256 2b74ea75...), the views and the
+netlists, and every step passed:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 3159 s
+   PASS  faults       6 of 6 items passed, 108 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS facade_fsd: 31 passed; not applicable: lock, frozen, levels
+   24 passed, 0 failed        (scan shift)
+   8 passed, 0 failed         (reset check)
+   0 failed                   (post-route checks)
+   16 passed, 0 failed        (view check)
+   signoff: 0 of 6 steps failed
+
+Its figures equal those of the release run (setup slack 0.22694 ns, hold
+slack 0.11057 ns, 26.835 mW, 31,851 synthesized cells), and so the README.
+The lock check had nothing to compare in the clone, which has no locked
+copy beside it. The layout was built at four threads in the runs of the
+record and at eight in the clone, and both gave the same DEF. The CI
+entry point passed on a clean clone of 3321b55, whose flow and checks
+equal the release commit's: 7 passed, 0 failed in 577 s.
+
+6 Extra DRC Rules
+=================
+
+The kit's extra DRC rules are left out of the release run, as a release
+run of over 10,000 cells leaves them out. They were run apart on the GDS
+of release_1.2 with ``signoff run --only drc`` and a copy of the
+configuration with ``extra_rules = true``, kept outside the repository:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3887 s
+
+The deck ran 862 rules and left no marker. Density was not checked.
+
+7 Releases 1.0 and 1.1
+======================
+
+Worktrees of the release commits 05caa05 (release 1.1) and 21f727f
+(release 1.0), each with an empty build folder, ran ``make gds
+THREADS=8`` and gave their final DEFs again (sha256 71eb3139... and
+b7b5f066...). Release 1.2 changes no file that either reads at its own
+commit.
+
+8 Not Checked
+=============
+
+Density was not checked by any run. Power was taken at the typical corner
+alone; sign-off's SRAM figure leaves 7.0 mW of access energy out at 115
+MHz and 8.5 mW at 140 MHz (README, section 4), and the 140 MHz power on
+the locked workload is an upper bound whose rate-scaled estimate is
+worked by hand. The func_140 mode is not among the view check's modes:
+the check compares the views with the block in func, and the views'
+arcs do not depend on the period.
