@@ -111,6 +111,48 @@ the run (``flow/power_split.py``) gives 10.96 mW for the clock network,
 8.55 mW of SRAM access energy that sign-off leaves out. The integration
 notes, section 4, give the rate-scaled estimate.
 
+3.1 Worst Paths
+---------------
+
+The worst ends of the release layout, from ``make path_classes`` on the
+release run's parasitics (the class of each in brackets). The same
+path is the worst setup path of both functional modes at the slow corner;
+only the capture edge moves.
+
+.. code-block:: text
+
+   Setup, func, slow corner: +1.788 ns (other)
+   Setup, func_140, slow corner: +0.228 ns (other)
+   Startpoint: u_rebuild_store.header_half[2]$_DFF_P_
+   Endpoint: u_pass_control.round_rebuild_i[8]$_DFFE_PP_
+      2.122    2.122   clock network delay (propagated)
+      0.436    2.558 ^ u_rebuild_store.header_half[2]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+      0.668    3.226 v _37104_/Y (sg13g2_nand2b_2)
+      ...      (15 more stages)
+      0.002    8.101 ^ u_pass_control.round_rebuild_i[8]$_DFFE_PP_/D (sg13g2_sdfrbpq_1)
+      8.700    8.700   clock clk_core (rise edge)      [7.140 in func_140]
+      1.884   10.584   clock network delay (propagated)
+     -0.260   10.324   clock uncertainty
+      0.050   10.374   clock reconvergence pessimism
+     -0.484    9.889   library setup time
+               1.788   slack (MET)                     [0.228 in func_140]
+
+   Hold, func and func_140, fast corner: +0.111 ns (scan)
+   Startpoint: u_pass_control.u_lane_array.g_lane[8].u_lane.result_q[0]$_DFFE_PP_
+   Endpoint: u_pass_control.array_busy_seen$_DFFE_PP0P_
+      0.798    0.798   clock network delay (propagated)
+      0.148    0.946 v ...g_lane[8].u_lane.result_q[0]$_DFFE_PP_/Q (sg13g2_sdfrbpq_1)
+      0.001    0.946 v u_pass_control.array_busy_seen$_DFFE_PP0P_/SCD (sg13g2_sdfrbpq_1)
+      0.922    0.922   clock network delay (propagated)
+      0.050    0.972   clock uncertainty
+     -0.039    0.933   clock reconvergence pessimism
+     -0.097    0.835   library hold time
+               0.111   slack (MET)
+
+Sign-off's own figures are +1.787 ns and +0.227 ns for setup and +0.111
+ns for hold; the class script reads the same parasitics in a session of
+its own and rounds to the picosecond.
+
 4 Release Sign-off
 ==================
 
@@ -173,7 +215,9 @@ The lock check had nothing to compare in the clone, which has no locked
 copy beside it. The layout was built at four threads in the runs of the
 record and at eight in the clone, and both gave the same DEF. The CI
 entry point passed on a clean clone of 3321b55, whose flow and checks
-equal the release commit's: 7 passed, 0 failed in 577 s.
+equal the release commit's: 7 passed, 0 failed in 577 s. On a clean clone
+of d9f0ec6, which records the release, it passed again: 7 passed, 0
+failed in 403 s.
 
 6 Extra DRC Rules
 =================
