@@ -89,7 +89,9 @@ floorplan: $(FLOW)/1_floorplan.odb
 FREEZE_DIE_WIDTH  ?= 2401.44
 FREEZE_DIE_HEIGHT ?= 1500.66
 
-$(STAMPS)/floorplan.sha: $(NETLIST) flow/floorplan.tcl $(LAYOUT_COMMON) FORCE
+PIN_FILE := views/facade_fsd_pins.def
+
+$(STAMPS)/floorplan.sha: $(NETLIST) flow/floorplan.tcl $(PIN_FILE) $(LAYOUT_COMMON) FORCE
 	$(call stamp,$(FREEZE_DIE_WIDTH) $(FREEZE_DIE_HEIGHT))
 
 $(FLOW)/1_floorplan.odb: $(STAMPS)/floorplan.sha
@@ -124,11 +126,22 @@ $(FLOW)/4_lane_place.odb: $(STAMPS)/lane_place.sha
 	$(call stage,4_lane_place,IN=$(FLOW)/3_pdn.odb $(FLOW_SDC) OUT=$@ LANE_SITES=$(FLOW)/lane_sites.txt \
 		$(PNR_RUN) flow/lane_place.tcl)
 
-$(STAMPS)/global_place_first.sha: $(FLOW)/4_lane_place.odb flow/global_place.tcl $(LAYOUT_COMMON) FORCE
+# Spare clusters, fixed before the cells around them are placed
+SPARES := $(FLOW)/spares.txt
+
+$(STAMPS)/spares.sha: $(FLOW)/4_lane_place.odb flow/spares.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp)
+
+$(FLOW)/4_1_spares.odb: $(STAMPS)/spares.sha
+	$(call stage,4_1_spares,IN=$(FLOW)/4_lane_place.odb $(FLOW_SDC) OUT=$@ SPARES=$(SPARES) \
+		$(PNR_RUN) flow/spares.tcl)
+	@grep "^spares: [0-9]" $(LOGS)/4_1_spares.log
+
+$(STAMPS)/global_place_first.sha: $(FLOW)/4_1_spares.odb flow/global_place.tcl $(LAYOUT_COMMON) FORCE
 	$(call stamp)
 
 $(FLOW)/5_1_global_place.odb: $(STAMPS)/global_place_first.sha
-	$(call stage,5_1_global_place,IN=$(FLOW)/4_lane_place.odb $(FLOW_SDC) OUT=$@ PASS=first \
+	$(call stage,5_1_global_place,IN=$(FLOW)/4_1_spares.odb $(FLOW_SDC) OUT=$@ PASS=first \
 		$(PNR_RUN) flow/global_place.tcl)
 
 $(STAMPS)/scan_stitch.sha: $(FLOW)/5_1_global_place.odb flow/scan_stitch.tcl $(LAYOUT_COMMON) FORCE
@@ -209,7 +222,7 @@ $(FLOW)/10_detail_route.odb: $(STAMPS)/detail_route.sha
 # routed again.
 eco: $(FLOW)/10_1_eco.odb
 
-$(STAMPS)/eco.sha: $(FLOW)/10_detail_route.odb flow/eco.tcl $(LAYOUT_CORNERS) FORCE
+$(STAMPS)/eco.sha: $(FLOW)/10_detail_route.odb flow/eco.tcl flow/snapshots.tcl $(LAYOUT_CORNERS) FORCE
 	$(call stamp)
 
 $(FLOW)/10_1_eco.odb: $(STAMPS)/eco.sha
@@ -385,6 +398,31 @@ hold_cells: $(FINAL_DEF) flow/hold_cells.tcl
 		{ tail -5 $(LOGS)/hold_cells.log; exit 1; }
 	@grep "^hold_cells:" $(LOGS)/hold_cells.log
 
+# Spare cells: in place, tied, unloaded and within reach of every cell
+CELL_LEF     := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+SPARE_REPORT  = $(PYTHON) flow/spare_report.py --settings flow/settings.tcl --spares $(SPARES) --lef $(CELL_LEF)
+SPARE_STAGES := 4_1_spares 5_1_global_place 5_2_scan_stitch 5_3_global_place 5_4_reset_tree 6_repair \
+	7_detail_place 8_cts 9_global_route 10_detail_route 10_1_eco
+
+.PHONY: spare_report spare_stages
+spare_report: $(FINAL_DEF) flow/spare_report.py
+	@$(SPARE_REPORT) --def $(FINAL_DEF) --report $(REPORTS)/spares.txt > $(LOGS)/spare_report.log 2>&1; \
+		status=$$?; grep -E "FAIL|spare cells|PASS" $(LOGS)/spare_report.log; exit $$status
+
+# The report after each stage, on a DEF written from its database
+spare_stages: $(FINAL_DEF) flow/spare_report.py flow/write_def.tcl
+	@mkdir -p $(FLOW)/spare_stages
+	@failed=0; \
+	for stage in $(SPARE_STAGES); do \
+		IN=$(FLOW)/$$stage.odb OUT=$(FLOW)/spare_stages/$$stage.def $(PNR_RUN) flow/write_def.tcl \
+			> $(LOGS)/spare_stage_$$stage.log 2>&1 || { tail -5 $(LOGS)/spare_stage_$$stage.log; exit 1; }; \
+		echo "== $$stage"; \
+		$(SPARE_REPORT) --def $(FLOW)/spare_stages/$$stage.def > $(LOGS)/spare_report_$$stage.log 2>&1 || \
+			failed=$$((failed + 1)); \
+		grep -E "FAIL|spare cells|PASS" $(LOGS)/spare_report_$$stage.log; \
+	done; \
+	[ $$failed -eq 0 ]
+
 picture: $(FLOW)/placed.png $(FINAL)/$(TOP).png
 
 $(FLOW)/placed.png: $(FLOW)/7_detail_place.odb flow/picture.tcl
@@ -392,6 +430,52 @@ $(FLOW)/placed.png: $(FLOW)/7_detail_place.odb flow/picture.tcl
 
 $(FINAL)/$(TOP).png: $(FINAL_DEF) flow/layout_picture.py
 	$(PICTURE_RUN) --settings flow/settings.tcl --def $(FINAL_DEF) --png $@ > $(LOGS)/layout_picture.log 2>&1
+
+# --------------------------------------------------------------------------
+# Metal-only ECOs
+# --------------------------------------------------------------------------
+# Each folder under eco/ holds a patch of the design and its own sign-off
+# configuration. The patch is applied to a copy, the copy is synthesized as
+# the release was, the changed cones go onto spares of the release layout,
+# and only the changed nets are routed.
+ECOS      := $(patsubst eco/%/design.patch,%,$(wildcard eco/*/design.patch))
+ECO_BUILD := build/eco
+ECO_COPY  := rtl model tb tests doc design.json
+
+define eco_rules
+$(STAMPS)/eco_$(1)_copy.sha: eco/$(1)/design.patch $(SOURCES) $(wildcard model/*.py tb/*.sv) FORCE
+	$$(call stamp)
+
+$(ECO_BUILD)/$(1)/design.json: $(STAMPS)/eco_$(1)_copy.sha flow/eco_design.py
+	rm -rf $(ECO_BUILD)/$(1)/src
+	mkdir -p $(ECO_BUILD)/$(1)/src
+	cp -a $(ECO_COPY) $(ECO_BUILD)/$(1)/src/
+	patch -d $(ECO_BUILD)/$(1)/src -p1 --no-backup-if-mismatch < eco/$(1)/design.patch
+	$(PYTHON) flow/eco_design.py --copy $(ECO_BUILD)/$(1)/src --out $$@
+
+$(ECO_BUILD)/$(1)/synth/$(TOP).v: $(ECO_BUILD)/$(1)/design.json tools/synth.tcl
+	$$(call stage,eco_$(1)_synth,SYNTH_DIR=$(ECO_BUILD)/$(1)/synth $(FLOW_SDC) THREADS=$(THREADS) \
+		RTL_FILES="$$(addprefix $(ECO_BUILD)/$(1)/src/,$(DESIGN_FILES))" $(SYNTH_RUN))
+
+$(ECO_BUILD)/$(1)/$(1).edits: $(ECO_BUILD)/$(1)/synth/$(TOP).v $(NETLIST) $(FINAL_DEF) flow/eco_cones.py
+	$(PYTHON) flow/eco_cones.py --base $(NETLIST) --patched $(ECO_BUILD)/$(1)/synth/$(TOP).v \
+		--def $(FINAL_DEF) --spares $(SPARES) --settings flow/settings.tcl --lef $(CELL_LEF) \
+		--name $(1) --edits $$@ --report $(ECO_BUILD)/$(1)/cones.txt
+
+$(ECO_BUILD)/$(1)/final/$(TOP).def: $(ECO_BUILD)/$(1)/$(1).edits flow/eco_metal.tcl flow/snapshots.tcl $(LAYOUT_CORNERS)
+	$$(call stage,eco_$(1)_layout,IN=$(FINAL_ODB) EDITS=$$< ECO_NAME=$(1) FINAL=$(ECO_BUILD)/$(1)/final \
+		REPORTS=$(ECO_BUILD)/$(1)/reports $(FLOW_SDC) $(PNR_RUN) flow/eco_metal.tcl)
+	@grep "^eco_metal:" $(LOGS)/eco_$(1)_layout.log
+
+$(ECO_BUILD)/$(1)/final/$(TOP).gds: $(ECO_BUILD)/$(1)/final/$(TOP).def flow/gds.py flow/settings.tcl
+	$$(call stage,eco_$(1)_gds,$(GDS_RUN) --settings flow/settings.tcl --def $$< --out $$@)
+endef
+$(foreach eco,$(ECOS),$(eval $(call eco_rules,$(eco))))
+
+ECO_LAYOUTS := $(foreach eco,$(ECOS),$(ECO_BUILD)/$(eco)/final/$(TOP).gds)
+
+.PHONY: ecos
+ecos: $(ECO_LAYOUTS)
 
 # --------------------------------------------------------------------------
 # Sign-off
@@ -402,15 +486,32 @@ $(FINAL)/$(TOP).png: $(FINAL_DEF) flow/layout_picture.py
 # Extra arguments of the sign-off run, such as --release
 SIGNOFF_ARGS ?=
 
-signoff: gds views netlists $(FINAL)/$(TOP).png
+# The ECOs' sign-off runs go beside the release's, each with its own folder
+ECO_THREADS ?= 3
+
+signoff: gds views netlists $(FINAL)/$(TOP).png $(ECO_LAYOUTS)
 	@failed=0; \
+	for eco in $(ECOS); do \
+		rm -f $(ECO_BUILD)/$$eco/signoff.status; \
+		( $(SIGNOFF_RUN) eco/$$eco/$(TOP).toml -j $(ECO_THREADS) --out $(ECO_BUILD)/$$eco/signoff \
+			> $(ECO_BUILD)/$$eco/signoff.log 2>&1; echo $$? > $(ECO_BUILD)/$$eco/signoff.status ) & \
+	done; \
 	$(SIGNOFF_RUN) signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) || failed=$$((failed + 1)); \
 	NETLIST=$(FINAL)/$(TOP).v tests/scan_shift/run.sh || failed=$$((failed + 1)); \
 	tests/reset_check/run.sh || failed=$$((failed + 1)); \
 	( $(ROUTE_CHECKS) ) || failed=$$((failed + 1)); \
 	( $(RESET_REPORT) ) || failed=$$((failed + 1)); \
 	tests/view_check/run.sh || failed=$$((failed + 1)); \
-	echo "signoff: $$failed of 6 steps failed"; \
+	$(SPARE_REPORT) --def $(FINAL_DEF) --report $(REPORTS)/spares.txt > $(LOGS)/spare_report.log 2>&1 || \
+		failed=$$((failed + 1)); \
+	grep -E "FAIL|spare cells|PASS" $(LOGS)/spare_report.log; \
+	wait; \
+	for eco in $(ECOS); do \
+		echo "== ECO $$eco"; \
+		grep -E "^SIGNOFF" $(ECO_BUILD)/$$eco/signoff.log || tail -3 $(ECO_BUILD)/$$eco/signoff.log; \
+		[ "$$(cat $(ECO_BUILD)/$$eco/signoff.status 2>/dev/null)" = 0 ] || failed=$$((failed + 1)); \
+	done; \
+	echo "signoff: $$failed of $$((7 + $(words $(ECOS)))) steps failed"; \
 	[ $$failed -eq 0 ]
 
 clean:

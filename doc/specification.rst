@@ -1197,6 +1197,117 @@ pins once the buffer trees that timing-driven placement put on the
 constant nets are dissolved (design review R42), and joins neighbouring
 ties up to eight loads within 40 um, as before.
 
+9.12 Spare cells
+----------------
+
+A logic fix found after the base layers are fixed is made in metal alone,
+on spare cells that every layout carries from release 1.3 on (section 11
+gives the procedure). The spares stand in 16 clusters, placed and fixed
+right after the lane slices, and every later stage leaves them as they are.
+The figures of this subsection are those of the first layout with spares
+(run record "Release 1.3"), from ``make spare_report``.
+
+The mix follows the synthesized netlist's functions (31,851 cells of
+release 1.2) and what a metal-only change needs. Every type is at drive 1,
+which keeps the pool small and is covered by the reach below. A register
+with a load enable is a spare flop with a MUX2 feedback, since no spare
+clock gate is kept, so each cluster has a MUX2 for each flop. The table
+gives the netlist's count of each function, the spares in one cluster and
+what they are for.
+
+======== ================ =============== ======= ===========================================
+Function Cell             Netlist         Cluster Use
+======== ================ =============== ======= ===========================================
+flop     sdfrbpq_1        7,823           5       status bit, small counter, pipeline stage
+mux2     mux2_1           12              5       load enable around a spare flop, data select
+xnor2    xnor2_1          1,685           4       equality and magnitude bits
+xor2     xor2_1           1,091           3       counter increment, parity
+a21oi    a21oi_1          1,630 (1)       4       comparison carry chain, set and clear terms
+o21ai    o21ai_1          1,654           4       comparison carry chain, set and clear terms
+and2     and2_1           601 (2)         3       enables, qualified events
+or2      or2_1            387             2       sticky set, event merging
+nand2    nand2_1          2,664 (3)       6       general two-input logic
+nor2     nor2_1           1,998 (4)       4       general two-input logic
+inv      inv_1            3,136           6       polarity, the constant 1
+tie      tielo            2               15      input ties, at most 8 pins each
+======== ================ =============== ======= ===========================================
+
+(1) Plus 716 a21o and 3,353 a22oi, which map onto a21oi, nand2 and and2.
+(2) Plus 99 and3 and 36 and4. (3) Plus 890 nand2b. (4) Plus 836 nor2b.
+
+The spare flops reset to 0. No set flop is in the mix, so an ECO that
+needs a register that resets to 1 can't be carried in metal.
+
+The count is set by the likely size of a metal-only change. An 8-bit
+magnitude comparison takes about 8 xnor2, 8 inverters, 8 two-input gates
+and 8 AOI or OAI gates. A 4-bit counter with enable takes 4 flops, 4 MUX2
+and about 6 xor2 and and2. A status bit with its register takes a flop, a
+MUX2 and one or two gates. One cluster holds the counter and a status bit
+with their enables and half the comparison, so the two clusters that most
+cells reach hold any one of these changes. The 16 clusters give 736 spares
+and 240 ties, 976 cells or 2.4% of the 40,905 placed cells.
+
+The reach is derived at the slow corner. Metal2 to Metal4 have 0.173 fF/um
+on average, 0.194 fF/um with the slow scaling of 1.12, and 1.57 ohm/um.
+The weakest spare outputs (a21oi_1 and xor2_1) add 9.1 ns/pF at 0.174 ns
+input slew, inv_1, nand2_1 and mux2_1 4.4 ns/pF. At 7.14 ns the register
+inputs of release 1.2 have a lower-quartile setup slack of 2.42 ns and a
+median of 4.31 ns (8,171 ends, sign-off's slow parasitics). A typical path
+keeps its margin if one ECO net driven by the weakest spare adds at most
+1.0 ns, which leaves 1.4 ns for the spare gates and the way back. The wire
+delay of a net of length L is 9.1 kohm x 0.194 fF/um x L + 1.57 ohm/um x
+0.194 fF/um x L^2 / 2, which reaches 1.0 ns at L = 541 um. The reach is
+set at 500 um, the largest distance allowed from any placed cell to the
+nearest spare of each function, cell centre to cell centre.
+
+The clusters stand on a grid of each standard cell region: two columns by
+four rows in the centre column, and two along the middle of each of the
+four channels. The gaps between a bank's back-to-back pair are too low for
+a cluster. Each cluster fills six rows by 41.3 um, and takes the nearest
+free block to its grid point outside the lane slices, the halos and the
+blockages. The clusters are given below (lower left corner).
+
+======== ================ ===================== ======== ================ =====================
+Cluster  Region           Place (um)            Cluster  Region           Place (um)
+======== ================ ===================== ======== ================ =====================
+00       centre           982.08, 185.22        08       west, south      185.76, 366.66
+01       centre           1378.08, 185.22       09       west, south      577.92, 366.66
+02       centre           982.08, 555.66        10       west, north      185.76, 1111.32
+03       centre           1378.08, 555.66       11       west, north      577.92, 1111.32
+04       centre           982.08, 922.32        12       east, south      1782.24, 366.66
+05       centre           1378.08, 922.32       13       east, south      2174.40, 366.66
+06       centre           982.08, 1292.76       14       east, north      1782.24, 1111.32
+07       centre           1378.08, 1292.76      15       east, north      2174.40, 1111.32
+======== ================ ===================== ======== ================ =====================
+
+Every gate input and the flops' D, SCD and SCE are tied low through the
+cluster's own tie cells, at most eight pins to a tie, and no other cell
+shares a spare's tie. Every output is unloaded. The spare flops clock from
+the ungated clock net and reset from the bypass mux's net before the clock
+and reset trees are built, so they are real sinks of both trees: their
+leaves are sized and counted with them, and an ECO that uses a spare flop
+adds no load to a leaf. The reset tree has 1,849 sinks (80 spare flops)
+and 232 leaves, against 1,769 and 222 in release 1.2. The spare flops
+stay out of the scan chains, with SCE tied low, so they hold 0 in shift.
+A spare flop that an ECO later uses is a register outside scan, and is
+listed with that ECO.
+
+The spare gates, the ties and the tie nets are dont_touch. The spare
+flops stay free, since the clock tree builder stops on a dont_touch sink.
+Scripts that would change spares skip them by name (prefix ``spare_``):
+the repair's constant-tree dissolving and tie joining, the scan stitch
+and the floorplan check's chain count. The tie repair keeps fixed ties
+as they are.
+
+``flow/spare_report.py`` (``make spare_report``, run by ``make signoff``)
+counts the spares by function and gives the largest distance from any
+placed standard cell to the nearest spare of each function. It fails on a
+spare that moved, is missing or changed cell, on a floating, supply-tied
+or otherwise driven input, on a tie net with more than eight loads or a
+load that is no spare, on a loaded output and on a reach over 500 um.
+Sign-off's fault spare_output_loaded puts a spare inverter's output on a
+signal net of the final DEF, which the report must catch.
+
 10 RTL Freeze
 =============
 

@@ -315,11 +315,18 @@ def check_scan(report, design, settings, outputs, path):
     bad_ends = [end for end in ends if any(fnmatch.fnmatch(end, p) for p in settings["scan_chain_no_end"])]
     report.item(not bad_ends, "no chain ends on a synchronizer's first stage %s" % bad_ends)
 
+    # Spare flops stay out of the chains, with D, SCD and SCE tied
     scan_masters = set(settings["scan_swap"][1::2])
-    flops = {name for name, (master, _) in design.components.items() if master in scan_masters}
+    spare = settings["spare_prefix"]
+    flops = {name for name, (master, _) in design.components.items()
+             if master in scan_masters and not name.startswith(spare)}
+    spares = [name for name, (master, _) in design.components.items()
+              if master in scan_masters and name.startswith(spare)]
     listed = [flop for chain in chains for flop in chain[3]]
     report.item(set(listed) == flops and len(listed) == len(flops),
-                "every scan flop in exactly one chain (%d listed, %d in the layout)" % (len(listed), len(flops)))
+                "every scan flop but the %d spares in exactly one chain (%d listed, %d in the layout)"
+                % (len(spares), len(listed), len(flops)))
+    report.item(not any(flop.startswith(spare) for flop in listed), "no spare flop in a chain")
 
     driver, loads, pin_net = drivers_and_loads(design, outputs)
     broken = []

@@ -163,36 +163,43 @@ create_blockage -region [list [expr {$east_left - 2 * $macro_halo}] $strip_botto
 # --------------------------------------------------------------------------
 # Pins
 # --------------------------------------------------------------------------
-proc port_names {patterns} {
-    set names {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        foreach pattern $patterns {
-            if {[string match $pattern [$bterm getName]]} {
-                lappend names [$bterm getName]
-                break
-            }
+# Pins keep the layer, rectangle and place that release 1.2 gave them, so
+# the chip's nets to the macro stay as they are. The file holds that
+# release's die, rows, SRAMs and pins; only the signal pins are read here.
+set pin_stream [open $pin_file]
+set in_pins 0
+set name ""
+set placed 0
+while {[gets $pin_stream line] >= 0} {
+    set line [string trim $line]
+    if {[string match "PINS *" $line]} {
+        set in_pins 1
+    } elseif {$line eq "END PINS"} {
+        set in_pins 0
+    } elseif {!$in_pins} {
+        continue
+    } elseif {[regexp {^- (\S+) \+ NET \S+( \+ SPECIAL)?} $line -> pin special]} {
+        set name [expr {$special eq "" ? $pin : ""}]
+    } elseif {$name ne "" && [regexp {^\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x1 y1 x2 y2]} {
+        set rect [list $layer $x1 $y1 $x2 $y2]
+    } elseif {$name ne "" && [regexp {^\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)} $line -> - x y orient]} {
+        if {$orient ne "N"} {
+            error "floorplan: pin $name has orientation $orient"
         }
+        lassign $rect layer x1 y1 x2 y2
+        set pin_dbu [expr {double([[[ord::get_db] getTech] getDbUnitsPerMicron])}]
+        place_pin -pin_name $name -layer $layer \
+            -location [list [expr {($x + ($x1 + $x2) / 2.0) / $pin_dbu}] [expr {($y + ($y1 + $y2) / 2.0) / $pin_dbu}]] \
+            -pin_size [list [expr {($x2 - $x1) / $pin_dbu}] [expr {($y2 - $y1) / $pin_dbu}]]
+        incr placed
+        set name ""
     }
-    return $names
 }
-
-# fe_ and eq_ in the south channels, test pins under the centre column
-set channel_low  [expr {$core_bottom + $macro_height + $macro_halo}]
-set channel_high [expr {[lindex $bank_y 2] - $macro_halo}]
-set centre_low   [expr {$west_right + $macro_halo}]
-set centre_high  [expr {$east_left - $macro_halo}]
-
-set_io_pin_constraint -pin_names [port_names $west_pins] -region left:$channel_low-$channel_high
-set_io_pin_constraint -pin_names [port_names $east_pins] -region right:$channel_low-$channel_high
-set_io_pin_constraint -pin_names [port_names [lsearch -all -inline -not $south_pins $clock_port]] \
-    -region bottom:$centre_low-$centre_high
-
-# Clock root at the middle of the south edge
-set clock_x [expr {round($die_width / 2.0 / $track_pitch_x) * $track_pitch_x}]
-place_pin -pin_name $clock_port -layer $pin_layer_vertical -location [list $clock_x 0] \
-    -force_to_die_boundary
-
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -exclude top:*
+close $pin_stream
+if {$placed != [llength [$block getBTerms]]} {
+    error "floorplan: $placed pins in $pin_file, the netlist has [llength [$block getBTerms]]"
+}
+puts "floorplan: $placed pins placed from $pin_file"
 
 save_checkpoint $::env(OUT)
 write_def [file rootname $::env(OUT)].def

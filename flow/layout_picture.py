@@ -18,6 +18,7 @@ KINDS = {
     "cells":  (2, 0xd8d8d8, 0xd8d8d8),
     "macros": (3, 0x4a78c8, 0x2a4a90),
     "lanes":  (4, 0xf0a020, 0xf0a020),
+    "spares": (6, 0x20a040, 0x20a040),
     "clock":  (5, 0xd02020, 0xd02020),
 }
 CLOCK_CELLS = re.compile(r"^(clkbuf_|sram_clock_|clock_root_delay)")
@@ -53,6 +54,7 @@ def main():
     sizes = lef_sizes([tcl.getvar("cell_lef"), tcl.getvar("sram_lef")])
     sram = tcl.getvar("sram_master")
     lane_prefix = tcl.getvar("lane_prefix")
+    spare_prefix = tcl.getvar("spare_prefix")
 
     text = open(args.def_file).read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -83,6 +85,8 @@ def main():
             kind = "clock"
         elif plain.startswith(lane_prefix) and re.search(r"u_lane\.(accumulator|broadcast)", plain):
             kind = "lanes"
+        elif plain.startswith(spare_prefix):
+            kind = "spares"
         else:
             kind = "cells"
         top.shapes(layers[kind]).insert(box)

@@ -27,11 +27,12 @@ proc free_scan_enable {} {
     }
 }
 
+# Spare flops stay out of the chains
 proc scan_flops {} {
     set masters [dict values $::scan_swap]
     set flops {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] in $masters} {
+        if {[[$inst getMaster] getName] in $masters && ![string match "$::spare_prefix*" [$inst getName]]} {
             lappend flops $inst
         }
     }

@@ -20,14 +20,15 @@ report_tns
 # Repair gives each constant pin a tie cell beside it. Neighbouring ties
 # are then joined, up to tie_loads pins within tie_reach, which keeps the
 # 1,144 constant SRAM pins to some 150 tie cells. The joined ties are
-# dont_touch, since later repairs would else split them again.
+# dont_touch, since later repairs would else split them again. The spares'
+# ties stay as they are.
 proc join_tie_cells {max_loads reach} {
     set block [ord::get_db_block]
     set reach [expr {round($reach * [$block getDbUnitsPerMicron])}]
     set ties [dict create]
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
-        if {[string match sg13g2_tie* $master]} {
+        if {[string match sg13g2_tie* $master] && ![string match "$::spare_prefix*" [$inst getName]]} {
             set box [$inst getBBox]
             dict lappend ties $master [list $inst [$box xCenter] [$box yCenter]]
         }
@@ -96,13 +97,16 @@ proc join_tie_cells {max_loads reach} {
 # tie-high cell drove unused RESET_B pins up to 1,000 um apart (3.3 ns of
 # slew). Each such tree is dissolved: its loads go to a tie cell of their
 # value, and the repair below then gives every constant pin a tie beside
-# it.
+# it. The spares' ties are left out, or their inverters would go too.
 proc dissolve_constant_trees {} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set front {}
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
+        if {[string match "$::spare_prefix*" [$inst getName]]} {
+            continue
+        }
         if {$master eq "sg13g2_tiehi" || $master eq "sg13g2_tielo"} {
             foreach iterm [$inst getITerms] {
                 if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {

@@ -97,6 +97,9 @@ foreach inst [scan_flops] {
 }
 set flops [lsort -integer -index 1 $flops]
 set total [llength $flops]
+set spares [llength [lsearch -all -inline [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[[$inst getMaster] isSequential] ? [$inst getName] : ""}}] "$spare_prefix*"]]
+puts "scan_stitch: $total scan flops, $spares spare flops left out of the chains"
 if {$total < $scan_chains} {
     error "scan_stitch: $total scan flops for $scan_chains chains"
 }

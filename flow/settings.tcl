@@ -56,6 +56,9 @@ set bank_orientations       {R0 MX R0 MX}
 # --------------------------------------------------------------------------
 # Pins
 # --------------------------------------------------------------------------
+# Fixed from release 1.2 on: flow/abstract_pins.py wrote the file from that
+# release's final DEF
+set pin_file                views/facade_fsd_pins.def
 set pin_layer_horizontal    Metal3
 set pin_layer_vertical      Metal2
 set west_pins               {fe_*}
@@ -110,6 +113,35 @@ set broadcast_sources       {u_pass_control.lane_sample_i u_pass_control.lane_sa
                              u_pass_control.lane_capture u_pass_control.lane_rebuild}
 set broadcast_source_count  28
 set broadcast_source_columns 7
+
+# --------------------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------------------
+# Clusters for metal-only ECOs, on a grid of each standard cell region:
+# columns and rows of clusters in the centre column, and along the middle
+# of each channel. Counts are per cluster. Spare flops reset to 0.
+set spare_prefix            spare_
+set spare_mix               {
+    flop  sg13g2_sdfrbpq_1  5
+    mux2  sg13g2_mux2_1     5
+    xnor2 sg13g2_xnor2_1    4
+    xor2  sg13g2_xor2_1     3
+    a21oi sg13g2_a21oi_1    4
+    o21ai sg13g2_o21ai_1    4
+    and2  sg13g2_and2_1     3
+    or2   sg13g2_or2_1      2
+    nand2 sg13g2_nand2_1    6
+    nor2  sg13g2_nor2_1     4
+    inv   sg13g2_inv_1      6
+}
+set spare_tie_cell          sg13g2_tielo
+set spare_tie_loads         8
+set spare_rows              6
+set spare_centre_grid       {2 4}
+set spare_channel_grid      {2 1}
+# Largest distance from any cell to a spare of each function (derived in
+# the specification from the slow corner at 7.14 ns)
+set spare_reach             500.0
 
 # --------------------------------------------------------------------------
 # Placement and repair

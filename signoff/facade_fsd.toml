@@ -144,6 +144,13 @@ command = "make -o build/synth/facade_fsd.v -o build/flow/1_floorplan.odb build/
 says    = "inferred clock gates joined to scan_en, synthesis reports"
 needs   = ["build/flow/1_floorplan.odb"]
 
+# A spare's output drives a load in the final DEF
+[[fault]]
+name    = "spare_output_loaded"
+build   = "bash tests/faults/load_spare_output.sh"
+command = "make -o build/flow/final/facade_fsd.def spare_report THREADS=4"
+says    = "spare_report: FAIL spare_00_inv_0 Y loaded"
+
 [[fault]]
 name    = "slow_view_as_fast"
 build   = "cp build/views/facade_fsd_slow.lib build/views/facade_fsd_fast.lib"
@@ -152,9 +159,16 @@ says    = "view_check: FAIL fast"
 release = true
 
 # --------------------------------------------------------------------------
-# Frozen outline
+# Frozen outline and pins
 # --------------------------------------------------------------------------
-# The outline is fixed at RTL freeze: 2401.44 x 1500.66 um, 8:5.
+# The outline is fixed at RTL freeze: 2401.44 x 1500.66 um, 8:5. Pins keep
+# release 1.2's shapes, edges and order. The start holds that release's
+# die, rows, SRAMs and pins: with the die and pins alone the check finds no
+# cell, and without the rows it reads the core as the die.
+
+[frozen]
+start = "views/facade_fsd_pins.def"
+keep  = ["pins", "pin_order", "outline"]
 
 [[goal]]
 figure = "die_width_um"
