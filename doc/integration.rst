@@ -74,9 +74,15 @@ South   rst_core_n, test_mode             2     in        Metal2   x = 1225.44, 
 ======= ================================= ===== ========= ======== =======================
 
 The fe\_* and eq\_* pins are interleaved, and clk_core lies among the
-scan_out pins. The positions are placed by the flow inside fixed regions,
-and a later layout can move a pin within its region. The regions are given
-below.
+scan_out pins. The pins are fixed from release 1.2 on: every later layout
+places each signal pin with release 1.2's layer, rectangle, edge and order,
+from ``views/facade_fsd_pins.def`` (that release's die, rows, SRAMs and
+pins, written by ``flow/abstract_pins.py``), and its whole sign-off run
+holds pins, pin order and outline to that file with the frozen check. The
+TopMetal1 supply pins keep their rectangles too, since the power grid and
+outline are unchanged. The chip's nets to the macro therefore need no new
+routing from release to release. The regions that the pins were first
+placed in are given below.
 
 =================== ============================================================
 Pins                Region
