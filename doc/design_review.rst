@@ -481,3 +481,57 @@ R44  low      The incremental global route after If it leaves an edge over the  
 The scan chains of release 1.2 keep each clock domain's flops together
 (run record "The 140 MHz Speed Grade", section 4); the shift behaviour is
 unchanged, and the scan shift run of the final netlist passes 24 of 24.
+
+8 Release 1.3 abstract, spares and ECO procedure
+================================================
+
+Release 1.3 fixes the pins to release 1.2's, adds spare cells and a
+metal-only ECO procedure, with the RTL, bench, outline and both operating
+points of release 1.2. The plan of the work was read once for faults
+before any run (T1 to T5), and the work found three more (R45 to R47).
+The runs are those of run record "Release 1.3".
+
+==== ======== ================================== ================================== ==================================
+ID   Severity Failing case                       Fix                                Covered by
+==== ======== ================================== ================================== ==================================
+T1   high     Spares tied before the repair      The constant-tree dissolving and   The spare report after every
+              stage are destroyed by it: the     the tie joining skip the spare     stage of the first layout with
+              constant-tree dissolving follows   prefix; spare gates, ties and tie  spares: 976 spare cells at every
+              every tie net through inverters    nets are dont_touch, and the tie   stage, each at its place, tied
+              and removes them, and the tie      repair keeps fixed ties.           and unloaded.
+              repair and joining re-tie and
+              merge the rest.
+T2   high     Spare scan flops break scan: a     Spare flops stay out of the        Floorplan check: "every scan flop
+              chained spare shifts its tied D,   chains, excluded by name in the    but the 80 spares in exactly one
+              and an unchained one fails the     stitch and the check, with SCE     chain", "no spare flop in a
+              check that every scan flop is in   tied low; their count is printed.  chain". Scan shift run of the
+              a chain.                                                              final netlist.
+T3   high     Sign-off runs of an ECO with their Each ECO has its own configuration Each ECO's whole run: frozen on
+              own --out still judge the release  with [files] on its build and a    base_layers, pins, pin_order and
+              layout when [files] names it, and  [frozen] table on base layers,     outline; no own compare.
+              an own base-layer compare would    pins, pin order and outline.
+              repeat the frozen check.
+T4   medium   An ECO register can't join the     Spare flops are sinks of both      Reset tree of the first layout
+              clock or reset tree: leaves hold 8 trees from the first layout, so    with spares: 1,849 sinks on 232
+              sinks, the fanout limit, and a     their leaves are sized with them.  leaves; ECO lock_lost_status uses
+              metal-only ECO may add no buffer.                                     a spare flop with no added load.
+T5   medium   A netlist resynthesized from the   Only the changed cones are taken,  ECO cones self-test (29 cells and
+              patched RTL shares register names  by function, and mapped onto the   21 rewrite forms against Liberty);
+              but not gate or net names with     mix alone with a proved table;     each ECO's cones proved equal to
+              the routed one, and draws on cells enables become MUX2 feedback; the  the patched netlist, and sign-off's
+              that the spares don't hold.        mix's reset value is 0.            equiv and rtl checks of each ECO.
+R45  medium   Synthesis rebuilds much of the     Changed logic is found by function Unchanged RTL gives 0 roots; a
+              netlist for any RTL change: one    in a shared AND-inverter graph     one-constant change gives 1 root
+              constant changed left 3,263 of     (simulation and SAT), not by the   among 18,991 compare points, none
+              7,823 register cones different in  cells' structure.                  undecided.
+              structure, so a structural compare
+              can't find the changed cones.
+R46  medium   A zero test of 16 bits maps onto   Gates whose function runs short    ECO search_threshold_zero: 5
+              9 or2, and a cluster holds 2, so   within reach are rewritten in      rewrites, 19 spares, farthest 458
+              the nearest free or2 was 511 um    other functions (De Morgan forms,  um; a wrong rewrite form is caught
+              from the cone, over the reach.     inverter pairs), proved again.     by the proof.
+R47  low      The pre-cursor test's ``>=`` to    Not carried as a metal-only ECO;   Its measured cones: 650 library
+              ``>`` changes 16 comparisons of 18 a combinational ECO of the         cells on 5 registers (run record
+              bits: 650 library cells of cones,  threshold test qualifies the       "Release 1.3").
+              more than the whole pool.          procedure instead.
+==== ======== ================================== ================================== ==================================

@@ -932,6 +932,15 @@ pin. The clock sits at the middle of the south edge so that its trunk to
 the register tree and its four SRAM chains start from one point on the
 axis of the centre column (9.9).
 
+From release 1.3 on the regions give way to fixed pins. The floorplan
+places every signal pin from ``views/facade_fsd_pins.def``, which holds
+release 1.2's die, rows, SRAMs and pins, written by
+``flow/abstract_pins.py`` from that release's final DEF. Sign-off's frozen
+check holds pins, pin order and outline to that file in every whole run,
+so no pin moves between releases. The file holds the rows and SRAMs
+because the check reads the core from the rows and needs at least one
+cell.
+
 9.8 Power grid
 --------------
 
@@ -1299,6 +1308,27 @@ the repair's constant-tree dissolving and tie joining, the scan stitch
 and the floorplan check's chain count. The tie repair keeps fixed ties
 as they are.
 
+The spare report of the final layout gives the largest distance from any
+placed standard cell to the nearest spare of each function below. The
+cells farthest from the spares stand at the south edge of the centre
+column, among the port buffers.
+
+======== ========== ======================= ========
+Function Spares     Largest distance        Bound
+======== ========== ======================= ========
+flop     80         374 um                  500 um
+mux2     80         364 um                  500 um
+xnor2    64         376 um                  500 um
+xor2     48         385 um                  500 um
+a21oi    64         366 um                  500 um
+o21ai    64         381 um                  500 um
+and2     48         389 um                  500 um
+or2      32         398 um                  500 um
+nand2    96         370 um                  500 um
+nor2     64         387 um                  500 um
+inv      96         391 um                  500 um
+======== ========== ======================= ========
+
 ``flow/spare_report.py`` (``make spare_report``, run by ``make signoff``)
 counts the spares by function and gives the largest distance from any
 placed standard cell to the nearest spare of each function. It fails on a
@@ -1307,6 +1337,36 @@ or otherwise driven input, on a tie net with more than eight loads or a
 load that is no spare, on a loaded output and on a reach over 500 um.
 Sign-off's fault spare_output_loaded puts a spare inverter's output on a
 signal net of the final DEF, which the report must catch.
+
+9.13 Release 1.3
+----------------
+
+Release 1.3 (layout release_1.3, built from commit a951702 on) has the
+RTL, floorplan and both operating points of release 1.2, with the pins
+fixed to release 1.2's and the spare cells of 9.12. The figures that it
+moves are listed below, from its build and whole sign-off run.
+
+=================================== ================ ================
+Figure                              release_1.2      release_1.3
+=================================== ================ ================
+Placed cells                        39,292           40,905
+Spare cells, ties included          none             976
+Cell area                           822,279 um2      840,211 um2
+Final utilization (sign-off)        57.48%           57.99%
+Hold cells, all                     1,017            915
+Hold cells at SRAM inputs           599              487
+Hold cells at scan data pins        215              201
+Chain steps that change domain      1,413            1,393
+Reset tree sinks and leaves         1,769, 222       1,849, 232
+SRAM clock lead, slow               0.830 to 0.885   0.946 to 0.981
+Clock latency, sign-off, slow       2.002 ns         1.997 ns
+Clock skew, sign-off                0.183 ns         0.201 ns
+Power, workload, 115 MHz            26.83 mW         28.04 mW
+=================================== ================ ================
+
+The spare flops are clocked every cycle, unlike most registers, which sit
+behind clock gates, so they add 0.58 mW to the clock network and 0.60 mW
+at the register clock pins.
 
 10 RTL Freeze
 =============
@@ -1327,3 +1387,91 @@ commit c02c49d, added the realigned decision of section 3.5 and the
 look-back sweep of section 3.4 (finding R17), with the pre-cursor test of
 findings R24 to R26 (design review, section 4). It is recorded in run
 record "Multipath Timing, ECO Stage, Reset Tree".
+
+
+11 Metal-only ECOs
+==================
+
+A change found after the base layers are fixed is made as a metal-only
+ECO on the released layout. The release's RTL and scripts stay as they
+are, so that ``make`` rebuilds its database (``build/flow/final``). An ECO
+is a folder ``eco/NAME`` that holds two files:
+
+=================== ============================================================
+File                Content
+=================== ============================================================
+design.patch        The change for ``patch -p1`` from the repository root: RTL,
+                    model, and where the bench sees the change, its cases and
+                    bench. It is applied to a copy, so the locked files stay.
+facade_fsd.toml     The ECO's sign-off configuration: the release's two limits
+                    files, ``[files]`` on the ECO's build, a ``[frozen]`` table
+                    and the ECO's own targets
+=================== ============================================================
+
+The ``[frozen]`` table starts from the released final DEF and keeps
+``base_layers`` (the same cells in the same places, fill too), ``pins``,
+``pin_order`` and ``outline``, so sign-off judges that the change is in
+metal alone. Its goals hold cells_added and cells_moved at 0. ``[files]``
+names the ECO's resynthesized netlist, DEF and GDS, so that its runs judge
+the ECO and not the base. The design description of the copy is written
+by ``flow/eco_design.py``, which also points the copy's bench at the copy's
+cases.
+
+``make ecos`` builds every ECO, and ``make signoff`` builds and signs off
+each of them beside the release. The steps are listed below, each under
+``build/eco/NAME``.
+
+=============== ======================== ===================================================
+Step            Script                   What it does
+=============== ======================== ===================================================
+Copy            Makefile                 Copies rtl, model, tb, tests, doc and design.json,
+                                         applies the patch
+Synthesis       the release's            Synthesizes the copy with the release's settings
+                synthesis script
+Cones           flow/eco_cones.py        Finds the changed logic, maps it onto spares and
+                                         writes the edit list
+Layout          flow/eco_metal.tcl       Rewires the spares and the changed pins and routes
+                                         only the nets whose pins changed
+GDS             flow/gds.py              Streams the ECO's DEF with the cell layouts
+Sign-off        eco/NAME/facade_fsd.toml Whole run into ``build/eco/NAME/signoff``
+=============== ======================== ===================================================
+
+Synthesis rebuilds much of the netlist for any RTL change, and gate and
+net names differ between the two netlists, so the changed logic is found
+by function. Both netlists are read into one AND-inverter graph from the
+cells' Liberty functions, and every register input, clock gate enable,
+output port and SRAM input is compared by random simulation and SAT. A
+point that neither settles counts as changed. Registers are matched by
+name, without the synthesis suffix. The roots are the registers, clock
+gate enables and outputs whose function changed, and the registers that
+only the patched netlist has.
+
+The cone of each root is taken from the patched netlist back to register
+outputs, input ports, constants and SRAM outputs. It is mapped onto the
+spare mix by a table of decompositions, each proved against the cell's
+Liberty function (``--self-test``). A new register with a load enable gets
+a spare flop on the ungated clock and a MUX2 feedback on the enable, which
+is the AND of its clock gates' enables. Where the spares of one function
+within reach run short, gates are rewritten in other functions (De Morgan
+forms and inverter pairs). The mapped network of every root is proved
+equal to the patched cone before anything is written. Gates are assigned
+in order from the leaves, each to the nearest free spare of its function
+from the mean of its inputs' drivers and its root. A gate whose nearest
+free spare is beyond the reach stops the step with its function and place,
+and no cell is ever added.
+
+The layout step reads the released final database and applies the edit
+list: it creates the new nets, moves spare inputs off their ties, joins
+the spare outputs and the changed register and gate pins to the new nets,
+and destroys the wires of every net whose pins changed. Global routing
+then runs incrementally and the router routes those nets on Metal2 to
+Metal5. The step fails if any cell was added, removed, moved, resized or
+turned, and on any routing marker or wiring fault. A gate that the change
+frees stays in place, unloaded. The step writes the DEF, netlist, SPEF at
+both corners and its report into ``build/eco/NAME/final`` and
+``build/eco/NAME/reports``.
+
+The procedure can't carry a change of a reset, of an SRAM input, of the
+port list, a register that moves to another clock gate, a register that
+resets to 1, or a cone larger than the spares within reach; the cones step
+stops on each. A spare flop that an ECO uses is a register outside scan.
