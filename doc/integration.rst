@@ -14,18 +14,18 @@ facade_fsd is delivered as one hard macro with its own power grid. It sits
 between the front end, across a channel on its west side, and the
 equalizer, which abuts its east side. The outline is fixed at RTL freeze.
 
-Every figure in these notes is from release_1.2, the release layout
-(layout grade_3) built from commit b7b739d on (final DEF sha256
-2b74ea75), and its whole sign-off run, unless another run is named.
-Release_1.2 has the RTL of releases 1.0 and 1.1. It operates at two
-points: 115 MHz (mode func, 8.70 ns), the specification's, and the speed
-grade of 140 MHz (mode func_140, 7.14 ns), a target of release 1.2 with
-the same port budgets in ns. Synthesis and layout are timed at 7.14 ns,
-so the one layout closes both (run record "The 140 MHz Speed Grade").
-Figures at 140 MHz come from sign-off's power check run with the grade
-as its power mode (``signoff run signoff/facade_fsd_power_140.toml
---only power,ir``) on the same layout. Section 12 names the report behind
-each figure.
+Every figure in these notes is from release_1.3, the release layout built
+from commit a951702 on (final DEF sha256 b8101d0a), and its whole sign-off
+run, unless another run is named. Release_1.3 has the RTL, clocking and
+pins of release 1.2 and adds 16 clusters of spare cells for metal-only
+ECOs (section 8). It operates at two points: 115 MHz (mode func, 8.70
+ns), the specification's, and the speed grade of 140 MHz (mode func_140,
+7.14 ns), added in release 1.2 with the same port budgets in ns. Synthesis
+and layout are timed at 7.14 ns, so the one layout closes both (run
+record "The 140 MHz Speed Grade"). Figures at 140 MHz come from
+sign-off's power check run with the grade as its power mode (``signoff
+run signoff/facade_fsd_power_140.toml --only power,ir``) on the same
+layout. Section 13 names the report behind each figure.
 
 The physical figures are listed below.
 
@@ -40,13 +40,15 @@ Core                                 2381.28 x 1477.98 um, 10.08 um (east and
 Memories                             Eight RM_IHPSG13_1P_512x64_c2_bm_bist,
                                      four against each of the west and east
                                      edges
-Standard cells                       39,292 placed, fillers left out
+Standard cells                       40,905 placed, fillers left out
+Spare cells                          976 of the placed cells, 736 spares
+                                     and 240 ties in 16 clusters (section 8)
 Signal routing                       Metal1 to Metal5
 Block grid                           Metal5 straps east-west, TopMetal1 straps
                                      north-south
 Supply pins                          VDD and VSS, the TopMetal1 straps
 Left to the chip                     TopMetal2 over the whole macro, and
-                                     metal fill on every layer (section 9)
+                                     metal fill on every layer (section 10)
 ==================================== ==========================================
 
 2 Pins
@@ -62,15 +64,15 @@ positions along the edge measured from the south-west corner.
 ======= ================================= ===== ========= ======== =======================
 Edge    Pins                              Count Direction Layer    Position (um)
 ======= ================================= ===== ========= ======== =======================
-West    fe_strobe, fe_ctrl                2     in        Metal3   y = 519.54, 523.74
-West    fe_i[11:0], fe_q[11:0]            24    in        Metal3   y = 520.38 to 540.54
-East    eq_i[15:0], eq_q[15:0]            32    out       Metal3   y = 404.46 to 451.50
-East    eq_strobe, eq_ctrl                2     out       Metal3   y = 422.94, 454.02
-South   scan_en                           1     in        Metal2   x = 804.96
-South   scan_in[7:0]                      8     in        Metal2   x = 805.92 to 812.64
-South   scan_out[7:0]                     8     out       Metal2   x = 1197.60 to 1207.20
+West    fe_strobe, fe_ctrl                2     in        Metal3   y = 531.30, 528.78
+West    fe_i[11:0], fe_q[11:0]            24    in        Metal3   y = 517.86 to 540.54
+East    eq_i[15:0], eq_q[15:0]            32    out       Metal3   y = 431.34 to 466.62
+East    eq_strobe, eq_ctrl                2     out       Metal3   y = 474.18, 482.58
+South   scan_in[7:0]                      8     in        Metal2   x = 804.96 to 811.68
+South   scan_en                           1     in        Metal2   x = 1067.04
+South   scan_out[7:0]                     8     out       Metal2   x = 1196.64 to 1208.16
 South   clk_core                          1     in        Metal2   x = 1200.48
-South   rst_core_n, test_mode             2     in        Metal2   x = 1225.44, 1228.32
+South   rst_core_n, test_mode             2     in        Metal2   x = 1215.84, 1217.76
 ======= ================================= ===== ========= ======== =======================
 
 The fe\_* and eq\_* pins are interleaved, and clk_core lies among the
@@ -124,38 +126,38 @@ at both.
 =================================== ================== ==================
 Figure                              115 MHz (func)     140 MHz (func_140)
 =================================== ================== ==================
-Power, bench workload (1)           26.83 mW           32.70 mW
-Power with SRAM accesses in full    33.85 mW           41.24 mW
-Supply current at 1.2 V             22.4 mA            27.2 mA
-Supply current, SRAMs in full       28.2 mA            34.4 mA
+Power, bench workload (1)           28.04 mW           34.16 mW
+Power with SRAM accesses in full    35.05 mW           42.71 mW
+Supply current at 1.2 V             23.4 mA            28.5 mA
+Supply current, SRAMs in full       29.2 mA            35.6 mA
 Workload input rate                 7.663 Msample/s    9.337 Msample/s
 IR budget, each rail                3%, 36.0 mV        3%, 36.0 mV
-Drop inside the macro, VSS          0.093%, 1.12 mV    0.114%, 1.36 mV
-Drop inside the macro, VDD          0.083%, 1.00 mV    0.102%, 1.22 mV
-Left to the chip above the pins     2.907%, 34.88 mV   2.886%, 34.64 mV
+Drop inside the macro, VSS          0.094%, 1.12 mV    0.114%, 1.37 mV
+Drop inside the macro, VDD          0.074%, 0.89 mV    0.090%, 1.09 mV
+Left to the chip above the pins     2.906%, 34.88 mV   2.886%, 34.63 mV
 =================================== ================== ==================
 
 (1) Sign-off's power on the locked workload at the typical corner
 (1.20 V, 25 C). The workload strobes a sample every 15 cycles, so at 7.14
 ns it runs at 9.34 Msample/s, 23.5% above the front end's 7.56: the 140
 MHz column is an upper bound for the chip at 140 MHz. Scaled to 7.56
-Msample/s, by keeping the clock network (10.96 mW) and the register clock
-pins (9.57 mW) and leakage at their 140 MHz figures and scaling the rest
-(12.16 mW of logic, register data, repair cells and SRAMs) by 7.56 /
-9.34 = 0.810, it is about 30.4 mW (25.3 mA), and about 37.3 mW (31.1 mA)
+Msample/s, by keeping the clock network (11.66 mW) and the register clock
+pins (10.13 mW) and leakage at their 140 MHz figures and scaling the rest
+(12.36 mW of logic, register data, repair cells and SRAMs) by 7.56 /
+9.34 = 0.810, it is about 31.8 mW (26.5 mA), and about 38.7 mW (32.3 mA)
 with the SRAM accesses in full. The scaling keeps the gated part of the
 clock network at its full figure, so the estimate is high.
 
-The power figures book the SRAM accesses low (section 11): the power
+The power figures book the SRAM accesses low (section 12). The power
 split (``flow/power_split.py``) gives the accesses in full as 7.01 mW more
 at 115 MHz and 8.55 mW more at 140 MHz, and the supply should be sized for
 those figures. Spread over the 31 VDD straps, the supply current puts
-about 0.72 mA on a TopMetal1 strap at 115 MHz and 1.11 mA at 140 MHz with
+about 0.75 mA on a TopMetal1 strap at 115 MHz and 1.15 mA at 140 MHz with
 the accesses in full, against 33 mA allowed by its width. A chip grid
-that feeds the straps only at their north and south ends adds about 1.3
-mV along them at 115 MHz (the estimate of release 1.1 for the same
-current), and about 2.0 mV at 140 MHz with the accesses in full, scaled by
-the current. TopMetal2 straps across the macro remove that.
+that feeds the straps only at their north and south ends adds about 1.4
+mV along them at 115 MHz and about 2.1 mV at 140 MHz with the accesses in
+full, scaled by the current from release 1.1's estimate of 1.3 mV at 22.4
+mA. TopMetal2 straps across the macro remove that.
 
 5 Clock
 =======
@@ -163,32 +165,33 @@ the current. TopMetal2 straps across the macro remove that.
 clk_core enters at the middle of the south edge. Inside the macro it drives
 one delay buffer beside the pin, a trunk up the centre column and the
 register tree behind it, and four buffer chains to the SRAM clock pins. The
-register tree holds the 1,031 clock gates and, behind 1,025 of them, a root
-buffer of their own (a buffer on the gate's output net). Because the delay
-buffer stands beside the pin, the clk_core pin loads the chip's tree with
-0.0488 pF in the slow Liberty view and 0.0531 pF in the fast one. The tree
-is the same at both operating points. The chip's tree sees the insertion delays
-below, from the clk_core pin, as measured by the router's clock check on
-extracted wires. Arrivals are the midpoint of the early and late arrivals,
-so the 5% derate cancels.
+register tree holds the 1,031 clock gates and, behind 1,029 of them, a root
+buffer of their own (a buffer on the gate's output net). The 80 spare
+flops clock from its ungated part (section 8), so the register figures
+below count 7,903 clock pins. Because the delay buffer stands beside the
+pin, the clk_core pin loads the chip's tree with 0.0474 pF in the slow
+Liberty view and 0.0520 pF in the fast one. The tree is the same at both
+operating points. The chip's tree sees the insertion delays below, from
+the clk_core pin, as measured by the router's clock check on extracted
+wires. Arrivals are the midpoint of the early and late arrivals, so the
+5% derate cancels.
 
 =================================== ================== ==================
 Figure                              Slow, 1.08 V 125 C Fast, 1.32 V -40 C
 =================================== ================== ==================
-Mean register arrival               1.946 ns           0.788 ns
-Register arrival range              1.856 to 2.041 ns  0.741 to 0.823 ns
-Register skew                       0.185 ns           0.082 ns
-SRAM clock pin arrival              1.061 to 1.116 ns  0.458 to 0.480 ns
-SRAM lead on the mean               0.830 to 0.885 ns  0.308 to 0.330 ns
-Port registers from the mean        at most 0.065 ns   at most 0.029 ns
+Mean register arrival               1.952 ns           0.789 ns
+Register arrival range              1.844 to 2.056 ns  0.744 to 0.824 ns
+Register skew                       0.212 ns           0.080 ns
+SRAM clock pin arrival              0.972 to 1.007 ns  0.420 to 0.434 ns
+SRAM lead on the mean               0.946 to 0.981 ns  0.355 to 0.369 ns
+Port registers from the mean        at most 0.074 ns   at most 0.034 ns
 =================================== ================== ==================
 
 The register skew is within the clock check's bound of 0.30 ns at both
-corners, and the port registers stay within 0.07 ns of the mean. The SRAM
+corners, and the port registers stay within 0.08 ns of the mean. The SRAM
 lead stays in the routed check's window of 0.75 to 1.05 ns at the slow
-corner, as at 115 MHz in release 1.1; at 140 MHz it gives the SRAM read
-paths their margin (+0.456 ns at worst, run record "The 140 MHz Speed
-Grade", section 5).
+corner, as at 115 MHz in release 1.1. At 140 MHz it gives the SRAM read
+paths their margin, +0.529 ns at worst at the slow corner.
 
 Sign-off measures the same tree with the clk_core driver and the derates in
 place, and its figures differ from the router's. They are listed below; the
@@ -197,22 +200,21 @@ func and func_140 modes give the same arrivals.
 =================================== ================== ==================
 Sign-off figure                     Slow, 1.08 V 125 C Fast, 1.32 V -40 C
 =================================== ================== ==================
-Mean register clock arrival         2.002 ns           0.852 ns
-Port registers from the mean        at most 0.051 ns   at most 0.039 ns
+Mean register clock arrival         1.997 ns           0.842 ns
+Port registers from the mean        at most 0.085 ns   at most 0.047 ns
 =================================== ================== ==================
 
-Sign-off also reports a clock skew of 0.183 ns and a port skew of 0.093 ns.
+Sign-off also reports a clock skew of 0.201 ns and a port skew of 0.104 ns.
 The port skew is that of the capture mode, where every register counts as
 a port register.
 
 The chip should balance clk_core so that the mean register arrival inside
 the macro lines up with the clock of the front end and equalizer registers
-that talk to it. That means driving the clk_core pin 1.946 ns early at the
-slow corner and 0.788 ns early at the fast corner, at either operating
-point. The difference between
-the two corners, and any skew left in the chip's tree, counts against the
-port budgets of section 6. The Liberty views carry the tree as minimum and
-maximum clock tree paths on clk_core.
+that talk to it. That means driving the clk_core pin 1.952 ns early at the
+slow corner and 0.789 ns early at the fast corner, at either operating
+point. The difference between the two corners, and any skew left in the
+chip's tree, counts against the port budgets of section 6. The Liberty
+views carry the tree as minimum and maximum clock tree paths on clk_core.
 
 6 Port Timing
 =============
@@ -237,25 +239,25 @@ scan_in, scan_en    all           Input delay at most 25% of the period
 scan_out            all           Output delay at most 25% of the period, 20 fF
 clk_core            all           Modelled as driven by an sg13g2_buf_8
 Other inputs        all           Modelled as driven by an sg13g2_buf_4
-rst_core_n          all           Asynchronous, see section 8
+rst_core_n          all           Asynchronous, see section 9
 =================== ============= ===================================================
 
 Inside the macro this leaves 4.54 ns from an ``fe_*`` pin to its first
 register and 4.94 ns from an ``eq_*`` register to its pin at 115 MHz, and
 2.98 ns and 3.38 ns at 140 MHz. The budgets outside are the neighbours'
 figures in ns at both points, so the chip's links keep their timing at
-140 MHz. At 140 MHz the worst input path has +0.420 ns (fe_strobe to a
-clock gate's enable) and the worst output path +1.770 ns (eq_strobe), at
+140 MHz. At 140 MHz the worst input path has +0.621 ns (fe_strobe to a
+clock gate's enable) and the worst output path +1.529 ns (eq_q[12]), at
 the slow corner. The worst slacks of sign-off over every mode and corner
 are listed below.
 
 =================================== ================== ==================
 Slack                               func, 8.70 ns      func_140, 7.14 ns
 =================================== ================== ==================
-Setup, slow corner                  +1.787 ns          +0.227 ns
-Setup, fast corner                  +3.567 ns          +2.007 ns
-Hold, slow corner                   +0.413 ns          +0.413 ns
-Hold, fast corner                   +0.111 ns          +0.111 ns
+Setup, slow corner                  +1.864 ns          +0.304 ns
+Setup, fast corner                  +3.562 ns          +2.002 ns
+Hold, slow corner                   +0.272 ns          +0.272 ns
+Hold, fast corner                   +0.090 ns          +0.090 ns
 =================================== ================== ==================
 
 7 Test
@@ -277,16 +279,157 @@ shift      1          1          Scan flops on their scan inputs, clock gates
 
 Scan uses eight chains from scan_in[i] to scan_out[i] through all 7,823
 registers. Chains 0 to 6 hold 978 flops each and chain 7 holds 977, so a
-full load takes 978 shift clocks. All 1,031 clock gates, the 16 of the RTL
-and the 1,015 that synthesis infers, open while scan_en is 1. A chain never
-ends on the first stage of the reset synchronizer. Each chain keeps the
-flops of one clock domain together where they lie near one another, so
-1,413 chain steps change domain against 4,797 by location alone. The
-SRAMs are not in the
-chains and their BIST ports are tied inside the macro, so the chip has no
-test access to the memories.
+full load takes 978 shift clocks. The 80 spare flops are left out of the
+chains (section 8), which keep the count and length of release 1.2. All
+1,031 clock gates, the 16 of the RTL and the 1,015 that synthesis infers,
+open while scan_en is 1. A chain never ends on the first stage of the
+reset synchronizer. Each chain keeps the flops of one clock domain
+together where they lie near one another, so 1,393 chain steps change
+domain against 4,827 by location alone. The SRAMs are not in the chains
+and their BIST ports are tied inside the macro, so the chip has no test
+access to the memories.
 
-8 Reset
+8 Spare Cells and Metal-only ECOs
+=================================
+
+From release 1.3 on, the macro carries spare cells, so that a logic fix
+found after the base layers are fixed can be made in metal alone
+(FACADE-FSD Specification, sections 9.12 and 11). The spares stand in 16
+clusters, each six rows high and 41.3 um wide, placed and fixed right
+after the lane slices. The clusters are listed below by their lower left
+corner.
+
+======== ================ ================= ======== ================ =================
+Cluster  Region           Place (um)        Cluster  Region           Place (um)
+======== ================ ================= ======== ================ =================
+00       centre           982.08, 185.22    08       west, south      185.76, 366.66
+01       centre           1378.08, 185.22   09       west, south      577.92, 366.66
+02       centre           982.08, 555.66    10       west, north      185.76, 1111.32
+03       centre           1378.08, 555.66   11       west, north      577.92, 1111.32
+04       centre           982.08, 922.32    12       east, south      1782.24, 366.66
+05       centre           1378.08, 922.32   13       east, south      2174.40, 366.66
+06       centre           982.08, 1292.76   14       east, north      1782.24, 1111.32
+07       centre           1378.08, 1292.76  15       east, north      2174.40, 1111.32
+======== ================ ================= ======== ================ =================
+
+Every cluster holds the same mix of 46 spares and 15 tie cells, given
+below with the count in the macro. Every spare is at drive 1. Every placed
+standard cell has a spare of each function within 500 um, and the largest
+such distance in release_1.3 is 398 um (or2).
+
+======== ================== ======== ========
+Function Cell               Cluster  Macro
+======== ================== ======== ========
+flop     sg13g2_sdfrbpq_1   5        80
+mux2     sg13g2_mux2_1      5        80
+xnor2    sg13g2_xnor2_1     4        64
+xor2     sg13g2_xor2_1      3        48
+a21oi    sg13g2_a21oi_1     4        64
+o21ai    sg13g2_o21ai_1     4        64
+and2     sg13g2_and2_1      3        48
+or2      sg13g2_or2_1       2        32
+nand2    sg13g2_nand2_1     6        96
+nor2     sg13g2_nor2_1      4        64
+inv      sg13g2_inv_1       6        96
+tie      sg13g2_tielo       15       240
+======== ================== ======== ========
+
+The spares are ordinary cells of the layout. They are in the GDS, under
+the LEF's obstruction like the rest of the macro, and in the netlist as
+cells named spare_* (spare_14_flop_0 is flop 0 of cluster 14). Their
+inputs are tied low through the cluster's own tie cells and their outputs
+are unloaded, so they take no part in operation. The spare flops reset
+to 0 and clock from the ungated clock net. They are sinks of the clock
+and reset trees, so an ECO that takes a spare flop adds no load to
+either tree. They are outside the scan chains with SCE tied low, so they
+hold 0 in shift.
+
+The spare flops are clocked every cycle, unlike most registers of the
+macro, which sit behind clock gates, so the spares cost power. Sign-off's
+figures of the two releases are compared below. The clock network and
+the registers take nearly all of the rise. The power split books 0.76 mW
+of it at 115 MHz on the spare flops, nearly all at their clock pins and
+on the clock leaves that drive them.
+
+=================================== ============ ============ ============
+Figure                              release_1.2  release_1.3  Difference
+=================================== ============ ============ ============
+Clock network, 115 MHz              8.99 mW      9.57 mW      +0.58 mW
+Registers, 115 MHz                  11.70 mW     12.30 mW     +0.60 mW
+Total, 115 MHz                      26.83 mW     28.04 mW     +1.21 mW
+Clock network, 140 MHz              10.95 mW     11.66 mW     +0.71 mW
+Registers, 140 MHz                  14.26 mW     14.98 mW     +0.73 mW
+Total, 140 MHz                      32.70 mW     34.16 mW     +1.47 mW
+=================================== ============ ============ ============
+
+A metal-only ECO changes the released RTL on the released layout. The
+chip team asks for one with the change of behaviour, the release that it
+applies to and, where one can be written, a case that shows it. The ECO
+is then made and handed over in the steps below.
+
+=========== ================================================================
+Step        What is done
+=========== ================================================================
+Patch       The change is written as a patch of the release's RTL, model
+            and bench, with a sign-off configuration of the ECO's own.
+Mapping     The patched design is synthesized with the release's settings.
+            The changed logic is found by function and mapped onto free
+            spares within 500 um, or the step stops.
+Layout      The spares and the changed pins are rewired on the released
+            database, and only the nets whose pins changed are routed, on
+            Metal2 to Metal5. No cell is added, removed, moved or resized.
+Sign-off    A whole sign-off run of the ECO. Its frozen check holds the
+            base layers (the same cells in the same places), pins, pin
+            order and outline to the released final DEF, and its goals hold
+            the cells added and moved at 0.
+Hand-off    The views of the ECO's layout, as listed below.
+=========== ================================================================
+
+Only the masks of Metal1 to Metal5 and of Via1 to Via4 change. The base
+layers, the TopMetal1 grid and the pins stay as released, so the chip's
+floorplan, its routing to the pins and its supply connection need no
+change. The views change as below.
+
+======================== ===================================================
+File                     After a metal-only ECO
+======================== ===================================================
+facade_fsd.gds           New, in the metal and via layers only
+facade_fsd.v             New, with the spares that the ECO uses wired in
+                         under their spare_* names
+facade_fsd_slow.spef,    New
+facade_fsd_fast.spef
+facade_fsd_slow.lib,     Written again, and their arcs can move slightly
+facade_fsd_fast.lib
+facade_fsd.lef           Unchanged, with the same outline, pins and
+                         obstructions
+SDC views                Written again from the release's constraints
+======================== ===================================================
+
+The procedure can't carry a change of a reset, of an SRAM input or of the
+port list, a register that moves to another clock gate, a register that
+resets to 1, or a cone larger than the spares within reach. Such a change
+takes a new layout. A register that an ECO puts on a spare flop is
+outside scan, and is listed with that ECO.
+
+Two qualifying ECOs were taken through the procedure on release_1.3. They
+are listed below. Neither ships, and the release layout stays the base.
+
+====================== ============================== ================ ========= ========
+ECO                    Change                         Spares used      New wire  Nets
+                                                                                 changed
+====================== ============================== ================ ========= ========
+search_threshold_zero  A SEARCH_THRESHOLD of 0 acts   19 gates         2,252 um  45
+                       as 1
+lock_lost_status       A sticky loss-of-lock flag in  5 gates, 1 flop  472 um    14
+                       bit 23 of PASS_CYCLES
+====================== ============================== ================ ========= ========
+
+Each routes with no marker and passes a whole sign-off run of its own. The
+frozen check finds no change in base layers, pins, pin order or outline,
+no cell is added, moved, removed or resized, and the worst setup and hold
+slacks stay those of the release (+0.304 ns and +0.090 ns).
+
+9 Reset
 =======
 
 rst_core_n is asynchronous and active low. Its assertion resets the whole
@@ -297,12 +440,11 @@ control state (FACADE-FSD Interface, section 7) but not the SRAMs, and
 reads of history older than the reset return zero. The chip can drive
 rst_core_n from any clock domain. Inside the macro its assertion reaches
 the flops within 4.35 ns in func, 3.57 ns in func_140 and 20.0 ns in
-capture and shift
-(set_max_delay from the pin). With test_mode at 1 the synchronizer is
-bypassed, and rst_core_n reaches every register directly.
+capture and shift (set_max_delay from the pin). With test_mode at 1 the
+synchronizer is bypassed, and rst_core_n reaches every register directly.
 
-9 Metal Fill
-============
+10 Metal Fill
+=============
 
 Metal fill is left to the chip. The flow fills the empty sites of the rows
 with filler cells (sg13g2_fill_1 to sg13g2_fill_8) and inserts no metal
@@ -310,7 +452,7 @@ fill on any layer. The chip must insert it on the merged layout, over the
 macro as well, because the LEF obstructs every layer up to TopMetal1. The
 density rules were not checked on the macro.
 
-10 Hand-off Views
+11 Hand-off Views
 =================
 
 ``make views`` writes the views below under ``build/views/`` from the final
@@ -340,26 +482,27 @@ timing must apply 5% cell and net derates to them. The port budgets of
 section 6 count from the clock arrival at a reference register inside the
 macro, which is not part of the views. Its arrivals are given below from
 the clock edge at the input of the sg13g2_buf_8 that drives clk_core, as
-the block timing of the view check measured them on release_1.2. The
-reference register is the one nearest the mean arrival, a register of the
-rebuild store at the slow corner and one of pass control at the fast
+the block timing of the view check measured them on release_1.3. The
+reference register is the one nearest the mean arrival, a register of
+pass control at the slow corner and one of the lane array at the fast
 corner. The Liberty views time the ports against the clock and hold for
-either period; the arrivals are the same at both operating points. Input delays add the late arrival for setup and the early one for
-hold, and output delays subtract them.
+either period, and the arrivals are the same at both operating points.
+Input delays add the late arrival for setup and the early one for hold,
+and output delays subtract them.
 
 ======== ============= ============
 Corner   Early (ns)    Late (ns)
 ======== ============= ============
-Slow     1.8483        2.0428
-Fast     0.7481        0.8268
+Slow     1.8546        2.0498
+Fast     0.7494        0.8283
 ======== ============= ============
 
-Timed this way, the views of release_1.2 give the block's port slack
-within 4.5 ps at the slow corner and 3.1 ps at the fast corner for every
+Timed this way, the views of release_1.3 give the block's port slack
+within 2.7 ps at the slow corner and 1.4 ps at the fast corner for every
 port group, against a tolerance of 5 ps (tests/view_check/run.sh, 16 of
 16 comparisons passed, in func).
 
-11 Known Weaknesses
+12 Known Weaknesses
 ===================
 
 The points below are open, or covered only in part, in this release.
@@ -384,7 +527,8 @@ and PN945                           ((l - N + Nc) / Nc)^P of such a tap is
 Extra DRC rules                     Not part of the release run. Run apart
                                     on release_1.2 (862 rules, no marker) in
                                     a copy of the configuration with
-                                    extra_rules = true.
+                                    extra_rules = true, and not repeated on
+                                    release_1.3.
 Density                             Not checked by either DRC run.
 Static IR drop                      Measured from the TopMetal1 pins with
                                     ideal supplies. The chip's share above
@@ -393,9 +537,9 @@ SRAM access power                   Booked low by sign-off, which takes
                                     A_MEN, A_WEN and A_REN as independent
                                     when it weights each access energy. The
                                     power figure is 7.0 mW under the access
-                                    energy at 115 MHz, 33.85 mW in full
-                                    against 26.83 mW, and 8.5 mW at 140 MHz,
-                                    41.24 mW against 32.70 mW (run record
+                                    energy at 115 MHz, 35.05 mW in full
+                                    against 28.04 mW, and 8.5 mW at 140 MHz,
+                                    42.71 mW against 34.16 mW (run record
                                     "Power and Cell Baseline of Release
                                     1.0", section 2.1, for the method).
 Power at 140 MHz                    On the locked workload, whose input rate
@@ -403,7 +547,7 @@ Power at 140 MHz                    On the locked workload, whose input rate
                                     above the front end's: an upper bound.
                                     The estimate at 7.56 Msample/s is scaled
                                     by hand (section 4), not simulated.
-RTL to netlist check                On release_1.0, 27 of 25,844 compare
+RTL to netlist check                On release_1.3, 29 of 25,844 compare
                                     points (acquisition multipliers) rest on
                                     64 random runs of 20,000 cycles, not on a
                                     proof.
@@ -412,28 +556,34 @@ Equivalence                         Proved in two steps, RTL to synthesis and
                                     one.
 Timing model                        Clock-to-output arcs are at nominal
                                     delay, so the chip's timing must apply
-                                    the 5% derate to them (section 10).
+                                    the 5% derate to them (section 11).
 Tap half valid flag                 Never low when a taps packet reads it, so
                                     its mutant survives.
+Metal-only ECOs                     Limited to changes that fit the spares
+                                    within reach, and a register placed on a
+                                    spare flop is outside scan (section 8).
 Unit testbenches                    Run in CI, not in sign-off.
 =================================== ==========================================
 
-12 Sources of the Figures
+13 Sources of the Figures
 =========================
 
-The figures of these notes come from the release_1.2 build (layout
-grade_3, built from commit b7b739d on, final DEF sha256 2b74ea75) and its
-whole sign-off run, as listed below, unless a row names another run. A
-later layout replaces them from the same sources.
+The figures of these notes come from the release_1.3 build (built from
+commit a951702 on, final DEF sha256 b8101d0a) and its whole sign-off run,
+as listed below, unless a row names another run. A later layout replaces
+them from the same sources.
 
 =================================== ==================================================
 Figures                             Source
 =================================== ==================================================
 Outline, core, margins              build/flow/logs/1_floorplan.log
-Pins, positions, layers, regions,   build/views/facade_fsd.lef, build/flow/logs/
-obstructions, supply straps         1_floorplan.log
+Pins, positions, layers,            build/views/facade_fsd.lef,
+obstructions, supply straps         views/facade_fsd_pins.def
+Pin regions                         flow/floorplan.tcl of release 1.2
 Placed cell count                   build/flow/final/facade_fsd.v,
                                     report.json (placed_cells)
+Clock gates with a root buffer      build/flow/final/facade_fsd.v (a buffer on
+                                    the gate's output net)
 Clock arrivals, register skew, SRAM build/flow/reports/clock_check.txt,
 lead, port registers                written again from the final database
 Clock pin load                      views/facade_fsd_slow.lib,
@@ -453,18 +603,37 @@ Power, IR at 140 MHz                report.json (power_mw, ir_drop_pct,
                                     signoff/facade_fsd_power_140.toml
                                     --only power,ir``
 SRAM access power in full, power    flow/power_split.py on sign-off's power
-by group                            and activity folders of each of the two
+by group, power of the spare flops  and activity folders of each of the two
                                     runs
+Power cost of the spares            report.json (clock_power_mw,
+                                    sequential_power_mw, power_mw) of the
+                                    whole and 140 MHz runs of release_1.2
+                                    and release_1.3
 Static IR drop                      report.json (ir_drop_pct, ir_drop_mv) and the
                                     ir check's items
-Scan chains                         build/flow/scan_chains.txt
+Scan chains, chain steps that       build/flow/scan_chains.txt,
+change domain, spare flops outside  build/flow/logs/5_2_scan_stitch.log
+the chains
+Spare clusters, mix, reach          build/flow/spares.txt,
+                                    build/flow/reports/spares.txt (``make
+                                    spare_report``), build/flow/logs/
+                                    4_1_spares.log
+Qualifying ECOs                     build/eco/NAME/cones.txt,
+                                    build/eco/NAME/reports/eco_metal.txt,
+                                    and report.json of the ECO's sign-off
+                                    run in build/eco/NAME/signoff (frozen
+                                    check, cells_added, cells_moved,
+                                    nets_rerouted, slack)
 Filler cells, no metal fill         flow/final.tcl, notes of the drc check
 Compare points, extra DRC rules,    report.json, notes of the rtl and drc checks
 density
 Port budgets, modes, reset bounds   signoff/facade_fsd.limits.toml,
                                     signoff/facade_fsd_grade.limits.toml,
                                     constraints/
-Worst input and output paths at     flow/path_classes.tcl on sign-off's
-140 MHz, SRAM read margin           parasitics (run record "The 140 MHz
+Worst input and output paths at     Sign-off's timing of func_140 at the slow
+140 MHz                             corner (timing/func_140/slow_1p08V_125C/
+                                    sta.tsv)
+SRAM read margin at 140 MHz         flow/path_classes.tcl on sign-off's
+                                    parasitics (run record "The 140 MHz
                                     Speed Grade")
 =================================== ==================================================

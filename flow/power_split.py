@@ -36,6 +36,7 @@ UNITS = [
     ("u_config_registers.", "Configuration registers"),
     ("u_input_port.", "Input port"),
     ("u_reset_sync.", "Reset synchronizer"),
+    ("spare_", "Spare cells"),
 ]
 NO_UNIT = "Reaches no register"
 
