@@ -40,6 +40,10 @@ grade_1              b9b5c57 final        +0.30    0.00     +0.116   0         0
 grade_2              dde3ddb final        +0.22    0.00     +0.138   0         0     39,639    825,741
 grade_3              b7b739d final        +0.25    0.00     +0.140   0         0     39,292    822,279
 release_1.2          b7b739d sign-off     +0.25    0.00     +0.140   0         0     39,292    822,279
+spares_1             a951702 final        +0.29    0.00     +0.088   0         0     40,905    840,211
+release_1.3          a951702 sign-off     +0.29    0.00     +0.088   0         0     40,905    840,211
+eco_threshold_zero   a951702 ECO sign-off +0.30    0.00     +0.090   n/a       0     40,905    840,211
+eco_lock_lost        a951702 ECO sign-off +0.30    0.00     +0.090   n/a       0     40,905    840,211
 ==================== ======= ============ ======== ======== ======== ========= ===== ========= ===========
 
 For the placement runs, area is the synthesized cell area that sized the
@@ -74,6 +78,14 @@ sign-off's timing in all four modes on its final layout. Release_1.2 is
 grade_3 taken through the whole sign-off, and its figures are kept in
 ``runs/signoff.csv``.
 
+Spares_1 is the first layout with the pins fixed to release 1.2's and 16
+clusters of spare cells, and its figures are the router's in func_140.
+Release_1.3 is spares_1 taken through the whole sign-off, and its figures
+are kept in ``runs/signoff.csv``. The two ECO runs are the metal-only
+ECOs search_threshold_zero and lock_lost_status on release_1.3, with
+their figures from their own whole sign-off runs (func_140 setup, hold at
+the fast corner); their cells are the release's, which they keep.
+
 2 Records
 =========
 
@@ -95,4 +107,5 @@ release_1.1.rst Release 1.1 (release_1.1)
 view_check.rst  Black-box timing of the hand-off views
 grade_140.rst   The 140 MHz speed grade (baseline_140 to grade_3)
 release_1.2.rst Release 1.2 (release_1.2)
+release_1.3.rst Release 1.3 (spares_1, release_1.3 and the two ECO runs)
 =============== ===============================================================
