@@ -525,10 +525,9 @@ Echoes above lag N - Nc in PN420    Seen in part. After P passes a share
 and PN945                           ((l - N + Nc) / Nc)^P of such a tap is
                                     missing.
 Extra DRC rules                     Not part of the release run. Run apart
-                                    on release_1.2 (862 rules, no marker) in
+                                    on release_1.3 (862 rules, no marker) in
                                     a copy of the configuration with
-                                    extra_rules = true, and not repeated on
-                                    release_1.3.
+                                    extra_rules = true, as on release_1.2.
 Density                             Not checked by either DRC run.
 Static IR drop                      Measured from the TopMetal1 pins with
                                     ideal supplies. The chip's share above

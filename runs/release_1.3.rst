@@ -362,11 +362,16 @@ the main tree, since the clone's holds the same checks on the same layout.
 =================
 
 The kit's extra DRC rules are left out of the release run, as a release
-run of over 10,000 cells leaves them out. A run of them on release_1.3's
-GDS (``signoff run --only drc`` with a copy of the configuration setting
-``extra_rules = true``, kept outside the repository) was started beside
-the clean clone and had not ended when this record was written, so they
-are unchecked on release_1.3; release_1.2's run of them left no marker.
+run of over 10,000 cells leaves them out. They were run apart on the GDS
+of release_1.3 with ``signoff run --only drc`` and a copy of the
+configuration with ``extra_rules = true``, kept outside the repository,
+beside the clean clone:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 9837 s
+
+The deck ran 862 rules and left no marker. Density was not checked.
 
 10 Releases 1.0 to 1.2
 ======================
@@ -380,8 +385,7 @@ them reads at its own commit.
 11 Not Checked
 ==============
 
-Density was not checked by any run, and the kit's extra DRC rules are
-unchecked on release_1.3 (section 9). Power
+Density was not checked by any run. Power
 was taken at the typical corner alone; sign-off's SRAM figure books the
 access energy low, as in release 1.2. The reach of the spares is judged
 on cell centres, not on the pins that an ECO would join. The ECO patches
