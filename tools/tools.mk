@@ -33,7 +33,7 @@ SIGNOFF_RUN = $(SIGNOFF) run
 
 # Count of the clock gates that synthesis infers, from its log, for the
 # scan swap
-CLOCK_GATE_COUNT = $(PYTHON) tools/clock_gate_count.py --top $(TOP) --log $(LOGS)/synth.log \
+CLOCK_GATE_COUNT = $(PYTHON) tools/clock_gate_count.py --top $(TOP) --log $(SYNTH_DIR)/logs/synth.log \
                    --out $(SYNTH_DIR)/clock_gates.txt
 
 # laypnr's commands that OpenROAD lacks must stay under tools/
