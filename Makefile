@@ -8,10 +8,33 @@ include tools/tools.mk
 SHELL   := /bin/bash
 TOP     := facade_fsd
 SYNTH_DIR := build/synth
-FLOW    := build/flow
+
+# --------------------------------------------------------------------------
+# Outline
+# --------------------------------------------------------------------------
+# The block's outline by default. OUTLINE_SETTINGS names a derivative's
+# settings file, which holds only what differs from flow/settings.tcl and
+# is sourced after it by every stage (flow/settings.tcl reads it from the
+# environment) and merged by every Python reader. The file's name gives the
+# derivative's build folder, build/NAME, so that the block's and a
+# derivative's runs go side by side. Synthesis is shared.
+OUTLINE_SETTINGS ?=
+export OUTLINE_SETTINGS
+OUTLINE       := $(if $(OUTLINE_SETTINGS),$(basename $(notdir $(OUTLINE_SETTINGS))))
+OUTLINE_BUILD := $(if $(OUTLINE),build/$(OUTLINE),build)
+SETTINGS_ARGS := --settings flow/settings.tcl $(if $(OUTLINE_SETTINGS),--settings $(OUTLINE_SETTINGS))
+
+# The derivative that make signoff signs off beside the block
+COMPACT_SETTINGS := flow/outlines/compact.tcl
+
+FLOW    := $(OUTLINE_BUILD)/flow
 STAMPS  := $(FLOW)/stamps
 LOGS    := $(FLOW)/logs
 REPORTS := $(FLOW)/reports
+
+# The block's layout, which the metal-only ECOs take whatever the outline
+BLOCK_FLOW  := build/flow
+BLOCK_FINAL := $(BLOCK_FLOW)/final
 
 SDC_FILE ?= constraints/facade_fsd.sdc
 SDC_FILES := $(SDC_FILE) $(filter-out $(SDC_FILE),$(wildcard $(dir $(SDC_FILE))*.sdc))
@@ -28,7 +51,8 @@ RTL_FILES ?=
 SOURCES := $(if $(RTL_FILES),$(RTL_FILES),$(if $(DESIGN_FILES),$(DESIGN_FILES),$(sort $(wildcard rtl/*.sv))))
 
 NETLIST := $(SYNTH_DIR)/$(TOP).v
-LAYOUT_COMMON := flow/settings.tcl flow/load.tcl tools/pnr_commands.tcl $(SDC_FILES)
+LAYOUT_COMMON := flow/settings.tcl $(OUTLINE_SETTINGS) flow/load.tcl tools/pnr_commands.tcl $(SDC_FILES)
+BLOCK_LAYOUT_CORNERS := flow/settings.tcl flow/load.tcl tools/pnr_commands.tcl $(SDC_FILES) flow/corners.tcl
 
 .PHONY: all synth equiv floorplan place cts route eco gds netlists views check check_route check_tool_layer \
 	reset_report picture signoff clean FORCE
@@ -40,19 +64,20 @@ all: place
 # A stage's stamp holds the sums of its inputs and is rewritten only when
 # they change, so a stage runs again on new content and not on new dates.
 define stamp
-	@mkdir -p $(STAMPS)
+	@mkdir -p $(dir $@)
 	@{ sha256sum $(filter-out FORCE,$^); echo "$(1)"; echo "mode $(FLOW_MODE)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# Runs a layout stage and logs its time
+# Runs a layout stage and logs its time, in the outline's log folder or in
+# the one given third
 define stage
-	@mkdir -p $(LOGS)
+	@mkdir -p $(or $(3),$(LOGS))
 	@echo "== $(1)"
 	@start=$$(date +%s); \
-	$(2) > $(LOGS)/$(1).log 2>&1; status=$$?; \
-	echo "$(1) $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(LOGS)/times.txt; \
-	if [ $$status -ne 0 ]; then tail -20 $(LOGS)/$(1).log; exit $$status; fi
+	$(2) > $(or $(3),$(LOGS))/$(1).log 2>&1; status=$$?; \
+	echo "$(1) $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(or $(3),$(LOGS))/times.txt; \
+	if [ $$status -ne 0 ]; then tail -20 $(or $(3),$(LOGS))/$(1).log; exit $$status; fi
 endef
 
 # --------------------------------------------------------------------------
@@ -60,12 +85,15 @@ endef
 # --------------------------------------------------------------------------
 synth: $(NETLIST)
 
-$(STAMPS)/synth.sha: $(SOURCES) $(SDC_FILES) tools/synth.tcl FORCE
+# Both outlines take the one netlist, so its stamp and log stay beside it
+SYNTH_LOGS := $(SYNTH_DIR)/logs
+
+$(SYNTH_DIR)/synth.sha: $(SOURCES) $(SDC_FILES) tools/synth.tcl FORCE
 	$(call stamp,$(SOURCES) $(SDC_FILE))
 
-$(NETLIST): $(STAMPS)/synth.sha
+$(NETLIST): $(SYNTH_DIR)/synth.sha
 	@mkdir -p $(SYNTH_DIR)
-	$(call stage,synth,SYNTH_DIR=$(SYNTH_DIR) $(FLOW_SDC) THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)" $(SYNTH_RUN))
+	$(call stage,synth,SYNTH_DIR=$(SYNTH_DIR) $(FLOW_SDC) THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)" $(SYNTH_RUN),$(SYNTH_LOGS))
 	@grep -E "^(cells|registers|area|worst slack)" $(SYNTH_DIR)/results.txt
 	@$(CLOCK_GATE_COUNT)
 
@@ -84,12 +112,22 @@ equiv: $(NETLIST)
 # --------------------------------------------------------------------------
 floorplan: $(FLOW)/1_floorplan.odb
 
-# Outline frozen at RTL freeze, from the 53% starting utilization of the
-# netlist of commit c097df1
-FREEZE_DIE_WIDTH  ?= 2401.44
-FREEZE_DIE_HEIGHT ?= 1500.66
+# The block's outline, frozen at RTL freeze from the 53% starting
+# utilization of the netlist of commit c097df1. A derivative's settings
+# give its own outline and pin file, and these are not passed.
+FREEZE_DIE_WIDTH  ?= $(if $(OUTLINE),,2401.44)
+FREEZE_DIE_HEIGHT ?= $(if $(OUTLINE),,1500.66)
 
-PIN_FILE := views/facade_fsd_pins.def
+pin_file_of = $(shell sed -n 's/^set  *pin_file  *//p' $(1))
+PIN_FILE := $(or $(if $(OUTLINE_SETTINGS),$(call pin_file_of,$(OUTLINE_SETTINGS))),$(call pin_file_of,flow/settings.tcl))
+
+# A derivative's pins: the block's fixed pins mapped by rank into its outline
+BLOCK_PIN_FILE := $(call pin_file_of,flow/settings.tcl)
+ifneq ($(OUTLINE),)
+$(PIN_FILE): $(BLOCK_PIN_FILE) flow/map_pins.py flow/settings.tcl $(OUTLINE_SETTINGS)
+	@mkdir -p $(dir $@)
+	$(PYTHON) flow/map_pins.py --pins $(BLOCK_PIN_FILE) $(SETTINGS_ARGS) --out $@
+endif
 
 $(STAMPS)/floorplan.sha: $(NETLIST) flow/floorplan.tcl $(PIN_FILE) $(LAYOUT_COMMON) FORCE
 	$(call stamp,$(FREEZE_DIE_WIDTH) $(FREEZE_DIE_HEIGHT))
@@ -245,8 +283,8 @@ GDS := $(FINAL)/$(TOP).gds
 
 gds: $(GDS)
 
-$(GDS): $(FINAL_DEF) flow/gds.py flow/settings.tcl
-	$(call stage,12_gds,$(GDS_RUN) --settings flow/settings.tcl --def $(FINAL_DEF) --out $@)
+$(GDS): $(FINAL_DEF) flow/gds.py flow/settings.tcl $(OUTLINE_SETTINGS)
+	$(call stage,12_gds,$(GDS_RUN) $(SETTINGS_ARGS) --def $(FINAL_DEF) --out $@)
 	@grep "^gds:" $(LOGS)/12_gds.log
 
 # Netlists of the stages that change the design after scan stitching
@@ -329,7 +367,7 @@ view_check: $(RELEASE_FILES)
 # Checks and picture
 # --------------------------------------------------------------------------
 check: $(FLOW)/7_detail_place.odb
-	$(CHECK_RUN) --settings flow/settings.tcl \
+	$(CHECK_RUN) $(SETTINGS_ARGS) \
 		--limits signoff/$(TOP).limits.toml \
 		--floorplan $(FLOW)/1_floorplan.def \
 		--placed $(FLOW)/7_detail_place.def \
@@ -338,7 +376,7 @@ check: $(FLOW)/7_detail_place.odb
 
 # Post-route checks, each failing on its own
 ROUTE_CHECKS = status=0; \
-	$(CHECK_RUN) --settings flow/settings.tcl \
+	$(CHECK_RUN) $(SETTINGS_ARGS) \
 		--limits signoff/$(TOP).limits.toml \
 		--floorplan $(FLOW)/1_floorplan.def \
 		--final $(FINAL_DEF) \
@@ -400,7 +438,7 @@ hold_cells: $(FINAL_DEF) flow/hold_cells.tcl
 
 # Spare cells: in place, tied, unloaded and within reach of every cell
 CELL_LEF     := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
-SPARE_REPORT  = $(PYTHON) flow/spare_report.py --settings flow/settings.tcl --spares $(SPARES) --lef $(CELL_LEF)
+SPARE_REPORT  = $(PYTHON) flow/spare_report.py $(SETTINGS_ARGS) --spares $(SPARES) --lef $(CELL_LEF)
 SPARE_STAGES := 4_1_spares 5_1_global_place 5_2_scan_stitch 5_3_global_place 5_4_reset_tree 6_repair \
 	7_detail_place 8_cts 9_global_route 10_detail_route 10_1_eco
 
@@ -429,7 +467,7 @@ $(FLOW)/placed.png: $(FLOW)/7_detail_place.odb flow/picture.tcl
 	DEF=$(FLOW)/7_detail_place.def PNG=$@ $(VIEW_RUN) flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
 $(FINAL)/$(TOP).png: $(FINAL_DEF) flow/layout_picture.py
-	$(PICTURE_RUN) --settings flow/settings.tcl --def $(FINAL_DEF) --png $@ > $(LOGS)/layout_picture.log 2>&1
+	$(PICTURE_RUN) $(SETTINGS_ARGS) --def $(FINAL_DEF) --png $@ > $(LOGS)/layout_picture.log 2>&1
 
 # --------------------------------------------------------------------------
 # Metal-only ECOs
@@ -442,11 +480,17 @@ ECOS      := $(patsubst eco/%/design.patch,%,$(wildcard eco/*/design.patch))
 ECO_BUILD := build/eco
 ECO_COPY  := rtl model tb tests doc design.json
 
+# The rules take the block's layout by name, whatever the outline
+ECO_LOGS   := $(BLOCK_FLOW)/logs
+ECO_BASE   := $(BLOCK_FINAL)/$(TOP)
+ECO_SPARES := $(BLOCK_FLOW)/spares.txt
+ECO_ENV    := OUTLINE_SETTINGS=
+
 define eco_rules
-$(STAMPS)/eco_$(1)_copy.sha: eco/$(1)/design.patch $(SOURCES) $(wildcard model/*.py tb/*.sv) FORCE
+$(ECO_BUILD)/$(1)/copy.sha: eco/$(1)/design.patch $(SOURCES) $(wildcard model/*.py tb/*.sv) FORCE
 	$$(call stamp)
 
-$(ECO_BUILD)/$(1)/design.json: $(STAMPS)/eco_$(1)_copy.sha flow/eco_design.py
+$(ECO_BUILD)/$(1)/design.json: $(ECO_BUILD)/$(1)/copy.sha flow/eco_design.py
 	rm -rf $(ECO_BUILD)/$(1)/src
 	mkdir -p $(ECO_BUILD)/$(1)/src
 	cp -a $(ECO_COPY) $(ECO_BUILD)/$(1)/src/
@@ -454,21 +498,21 @@ $(ECO_BUILD)/$(1)/design.json: $(STAMPS)/eco_$(1)_copy.sha flow/eco_design.py
 	$(PYTHON) flow/eco_design.py --copy $(ECO_BUILD)/$(1)/src --out $$@
 
 $(ECO_BUILD)/$(1)/synth/$(TOP).v: $(ECO_BUILD)/$(1)/design.json tools/synth.tcl
-	$$(call stage,eco_$(1)_synth,SYNTH_DIR=$(ECO_BUILD)/$(1)/synth $(FLOW_SDC) THREADS=$(THREADS) \
-		RTL_FILES="$$(addprefix $(ECO_BUILD)/$(1)/src/,$(DESIGN_FILES))" $(SYNTH_RUN))
+	$$(call stage,eco_$(1)_synth,$(ECO_ENV) SYNTH_DIR=$(ECO_BUILD)/$(1)/synth $(FLOW_SDC) THREADS=$(THREADS) \
+		RTL_FILES="$$(addprefix $(ECO_BUILD)/$(1)/src/,$(DESIGN_FILES))" $(SYNTH_RUN),$(ECO_LOGS))
 
-$(ECO_BUILD)/$(1)/$(1).edits: $(ECO_BUILD)/$(1)/synth/$(TOP).v $(NETLIST) $(FINAL_DEF) flow/eco_cones.py
+$(ECO_BUILD)/$(1)/$(1).edits: $(ECO_BUILD)/$(1)/synth/$(TOP).v $(NETLIST) $(ECO_BASE).def flow/eco_cones.py
 	$(PYTHON) flow/eco_cones.py --base $(NETLIST) --patched $(ECO_BUILD)/$(1)/synth/$(TOP).v \
-		--def $(FINAL_DEF) --spares $(SPARES) --settings flow/settings.tcl --lef $(CELL_LEF) \
+		--def $(ECO_BASE).def --spares $(ECO_SPARES) --settings flow/settings.tcl --lef $(CELL_LEF) \
 		--name $(1) --edits $$@ --report $(ECO_BUILD)/$(1)/cones.txt
 
-$(ECO_BUILD)/$(1)/final/$(TOP).def: $(ECO_BUILD)/$(1)/$(1).edits flow/eco_metal.tcl flow/snapshots.tcl $(LAYOUT_CORNERS)
-	$$(call stage,eco_$(1)_layout,IN=$(FINAL_ODB) EDITS=$$< ECO_NAME=$(1) FINAL=$(ECO_BUILD)/$(1)/final \
-		REPORTS=$(ECO_BUILD)/$(1)/reports $(FLOW_SDC) $(PNR_RUN) flow/eco_metal.tcl)
-	@grep "^eco_metal:" $(LOGS)/eco_$(1)_layout.log
+$(ECO_BUILD)/$(1)/final/$(TOP).def: $(ECO_BUILD)/$(1)/$(1).edits flow/eco_metal.tcl flow/snapshots.tcl $(BLOCK_LAYOUT_CORNERS)
+	$$(call stage,eco_$(1)_layout,$(ECO_ENV) IN=$(ECO_BASE).odb EDITS=$$< ECO_NAME=$(1) FINAL=$(ECO_BUILD)/$(1)/final \
+		REPORTS=$(ECO_BUILD)/$(1)/reports $(FLOW_SDC) $(PNR_RUN) flow/eco_metal.tcl,$(ECO_LOGS))
+	@grep "^eco_metal:" $(ECO_LOGS)/eco_$(1)_layout.log
 
 $(ECO_BUILD)/$(1)/final/$(TOP).gds: $(ECO_BUILD)/$(1)/final/$(TOP).def flow/gds.py flow/settings.tcl
-	$$(call stage,eco_$(1)_gds,$(GDS_RUN) --settings flow/settings.tcl --def $$< --out $$@)
+	$$(call stage,eco_$(1)_gds,$(GDS_RUN) --settings flow/settings.tcl --def $$< --out $$@,$(ECO_LOGS))
 endef
 $(foreach eco,$(ECOS),$(eval $(call eco_rules,$(eco))))
 
@@ -480,38 +524,100 @@ ecos: $(ECO_LAYOUTS)
 # --------------------------------------------------------------------------
 # Sign-off
 # --------------------------------------------------------------------------
-# Every step runs, and the target fails afterwards if any of them failed.
-# The recipe holds no call of make, since make -n runs any line that has
-# one, and would start the whole sign-off run.
-# Extra arguments of the sign-off run, such as --release
+# Every step runs, and a target fails afterwards if any of them failed.
+# Extra arguments of the sign-off runs, such as --release
 SIGNOFF_ARGS ?=
 
-# The ECOs' sign-off runs go beside the release's, each with its own folder
+# The ECOs' sign-off runs go beside the outlines', each with its own folder
 ECO_THREADS ?= 3
 
-signoff: gds views netlists $(FINAL)/$(TOP).png $(ECO_LAYOUTS)
-	@failed=0; \
+# The outline's configuration and locked limits: signoff/facade_fsd.toml for
+# the block, signoff/facade_fsd_NAME.toml for a derivative
+SIGNOFF_CONFIG := signoff/$(TOP)$(if $(OUTLINE),_$(OUTLINE)).toml
+LIMITS_FILE    := signoff/$(TOP)$(if $(OUTLINE),_$(OUTLINE)).limits.toml
+
+.PHONY: signoff_inputs signoff_outline signoff_ecos
+
+# What one outline's sign-off reads
+signoff_inputs: gds views netlists $(FINAL)/$(TOP).png
+
+# One outline's sign-off run and the project's own checks on its layout.
+# The recipe holds no call of make, since make -n runs any line that has
+# one, and would start the whole sign-off run.
+signoff_outline: signoff_inputs
+	@start=$$(date +%s); failed=0; \
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || failed=$$((failed + 1)); \
+	NETLIST=$(FINAL)/$(TOP).v DATABASE=$(FINAL)/$(TOP).odb CHAIN_LIST=$(FLOW)/scan_chains.txt \
+		WORK=$(OUTLINE_BUILD)/tests/scan_shift tests/scan_shift/run.sh || failed=$$((failed + 1)); \
+	WORK=$(OUTLINE_BUILD)/tests/reset_check tests/reset_check/run.sh || failed=$$((failed + 1)); \
+	( $(ROUTE_CHECKS) ) || failed=$$((failed + 1)); \
+	( $(RESET_REPORT) ) || failed=$$((failed + 1)); \
+	VIEWS=$(VIEWS) FINAL=$(FINAL) WORK=$(OUTLINE_BUILD)/tests/view_check tests/view_check/run.sh || \
+		failed=$$((failed + 1)); \
+	$(SPARE_REPORT) --def $(FINAL_DEF) --report $(REPORTS)/spares.txt > $(LOGS)/spare_report.log 2>&1 || \
+		failed=$$((failed + 1)); \
+	grep -E "FAIL|spare cells|PASS" $(LOGS)/spare_report.log; \
+	echo "signoff $(or $(OUTLINE),block): $$failed of 7 steps failed in $$(( $$(date +%s) - start )) s"; \
+	[ $$failed -eq 0 ]
+
+# The metal-only ECOs' sign-off runs, side by side, on the block's layout
+signoff_ecos: $(ECO_LAYOUTS)
+	@start=$$(date +%s); failed=0; \
 	for eco in $(ECOS); do \
 		rm -f $(ECO_BUILD)/$$eco/signoff.status; \
 		( $(SIGNOFF_RUN) eco/$$eco/$(TOP).toml -j $(ECO_THREADS) --out $(ECO_BUILD)/$$eco/signoff \
 			> $(ECO_BUILD)/$$eco/signoff.log 2>&1; echo $$? > $(ECO_BUILD)/$$eco/signoff.status ) & \
 	done; \
-	$(SIGNOFF_RUN) signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) || failed=$$((failed + 1)); \
-	NETLIST=$(FINAL)/$(TOP).v tests/scan_shift/run.sh || failed=$$((failed + 1)); \
-	tests/reset_check/run.sh || failed=$$((failed + 1)); \
-	( $(ROUTE_CHECKS) ) || failed=$$((failed + 1)); \
-	( $(RESET_REPORT) ) || failed=$$((failed + 1)); \
-	tests/view_check/run.sh || failed=$$((failed + 1)); \
-	$(SPARE_REPORT) --def $(FINAL_DEF) --report $(REPORTS)/spares.txt > $(LOGS)/spare_report.log 2>&1 || \
-		failed=$$((failed + 1)); \
-	grep -E "FAIL|spare cells|PASS" $(LOGS)/spare_report.log; \
 	wait; \
 	for eco in $(ECOS); do \
 		echo "== ECO $$eco"; \
 		grep -E "^SIGNOFF" $(ECO_BUILD)/$$eco/signoff.log || tail -3 $(ECO_BUILD)/$$eco/signoff.log; \
 		[ "$$(cat $(ECO_BUILD)/$$eco/signoff.status 2>/dev/null)" = 0 ] || failed=$$((failed + 1)); \
 	done; \
-	echo "signoff: $$failed of $$((7 + $(words $(ECOS)))) steps failed"; \
+	echo "signoff ecos: $$failed of $(words $(ECOS)) ECOs failed in $$(( $$(date +%s) - start )) s"; \
+	[ $$failed -eq 0 ]
+
+# The block, the derivative and the ECOs. Both layouts are made first, side
+# by side, and the ECO layouts on the block's; then the three sign-offs run
+# side by side, each logged to build/signoff_PART.log. SIGNOFF_PARTS picks
+# some of them: block, compact, ecos.
+SIGNOFF_PARTS ?= block compact ecos
+BLOCK_INPUTS := signoff_inputs $(if $(filter ecos,$(SIGNOFF_PARTS)),ecos)
+
+signoff: $(NETLIST) $(CLOCK_GATES)
+	@start=$$(date +%s); failed=0; pids=; \
+	for part in $(filter-out ecos,$(SIGNOFF_PARTS)) $(if $(filter block,$(SIGNOFF_PARTS)),,$(filter ecos,$(SIGNOFF_PARTS))); do \
+		case $$part in \
+			block) $(MAKE) --no-print-directory OUTLINE_SETTINGS= $(BLOCK_INPUTS) \
+				> build/signoff_block_layout.log 2>&1 & ;; \
+			compact) $(MAKE) --no-print-directory OUTLINE_SETTINGS=$(COMPACT_SETTINGS) signoff_inputs \
+				> build/signoff_compact_layout.log 2>&1 & ;; \
+			ecos) $(MAKE) --no-print-directory OUTLINE_SETTINGS= ecos > build/signoff_ecos_layout.log 2>&1 & ;; \
+			*) echo "signoff: no part $$part"; exit 1 ;; \
+		esac; \
+		pids="$$pids $$!:$$part"; \
+	done; \
+	for entry in $$pids; do \
+		wait $${entry%%:*} || { echo "signoff: layout of $${entry#*:} failed"; \
+			tail -20 build/signoff_$${entry#*:}_layout.log; exit 1; }; \
+	done; \
+	echo "signoff: layouts made in $$(( $$(date +%s) - start )) s"; \
+	pids=; \
+	for part in $(SIGNOFF_PARTS); do \
+		case $$part in \
+			block) $(MAKE) --no-print-directory OUTLINE_SETTINGS= signoff_outline > build/signoff_block.log 2>&1 & ;; \
+			compact) $(MAKE) --no-print-directory OUTLINE_SETTINGS=$(COMPACT_SETTINGS) signoff_outline \
+				> build/signoff_compact.log 2>&1 & ;; \
+			ecos) $(MAKE) --no-print-directory OUTLINE_SETTINGS= signoff_ecos > build/signoff_ecos.log 2>&1 & ;; \
+		esac; \
+		pids="$$pids $$!:$$part"; \
+	done; \
+	for entry in $$pids; do \
+		wait $${entry%%:*} || failed=$$((failed + 1)); \
+		echo "== $${entry#*:} (build/signoff_$${entry#*:}.log)"; \
+		grep -E "^SIGNOFF|^signoff|^  *[0-9]+ passed|FAIL" build/signoff_$${entry#*:}.log | tail -12; \
+	done; \
+	echo "signoff: $$failed of $(words $(SIGNOFF_PARTS)) parts failed in $$(( $$(date +%s) - start )) s"; \
 	[ $$failed -eq 0 ]
 
 clean:

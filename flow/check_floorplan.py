@@ -24,10 +24,10 @@ TOLERANCE = 0.01
 # --------------------------------------------------------------------------
 # Readers
 # --------------------------------------------------------------------------
-def read_settings(path):
-    """Plain `set name value` lines of a Tcl settings file."""
+def read_settings(paths):
+    """Plain `set name value` lines of Tcl settings files, the later winning."""
     settings = {}
-    text = open(path).read()
+    text = "\n".join(open(path).read() for path in paths)
     for match in re.finditer(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)", text, re.M):
         value = match.group(2)
         if value.startswith("{"):
@@ -400,7 +400,8 @@ def check_final(report, design, settings, limits, sizes, core):
 # --------------------------------------------------------------------------
 def main():
     parser = argparse.ArgumentParser(description="Holds the layout to the floorplan rules.")
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, action="append",
+                        help="flow/settings.tcl, then a derivative's settings, which win")
     parser.add_argument("--limits", required=True)
     parser.add_argument("--floorplan", required=True, help="DEF written at floorplan")
     parser.add_argument("--placed", help="DEF written after placement")

@@ -155,12 +155,14 @@ def mean(points):
 # --------------------------------------------------------------------------
 # Settings, Liberty and LEF
 # --------------------------------------------------------------------------
-def read_settings(path, names):
+def read_settings(paths, names):
     tcl = tkinter.Tcl()
-    try:
-        tcl.eval("source {%s}" % path)
-    except tkinter.TclError as error:
-        raise EcoError("settings %s: %s" % (path, error))
+    for path in paths:
+        try:
+            tcl.eval("source {%s}" % path)
+        except tkinter.TclError as error:
+            raise EcoError("settings %s: %s" % (path, error))
+    path = " and ".join(paths)
     values = {}
     for name in names:
         if tcl.eval("info exists ::%s" % name) != "1":
@@ -2199,7 +2201,8 @@ def main():
     parser.add_argument("--patched")
     parser.add_argument("--def", dest="def_file")
     parser.add_argument("--spares")
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, action="append",
+                        help="flow/settings.tcl, then a derivative's settings, which win")
     parser.add_argument("--lef")
     parser.add_argument("--name")
     parser.add_argument("--edits")

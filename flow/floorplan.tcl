@@ -47,7 +47,11 @@ set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $ratio * $c)) / (2.0 * $ratio)
 set core_rows  [expr {int(ceil(($die_height - 2 * $margin_y) / $row_height))}]
 set core_sites [expr {int(ceil(($ratio * ($core_rows * $row_height + 2 * $margin_y) - 2 * $margin_x) / $site_width))}]
 
-# Frozen outline, once the RTL is frozen
+# Frozen outline, once the RTL is frozen: a derivative's from its settings,
+# the block's from the environment
+if {[info exists frozen_die] && [llength $frozen_die] == 2} {
+    lassign $frozen_die ::env(FREEZE_DIE_WIDTH) ::env(FREEZE_DIE_HEIGHT)
+}
 if {[info exists ::env(FREEZE_DIE_WIDTH)] && $::env(FREEZE_DIE_WIDTH) ne ""} {
     set core_sites [expr {int(round(($::env(FREEZE_DIE_WIDTH) - 2 * $margin_x) / $site_width))}]
     set core_rows  [expr {int(round(($::env(FREEZE_DIE_HEIGHT) - 2 * $margin_y) / $row_height))}]

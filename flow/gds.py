@@ -16,10 +16,11 @@ EMPTY_CELLS = re.compile(r"RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_cor
                          r"LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)$")
 
 
-def read_settings(path):
+def read_settings(paths):
     """Views named in the layout settings, read by a Tcl interpreter."""
     tcl = tkinter.Tcl()
-    tcl.eval("source {%s}" % path)
+    for path in paths:
+        tcl.eval("source {%s}" % path)
     value = tcl.getvar
     return {
         "top": value("top_name"),
@@ -32,7 +33,8 @@ def read_settings(path):
 
 def main():
     parser = argparse.ArgumentParser(description="Streams the routed DEF out as GDS.")
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, action="append",
+                        help="flow/settings.tcl, then a derivative's settings, which win")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()

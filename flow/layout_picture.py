@@ -43,14 +43,16 @@ def section(text, name):
 
 def main():
     parser = argparse.ArgumentParser(description="Draws the routed layout as a PNG.")
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, action="append",
+                        help="flow/settings.tcl, then a derivative's settings, which win")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--png", required=True)
     parser.add_argument("--width", type=int, default=800)
     args = parser.parse_args()
 
     tcl = tkinter.Tcl()
-    tcl.eval("source {%s}" % args.settings)
+    for path in args.settings:
+        tcl.eval("source {%s}" % path)
     sizes = lef_sizes([tcl.getvar("cell_lef"), tcl.getvar("sram_lef")])
     sram = tcl.getvar("sram_master")
     lane_prefix = tcl.getvar("lane_prefix")

@@ -233,3 +233,12 @@ set utilization_bound       0.65
 # Nominal rules, capacitance scaled for the slow (max) and fast (min) corner
 set rc_rules                $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set rc_scale                {slow 1.12 fast 0.88}
+
+# --------------------------------------------------------------------------
+# Derivative outline
+# --------------------------------------------------------------------------
+# A derivative's settings file, named by OUTLINE_SETTINGS, holds only what
+# differs from the block's and comes last. Unset, the block is laid out.
+if {[info exists ::env(OUTLINE_SETTINGS)] && $::env(OUTLINE_SETTINGS) ne ""} {
+    source $::env(OUTLINE_SETTINGS)
+}

@@ -48,10 +48,10 @@ def first_few(items, count=3):
 # --------------------------------------------------------------------------
 # Readers
 # --------------------------------------------------------------------------
-def read_settings(path):
-    """Plain `set name value` lines of a Tcl settings file."""
+def read_settings(paths):
+    """Plain `set name value` lines of Tcl settings files, the later winning."""
     settings = {}
-    text = open(path).read()
+    text = "\n".join(open(path).read() for path in paths)
     for match in re.finditer(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)", text, re.M):
         value = match.group(2)
         if value.startswith("{"):
@@ -430,7 +430,8 @@ def check_reach(report, spares, mix, cells, reach):
 # --------------------------------------------------------------------------
 def main():
     parser = argparse.ArgumentParser(description="Checks the spare cells of the layout.")
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, action="append",
+                        help="flow/settings.tcl, then a derivative's settings, which win")
     parser.add_argument("--spares", required=True, help="spare list of the spares stage")
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--lef", required=True, help="standard cell LEF")
