@@ -63,10 +63,13 @@ all: place
 # --------------------------------------------------------------------------
 # A stage's stamp holds the sums of its inputs and is rewritten only when
 # they change, so a stage runs again on new content and not on new dates.
+# Each make writes its own temporary file, since makes for two outlines
+# stamp the shared synthesis side by side.
 define stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(filter-out FORCE,$^); echo "$(1)"; echo "mode $(FLOW_MODE)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; \
+	{ sha256sum $(filter-out FORCE,$^); echo "$(1)"; echo "mode $(FLOW_MODE)"; } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # Runs a layout stage and logs its time, in the outline's log folder or in
@@ -468,6 +471,35 @@ $(FLOW)/placed.png: $(FLOW)/7_detail_place.odb flow/picture.tcl
 
 $(FINAL)/$(TOP).png: $(FINAL_DEF) flow/layout_picture.py
 	$(PICTURE_RUN) $(SETTINGS_ARGS) --def $(FINAL_DEF) --png $@ > $(LOGS)/layout_picture.log 2>&1
+
+# --------------------------------------------------------------------------
+# Outline trials
+# --------------------------------------------------------------------------
+# A trial outline is judged at global route: every net routed on the placed
+# database after the clock tree, without repair, in func and func_140, with
+# a congestion map from the routing guides. The flow's own global route
+# stage, with repair, must also end with no overflow.
+SRAM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+TRIAL_MODES := func func_140
+
+.PHONY: trial_report crossings
+trial_report: $(FLOW)/8_cts.odb flow/trial_report.tcl flow/congestion_map.py
+	@mkdir -p $(REPORTS)
+	@for mode in $(TRIAL_MODES); do \
+		IN=$(FLOW)/8_cts.odb SDC_FILE=$(SDC_FILE) SIGNOFF_MODE=$$mode REPORT=$(REPORTS)/trial_$$mode.txt \
+			GUIDES=$$([ $$mode = func_140 ] && echo $(FLOW)/trial.guide) DEF=$(FLOW)/trial.def \
+			$(PNR_RUN) flow/trial_report.tcl > $(LOGS)/trial_$$mode.log 2>&1 || \
+			{ tail -5 $(LOGS)/trial_$$mode.log; exit 1; }; \
+		grep "^trial_report:" $(LOGS)/trial_$$mode.log; \
+	done
+	@$(PYTHON) flow/congestion_map.py $(SETTINGS_ARGS) --guides $(FLOW)/trial.guide --def $(FLOW)/trial.def \
+		--lef $(SRAM_LEF) --png $(REPORTS)/congestion.png --report $(REPORTS)/congestion.txt
+	@grep -h "GRT-9011" $(LOGS)/trial_func_140.log || true
+	@head -4 $(REPORTS)/trial_func.txt | tail -2; head -4 $(REPORTS)/trial_func_140.txt | tail -2
+
+# Routed wires across the tier band, the channel mouths and the east corridor
+crossings: $(FINAL_DEF) flow/crossings.py
+	@$(PYTHON) flow/crossings.py $(SETTINGS_ARGS) --def $(FINAL_DEF) --lef $(SRAM_LEF) --report $(REPORTS)/crossings.txt
 
 # --------------------------------------------------------------------------
 # Metal-only ECOs

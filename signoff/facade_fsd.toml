@@ -108,19 +108,23 @@ built     = "build/views/facade_fsd_*.lib"
 # --------------------------------------------------------------------------
 # Faults of the own checks
 # --------------------------------------------------------------------------
-# Each one plants a bad input that the check of its command must catch
+# Each one plants a bad input that the check of its command must catch.
+# needs lists the built files that its build and command read, which a
+# fault's copy of a build over 3 GB gets only when listed.
 
 [[fault]]
 name    = "scan_input_tied_low"
 build   = "python3 tests/faults/break_scan_chain.py"
 command = "NETLIST=build/flow/final/facade_fsd.v tests/scan_shift/run.sh"
 says    = "FAIL chain 3"
+needs   = ["build/flow/final/facade_fsd.v", "build/flow/scan_chains.txt"]
 
 [[fault]]
 name    = "strobe_high_in_reset"
 patch   = "tests/faults/reset_strobe_high.patch"
 command = "tests/reset_check/run.sh"
 says    = "eq_strobe 1 in reset"
+needs   = []
 
 # The layout is not made again, only checked
 [[fault]]
@@ -128,12 +132,17 @@ name    = "lane_register_moved"
 build   = "bash tests/faults/move_lane_register.sh"
 command = "make -o build/flow/final/facade_fsd.def check_route THREADS=4"
 says    = "FAIL  every slice and broadcast source register at its site"
+needs   = ["build/flow/final/facade_fsd.def", "build/flow/final/facade_fsd.odb",
+           "build/flow/final/facade_fsd.slow.spef", "build/flow/final/facade_fsd.fast.spef",
+           "build/flow/1_floorplan.def", "build/flow/lane_sites.txt", "build/flow/scan_chains.txt"]
 
 [[fault]]
 name    = "reset_parasitics_missing"
 build   = "rm build/flow/final/facade_fsd.slow.spef"
 command = "make -o build/flow/final/facade_fsd.def reset_report THREADS=4"
 says    = "reset_report: no slow parasitics"
+needs   = ["build/flow/final/facade_fsd.def", "build/flow/final/facade_fsd.odb",
+           "build/flow/final/facade_fsd.fast.spef"]
 
 # The scan swap joins as many inferred clock gates to scan_en as synthesis
 # reports, or stops
@@ -142,7 +151,7 @@ name    = "clock_gate_count_differs"
 build   = "bash tests/faults/miscount_clock_gates.sh"
 command = "make -o build/synth/facade_fsd.v -o build/flow/1_floorplan.odb build/flow/2_scan_swap.odb THREADS=4"
 says    = "inferred clock gates joined to scan_en, synthesis reports"
-needs   = ["build/flow/1_floorplan.odb"]
+needs   = ["build/flow/1_floorplan.odb", "build/synth/clock_gates.txt"]
 
 # A spare's output drives a load in the final DEF
 [[fault]]
@@ -150,6 +159,7 @@ name    = "spare_output_loaded"
 build   = "bash tests/faults/load_spare_output.sh"
 command = "make -o build/flow/final/facade_fsd.def spare_report THREADS=4"
 says    = "spare_report: FAIL spare_00_inv_0 Y loaded"
+needs   = ["build/flow/final/facade_fsd.def", "build/flow/spares.txt"]
 
 [[fault]]
 name    = "slow_view_as_fast"
@@ -157,6 +167,9 @@ build   = "cp build/views/facade_fsd_slow.lib build/views/facade_fsd_fast.lib"
 command = "tests/view_check/run.sh"
 says    = "view_check: FAIL fast"
 release = true
+needs   = ["build/views/facade_fsd_slow.lib", "build/views/facade_fsd_fast.lib", "build/views/facade_fsd.lef",
+           "build/flow/final/facade_fsd.def", "build/flow/final/facade_fsd.slow.spef",
+           "build/flow/final/facade_fsd.fast.spef"]
 
 # --------------------------------------------------------------------------
 # Frozen outline and pins

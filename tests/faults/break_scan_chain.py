@@ -9,8 +9,10 @@
 import re
 import sys
 
-chains = "build/flow/scan_chains.txt"
-netlist = "build/flow/final/facade_fsd.v"
+# The flow folder is the first argument, build/flow by default
+flow = sys.argv[1] if len(sys.argv) > 1 else "build/flow"
+chains = flow + "/scan_chains.txt"
+netlist = flow + "/final/facade_fsd.v"
 
 flops, chain = [], None
 for line in open(chains):

@@ -5,10 +5,12 @@
 # ==========================================================================
 # Puts the Y pin of the first spare inverter of spares.txt on the first
 # signal net of the final DEF, so that the net's loads hang on the spare.
+# The flow folder is the first argument, build/flow by default.
 set -euo pipefail
 
-def=build/flow/final/facade_fsd.def
-spares=build/flow/spares.txt
+flow=${1:-build/flow}
+def=$flow/final/facade_fsd.def
+spares=$flow/spares.txt
 spare=$(awk '!/^#/ && $3 == "inv" { print $1; exit }' "$spares")
 [ -n "$spare" ] || { echo "load_spare_output: no spare inverter in $spares"; exit 1; }
 

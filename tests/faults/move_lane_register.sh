@@ -4,11 +4,12 @@
 # Deliberate test bug: one lane register off its site
 # ==========================================================================
 # Moves the first register of lane_sites.txt one site east in the final
-# DEF.
+# DEF. The flow folder is the first argument, build/flow by default.
 set -euo pipefail
 
-def=build/flow/final/facade_fsd.def
-read -r name x y _ < <(grep -v '^#' build/flow/lane_sites.txt | head -n 1)
+flow=${1:-build/flow}
+def=$flow/final/facade_fsd.def
+read -r name x y _ < <(grep -v '^#' "$flow/lane_sites.txt" | head -n 1)
 escaped=$(printf '%s' "$name" | sed 's/[][]/\\&/g')
 from=$(awk -v x="$x" -v y="$y" 'BEGIN { printf "( %.0f %.0f )", x * 1000, y * 1000 }')
 to=$(awk -v x="$x" -v y="$y" 'BEGIN { printf "( %.0f %.0f )", x * 1000 + 480, y * 1000 }')
