@@ -302,7 +302,7 @@ $(FLOW)/%.v: $(FLOW)/%.odb flow/write_netlist.tcl
 # --------------------------------------------------------------------------
 # Hand-off views
 # --------------------------------------------------------------------------
-VIEWS        := build/views
+VIEWS        := $(OUTLINE_BUILD)/views
 VIEW_MODES   := func func_140 capture shift
 VIEW_SDC     := $(VIEWS)/constraints/$(notdir $(SDC_FILE))
 FINAL_ODB    := $(FINAL)/$(TOP).odb
@@ -352,8 +352,9 @@ $(VIEWS)/$(TOP)_%.spef: $(FINAL_DEF)
 # --------------------------------------------------------------------------
 # Release views
 # --------------------------------------------------------------------------
-# Committed copies of the LEF and both timing models
-RELEASE_VIEWS := views
+# Committed copies of the LEF and both timing models: the block's in views/,
+# a derivative's in views/NAME/
+RELEASE_VIEWS := $(if $(OUTLINE),views/$(OUTLINE),views)
 RELEASE_FILES := $(addprefix $(VIEWS)/$(TOP),.lef _slow.lib _fast.lib)
 
 .PHONY: release_views view_check
@@ -364,14 +365,14 @@ release_views: views
 
 # Black-box timing of the views against the block's own port slack
 view_check: $(RELEASE_FILES)
-	tests/view_check/run.sh
+	VIEWS=$(VIEWS) FINAL=$(FINAL) WORK=$(OUTLINE_BUILD)/tests/view_check tests/view_check/run.sh
 
 # --------------------------------------------------------------------------
 # Checks and picture
 # --------------------------------------------------------------------------
 check: $(FLOW)/7_detail_place.odb
 	$(CHECK_RUN) $(SETTINGS_ARGS) \
-		--limits signoff/$(TOP).limits.toml \
+		--limits $(LIMITS_FILE) \
 		--floorplan $(FLOW)/1_floorplan.def \
 		--placed $(FLOW)/7_detail_place.def \
 		--lane-sites $(FLOW)/lane_sites.txt \
@@ -380,7 +381,7 @@ check: $(FLOW)/7_detail_place.odb
 # Post-route checks, each failing on its own
 ROUTE_CHECKS = status=0; \
 	$(CHECK_RUN) $(SETTINGS_ARGS) \
-		--limits signoff/$(TOP).limits.toml \
+		--limits $(LIMITS_FILE) \
 		--floorplan $(FLOW)/1_floorplan.def \
 		--final $(FINAL_DEF) \
 		--lane-sites $(FLOW)/lane_sites.txt \
@@ -564,9 +565,10 @@ SIGNOFF_ARGS ?=
 ECO_THREADS ?= 3
 
 # The outline's configuration and locked limits: signoff/facade_fsd.toml for
-# the block, signoff/facade_fsd_NAME.toml for a derivative
+# the block, signoff/facade_fsd_NAME.toml for a derivative. A trial outline
+# has no configuration and takes the compact derivative's limits.
 SIGNOFF_CONFIG := signoff/$(TOP)$(if $(OUTLINE),_$(OUTLINE)).toml
-LIMITS_FILE    := signoff/$(TOP)$(if $(OUTLINE),_$(OUTLINE)).limits.toml
+LIMITS_FILE    := $(if $(OUTLINE),$(or $(wildcard signoff/$(TOP)_$(OUTLINE).limits.toml),signoff/$(TOP)_compact.limits.toml),signoff/$(TOP).limits.toml)
 
 .PHONY: signoff_inputs signoff_outline signoff_ecos
 

@@ -150,10 +150,12 @@ def check_outline(report, design, settings, sizes):
     area = sum(sizes[master][0] * sizes[master][1]
                for master, _ in design.components.values() if master in sizes)
     utilization = 100.0 * area / core_area
-    # The outline is frozen, so a smaller netlist only lowers utilization
-    target = 100.0 * float(settings["core_utilization"])
-    report.item(utilization <= target + 1.0,
-                "core utilization at floorplan %.2f %% (at most %.0f)" % (utilization, target + 1.0))
+    # The outline is frozen, so a smaller netlist only lowers utilization.
+    # The bound is the outline's own: a point over the block's 53%, or what
+    # a derivative's settings derive.
+    bound = 100.0 * float(settings.get("start_utilization_bound", float(settings["core_utilization"]) + 0.01))
+    report.item(utilization <= bound + 1e-9,
+                "core utilization at floorplan %.2f %% (at most %g)" % (utilization, round(bound, 2)))
 
     width, height = design.die[2] - design.die[0], design.die[3] - design.die[1]
     aspect_x, aspect_y = (float(v) for v in settings["die_aspect"])
@@ -390,7 +392,7 @@ def check_final(report, design, settings, limits, sizes, core):
                for master, _ in design.components.values() if master in sizes and not master.startswith(fill))
     utilization = 100.0 * area / core_area
     bound = 100.0 * float(settings["utilization_bound"])
-    report.item(utilization <= bound, "final utilization %.2f %% (at most %.0f)" % (utilization, bound))
+    report.item(utilization <= bound, "final utilization %.2f %% (at most %g)" % (utilization, round(bound, 2)))
     decap = [master for master, _ in design.components.values() if master.startswith("sg13g2_decap_")]
     report.item(not decap, "no decap cells (%d found)" % len(decap))
 

@@ -48,11 +48,18 @@ foreach inst [$block getInsts] {
 }
 
 update_estimates
+# A derivative may bound the span of a sink cluster (clock_cluster_diameter
+# in its settings), so that no leaf serves sinks on both sides of a bank
+set cluster_span {}
+if {[info exists clock_cluster_diameter] && $clock_cluster_diameter ne ""} {
+    set cluster_span [list -sink_clustering_max_diameter $clock_cluster_diameter]
+}
 clock_tree_synthesis \
     -root_buf             $clock_root_cell \
     -buf_list             $clock_tree_cells \
     -sink_clustering_size $clock_cluster_size \
-    -max_skew             $clock_max_skew
+    -max_skew             $clock_max_skew \
+    {*}$cluster_span
 report_cts -out_file $reports/cts_tree.txt
 
 read_constraints_on_tree

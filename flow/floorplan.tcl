@@ -159,10 +159,24 @@ create_blockage -region [list $east_left $gap_bottom $core_right $gap_top]
 # The residual joins the header rebuild in the north-east channel and the
 # tail store in the south-east channel, so a bus passes the inner edge of the
 # east middle pair. The halo there is doubled to keep free tracks for it.
+# A derivative may double the halo beside the west middle pair too
+# (corridors in its settings).
 set strip_bottom [expr {[lindex $bank_y 2] - $macro_halo}]
 set strip_top    [expr {[lindex $bank_y 1] + $macro_height + $macro_halo}]
-create_blockage -region [list [expr {$east_left - 2 * $macro_halo}] $strip_bottom \
-    [expr {$east_left - $macro_halo}] $strip_top]
+if {![info exists corridors]} {
+    set corridors {east}
+}
+foreach side $corridors {
+    if {$side eq "east"} {
+        create_blockage -region [list [expr {$east_left - 2 * $macro_halo}] $strip_bottom \
+            [expr {$east_left - $macro_halo}] $strip_top]
+    } elseif {$side eq "west"} {
+        create_blockage -region [list [expr {$west_right + $macro_halo}] $strip_bottom \
+            [expr {$west_right + 2 * $macro_halo}] $strip_top]
+    } else {
+        error "floorplan: no corridor side $side"
+    }
+}
 
 # --------------------------------------------------------------------------
 # Pins

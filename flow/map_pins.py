@@ -7,7 +7,8 @@
 
 Each signal pin keeps its layer, its rectangle and its rank along its edge.
 The west and east groups keep their distance from the top of the south
-channels, the south group is moved so that the clock pin comes as near the
+channels, or are centred in them (pin_channel_anchor middle in the
+derivative's settings), the south group is moved so that the clock pin comes as near the
 middle of the edge as the order allows, and each group is then held inside
 its region with at least two tracks from pin to pin. A pin moves no further
 than the region and the spacing make it. The regions are those of the
@@ -154,6 +155,11 @@ def main():
         groups[edge].append(name)
 
     clock = tcl.getvar("clock_port")
+    # West and east groups: as far from the top of the south channel as in
+    # the block (top), or centred in the channel (middle)
+    anchor = tcl.getvar("pin_channel_anchor") if tcl.eval("info exists pin_channel_anchor") == "1" else "top"
+    if anchor not in ("top", "middle"):
+        sys.exit("map_pins: pin_channel_anchor %s is neither top nor middle" % anchor)
     moved = {}
     for edge, names in groups.items():
         axis = 0 if edge == "south" else 1
@@ -167,6 +173,10 @@ def main():
                 sys.exit("map_pins: %s is not on the south edge" % clock)
             clock_x = pins[clock]["place"][0]
             shift = int(round((new["middle"] - clock_x) / float(track))) * track
+        elif anchor == "middle":
+            # The group's middle at the middle of its region
+            centre = (pins[names[0]]["place"][axis] + pins[names[-1]]["place"][axis]) / 2.0
+            shift = int(round((sum(new[edge]) / 2.0 - centre) / float(track))) * track
         else:
             shift = int(round((new[edge][1] - old[edge][1]) / float(track))) * track
         wanted = [pins[n]["place"][axis] + shift for n in names]

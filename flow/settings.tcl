@@ -35,6 +35,9 @@ set klayout_tech            $kit_platform/sg13g2.lyt
 # Floorplan
 # --------------------------------------------------------------------------
 set core_utilization        0.53
+# Floorplan check: core utilization at the floorplan, a point over the 53%
+# that sized the outline. A derivative derives its own.
+set start_utilization_bound 0.54
 set die_aspect              {8 5}
 # Margins of whole sites and rows keep the tracks, which start at the die
 # origin, in step with the rows. The gap is four rows.

@@ -1,0 +1,12 @@
+# ==========================================================================
+# trial_3p10_adjust.tcl
+# Trial outline of the compact derivative, 2225.76 x 1391.04 um
+# ==========================================================================
+# Taken to global route to judge the outline (specification, section 9.14).
+# The pins are mapped into the outline in its build folder.
+set frozen_die              {2225.76 1391.04}
+set pin_file                build/trial_3p10_adjust/pins_mapped.def
+
+# Attempt: the router holds back less of Metal2 and Metal3, where the three
+# gcell edges over capacity of trial_3p10 lie one track short
+set route_adjustments       {Metal2 0.15 Metal3 0.15 Metal4 0.10 Metal5 0.10}
