@@ -48,14 +48,18 @@ proc worst_path {args} {
 # --------------------------------------------------------------------------
 # The root is the bypass mux behind the synchronizer's last stage, and its
 # select must still be test_mode. Hold buffers that lead a stage only to
-# scan data pins are no part of the reset path.
+# scan data pins, or to the next stage's data pin inside the synchronizer,
+# are no part of the reset path.
 proc scan_data_only {inst {depth 0}} {
     if {$depth > 20 || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} { return 0 }
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
         foreach load [[$iterm getNet] getITerms] {
             if {![$load isInputSignal] || [[$load getMTerm] getName] eq "SCD"} continue
-            if {![scan_data_only [$load getInst] [expr {$depth + 1}]]} { return 0 }
+            set other [$load getInst]
+            if {[[$other getMaster] isSequential] && [[$load getMTerm] getName] eq "D"
+                    && [string match "$::reset_sync_prefix*" [plain_name $other]]} continue
+            if {![scan_data_only $other [expr {$depth + 1}]]} { return 0 }
         }
     }
     return 1
