@@ -363,6 +363,18 @@ release_views: views
 	@mkdir -p $(RELEASE_VIEWS)
 	cp $(RELEASE_FILES) $(RELEASE_VIEWS)/
 
+# A derivative's pins with its die, rows and SRAMs, written from its final
+# DEF at release for its later releases to hold; the block's pin file stays
+# release 1.2's
+RELEASE ?=
+SRAM_MASTER := RM_IHPSG13_1P_512x64_c2_bm_bist
+.PHONY: release_pins
+release_pins: $(FINAL_DEF) flow/abstract_pins.py
+	@[ -n "$(OUTLINE)" ] || { echo "release_pins: the block's pins stay release 1.2's"; exit 1; }
+	@[ -n "$(RELEASE)" ] || { echo "release_pins: RELEASE names the release"; exit 1; }
+	$(PYTHON) flow/abstract_pins.py --def $(FINAL_DEF) --release "$(RELEASE) ($(OUTLINE))" \
+		--macro $(SRAM_MASTER) --out $(RELEASE_VIEWS)/$(TOP)_pins.def
+
 # Black-box timing of the views against the block's own port slack
 view_check: $(RELEASE_FILES)
 	VIEWS=$(VIEWS) FINAL=$(FINAL) WORK=$(OUTLINE_BUILD)/tests/view_check tests/view_check/run.sh

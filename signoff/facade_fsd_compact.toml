@@ -11,7 +11,7 @@
 include = ["signoff/facade_fsd_compact.limits.toml", "signoff/facade_fsd_grade.limits.toml"]
 design  = "design.json"
 
-# Eight SRAMs and about 40,000 cells on a 3.2 mm2 die
+# Eight SRAMs and about 40,000 cells on a 2.8 mm2 die
 patience = 2
 
 # --------------------------------------------------------------------------
@@ -194,13 +194,13 @@ keep  = ["pin_order"]
 
 [[goal]]
 figure = "die_width_um"
-min    = 2280.47
-max    = 2280.49
+min    = 2116.79
+max    = 2116.81
 
 [[goal]]
 figure = "die_height_um"
-min    = 1425.05
-max    = 1425.07
+min    = 1322.99
+max    = 1323.01
 
 [[goal]]
 figure = "power_mw"
