@@ -535,3 +535,81 @@ R47  low      The pre-cursor test's ``>=`` to    Not carried as a metal-only ECO
               bits: 650 library cells of cones,  threshold test qualifies the       "Release 1.3").
               more than the whole pool.          procedure instead.
 ==== ======== ================================== ================================== ==================================
+
+9 Release 1.4 compact derivative
+================================
+
+Release 1.4 adds the compact derivative, facade_fsd_compact: the same
+design on a smaller 8:5 outline (specification 9.14), with the block's
+release layout, pins and ECOs kept as released. The plan of the work was
+read once for faults before any run (U1 to U7), and the work found five
+more (R48 to R52). The runs are those of run record "Release 1.4".
+
+==== ======== ================================== ================================== ==================================
+ID   Severity Failing case                       Fix                                Covered by
+==== ======== ================================== ================================== ==================================
+U1   high     At 3.25 mm2 the derivative starts  53% sizes the block alone; the     The floorplan check of both
+              at 57.9% against the floorplan     check reads each outline's bounds  outlines: the block at 52.14% and
+              check's 54%, and the 65% final     from its settings, and the         57.99% (54%, 65%); compact_1 at
+              bound fails at 3.10 mm2 (67.6%),   derivative's are derived from its  67.31% and 75.07% (68.15%,
+              so a freeze by routing alone could row capacity. The freeze rule      75.98%). The derived bounds fail
+              pick an outline that fails the     includes the check.                at 2.65 mm2.
+              project's own check.
+U2   high     No script places pins by region    flow/map_pins.py maps each pin by  Sign-off's frozen check with
+              since release 1.3; the fixed       its rank along its edge into the   keep pin_order against
+              file's positions fall off the      derivative's regions, keeping      views/facade_fsd_pins.def in the
+              derivative's die or outside its    layer and spacing; the result is   derivative's whole runs, and
+              channels, and a region placer      checked for order, spacing and     alone on the first derivative
+              would choose its own order.        region.                            layout.
+U3   high     A fallback that lets the block's   No fallback: what would change the The block's final DEF rebuilt to
+              final DEF change would put both    block goes behind the derivative's sha256 b8101d0a... at every commit
+              ECOs' frozen checks on a layout    settings, with the block's value   that touched a script or setting
+              that is not release 1.3's.         as the default.                    it reads (run record "Release
+                                                                                    1.4", section 2).
+U4   medium   A freeze rule of placed func_140   Freeze at func_140 setup slack of  The trials table of specification
+              timing within 5% of the period     at least 0 at global route; a      9.14; func_140 in the
+              admits -0.357 ns against the       derivative that can't close it     derivative's whole runs.
+              grade's margin of +0.304 ns, and a would be offered at 115 MHz alone.
+              func_140 miss fails a release run.
+U5   medium   One flow folder: with a variable   Per-outline flow, view and check   Both layouts and both sign-offs
+              selecting the derivative, the ECO  folders (build/compact), shared    made side by side by make
+              rules would map both ECOs onto it, synthesis with its stamp beside    signoff; the ECOs' frozen checks
+              the synthesis stamp sits in the    the netlist, ECO rules on the      on the block's DEF.
+              flow folder, and the checks and    block's layout by name, fault
+              fault scripts name build/flow.     scripts that take the folder.
+U6   medium   The outline lives in the           OUTLINE_SETTINGS names the         The derivative's die in its
+              Makefile's defaults and the stages derivative's settings, sourced     whole runs (die width and height
+              source flow/settings.tcl by path,  last by flow/settings.tcl and      goals) and the block's rebuilt
+              so a derivative settings file      merged by every Python reader      DEF.
+              would be ignored.                  (--settings given twice).
+U7   medium   Past 3 GB a fault's copy gets      needs on every fault of both       The faults check of each
+              built files over 1 MB only if the  configurations.                    configuration's whole runs, in a
+              run reads them or the fault lists                                     tree that holds both layouts, the
+              them, so three faults would crash                                     trials and the ECO builds.
+              in a tree with two layouts.
+R48  medium   The block's pins mapped at the     The derivative centres the fe_*    Trial trial_3p10_pins: no overflow
+              same distance from the channel top and eq_* groups in their channels  where trial_3p10_adjust had one
+              put fe_* and eq_* in the band      (pin_channel_anchor), order kept.  edge; the frozen check on pin
+              under the middle pairs' pin edges,                                    order.
+              where the SRAM escapes turn to the
+              column: the last edge over
+              capacity at 3.10 mm2.
+R49  medium   The tree builder put clock gates   Sink clusters of at most 300 um in Clock check of compact_1: register
+              of both west channels under one    the derivative                     skew 0.205 ns, within 0.30 ns
+              leaf, 418 um apart across the      (clock_cluster_diameter).          (0.318 ns before).
+              middle pair: register skew 0.318
+              ns against the bound of 0.30 ns.
+R50  medium   The reset tree report stopped on   A buffer that leads only to scan   Reset tree report of compact_1
+              the derivative: the hold repair    data pins or to the next stage's   passes; the block's report is the
+              put a buffer between the two       data pin is no part of the reset   same text as release 1.3's.
+              synchronizer stages, read as a     path.
+              second cell behind it.
+R51  medium   The views folder stayed            Each outline's views go to its own The derivative's committed LEF
+              build/views for every outline, so  build folder (build/compact/       (2116.8 x 1323 um) and Liberty
+              the derivative's views overwrote   views); found before any view was  held by [[rebuilt]] in its whole
+              the block's and would have been    committed.                         runs, and the block's by its own.
+              committed as its own.
+R52  low      Two makes stamping the shared      Each make writes its own temporary Trials run side by side after the
+              synthesis side by side raced on    stamp file.                        change.
+              one temporary file and stopped.
+==== ======== ================================== ================================== ==================================

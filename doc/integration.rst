@@ -13,6 +13,9 @@ FACADE-FSD Integration Notes
 facade_fsd is delivered as one hard macro with its own power grid. It sits
 between the front end, across a channel on its west side, and the
 equalizer, which abuts its east side. The outline is fixed at RTL freeze.
+From release 1.4 the same macro also comes in a compact outline of 2.80
+mm2, with the same ports in the same order; a chip uses one outline or
+the other, and section 14 gives the compact one.
 
 Every figure in these notes is from release_1.3, the release layout built
 from commit a951702 on (final DEF sha256 b8101d0a), and its whole sign-off
@@ -636,3 +639,104 @@ SRAM read margin at 140 MHz         flow/path_classes.tcl on sign-off's
                                     parasitics (run record "The 140 MHz
                                     Speed Grade")
 =================================== ==================================================
+
+14 Compact Derivative
+=====================
+
+From release 1.4 the macro also comes in a compact outline,
+facade_fsd_compact: the same design, ports, port budgets, clocking, test
+scheme, supply pins and layers on a die of 2116.80 x 1323.00 um (2.80
+mm2, 77.7% of the block's), 8:5 with the long side east-west. The macro
+keeps the RTL's name, facade_fsd, in both outlines, so a chip uses one
+outline or the other, never both. Sections 1 to 13 describe the block;
+this section gives what differs for the derivative, from its layout
+compact_1 (built from commit b991129 on, final DEF sha256 f5a73546...)
+and its whole sign-off runs (run record "Release 1.4"). The derivation of
+the outline is in the specification, section 9.14.
+
+.. image:: images/facade_fsd_compact.png
+   :width: 600
+   :alt: Layout of the compact derivative, compact_1
+
+==================================== ==========================================
+Item                                 Compact derivative
+==================================== ==========================================
+Outline                              2116.80 x 1323.00 um
+Core                                 2096.64 x 1300.32 um, the same margins
+                                     as the block's
+Memories                             The same eight SRAMs in the same two
+                                     banks, flush with the core's west and
+                                     east edges
+Standard cells                       40,769 placed, 976 of them spares and
+                                     ties in 16 clusters
+Signal routing, block grid, supply   As the block's (section 1): Metal1 to
+pins                                 Metal5, Metal5 and TopMetal1 straps at
+                                     the same pitches, VDD and VSS on the
+                                     TopMetal1 straps
+==================================== ==========================================
+
+Pins. The derivative has the block's 80 signal pins with the same layers,
+rectangles, edges and order; only their positions differ, mapped by rank
+along each edge into the derivative's regions (``flow/map_pins.py``).
+Sign-off's frozen check holds the order to the block's pin file. The
+groups are listed below; ``views/compact/facade_fsd_pins.def`` and the
+LEF give every pin.
+
+================== ========== ======== ======================================
+Pins               Edge       Layer    Positions (um)
+================== ========== ======== ======================================
+fe_* (26)          west       Metal3   y = 321.30 to 343.98, the middle of the
+                                       south-west channel
+eq_* (34)          east       Metal3   y = 307.02 to 358.26, the middle of the
+                                       south-east channel
+clk_core           south      Metal2   x = 1058.40, the middle of the edge
+scan_in (8),       south      Metal2   x = 804.96 to 1075.68, under the
+scan_out (8),                          centre column
+scan_en,
+rst_core_n,
+test_mode
+================== ========== ======== ======================================
+
+Operating points, power and IR. Both operating points of the block are
+met, each with every timing check of its mode passing at every corner in
+sign-off; the figures below are from the derivative's whole runs.
+
+=================================== ================ ================
+Figure                              Block            Derivative
+=================================== ================ ================
+Setup slack, func (8.70 ns)         +1.864 ns        +1.689 ns
+Setup slack, func_140 (7.14 ns)     +0.304 ns        +0.129 ns
+Hold slack, every mode              +0.090 ns        +0.133 ns
+Power, workload, 115 MHz            28.04 mW         28.53 mW
+Static IR drop, 115 MHz             0.094%           0.106% (1.27 mV)
+Clock latency, slow (sign-off)      1.997 ns         1.879 ns
+Clock skew (sign-off)               0.201 ns         0.204 ns
+SRAM clock lead, slow               0.946 to 0.981   0.925 to 0.976 ns
+=================================== ================ ================
+
+The 140 MHz grade keeps less margin on the derivative, +0.129 ns of setup
+against the block's +0.304 ns. Power at 140 MHz was not run on the
+derivative; the block's upper bound (section 4) is the guide, and the
+derivative's 115 MHz power is 1.8% above the block's.
+
+Clock and port timing. The port budgets of section 6 hold as they stand,
+counted from the derivative's own clock arrival at its reference
+register, whose arrivals from the clk_core driver's input are below (view
+check of compact_1).
+
+======== ============= ============
+Corner   Early (ns)    Late (ns)
+======== ============= ============
+Slow     1.7511        1.9354
+Fast     0.7134        0.7885
+======== ============= ============
+
+The derivative's views agree with its block timing within 4.6 ps (fast
+corner, fe setup) against the tolerance of 5 ps, 16 of 16 comparisons.
+
+Views. ``make views OUTLINE_SETTINGS=flow/outlines/compact.tcl`` writes
+the views of section 11 for the derivative under ``build/compact/views``,
+and its committed LEF and Liberty are in ``views/compact``. The reset,
+test and fill notes of sections 7, 9 and 10 hold unchanged; the spare
+clusters stand on the same 2 x 4 and channel grid, each cell within 328
+um of a spare of each function.

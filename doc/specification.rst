@@ -1368,6 +1368,247 @@ The spare flops are clocked every cycle, unlike most registers, which sit
 behind clock gates, so they add 0.58 mW to the clock network and 0.60 mW
 at the register clock pins.
 
+9.14 Compact derivative
+-----------------------
+
+The compact derivative, facade_fsd_compact, is the same design on a
+smaller die of the same 8:5 shape: the RTL, bench, constraints, clocking,
+port budgets, layers, IR bar, lane count, SRAM banks and pin groups of
+release 1.3. Only the outline, and what it moves, changes. The macro keeps
+the RTL's name, so a chip uses one outline or the other. The block's
+outline, pins, release layout and ECOs stay as released.
+
+The derivative's settings (``flow/outlines/compact.tcl``) hold only what
+differs from the block's and are sourced after ``flow/settings.tcl`` when
+``OUTLINE_SETTINGS`` names them; its build folder is ``build/compact``.
+Its sign-off configuration is ``signoff/facade_fsd_compact.toml``, with
+the locked limits of the derivative (die area at most 3.25 mm2, aspect
+1.595 to 1.605) and the 140 MHz grade. The figures of this subsection are
+those of the layout compact_1 and the trials of run record "Release 1.4",
+with sign-off's from its whole runs.
+
+Utilization
+~~~~~~~~~~~
+
+The requirements' 53% starting utilization sizes the block's outline,
+which stays. The derivative is sized instead by the locked die-area bar
+and by routing capacity. The largest 8:5 die within 3.25 mm2 (2280.48 x
+1425.06 um) starts at 57.89% with the SRAMs counted, and a frozen outline
+below it starts higher. The floorplan check therefore reads its bounds
+from each outline's settings (``start_utilization_bound``,
+``utilization_bound``): the block's stay at 54% and 65%, and the
+derivative's are derived from its row capacity. The placer spreads the
+standard cells to at most its target density (``place_density``, 0.62)
+over the rows that the halos leave, so the final standard cell area may
+reach 0.62 of the row area; at the floorplan it may reach that over the
+block's growth from the floorplan to the final layout (634,292 to
+840,211 um2, a factor of 1.325 in release 1.3, for the tree, the repairs,
+the ties and the spares). With the SRAMs' 1,200,819 um2:
+
+    final bound = (SRAMs + 0.62 x rows) / core
+    start bound = (SRAMs + 0.62 x rows / 1.325) / core
+
+=================== ============ ============ ============ ============ ============ ============
+Figure              Block        3.25 mm2     3.10 mm2     2.95 mm2     2.80 mm2     2.65 mm2
+=================== ============ ============ ============ ============ ============ ============
+Die (um)            2401.44 x    2280.48 x    2225.76 x    2171.04 x    2116.80 x    2056.32 x
+                    1500.66      1425.06      1391.04      1357.02      1323.00      1285.20
+Core (um2)          3,519,484    3,169,828    3,018,055    2,870,005    2,726,303    2,570,693
+Row area (um2)      2,203,449    1,853,792    1,696,010    1,553,970    1,404,259    1,248,648
+Starting            52.14%       57.89%       60.80%       63.94%       67.31%       71.39%
+utilization
+Start bound         54%          65.26%       66.09%       67.18%       68.15%       69.45%
+Final utilization   57.99%       64.39%       67.63%       71.12%       74.86%       79.40%
+at 840,211 um2
+Final bound         65%          74.14%       74.63%       75.41%       75.98%       76.83%
+=================== ============ ============ ============ ============ ============ ============
+
+At 2.65 mm2 the 840,211 um2 of release 1.3's cells fill 67% of the rows,
+over the placer's density, and both bounds fail. The frozen 2.80 mm2
+outline starts at 67.31% and ends at 75.07% (compact_1), within 68.15%
+and 75.98%.
+
+What bounds a smaller outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core height H and width W set every region, with the macros (784.48 x
+191.34 um), the middle gap (15.12 um) and the halos (10.08 um) fixed:
+
+- Channel height = (H - 4 x 191.34 - 15.12) / 2, so each channel loses a
+  quarter of the height reduction. The channel mouths' east-west tracks
+  (Metal3 and Metal5, 0.42 um apart, 9.4) shrink with it.
+- Centre column = W - 2 x 784.48 - 2 x 10.08, so it loses the whole width
+  reduction: 792.16 um in the block, 671.20 um at 3.25 mm2. Its
+  north-south tracks (Metal2 and Metal4, 0.48 um apart) carry every net
+  between the north and south halves across the tier band (9.5). Metal4,
+  which the router prefers for long runs, is the fuller layer.
+- The east corridor and its halo (9.6) keep their 20.16 um width and their
+  tracks at every outline, and the bus that uses them does not change.
+- The lane tiers keep their 100 rows within the 397.80 um band of the
+  middle pairs, which does not depend on the outline; the six lane columns
+  share the centre column, 84.59 um each at 2.80 mm2 against two flops
+  (34.56 um). The 28 broadcast sources keep their 4 rows of 7 in the
+  middle of the column.
+- The pin regions (9.7) shrink with the channels and the column; the 26
+  and 34 fe_* and eq_* pins need 22 and 29 um of them and the 20 south
+  pins 19 um.
+- The spare grid (9.12) keeps its 2 x 4 clusters in the centre column and
+  2 per channel, which is denser on a smaller die, so the 500 um reach
+  holds with more room.
+
+The usable tracks follow the rules of 9.4 and 9.5 (long runs, supply via
+stacks, the router's adjustment). Against the crossing counts of
+release_1.3 (``make crossings``: 1,478 at the busiest tier row, 941 of them
+on Metal4; 551 at the busiest channel mouth, north-east), the predicted
+shares at each outline are below, with the block's adjustments (Metal2
+and Metal3 0.25) and the derivative's (0.15).
+
+=============== =========== =========== ============== ============== ============== ==============
+Outline         Column      Channel     Tier row, all  Tier row,      Busiest mouth  Busiest mouth
+                (um)        (um)        (0.25 / 0.15)  Metal4         (0.25)         (0.15)
+=============== =========== =========== ============== ============== ============== ==============
+Block           792.16      348.75      58% / 55%      68%            54%            50%
+3.25 mm2        671.20      310.95      68% / 65%      80%            61%            56%
+3.10 mm2        616.48      293.94      74% / 70%      87%            64%            60%
+2.95 mm2        561.76      276.93      82% / 77%      96%            68%            64%
+2.80 mm2        507.52      259.92      90% / 85%      105%           73%            68%
+2.65 mm2        447.04      241.02      103% / 97%     120%           79%            73%
+=============== =========== =========== ============== ============== ============== ==============
+
+The tier band's Metal4 binds first: the prediction reaches its usable
+tracks between 2.95 and 2.80 mm2 and passes them at 2.65 mm2, where no
+redistribution onto Metal2 is left. The channel mouths keep a quarter of
+their tracks free down to 2.80 mm2. The prediction holds the crossings at
+the block's count; the routed trials below give the counts at each
+outline, which move with the placement.
+
+Trials
+~~~~~~
+
+Each trial outline was taken to global route with the whole netlist
+(slices, SRAM boundary registers, spares, scan flops, clock gates, OCV and
+uncertainty in): the flow's global-route stage, which stops on any gcell
+edge over capacity before and after its repair, and ``make trial_report``,
+which routes the placed database after the clock tree without repair in
+func and func_140, reads the worst slack at the slow corner on
+global-route parasitics and draws a congestion map from the routing
+guides. The trials are listed in run record "Release 1.4" with their
+maps; their settings are under ``flow/outlines/trials``.
+
+==================== ======== ============= ============ ================ ============= =========
+Trial                Die      Settings      Overflow     Setup before     func_140      Floorplan
+                     (mm2)                  (first,      repair, func /   after repair  bounds
+                                            repaired)    func_140 (ns)    (ns)
+==================== ======== ============= ============ ================ ============= =========
+trial_3p25           3.250    block's       0, 0         +1.346 / +0.163  +0.280        pass
+trial_3p10           3.096    block's       0, 3         +1.213 / -0.146  stopped       pass
+trial_2p95           2.946    block's       2            +0.945 / -0.061  stopped       pass
+trial_3p10_adjust    3.096    (a)           0, 1         +1.224 / -0.280  stopped       pass
+trial_3p10_corridors 3.096    (b)           1            +0.877 / -0.087  stopped       pass
+trial_3p10_pins      3.096    (a), (c)      0, 0         +1.727 / +0.330  +0.466        pass
+trial_2p95_pins      2.946    (a), (c)      0, 0         +1.673 / +0.192  +0.412        pass
+trial_2p80_pins      2.801    (a), (c)      0, 0         +0.404 / -0.100  +0.254        pass
+trial_2p65_pins      2.643    (a), (c)      9            +1.183 / -0.600  stopped       fail
+==================== ======== ============= ============ ================ ============= =========
+
+(a) Metal2 and Metal3 adjustment 0.15 for 0.25. (b) A corridor beside the
+west middle pair. (c) The fe_* and eq_* groups centred in their channels.
+"Stopped" is the flow's global route stage stopping on overflow; the
+floorplan bounds are those of the table above at each trial's outline.
+
+The first three trials kept the block's settings. At 3.10 mm2 the first
+route had no overflow, but after the repair three gcell edges were over
+capacity: two east-west in the south-west channel beside its mouth (x =
+770 um, y = 432 to 482 um) and one north-south at the east edge of the
+column at the channel's top. The congestion map shows both banks' inner
+edges and the band under the middle pairs' pin edges, where the SRAM pin
+escapes turn towards the column, as the fullest gcells. Three attempts
+followed at 3.10 mm2:
+
+- Less held back by the router on Metal2 and Metal3 (0.15 for 0.25): one
+  edge left, at the south-west corner in the pin-escape band.
+- A corridor beside the west middle pair, as beside the east one: one
+  edge at first route, and placed func_140 slack down to -1.73 ns on a
+  buffer chain along the blockage. Dropped.
+- The fe_* and eq_* groups centred in their channels, with the lower
+  adjustment: the mapped block positions put the 26 fe_* and 34 eq_* pins
+  in the escape band (within 33 um of the middle pairs' pin edges), so
+  their nets ran through the fullest gcells. Centred, they leave the band,
+  and the outline routed with no overflow. Centring keeps each group's
+  order (9.7) and took placed func_140 slack at 3.10 mm2 from -0.146 to
+  +0.330 ns before repair.
+
+With these settings 2.95 and 2.80 mm2 routed globally with no overflow and
+met func_140 after the global-route repair, and 2.65 mm2 stopped with nine
+edges over at the first route. 2.80 mm2 (2116.80 x 1323.00 um, 2,800,526
+um2, 86.2% of the bar and 77.7% of the block) is the smallest trial that
+routes with no overflow, meets func_140 at global route and passes the
+floorplan check with its bounds, and is frozen. Measured on its layout
+compact_1 (``make crossings``), the busiest tier row, the band's south
+edge, carries 1,369 crossings (886 on Metal4, 99% of its usable tracks,
+and 79% of both layers), the busiest channel mouth (south-east) 562
+(69%), and the east corridor 52 of its 72 usable tracks.
+
+One more setting came from the first layout of the frozen outline: the
+tree builder took clock gates in both west channels under one leaf buffer,
+418 um apart across the middle pair, and the input port's gated registers
+came 0.20 ns after the mean (register skew 0.318 ns against the bound of
+0.30 ns). Sink clusters of at most 300 um (``clock_cluster_diameter``)
+keep a leaf on one side of a bank.
+
+Frozen outline and its figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The frozen outline's layout is compact_1, whose figures are listed below
+with the block's (run record "Release 1.4", section 4, for the rest).
+Every script of the block's flow made it; the settings that differ are
+the outline, the pin file and its anchor, the route adjustments, the clock
+cluster span and the floorplan check's bounds.
+
+=============================== ====================== ======================
+Item                            Block (release_1.3)    Derivative (compact_1)
+=============================== ====================== ======================
+Die                             2401.44 x 1500.66 um   2116.80 x 1323.00 um
+Core                            2381.28 x 1477.98 um,  2096.64 x 1300.32 um,
+                                391 rows               344 rows
+Channels, centre column         348.75 um, 792.16 um   259.92 um, 507.52 um
+Lane columns                    6 of 132.03 um         6 of 84.59 um
+Pins, west (fe_*)               y = 517.86 to 540.54   y = 321.30 to 343.98
+Pins, east (eq_*)               y = 431.34 to 482.58   y = 307.02 to 358.26
+Pins, south                     x = 804.96 to 1217.76, x = 804.96 to 1075.68,
+                                clk_core at 1200.48    clk_core at 1058.40,
+                                                       the middle
+Power grid                      straps of 9.8          the same widths,
+                                                       pitches and offsets
+Static IR drop, 115 MHz         0.094%                 0.106%
+Clock tree                      1,790 buffers, skew    1,954 buffers, skew
+                                0.201 ns, latency      0.204 ns, latency
+                                1.997 ns (sign-off)    1.879 ns (sign-off)
+SRAM clock lead, slow           0.946 to 0.981 ns      0.925 to 0.976 ns
+Reset tree                      266 buffers, 4         266 buffers, 4
+                                levels, 232 leaves     levels, 232 leaves
+Scan chains                     8 of 977 and 978,      8 of 977 and 978,
+                                1,393 steps change     1,463 steps change
+                                domain                 domain
+Hold cells                      915                    1,122
+Spares                          16 clusters, reach     16 clusters, reach
+                                364 to 398 um          294 to 328 um
+Placed cells                    40,905                 40,769
+Final utilization               57.99%                 75.07%
+Setup, func (8.70 ns)           +1.864 ns              +1.689 ns
+Setup, func_140 (7.14 ns)       +0.304 ns              +0.129 ns
+Hold                            +0.090 ns              +0.133 ns
+Power, workload, 115 MHz        28.04 mW               28.53 mW
+=============================== ====================== ======================
+
+The derivative's pins keep the block's order on every edge, which
+sign-off's frozen check holds against the block's pin file
+(``views/facade_fsd_pins.def``, keep pin_order). From release 1.4 on its
+own pins, with its die, rows and SRAMs, are in
+``views/compact/facade_fsd_pins.def`` (``make release_pins``), for its
+later releases to hold.
+
+
 10 RTL Freeze
 =============
 

@@ -44,6 +44,16 @@ spares_1             a951702 final        +0.29    0.00     +0.088   0         0
 release_1.3          a951702 sign-off     +0.29    0.00     +0.088   0         0     40,905    840,211
 eco_threshold_zero   a951702 ECO sign-off +0.30    0.00     +0.090   n/a       0     40,905    840,211
 eco_lock_lost        a951702 ECO sign-off +0.30    0.00     +0.090   n/a       0     40,905    840,211
+trial_3p25           8b5532b final        +0.17    0.00     +0.124   0         0     40,853    833,232
+trial_3p10           8b5532b global route n/a      n/a      n/a      3         n/a   n/a       n/a
+trial_2p95           8b5532b global route n/a      n/a      n/a      2         n/a   n/a       n/a
+trial_3p10_adjust    b991129 global route n/a      n/a      n/a      1         n/a   n/a       n/a
+trial_3p10_corridors b991129 global route n/a      n/a      n/a      1         n/a   n/a       n/a
+trial_3p10_pins      b991129 final        +0.33    0.00     +0.135   0         0     40,477    830,024
+trial_2p95_pins      b991129 final        +0.21    0.00     +0.133   0         0     40,406    831,964
+trial_2p80_pins      b991129 final        +0.13    0.00     +0.134   0         0     40,650    835,669
+trial_2p65_pins      b991129 global route n/a      n/a      n/a      9         n/a   n/a       n/a
+compact_1            b991129 sign-off     +0.17    0.00     +0.138   0         0     40,769    845,737
 ==================== ======= ============ ======== ======== ======== ========= ===== ========= ===========
 
 For the placement runs, area is the synthesized cell area that sized the
@@ -86,6 +96,16 @@ ECOs search_threshold_zero and lock_lost_status on release_1.3, with
 their figures from their own whole sign-off runs (func_140 setup, hold at
 the fast corner); their cells are the release's, which they keep.
 
+The trials are outlines of the compact derivative at 3.25 to 2.65 mm2,
+each with its settings under ``flow/outlines/trials``, judged at global
+route (run record "Release 1.4", section 3). A trial that stopped there
+gives the gcell edges over capacity of the flow's global route stage; one
+that routed was taken to the end, with the router's figures in func_140
+and its placed cell area from the cells' LEF sizes (about 1% below
+sign-off's figure). Compact_1 is the frozen outline, 2.80 mm2, taken
+through the whole sign-off; its figures are kept in ``runs/signoff.csv``
+under facade_fsd_compact, and the table gives the router's.
+
 2 Records
 =========
 
@@ -108,4 +128,6 @@ view_check.rst  Black-box timing of the hand-off views
 grade_140.rst   The 140 MHz speed grade (baseline_140 to grade_3)
 release_1.2.rst Release 1.2 (release_1.2)
 release_1.3.rst Release 1.3 (spares_1, release_1.3 and the two ECO runs)
+release_1.4.rst Release 1.4, the compact derivative (the trials and
+                compact_1)
 =============== ===============================================================
