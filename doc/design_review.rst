@@ -542,8 +542,8 @@ R47  low      The pre-cursor test's ``>=`` to    Not carried as a metal-only ECO
 Release 1.4 adds the compact derivative, facade_fsd_compact: the same
 design on a smaller 8:5 outline (specification 9.14), with the block's
 release layout, pins and ECOs kept as released. The plan of the work was
-read once for faults before any run (U1 to U7), and the work found five
-more (R48 to R52). The runs are those of run record "Release 1.4".
+read once for faults before any run (U1 to U7), and the work found six
+more (R48 to R53). The runs are those of run record "Release 1.4".
 
 ==== ======== ================================== ================================== ==================================
 ID   Severity Failing case                       Fix                                Covered by
@@ -612,4 +612,9 @@ R51  medium   The views folder stayed            Each outline's views go to its 
 R52  low      Two makes stamping the shared      Each make writes its own temporary Trials run side by side after the
               synthesis side by side raced on    stamp file.                        change.
               one temporary file and stopped.
+R53  low      make signoff runs four sign-off    The README gives the memory that   The clean clone's make signoff
+              runs side by side, each holding    make signoff needs; a second one   ran alone beside one more run
+              5 to 6.4 GB; beside a second one   waits for the first.               (run record "Release 1.4",
+              the kernel killed a run of the                                        section 6).
+              main tree.
 ==== ======== ================================== ================================== ==================================
