@@ -283,10 +283,11 @@ Block, --release           9aae3ed   Main tree (make signoff)              kille
                                                                            sign-off runs on the machine
 Block, --release           9aae3ed   Main tree (make signoff_outline,      stopped by a memory watchdog
                                      -j 6)                                 at 45 GB, with six runs
-Block, --release           9aae3ed   Main tree (make signoff_outline,      30 checks passed, none failed;
-                                     -j 3)                                 gatesim, mutants, goals,
-                                                                           faults and record still
-                                                                           running at the close
+Block, --release           9aae3ed   Main tree, the lock applying (make    SIGNOFF PASS, 33 passed (lock,
+                                     signoff_outline, -j 3)                rebuilt 3/3, frozen 3/3,
+                                                                           faults 7/7, record 19/19,
+                                                                           goals 12/12), own checks 0 of
+                                                                           7 failed, 7,422 s
 Clean clone, make signoff  9aae3ed   A clone without the lock, new build   block and derivative SIGNOFF
 --release                            folder                                PASS (32 passed each), own
                                                                            checks 0 of 7 failed each;
