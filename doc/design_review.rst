@@ -613,8 +613,10 @@ R52  low      Two makes stamping the shared      Each make writes its own tempor
               synthesis side by side raced on    stamp file.                        change.
               one temporary file and stopped.
 R53  low      make signoff runs four sign-off    The README gives the memory that   The clean clone's make signoff
-              runs side by side, each holding    make signoff needs; a second one   ran alone beside one more run
-              5 to 6.4 GB; beside a second one   waits for the first.               (run record "Release 1.4",
-              the kernel killed a run of the                                        section 6).
-              main tree.
+              runs side by side, each holding    make signoff needs; a second one   ran alone beside one more run;
+              5 to 6.4 GB; beside a second one   waits for the first.               a second clean clone's ran
+              the kernel killed a run of the                                        alone, its four runs to SIGNOFF
+              main tree.                                                            PASS, at 12 to 28 GB in five
+                                                                                    readings (run record "Release
+                                                                                    1.4", section 6).
 ==== ======== ================================== ================================== ==================================

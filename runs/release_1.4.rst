@@ -293,11 +293,15 @@ Clean clone, make signoff  9aae3ed   A clone without the lock, new build   block
                                                                            checks 0 of 7 failed each;
                                                                            the ECO part stopped (below)
 Clean clone, make          9aae3ed   The same clone                        26 checks of each ECO passed,
-                                                                           none failed; gatesim and
-                                                                           mutants still running at the
-                                                                           close
-signoff_ecos
-ECO_THREADS=3
+signoff_ecos                                                               none failed; the run ended
+ECO_THREADS=3                                                              before gatesim and mutants
+                                                                           did, with no verdict
+Second clean clone, make   9aae3ed   A new clone on an empty build folder  0 of 3 parts failed in 8,504
+signoff --release                    (four DEFs rebuilt as above)          s: block and derivative
+THREADS=4 ECO_THREADS=3                                                    SIGNOFF PASS (32 passed
+                                                                           each), own checks 0 of 7
+                                                                           failed each; both ECOs
+                                                                           SIGNOFF PASS (30 passed each)
 ========================== ========= ===================================== ==============================
 
 In the clean clone, ``make signoff_inputs ecos`` and then ``make
@@ -314,16 +318,52 @@ takes its checks one at a time; after 3,801 s with 10 of its checks
 done it would have ended hours after the others, so it was stopped (the
 target then reports its ECO part as failed, 1 of 3 parts), and ``make
 signoff_ecos ECO_THREADS=3`` ran both ECO sign-offs again in the same
-clone. The two ECOs' DEFs, netlists and sign-off configurations are
-those that signed off in release 1.3 (run record "Release 1.3", section
-5).
+clone; it passed 26 checks of each ECO, none failing, and ended before
+its gatesim and mutants checks did, so it gave no verdict.
+
+The whole target was then run in a second clean clone of the release
+commit, on an empty build folder: ``make signoff SIGNOFF_ARGS=--release
+THREADS=4 ECO_THREADS=3``. It made the layouts from synthesis in 332 s
+(block final DEF b8101d0a..., derivative f5a73546..., ECOs 71afb38b...
+and c1c39baf..., as before) and ran the three parts side by side. The
+block gave SIGNOFF PASS (32 passed: rebuilt, frozen, faults 7/7, record
+19/19, goals 12/12; the lock and levels not applicable) with its seven
+own steps passing in 7,580 s; the derivative SIGNOFF PASS (32 passed,
+goals 11/11) with its own steps passing in 7,244 s; and each ECO SIGNOFF
+PASS (30 passed: frozen 4/4 with 0 cells added or moved and 14
+(lock_lost_status) and 45 (search_threshold_zero) nets rerouted, slack 78/78, gatesim 24/24, goals 14/14, record 19/19;
+lock, rebuilt, levels and faults not applicable, as in release 1.3), the
+ECO part in 8,168 s. The target reported 0 of 3 parts failed in 8,504
+s. The two ECOs' DEFs, netlists and sign-off configurations are those
+that signed off in release 1.3 (run record "Release 1.3", section 5).
+
+The target's summary, from its log (the block's and the derivative's own
+steps in their part logs: scan shift 24 passed, reset check 8 passed,
+view check 16 passed, 0 failed each, and spare report PASS, for both):
+
+.. code-block:: text
+
+   signoff: layouts made in 332 s
+   == block (build/signoff_block.log)
+   SIGNOFF PASS facade_fsd: 32 passed; not applicable: lock, levels
+   signoff block: 0 of 7 steps failed in 7580 s
+   == compact (build/signoff_compact.log)
+   SIGNOFF PASS facade_fsd_compact: 32 passed; not applicable: lock, levels
+   signoff compact: 0 of 7 steps failed in 7244 s
+   == ecos (build/signoff_ecos.log)
+   SIGNOFF PASS facade_fsd: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS facade_fsd: 30 passed; not applicable: lock, rebuilt, levels, faults
+   signoff ecos: 0 of 2 ECOs failed in 8168 s
+   signoff: 0 of 3 parts failed in 8504 s
 
 Memory. A sign-off run's main process holds 5.1 to 6.4 GB. With the main
 tree's ``make signoff`` and the clean clone's side by side (eight runs),
 the kernel killed the block's run in the main tree; with six, a watchdog
 stopped the main tree's next block run when the machine reached 45 GB of
 its 47 GB, before the kernel would pick a run of the clone. ``make
-signoff`` alone runs four (design review R53).
+signoff`` alone runs four (design review R53); in the second clean
+clone's run, five readings of the machine's used memory, taken
+between 20 and 130 minutes in, gave 12 to 28 GB.
 
 7 Weaknesses
 ============
