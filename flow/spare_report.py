@@ -21,13 +21,15 @@ Spare = namedtuple("Spare", "name master function x y orient cluster")
 # Report
 # --------------------------------------------------------------------------
 class Report:
-    def __init__(self):
+    def __init__(self, quiet=False):
         self.lines = []
         self.failures = 0
+        self.quiet = quiet
 
     def say(self, text):
         line = "spare_report: " + text
-        print(line)
+        if not self.quiet:
+            print(line)
         self.lines.append(line)
 
     def item(self, ok, text):
@@ -98,6 +100,22 @@ def read_spares(report, path):
             report.fail("%s listed twice" % spare.name)
         spares[spare.name] = spare
     return spares
+
+
+def read_in_use(report, path, spares):
+    in_use = set()
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        name = plain(words[0])
+        if len(words) != 1:
+            report.fail("%s line %d not understood: %s" % (path, number, line.strip()))
+        elif name not in spares:
+            report.fail("%s listed in use but not a spare" % name)
+        else:
+            in_use.add(name)
+    return in_use
 
 
 def read_lef(path):
@@ -312,7 +330,7 @@ def tie_nets(layout, spares, outputs):
     return nets
 
 
-def check_inputs(report, layout, spares, inputs, outputs, ties, tie_loads):
+def check_inputs(report, layout, spares, inputs, outputs, ties, tie_loads, in_use):
     tie_masters = {master for master in outputs if master not in inputs}
     bad = defaultdict(int)
     for spare in spares.values():
@@ -323,6 +341,15 @@ def check_inputs(report, layout, spares, inputs, outputs, ties, tie_loads):
             supply = layout.supply_of(spare.name, pin)
             net = layout.net_of.get((spare.name, pin))
             kind = "driven" if pin in DRIVEN_PINS else "tie"
+
+            # A spare in use takes its inputs from the logic or a spare tie
+            if spare.name in in_use and kind == "tie":
+                if supply or net is None or (net not in ties and not drivers(layout, outputs, net)):
+                    report.fail("%s of a spare in use is %s" % (label, "on supply net %s" % supply if supply
+                                                                  else "floating" if net is None else
+                                                                  "on net %s, which has no driver" % net))
+                    bad["in use"] += 1
+                continue
             if supply:
                 report.fail("%s tied to supply net %s" % (label, supply))
             elif net is None:
@@ -340,7 +367,10 @@ def check_inputs(report, layout, spares, inputs, outputs, ties, tie_loads):
                 continue
             bad[kind] += 1
     if not bad["tie"]:
-        report.item(True, "every spare gate input and flop D, SCD, SCE on a spare tie")
+        report.item(True, "every spare gate input and flop D, SCD, SCE on a spare tie%s"
+                    % (" (spares in use apart)" if in_use else ""))
+    if in_use and not bad["in use"]:
+        report.item(True, "every input of the %d spares in use driven or on a spare tie" % len(in_use))
     if not bad["driven"]:
         report.item(True, "every spare flop CLK and RESET_B on a driven signal net")
 
@@ -359,7 +389,7 @@ def check_inputs(report, layout, spares, inputs, outputs, ties, tie_loads):
         report.item(True, "%d tie nets, each with at most %d loads, all spare inputs" % (len(ties), tie_loads))
 
 
-def check_outputs(report, layout, spares, outputs):
+def check_outputs(report, layout, spares, outputs, in_use):
     bad = 0
     for spare in spares.values():
         if spare.function == "tie":
@@ -371,13 +401,18 @@ def check_outputs(report, layout, spares, outputs):
                                              if load != (spare.name, pin)]
             if supply:
                 report.fail("%s %s on supply net %s" % (spare.name, pin, supply))
+            elif spare.name in in_use:
+                if others:
+                    continue
+                report.fail("%s %s unloaded, but the spare is listed in use" % (spare.name, pin))
             elif others:
                 report.fail("%s %s loaded: net %s reaches %s" % (spare.name, pin, net, first_few(others)))
             else:
                 continue
             bad += 1
     if not bad:
-        report.item(True, "every spare output unloaded")
+        report.item(True, "every spare output unloaded%s"
+                    % (", and every output of the %d spares in use loaded" % len(in_use) if in_use else ""))
 
 
 def placed_cells(report, layout, sizes, sram):
@@ -437,6 +472,7 @@ def main():
     parser.add_argument("--lef", required=True, help="standard cell LEF")
     parser.add_argument("--report")
     parser.add_argument("--no-reach", action="store_true")
+    parser.add_argument("--in-use", help="spares that metal-only ECOs have taken, one name a line")
     args = parser.parse_args()
 
     report = Report()
@@ -444,6 +480,7 @@ def main():
         settings = read_settings(args.settings)
         setup = read_mix(report, settings)
         spares = read_spares(report, args.spares)
+        in_use = read_in_use(report, args.in_use, spares) if args.in_use else set()
         sizes, inputs, outputs = read_lef(args.lef)
         layout = Layout(report, args.layout)
     except OSError as error:
@@ -462,8 +499,8 @@ def main():
         check_list(report, spares, mix)
         check_sites(report, layout, spares)
         ties = tie_nets(layout, spares, outputs)
-        check_inputs(report, layout, spares, inputs, outputs, ties, tie_loads)
-        check_outputs(report, layout, spares, outputs)
+        check_inputs(report, layout, spares, inputs, outputs, ties, tie_loads, in_use)
+        check_outputs(report, layout, spares, outputs, in_use)
     else:
         report.fail("no spares in %s" % args.spares)
     check_stray(report, layout, spares, prefix)
@@ -476,18 +513,39 @@ def main():
     elif spares:
         farthest = check_reach(report, spares, mix, cells, reach)
 
-    # Table
+    # The free spares' reach, for the next ECO
+    free_reach = {}
+    if in_use and not args.no_reach:
+        free = {name: spare for name, spare in spares.items() if name not in in_use}
+        quiet = Report(quiet=True)
+        free_reach = check_reach(quiet, free, mix, cells, reach)
+
+    # Table, with the spares in use and the reach of those left after an ECO
     count = Counter(spare.function for spare in spares.values())
+    used = Counter(spares[name].function for name in in_use)
     table = ["%-8s %-18s %6s %10s  %s" % ("function", "master", "count", "reach um", "farthest cell")]
+    if in_use:
+        table = ["%-8s %-18s %6s %6s %10s %10s  %s" % ("function", "master", "count", "in use", "reach um",
+                                                       "free reach", "farthest cell")]
     for function, (master, _) in mix.items():
+        columns = "%-8s %-18s %6d" % (function, master, count[function])
+        if in_use:
+            columns += " %6d" % used[function]
+        columns += " %10.1f" % farthest[function][0] if function in farthest else " %10s" % "-"
+        if in_use:
+            columns += " %10.1f" % free_reach[function][0] if function in free_reach else " %10s" % "-"
         if function in farthest:
-            distance, name, x, y = farthest[function]
-            table.append("%-8s %-18s %6d %10.1f  %s (%.2f, %.2f)" % (function, master, count[function],
-                                                                     distance, name, x, y))
+            _, name, x, y = farthest[function]
+            columns += "  %s (%.2f, %.2f)" % (name, x, y)
         else:
-            table.append("%-8s %-18s %6d %10s  -" % (function, master, count[function], "-"))
+            columns += "  -"
+        table.append(columns)
     for line in table:
         report.say(line)
+    if in_use:
+        report.say("%d spares in use (%s), %d left" % (
+            len(in_use), ", ".join("%s %d" % item for item in sorted(used.items())),
+            len(spares) - len(in_use) - count["tie"]))
     clusters = len({spare.cluster for spare in spares.values()})
     share = 100.0 * len(spares) / len(cells) if cells else 0.0
     report.say("%d spare cells (%d gates and flops, %d ties) in %d clusters, %.2f %% of %d placed standard cells"
