@@ -19,22 +19,32 @@ SYNTH_DIR := build/synth
 # derivative's build folder, build/NAME, so that the block's and a
 # derivative's runs go side by side. Synthesis is shared.
 OUTLINE_SETTINGS ?=
-export OUTLINE_SETTINGS
-OUTLINE       := $(if $(OUTLINE_SETTINGS),$(basename $(notdir $(OUTLINE_SETTINGS))))
-OUTLINE_BUILD := $(if $(OUTLINE),build/$(OUTLINE),build)
-SETTINGS_ARGS := --settings flow/settings.tcl $(if $(OUTLINE_SETTINGS),--settings $(OUTLINE_SETTINGS))
 
 # The derivative that make signoff signs off beside the block
 COMPACT_SETTINGS := flow/outlines/compact.tcl
+
+# A metal-only ECO's layout, ECO_LAYOUT=NAME/OUTLINE (block or compact), in
+# build/eco/NAME/OUTLINE. Its outline's settings are taken, and the checks,
+# views and sign-off after layout read its folder in place of the outline's.
+ECO_LAYOUT  ?=
+ECO_NAME    := $(patsubst %/,%,$(dir $(ECO_LAYOUT)))
+ECO_OUTLINE := $(notdir $(ECO_LAYOUT))
+ifneq ($(ECO_LAYOUT),)
+ifeq ($(filter block compact,$(ECO_OUTLINE)),)
+$(error ECO_LAYOUT=$(ECO_LAYOUT): the outline is block or compact)
+endif
+override OUTLINE_SETTINGS := $(if $(filter compact,$(ECO_OUTLINE)),$(COMPACT_SETTINGS))
+endif
+
+export OUTLINE_SETTINGS
+OUTLINE       := $(if $(OUTLINE_SETTINGS),$(basename $(notdir $(OUTLINE_SETTINGS))))
+OUTLINE_BUILD := $(if $(ECO_LAYOUT),build/eco/$(ECO_LAYOUT),$(if $(OUTLINE),build/$(OUTLINE),build))
+SETTINGS_ARGS := --settings flow/settings.tcl $(if $(OUTLINE_SETTINGS),--settings $(OUTLINE_SETTINGS))
 
 FLOW    := $(OUTLINE_BUILD)/flow
 STAMPS  := $(FLOW)/stamps
 LOGS    := $(FLOW)/logs
 REPORTS := $(FLOW)/reports
-
-# The block's layout, which the metal-only ECOs take whatever the outline
-BLOCK_FLOW  := build/flow
-BLOCK_FINAL := $(BLOCK_FLOW)/final
 
 SDC_FILE ?= constraints/facade_fsd.sdc
 SDC_FILES := $(SDC_FILE) $(filter-out $(SDC_FILE),$(wildcard $(dir $(SDC_FILE))*.sdc))
@@ -271,6 +281,8 @@ $(FLOW)/10_1_eco.odb: $(STAMPS)/eco.sha
 		WORK=$(FLOW)/eco $(PNR_RUN) flow/eco.tcl)
 	@grep "^eco:" $(LOGS)/10_1_eco.log
 
+# An ECO's layout is made by its own rules below
+ifeq ($(ECO_LAYOUT),)
 $(STAMPS)/final.sha: $(FLOW)/10_1_eco.odb flow/final.tcl $(LAYOUT_CORNERS) FORCE
 	$(call stamp)
 
@@ -278,6 +290,7 @@ $(FINAL_DEF): $(STAMPS)/final.sha
 	$(call stage,11_final,IN=$(FLOW)/10_1_eco.odb $(FLOW_SDC) FINAL=$(FINAL) REPORTS=$(REPORTS) \
 		$(PNR_RUN) flow/final.tcl)
 	@cat $(REPORTS)/final_timing.txt
+endif
 
 # --------------------------------------------------------------------------
 # GDS
@@ -286,13 +299,16 @@ GDS := $(FINAL)/$(TOP).gds
 
 gds: $(GDS)
 
+ifeq ($(ECO_LAYOUT),)
 $(GDS): $(FINAL_DEF) flow/gds.py flow/settings.tcl $(OUTLINE_SETTINGS)
 	$(call stage,12_gds,$(GDS_RUN) $(SETTINGS_ARGS) --def $(FINAL_DEF) --out $@)
 	@grep "^gds:" $(LOGS)/12_gds.log
+endif
 
-# Netlists of the stages that change the design after scan stitching
-NETLISTS := $(addprefix $(FLOW)/,$(addsuffix .v,5_2_scan_stitch 5_3_global_place 5_4_reset_tree 6_repair 8_cts \
-	9_global_route 10_detail_route 10_1_eco))
+# Netlists of the stages that change the design after scan stitching. An
+# ECO's layout has none of these stages.
+NETLISTS := $(if $(ECO_LAYOUT),,$(addprefix $(FLOW)/,$(addsuffix .v,5_2_scan_stitch 5_3_global_place \
+	5_4_reset_tree 6_repair 8_cts 9_global_route 10_detail_route 10_1_eco)))
 
 netlists: $(NETLISTS)
 
@@ -353,8 +369,8 @@ $(VIEWS)/$(TOP)_%.spef: $(FINAL_DEF)
 # Release views
 # --------------------------------------------------------------------------
 # Committed copies of the LEF and both timing models: the block's in views/,
-# a derivative's in views/NAME/
-RELEASE_VIEWS := $(if $(OUTLINE),views/$(OUTLINE),views)
+# a derivative's in views/NAME/, an ECO layout's in views/eco/NAME/OUTLINE/
+RELEASE_VIEWS := $(if $(ECO_LAYOUT),views/eco/$(ECO_LAYOUT),$(if $(OUTLINE),views/$(OUTLINE),views))
 RELEASE_FILES := $(addprefix $(VIEWS)/$(TOP),.lef _slow.lib _fast.lib)
 
 .PHONY: release_views view_check
@@ -454,14 +470,15 @@ hold_cells: $(FINAL_DEF) flow/hold_cells.tcl
 
 # Spare cells: in place, tied, unloaded and within reach of every cell
 CELL_LEF     := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
-SPARE_REPORT  = $(PYTHON) flow/spare_report.py $(SETTINGS_ARGS) --spares $(SPARES) --lef $(CELL_LEF)
+SPARE_REPORT  = $(PYTHON) flow/spare_report.py $(SETTINGS_ARGS) --spares $(SPARES) --lef $(CELL_LEF) \
+	$(if $(ECO_LAYOUT),--in-use $(FLOW)/spares_in_use.txt)
 SPARE_STAGES := 4_1_spares 5_1_global_place 5_2_scan_stitch 5_3_global_place 5_4_reset_tree 6_repair \
 	7_detail_place 8_cts 9_global_route 10_detail_route 10_1_eco
 
 .PHONY: spare_report spare_stages
 spare_report: $(FINAL_DEF) flow/spare_report.py
 	@$(SPARE_REPORT) --def $(FINAL_DEF) --report $(REPORTS)/spares.txt > $(LOGS)/spare_report.log 2>&1; \
-		status=$$?; grep -E "FAIL|spare cells|PASS" $(LOGS)/spare_report.log; exit $$status
+		status=$$?; grep -E "FAIL|spare cells|in use|PASS" $(LOGS)/spare_report.log; exit $$status
 
 # The report after each stage, on a DEF written from its database
 spare_stages: $(FINAL_DEF) flow/spare_report.py flow/write_def.tcl
@@ -517,51 +534,103 @@ crossings: $(FINAL_DEF) flow/crossings.py
 # --------------------------------------------------------------------------
 # Metal-only ECOs
 # --------------------------------------------------------------------------
-# Each folder under eco/ holds a patch of the design and its own sign-off
-# configuration. The patch is applied to a copy, the copy is synthesized as
-# the release was, the changed cones go onto spares of the release layout,
-# and only the changed nets are routed.
-ECOS      := $(patsubst eco/%/design.patch,%,$(wildcard eco/*/design.patch))
-ECO_BUILD := build/eco
+# Each folder under eco/ holds a patch of the design and a sign-off
+# configuration for each outline that it is laid out on, named as the
+# outline's own (facade_fsd.toml, facade_fsd_compact.toml). The patch is
+# applied to a copy, the copy is synthesized as the release was, the
+# changed cones go onto spares of the base layout, and only the changed
+# nets are routed. The base is the outline's layout, or the same outline's
+# layout of the ECO named in eco/NAME/base, whose patched copy the patch
+# then applies to. The copy and its synthesis serve every outline of the
+# ECO; each layout has a build folder of its own, build/eco/NAME/OUTLINE.
+ECO_NAMES := $(patsubst eco/%/design.patch,%,$(wildcard eco/*/design.patch))
 ECO_COPY  := rtl model tb tests doc design.json
 
-# The rules take the block's layout by name, whatever the outline
-ECO_LOGS   := $(BLOCK_FLOW)/logs
-ECO_BASE   := $(BLOCK_FINAL)/$(TOP)
-ECO_SPARES := $(BLOCK_FLOW)/spares.txt
-ECO_ENV    := OUTLINE_SETTINGS=
+eco_outlines = $(foreach config,$(wildcard eco/$(1)/$(TOP).toml eco/$(1)/$(TOP)_compact.toml),\
+	$(if $(findstring _compact.toml,$(config)),compact,block))
+eco_stack    = $(if $(wildcard eco/$(1)/base),$(strip $(shell cat eco/$(1)/base)))
 
-define eco_rules
-$(ECO_BUILD)/$(1)/copy.sha: eco/$(1)/design.patch $(SOURCES) $(wildcard model/*.py tb/*.sv) FORCE
+ECO_BUILDS := $(foreach name,$(ECO_NAMES),$(addprefix $(name)/,$(call eco_outlines,$(name))))
+
+# Copy, design description and synthesis of ECO $(1)
+define eco_copy_rules
+build/eco/$(1)/copy.sha: eco/$(1)/design.patch $(SOURCES) $(wildcard model/*.py tb/*.sv tb/unit/*) \
+		$(if $(2),build/eco/$(2)/copy.sha) FORCE
 	$$(call stamp)
 
-$(ECO_BUILD)/$(1)/design.json: $(ECO_BUILD)/$(1)/copy.sha flow/eco_design.py
-	rm -rf $(ECO_BUILD)/$(1)/src
-	mkdir -p $(ECO_BUILD)/$(1)/src
-	cp -a $(ECO_COPY) $(ECO_BUILD)/$(1)/src/
-	patch -d $(ECO_BUILD)/$(1)/src -p1 --no-backup-if-mismatch < eco/$(1)/design.patch
-	$(PYTHON) flow/eco_design.py --copy $(ECO_BUILD)/$(1)/src --out $$@
+build/eco/$(1)/design.json: build/eco/$(1)/copy.sha flow/eco_design.py $(if $(2),build/eco/$(2)/design.json)
+	rm -rf build/eco/$(1)/src
+	mkdir -p build/eco/$(1)/src
+	$(if $(2),cp -a build/eco/$(2)/src/. build/eco/$(1)/src/,cp -a $(ECO_COPY) build/eco/$(1)/src/)
+	patch -d build/eco/$(1)/src -p1 --no-backup-if-mismatch < eco/$(1)/design.patch
+	$(PYTHON) flow/eco_design.py --copy build/eco/$(1)/src --out $$@
 
-$(ECO_BUILD)/$(1)/synth/$(TOP).v: $(ECO_BUILD)/$(1)/design.json tools/synth.tcl
-	$$(call stage,eco_$(1)_synth,$(ECO_ENV) SYNTH_DIR=$(ECO_BUILD)/$(1)/synth $(FLOW_SDC) THREADS=$(THREADS) \
-		RTL_FILES="$$(addprefix $(ECO_BUILD)/$(1)/src/,$(DESIGN_FILES))" $(SYNTH_RUN),$(ECO_LOGS))
-
-$(ECO_BUILD)/$(1)/$(1).edits: $(ECO_BUILD)/$(1)/synth/$(TOP).v $(NETLIST) $(ECO_BASE).def flow/eco_cones.py
-	$(PYTHON) flow/eco_cones.py --base $(NETLIST) --patched $(ECO_BUILD)/$(1)/synth/$(TOP).v \
-		--def $(ECO_BASE).def --spares $(ECO_SPARES) --settings flow/settings.tcl --lef $(CELL_LEF) \
-		--name $(1) --edits $$@ --report $(ECO_BUILD)/$(1)/cones.txt
-
-$(ECO_BUILD)/$(1)/final/$(TOP).def: $(ECO_BUILD)/$(1)/$(1).edits flow/eco_metal.tcl flow/snapshots.tcl $(BLOCK_LAYOUT_CORNERS)
-	$$(call stage,eco_$(1)_layout,$(ECO_ENV) IN=$(ECO_BASE).odb EDITS=$$< ECO_NAME=$(1) FINAL=$(ECO_BUILD)/$(1)/final \
-		REPORTS=$(ECO_BUILD)/$(1)/reports $(FLOW_SDC) $(PNR_RUN) flow/eco_metal.tcl,$(ECO_LOGS))
-	@grep "^eco_metal:" $(ECO_LOGS)/eco_$(1)_layout.log
-
-$(ECO_BUILD)/$(1)/final/$(TOP).gds: $(ECO_BUILD)/$(1)/final/$(TOP).def flow/gds.py flow/settings.tcl
-	$$(call stage,eco_$(1)_gds,$(GDS_RUN) --settings flow/settings.tcl --def $$< --out $$@,$(ECO_LOGS))
+build/eco/$(1)/synth/$(TOP).v: build/eco/$(1)/design.json tools/synth.tcl
+	$$(call stage,synth,OUTLINE_SETTINGS= SYNTH_DIR=build/eco/$(1)/synth $(FLOW_SDC) THREADS=$(THREADS) \
+		RTL_FILES="$$(addprefix build/eco/$(1)/src/,$(DESIGN_FILES))" $(SYNTH_RUN),build/eco/$(1)/synth/logs)
 endef
-$(foreach eco,$(ECOS),$(eval $(call eco_rules,$(eco))))
+$(foreach name,$(ECO_NAMES),$(eval $(call eco_copy_rules,$(name),$(call eco_stack,$(name)))))
 
-ECO_LAYOUTS := $(foreach eco,$(ECOS),$(ECO_BUILD)/$(eco)/final/$(TOP).gds)
+# Layout of ECO $(1) on outline $(2), on base flow folder $(3) with the
+# base netlist $(4). The base's floorplan, lane sites, scan chains and
+# spare list come along for the checks after layout, and the spares in use
+# are the base's and this ECO's.
+eco_settings = $(if $(filter compact,$(1)),$(COMPACT_SETTINGS))
+
+define eco_layout_rules
+build/eco/$(1)/$(2)/flow/$(1).edits: build/eco/$(1)/synth/$(TOP).v $(4) $(3)/final/$(TOP).def flow/eco_cones.py
+	@mkdir -p $$(dir $$@)
+	$(PYTHON) flow/eco_cones.py --base $(4) --patched build/eco/$(1)/synth/$(TOP).v \
+		--def $(3)/final/$(TOP).def --spares $(3)/spares.txt \
+		--settings flow/settings.tcl $(if $(call eco_settings,$(2)),--settings $(call eco_settings,$(2))) \
+		--lef $(CELL_LEF) --name $(1) --edits $$@ --report build/eco/$(1)/$(2)/flow/cones.txt
+
+build/eco/$(1)/$(2)/flow/final/$(TOP).def: build/eco/$(1)/$(2)/flow/$(1).edits flow/eco_metal.tcl flow/snapshots.tcl \
+		$(BLOCK_LAYOUT_CORNERS) $(call eco_settings,$(2))
+	$$(call stage,eco_layout,OUTLINE_SETTINGS=$(call eco_settings,$(2)) IN=$(3)/final/$(TOP).odb EDITS=$$< \
+		ECO_NAME=$(1) FINAL=build/eco/$(1)/$(2)/flow/final REPORTS=build/eco/$(1)/$(2)/flow/reports \
+		$(FLOW_SDC) $(PNR_RUN) flow/eco_metal.tcl,build/eco/$(1)/$(2)/flow/logs)
+	@grep "^eco_metal:" build/eco/$(1)/$(2)/flow/logs/eco_layout.log
+	cp $(addprefix $(3)/,1_floorplan.def lane_sites.txt scan_chains.txt spares.txt) build/eco/$(1)/$(2)/flow/
+	{ $(if $(findstring build/eco/,$(3)),cat $(3)/spares_in_use.txt;) \
+		awk '$$$$1 == "connect" && $$$$2 ~ /^spare_/ { print $$$$2 }' $$<; } | sort -u \
+		> build/eco/$(1)/$(2)/flow/spares_in_use.txt
+
+build/eco/$(1)/$(2)/flow/final/$(TOP).gds: build/eco/$(1)/$(2)/flow/final/$(TOP).def flow/gds.py flow/settings.tcl \
+		$(call eco_settings,$(2))
+	$$(call stage,12_gds,$(GDS_RUN) --settings flow/settings.tcl \
+		$(if $(call eco_settings,$(2)),--settings $(call eco_settings,$(2))) --def $$< --out $$@,build/eco/$(1)/$(2)/flow/logs)
+	@grep "^gds:" build/eco/$(1)/$(2)/flow/logs/12_gds.log
+endef
+
+eco_base_flow    = $(if $(call eco_stack,$(1)),build/eco/$(call eco_stack,$(1))/$(2)/flow,$(if $(filter compact,$(2)),build/compact/flow,build/flow))
+eco_base_netlist = $(if $(call eco_stack,$(1)),build/eco/$(call eco_stack,$(1))/synth/$(TOP).v,$(NETLIST))
+
+eco_of = $(patsubst %/,%,$(dir $(1)))
+$(foreach layout,$(ECO_BUILDS),$(eval $(call eco_layout_rules,$(call eco_of,$(layout)),$(notdir $(layout)),$(strip \
+	$(call eco_base_flow,$(call eco_of,$(layout)),$(notdir $(layout)))),$(strip \
+	$(call eco_base_netlist,$(call eco_of,$(layout)))))))
+
+ECO_LAYOUTS := $(foreach layout,$(ECO_BUILDS),build/eco/$(layout)/flow/final/$(TOP).gds)
+
+# The reason for an ECO: its bench and cases on the frozen design's RTL,
+# with the configuration eco/NAME/reason.toml. The run must fail.
+ECO ?=
+.PHONY: eco_reason
+eco_reason: build/eco/$(ECO)/design.json
+	@[ -f eco/$(ECO)/reason.toml ] || { echo "eco_reason: ECO names a folder of eco/ with reason.toml"; exit 1; }
+	rm -rf build/eco/$(ECO)/reason
+	mkdir -p build/eco/$(ECO)/reason
+	cp -a build/eco/$(ECO)/src build/eco/$(ECO)/reason/
+	rm -rf build/eco/$(ECO)/reason/src/rtl
+	cp -a rtl build/eco/$(ECO)/reason/src/
+	$(PYTHON) flow/eco_design.py --copy build/eco/$(ECO)/reason/src --out build/eco/$(ECO)/reason/design.json
+	@$(SIGNOFF_RUN) eco/$(ECO)/reason.toml --only bench -j $(THREADS) --out build/eco/$(ECO)/reason/signoff \
+		> build/eco/$(ECO)/reason/signoff.log 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL)  bench" build/eco/$(ECO)/reason/signoff.log; \
+	grep -H -E "ERROR cycle|BENCH FAIL" build/eco/$(ECO)/reason/signoff/bench/*.log | sed 's|^.*/run\.||'; \
+	if [ $$status -eq 0 ]; then echo "eco_reason: the frozen design passes the ECO's cases"; exit 1; fi; \
+	echo "eco_reason: the frozen design fails the ECO's cases, as expected"
 
 .PHONY: ecos
 ecos: $(ECO_LAYOUTS)
@@ -573,16 +642,29 @@ ecos: $(ECO_LAYOUTS)
 # Extra arguments of the sign-off runs, such as --release
 SIGNOFF_ARGS ?=
 
-# The ECOs' sign-off runs go beside the outlines', each with its own folder
-ECO_THREADS ?= 3
-
 # The outline's configuration and locked limits: signoff/facade_fsd.toml for
-# the block, signoff/facade_fsd_NAME.toml for a derivative. A trial outline
-# has no configuration and takes the compact derivative's limits.
-SIGNOFF_CONFIG := signoff/$(TOP)$(if $(OUTLINE),_$(OUTLINE)).toml
+# the block, signoff/facade_fsd_NAME.toml for a derivative, and an ECO
+# layout's in its ECO's folder with the name of its outline's. A trial
+# outline has no configuration and takes the compact derivative's limits.
+SIGNOFF_CONFIG := $(if $(ECO_LAYOUT),eco/$(ECO_NAME),signoff)/$(TOP)$(if $(OUTLINE),_$(OUTLINE)).toml
 LIMITS_FILE    := $(if $(OUTLINE),$(or $(wildcard signoff/$(TOP)_$(OUTLINE).limits.toml),signoff/$(TOP)_compact.limits.toml),signoff/$(TOP).limits.toml)
 
-.PHONY: signoff_inputs signoff_outline signoff_ecos
+# An ECO layout's configuration has the name of its outline's, so its run
+# goes into the layout's own folder
+SIGNOFF_OUT := $(if $(ECO_LAYOUT),--out $(OUTLINE_BUILD)/signoff)
+
+# A qualifying ECO ships no views, so it is signed off without --release
+SIGNOFF_RUN_ARGS = $(if $(shell grep -l '^\[\[rebuilt\]\]' $(SIGNOFF_CONFIG) 2>/dev/null),$(SIGNOFF_ARGS),\
+	$(filter-out --release,$(SIGNOFF_ARGS)))
+
+.PHONY: signoff_inputs signoff_outline reset_check
+
+# Four-state reset check of the RTL, an ECO's on its patched copy
+ECO_RTL      = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("build/eco/$(ECO_NAME)/design.json"))["files"]))')
+RESET_CHECK  = $(if $(ECO_LAYOUT),RTL_FILES="$(ECO_RTL)") WORK=$(OUTLINE_BUILD)/tests/reset_check tests/reset_check/run.sh
+
+reset_check:
+	@$(RESET_CHECK)
 
 # What one outline's sign-off reads
 signoff_inputs: gds views netlists $(FINAL)/$(TOP).png
@@ -592,54 +674,41 @@ signoff_inputs: gds views netlists $(FINAL)/$(TOP).png
 # one, and would start the whole sign-off run.
 signoff_outline: signoff_inputs
 	@start=$$(date +%s); failed=0; \
-	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || failed=$$((failed + 1)); \
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_OUT) $(SIGNOFF_RUN_ARGS) || failed=$$((failed + 1)); \
 	NETLIST=$(FINAL)/$(TOP).v DATABASE=$(FINAL)/$(TOP).odb CHAIN_LIST=$(FLOW)/scan_chains.txt \
 		WORK=$(OUTLINE_BUILD)/tests/scan_shift tests/scan_shift/run.sh || failed=$$((failed + 1)); \
-	WORK=$(OUTLINE_BUILD)/tests/reset_check tests/reset_check/run.sh || failed=$$((failed + 1)); \
+	$(RESET_CHECK) || failed=$$((failed + 1)); \
 	( $(ROUTE_CHECKS) ) || failed=$$((failed + 1)); \
 	( $(RESET_REPORT) ) || failed=$$((failed + 1)); \
 	VIEWS=$(VIEWS) FINAL=$(FINAL) WORK=$(OUTLINE_BUILD)/tests/view_check tests/view_check/run.sh || \
 		failed=$$((failed + 1)); \
 	$(SPARE_REPORT) --def $(FINAL_DEF) --report $(REPORTS)/spares.txt > $(LOGS)/spare_report.log 2>&1 || \
 		failed=$$((failed + 1)); \
-	grep -E "FAIL|spare cells|PASS" $(LOGS)/spare_report.log; \
-	echo "signoff $(or $(OUTLINE),block): $$failed of 7 steps failed in $$(( $$(date +%s) - start )) s"; \
+	grep -E "FAIL|spare cells|in use|PASS" $(LOGS)/spare_report.log; \
+	echo "signoff $(or $(ECO_LAYOUT),$(OUTLINE),block): $$failed of 7 steps failed in $$(( $$(date +%s) - start )) s"; \
 	[ $$failed -eq 0 ]
 
-# The metal-only ECOs' sign-off runs, side by side, on the block's layout
-signoff_ecos: $(ECO_LAYOUTS)
-	@start=$$(date +%s); failed=0; \
-	for eco in $(ECOS); do \
-		rm -f $(ECO_BUILD)/$$eco/signoff.status; \
-		( $(SIGNOFF_RUN) eco/$$eco/$(TOP).toml -j $(ECO_THREADS) --out $(ECO_BUILD)/$$eco/signoff \
-			> $(ECO_BUILD)/$$eco/signoff.log 2>&1; echo $$? > $(ECO_BUILD)/$$eco/signoff.status ) & \
-	done; \
-	wait; \
-	for eco in $(ECOS); do \
-		echo "== ECO $$eco"; \
-		grep -E "^SIGNOFF" $(ECO_BUILD)/$$eco/signoff.log || tail -3 $(ECO_BUILD)/$$eco/signoff.log; \
-		[ "$$(cat $(ECO_BUILD)/$$eco/signoff.status 2>/dev/null)" = 0 ] || failed=$$((failed + 1)); \
-	done; \
-	echo "signoff ecos: $$failed of $(words $(ECOS)) ECOs failed in $$(( $$(date +%s) - start )) s"; \
-	[ $$failed -eq 0 ]
+# The block, the derivative and every ECO layout. The outlines' layouts are
+# made first, side by side, then the ECO layouts on them, and then the
+# sign-offs, at most SIGNOFF_SLOTS at a time, each logged to
+# build/signoff_PART.log (PART with / as _). SIGNOFF_PARTS picks some of
+# them: block, compact and NAME/OUTLINE of an ECO.
+SIGNOFF_PARTS ?= block compact $(ECO_BUILDS)
+SIGNOFF_SLOTS ?= 4
+SIGNOFF_ECOS  := $(filter-out block compact,$(SIGNOFF_PARTS))
 
-# The block, the derivative and the ECOs. Both layouts are made first, side
-# by side, and the ECO layouts on the block's; then the three sign-offs run
-# side by side, each logged to build/signoff_PART.log. SIGNOFF_PARTS picks
-# some of them: block, compact, ecos.
-SIGNOFF_PARTS ?= block compact ecos
-BLOCK_INPUTS := signoff_inputs $(if $(filter ecos,$(SIGNOFF_PARTS)),ecos)
+# An ECO part needs its outline's layout, and the outline part its views too
+outline_target = $(if $(filter $(1),$(SIGNOFF_PARTS)),signoff_inputs,$(if $(filter %/$(1),$(SIGNOFF_ECOS)),route))
+OUTLINE_PARTS := $(foreach outline,block compact,$(if $(call outline_target,$(outline)),$(outline)))
 
 signoff: $(NETLIST) $(CLOCK_GATES)
 	@start=$$(date +%s); failed=0; pids=; \
-	for part in $(filter-out ecos,$(SIGNOFF_PARTS)) $(if $(filter block,$(SIGNOFF_PARTS)),,$(filter ecos,$(SIGNOFF_PARTS))); do \
+	for part in $(OUTLINE_PARTS); do \
 		case $$part in \
-			block) $(MAKE) --no-print-directory OUTLINE_SETTINGS= $(BLOCK_INPUTS) \
+			block) $(MAKE) --no-print-directory OUTLINE_SETTINGS= $(call outline_target,block) \
 				> build/signoff_block_layout.log 2>&1 & ;; \
-			compact) $(MAKE) --no-print-directory OUTLINE_SETTINGS=$(COMPACT_SETTINGS) signoff_inputs \
+			compact) $(MAKE) --no-print-directory OUTLINE_SETTINGS=$(COMPACT_SETTINGS) $(call outline_target,compact) \
 				> build/signoff_compact_layout.log 2>&1 & ;; \
-			ecos) $(MAKE) --no-print-directory OUTLINE_SETTINGS= ecos > build/signoff_ecos_layout.log 2>&1 & ;; \
-			*) echo "signoff: no part $$part"; exit 1 ;; \
 		esac; \
 		pids="$$pids $$!:$$part"; \
 	done; \
@@ -647,21 +716,31 @@ signoff: $(NETLIST) $(CLOCK_GATES)
 		wait $${entry%%:*} || { echo "signoff: layout of $${entry#*:} failed"; \
 			tail -20 build/signoff_$${entry#*:}_layout.log; exit 1; }; \
 	done; \
-	echo "signoff: layouts made in $$(( $$(date +%s) - start )) s"; \
-	pids=; \
-	for part in $(SIGNOFF_PARTS); do \
-		case $$part in \
-			block) $(MAKE) --no-print-directory OUTLINE_SETTINGS= signoff_outline > build/signoff_block.log 2>&1 & ;; \
-			compact) $(MAKE) --no-print-directory OUTLINE_SETTINGS=$(COMPACT_SETTINGS) signoff_outline \
-				> build/signoff_compact.log 2>&1 & ;; \
-			ecos) $(MAKE) --no-print-directory OUTLINE_SETTINGS= signoff_ecos > build/signoff_ecos.log 2>&1 & ;; \
-		esac; \
-		pids="$$pids $$!:$$part"; \
+	for part in $(SIGNOFF_ECOS); do \
+		case " $(ECO_BUILDS) " in *" $$part "*) ;; *) echo "signoff: no part $$part"; exit 1 ;; esac; \
+		$(MAKE) --no-print-directory ECO_LAYOUT=$$part signoff_inputs > build/signoff_$${part//\//_}_layout.log 2>&1 || \
+			{ echo "signoff: layout of $$part failed"; tail -20 build/signoff_$${part//\//_}_layout.log; exit 1; }; \
 	done; \
-	for entry in $$pids; do \
-		wait $${entry%%:*} || failed=$$((failed + 1)); \
-		echo "== $${entry#*:} (build/signoff_$${entry#*:}.log)"; \
-		grep -E "^SIGNOFF|^signoff|^  *[0-9]+ passed|FAIL" build/signoff_$${entry#*:}.log | tail -12; \
+	echo "signoff: layouts made in $$(( $$(date +%s) - start )) s"; \
+	for part in $(SIGNOFF_PARTS); do \
+		while [ $$(jobs -rp | wc -l) -ge $(SIGNOFF_SLOTS) ]; do wait -n; done; \
+		tag=$${part//\//_}; \
+		case $$part in \
+			block) args="OUTLINE_SETTINGS=" ;; \
+			compact) args="OUTLINE_SETTINGS=$(COMPACT_SETTINGS)" ;; \
+			*) args="ECO_LAYOUT=$$part" ;; \
+		esac; \
+		rm -f build/signoff_$$tag.status; \
+		( $(MAKE) --no-print-directory $$args signoff_outline > build/signoff_$$tag.log 2>&1; \
+			echo $$? > build/signoff_$$tag.status ) & \
+		echo "signoff: $$part started at $$(( $$(date +%s) - start )) s"; \
+	done; \
+	wait; \
+	for part in $(SIGNOFF_PARTS); do \
+		tag=$${part//\//_}; \
+		[ "$$(cat build/signoff_$$tag.status 2>/dev/null)" = 0 ] || failed=$$((failed + 1)); \
+		echo "== $$part (build/signoff_$$tag.log)"; \
+		grep -E "^SIGNOFF|^signoff|^  *[0-9]+ passed|FAIL" build/signoff_$$tag.log | tail -12; \
 	done; \
 	echo "signoff: $$failed of $(words $(SIGNOFF_PARTS)) parts failed in $$(( $$(date +%s) - start )) s"; \
 	[ $$failed -eq 0 ]
