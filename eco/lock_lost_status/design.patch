@@ -1,8 +1,7 @@
-diff --git a/model/fsd_model.py b/model/fsd_model.py
-index f9120e9..b79dfde 100644
+diff -ruN a/model/fsd_model.py b/model/fsd_model.py
 --- a/model/fsd_model.py
 +++ b/model/fsd_model.py
-@@ -477,6 +477,7 @@ class FsdModel:
+@@ -477,6 +477,7 @@
          self.completed = []
          self.locked = False
          self.lock_mode = 0
@@ -10,7 +9,7 @@ index f9120e9..b79dfde 100644
          self.frame = None
          self.search = None
          self.eligible_from = 0
-@@ -605,6 +606,7 @@ class FsdModel:
+@@ -605,6 +606,7 @@
              self.frame.outcome = "abandoned"
          self.locked = False
          self.lock_mode = 0
@@ -18,7 +17,7 @@ index f9120e9..b79dfde 100644
          self.frame = None
          self.search = None
          self.eligible_from = k + 1
-@@ -629,6 +631,7 @@ class FsdModel:
+@@ -629,6 +631,7 @@
          frame.outcome = "lost lock"
          self.locked = False
          self.lock_mode = 0
@@ -26,7 +25,7 @@ index f9120e9..b79dfde 100644
          self.frame = None
          self.eligible_from = k + 1
          return None
-@@ -817,11 +820,16 @@ class FsdModel:
+@@ -817,11 +820,16 @@
  
      def _status_packet(self, k, cycle):
          locked = 1 if self.locked else 0
@@ -44,11 +43,10 @@ index f9120e9..b79dfde 100644
          self._send(k, cycle, words, "status")
  
      def _body_output(self, k, cycle, event_index):
-diff --git a/model/make_cases.py b/model/make_cases.py
-index 79139a7..acc9d80 100644
+diff -ruN a/model/make_cases.py b/model/make_cases.py
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
-@@ -1025,6 +1025,21 @@ def realign_relock_case():
+@@ -1090,6 +1090,21 @@
                        "kept with taps at lags 0 and 5, frame %d lose lock, and the block "
                        "must lock on %d and keep it."
                        % (first, change, shift, change + mode.frame - shift, missing, relock))
@@ -70,7 +68,7 @@ index 79139a7..acc9d80 100644
      case.expect_locks = [(PN420, first), (PN420, relock)]
      case.expect_outcomes = [(change, "realigned"), (change + mode.frame - shift, "kept"),
                              (missing, "lost lock"), (relock, "kept")]
-@@ -1224,6 +1239,11 @@ def check_case(case, result, samples, lanes):
+@@ -1293,6 +1308,11 @@
                                                       case.expect_lock_sample)]
          if [state for _, state in states] != [0, 1]:
              problems.append("status around the lock point %s" % states)
@@ -82,7 +80,7 @@ index 79139a7..acc9d80 100644
      if "zero_threshold" in case.checks:
          zero = [frame for frame in frames if frame.outcome == "kept" and frame.threshold == 1]
          if not zero:
-@@ -1389,9 +1409,9 @@ def describe_packets(result):
+@@ -1462,9 +1482,9 @@
      lines = []
      for sample, name, words in result.packet_log:
          if name == "status":
@@ -94,11 +92,10 @@ index 79139a7..acc9d80 100644
                              (words[2] >> 16) & 0xFF, (words[2] >> 8) & 0xFF,
                              words[2] & 0xFF, words[3]))
          elif name.startswith("taps"):
-diff --git a/model/test_model.py b/model/test_model.py
-index 909087d..f2dcbee 100644
+diff -ruN a/model/test_model.py b/model/test_model.py
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -344,7 +344,7 @@ def test_packet_faults_counted():
+@@ -344,7 +344,7 @@
          cycle += 1
      events.append((cycle, "sample", (0, 0)))
      result = FsdModel().run(events)
@@ -107,15 +104,13 @@ index 909087d..f2dcbee 100644
  
  
  def test_late_word_within_limit_accepted():
-diff --git a/rtl/status_packer.sv b/rtl/status_packer.sv
-index 6681503..80ff25f 100644
+diff -ruN a/rtl/status_packer.sv b/rtl/status_packer.sv
 --- a/rtl/status_packer.sv
 +++ b/rtl/status_packer.sv
-@@ -96,6 +96,23 @@ module status_packer
-     .gated_clock (gated_clock)
+@@ -97,13 +97,32 @@
    );
  
-+  // ==========================================================================
+   // ==========================================================================
 +  // Lock loss
 +  // ==========================================================================
 +
@@ -132,10 +127,10 @@ index 6681503..80ff25f 100644
 +      lock_lost <= !locked || (lock_lost && !status_stage_2);
 +  end
 +
-   // ==========================================================================
++  // ==========================================================================
    // Status snapshots
    // ==========================================================================
-@@ -103,7 +120,9 @@ module status_packer
+ 
    // A snapshot holds the values after every event of its strobe. The count
    // is taken with the strobe and the error counters one cycle later, before
    // a word that follows the sample can reach them. The lock state is taken
@@ -146,7 +141,7 @@ index 6681503..80ff25f 100644
  
    logic [23:0] status_samples   [STATUS_DEPTH];
    logic [23:0] status_errors    [STATUS_DEPTH];
-@@ -154,7 +173,7 @@ module status_packer
+@@ -154,7 +173,7 @@
  
      if (status_stage_2) begin
        status_lock[status_write] <= {locked, lock_mode};
@@ -155,31 +150,10 @@ index 6681503..80ff25f 100644
      end
    end
  
-diff --git a/tb/facade_fsd_tb.sv b/tb/facade_fsd_tb.sv
-index 293652e..d01ddc0 100644
+diff -ruN a/tb/facade_fsd_tb.sv b/tb/facade_fsd_tb.sv
 --- a/tb/facade_fsd_tb.sv
 +++ b/tb/facade_fsd_tb.sv
-@@ -91,6 +91,7 @@ module facade_fsd_tb;
- 
-   string test_name;
-   string case_path;
-+  string case_root;
-   real   period_ns;
-   int    stimulus_cycles;
-   int    run_limit;
-@@ -221,7 +222,10 @@ module facade_fsd_tb;
-       fail_run("no +test=NAME given");
-       return;
-     end
--    case_path = {"tests/cases/", test_name};
-+    // The patched copy's cases, away from the locked ones
-+    if (!$value$plusargs("cases=%s", case_root))
-+      case_root = "tests/cases";
-+    case_path = {case_root, "/", test_name};
- 
-     case_counts[0] = '0;
-     case_counts[1] = '0;
-@@ -433,20 +437,21 @@ module facade_fsd_tb;
+@@ -437,20 +437,21 @@
      body_index = body_index + 1;
    endtask
  
@@ -206,7 +180,7 @@ index 293652e..d01ddc0 100644
      end
  
      // Zero means no pass has ended, which a descriptor since reset rules out
-@@ -507,7 +512,7 @@ module facade_fsd_tb;
+@@ -511,7 +512,7 @@
      packet_remaining = packet_remaining - 1;
  
      if (packet_type == PACKET_STATUS && position == 3) begin
@@ -215,11 +189,10 @@ index 293652e..d01ddc0 100644
      end else if (got !== expected) begin
        report_error($sformatf("packet word %0d (type %0d, payload %0d): expected %08h, got %08h",
                               packet_index, packet_type, position, expected, got));
-diff --git a/tb/unit/status_packer_tb.sv b/tb/unit/status_packer_tb.sv
-index 2334012..e6b2d4e 100644
+diff -ruN a/tb/unit/status_packer_tb.sv b/tb/unit/status_packer_tb.sv
 --- a/tb/unit/status_packer_tb.sv
 +++ b/tb/unit/status_packer_tb.sv
-@@ -177,6 +177,7 @@ module status_packer_tb #(
+@@ -177,6 +177,7 @@
    bit         body_slot [int];
    logic [23:0] captured_samples [int];
    logic [23:0] captured_errors [int];
@@ -227,7 +200,7 @@ index 2334012..e6b2d4e 100644
    bit         done = 0;
  
    always @(negedge clock) begin
-@@ -235,13 +236,22 @@ module status_packer_tb #(
+@@ -235,13 +236,22 @@
        if (status_stage.exists(cycle - 1)) begin
          captured_errors[cycle] = {error_truncated, error_unknown, error_corrupt};
        end
@@ -251,8 +224,7 @@ index 2334012..e6b2d4e 100644
        end
  
        // Sample strobes
-diff --git a/tests/cases/estimation/counts.hex b/tests/cases/estimation/counts.hex
-index 7e19e0a..500ab4f 100644
+diff -ruN a/tests/cases/estimation/counts.hex b/tests/cases/estimation/counts.hex
 --- a/tests/cases/estimation/counts.hex
 +++ b/tests/cases/estimation/counts.hex
 @@ -1,4 +1,4 @@
@@ -262,11 +234,10 @@ index 7e19e0a..500ab4f 100644
  00006642
 -000000fc
 +0000010b
-diff --git a/tests/cases/estimation/info.txt b/tests/cases/estimation/info.txt
-index fd8769f..6f0579e 100644
+diff -ruN a/tests/cases/estimation/info.txt b/tests/cases/estimation/info.txt
 --- a/tests/cases/estimation/info.txt
 +++ b/tests/cases/estimation/info.txt
-@@ -84,17 +84,19 @@ Phase 16 (realign_relock): Forced PN420 through one path for two frames, then a
+@@ -84,17 +84,19 @@
  
  The block locks on 104. Frame 8504 must be realigned by 4, frame 12700 kept with taps at lags 0 and 5, frame 16900 lose lock, and the block must lock on 21100 and keep it.
  
@@ -288,7 +259,7 @@ index fd8769f..6f0579e 100644
  Saturated body samples  0
  
  Register writes (CONTROL, PASSES, TAP_THRESHOLD, ACQ_THRESHOLD, SEARCH_THRESHOLD):
-@@ -490,12 +492,15 @@ Equalizer packets:
+@@ -490,12 +492,15 @@
      sample  10770  taps 1         5 words
      sample   6235  descriptor 0   a5103000 0a000280 00030008 0000654b
      sample   6235  taps 0         7 words
@@ -304,11 +275,10 @@ index fd8769f..6f0579e 100644
      sample  26520  descriptor 5   a5103005 0900526c 00010000 0004139c
      sample  26520  taps 5         3 words
      sample  30720  descriptor 6   a5103006 090062d4 00010000 0000139c
-diff --git a/tests/cases/estimation/packets.hex b/tests/cases/estimation/packets.hex
-index d13983f..0b0d83f 100644
+diff -ruN a/tests/cases/estimation/packets.hex b/tests/cases/estimation/packets.hex
 --- a/tests/cases/estimation/packets.hex
 +++ b/tests/cases/estimation/packets.hex
-@@ -205,6 +205,11 @@ a5206000
+@@ -205,6 +205,11 @@
  27bb27e7
  00000008
  327032db
@@ -320,7 +290,7 @@ index d13983f..0b0d83f 100644
  a5103000
  09000068
  00010001
-@@ -228,6 +233,16 @@ a5204003
+@@ -228,6 +233,16 @@
  019e120d
  00000005
  0cd30ccc
@@ -337,8 +307,7 @@ index d13983f..0b0d83f 100644
  a5103005
  0900526c
  00010000
-diff --git a/tests/cases/estimation/stim.hex b/tests/cases/estimation/stim.hex
-index 5e455d6..be0b1b3 100644
+diff -ruN a/tests/cases/estimation/stim.hex b/tests/cases/estimation/stim.hex
 --- a/tests/cases/estimation/stim.hex
 +++ b/tests/cases/estimation/stim.hex
 @@ -116896,7 +116896,9 @@
@@ -374,11 +343,10 @@ index 5e455d6..be0b1b3 100644
  000e010000eebf9b
  000e010000f1409a
  000e01000008f0ed
-diff --git a/tests/cases/mode_change/info.txt b/tests/cases/mode_change/info.txt
-index ddd610c..96914a3 100644
+diff -ruN a/tests/cases/mode_change/info.txt b/tests/cases/mode_change/info.txt
 --- a/tests/cases/mode_change/info.txt
 +++ b/tests/cases/mode_change/info.txt
-@@ -49,6 +49,6 @@ Headers processed:
+@@ -49,6 +49,6 @@
  Equalizer packets:
      sample   6045  descriptor 0   a5103000 0b000064 00020000 00003ff5
      sample   6045  taps 0         5 words
@@ -386,11 +354,10 @@ index ddd610c..96914a3 100644
 +    sample  10496  status  locked 0 mode 0 lost 1  truncated 0 unknown 0 corrupt 0  samples 10497
      sample  15745  descriptor 2   a5103002 09002855 00030000 000067a4
      sample  15745  taps 2         7 words
-diff --git a/tests/cases/mode_change/packets.hex b/tests/cases/mode_change/packets.hex
-index abb1bdd..7324516 100644
+diff -ruN a/tests/cases/mode_change/packets.hex b/tests/cases/mode_change/packets.hex
 --- a/tests/cases/mode_change/packets.hex
 +++ b/tests/cases/mode_change/packets.hex
-@@ -12,7 +12,7 @@ a5404000
+@@ -12,7 +12,7 @@
  00000000
  00000000
  00002901
@@ -399,11 +366,10 @@ index abb1bdd..7324516 100644
  a5103002
  09002855
  00030000
-diff --git a/tests/cases/packets/info.txt b/tests/cases/packets/info.txt
-index 327fad1..2e5c587 100644
+diff -ruN a/tests/cases/packets/info.txt b/tests/cases/packets/info.txt
 --- a/tests/cases/packets/info.txt
 +++ b/tests/cases/packets/info.txt
-@@ -65,11 +65,11 @@ Headers processed:
+@@ -65,11 +65,11 @@
          lag  60  I  -8642  Q  -8642
  
  Equalizer packets:
@@ -419,11 +385,10 @@ index 327fad1..2e5c587 100644
      sample  10995  taps 1         7 words
 -    sample  11231  status  locked 1 mode 1  truncated 1 unknown 1 corrupt 2  samples 11232
 +    sample  11231  status  locked 1 mode 1 lost 1  truncated 1 unknown 1 corrupt 2  samples 11232
-diff --git a/tests/cases/packets/packets.hex b/tests/cases/packets/packets.hex
-index 5fbec8c..c6d7f38 100644
+diff -ruN a/tests/cases/packets/packets.hex b/tests/cases/packets/packets.hex
 --- a/tests/cases/packets/packets.hex
 +++ b/tests/cases/packets/packets.hex
-@@ -3,17 +3,17 @@ a5404000
+@@ -3,17 +3,17 @@
  00000000
  00010002
  00000080
@@ -444,17 +409,16 @@ index 5fbec8c..c6d7f38 100644
  a5103000
  0b000096
  00030000
-@@ -40,4 +40,4 @@ a5404000
+@@ -40,4 +40,4 @@
  00000005
  00010102
  00002be0
 -00000000
 +00800000
-diff --git a/tests/cases/pn420/info.txt b/tests/cases/pn420/info.txt
-index abdef99..fdba06f 100644
+diff -ruN a/tests/cases/pn420/info.txt b/tests/cases/pn420/info.txt
 --- a/tests/cases/pn420/info.txt
 +++ b/tests/cases/pn420/info.txt
-@@ -44,6 +44,6 @@ Headers processed:
+@@ -44,6 +44,6 @@
  Equalizer packets:
      sample   5520  descriptor 0   a5103000 09000064 00030000 0000577e
      sample   5520  taps 0         7 words
@@ -462,11 +426,10 @@ index abdef99..fdba06f 100644
 +    sample   5521  status  locked 1 mode 1 lost 1  truncated 0 unknown 0 corrupt 0  samples 5522
      sample   9720  descriptor 1   a5103001 090010cc 00040000 0004531d
      sample   9720  taps 1         9 words
-diff --git a/tests/cases/pn420/packets.hex b/tests/cases/pn420/packets.hex
-index 3ec9088..2320ff5 100644
+diff -ruN a/tests/cases/pn420/packets.hex b/tests/cases/pn420/packets.hex
 --- a/tests/cases/pn420/packets.hex
 +++ b/tests/cases/pn420/packets.hex
-@@ -14,7 +14,7 @@ a5404000
+@@ -14,7 +14,7 @@
  00000005
  00000000
  00001592
@@ -475,11 +438,10 @@ index 3ec9088..2320ff5 100644
  a5103001
  090010cc
  00040000
-diff --git a/tests/cases/pn595/info.txt b/tests/cases/pn595/info.txt
-index 6f8e6ec..b8578cd 100644
+diff -ruN a/tests/cases/pn595/info.txt b/tests/cases/pn595/info.txt
 --- a/tests/cases/pn595/info.txt
 +++ b/tests/cases/pn595/info.txt
-@@ -34,8 +34,8 @@ Headers processed:
+@@ -34,8 +34,8 @@
          lag   9  I     37  Q   5811
  
  Equalizer packets:
@@ -491,11 +453,10 @@ index 6f8e6ec..b8578cd 100644
      sample   6240  taps 0         5 words
 -    sample   6653  status  locked 1 mode 2  truncated 0 unknown 0 corrupt 0  samples 6654
 +    sample   6653  status  locked 1 mode 2 lost 0  truncated 0 unknown 0 corrupt 0  samples 6654
-diff --git a/tests/cases/pn595/packets.hex b/tests/cases/pn595/packets.hex
-index f1f6d8f..0bc4a51 100644
+diff -ruN a/tests/cases/pn595/packets.hex b/tests/cases/pn595/packets.hex
 --- a/tests/cases/pn595/packets.hex
 +++ b/tests/cases/pn595/packets.hex
-@@ -3,12 +3,12 @@ a5404000
+@@ -3,12 +3,12 @@
  00000000
  00000000
  0000053f
@@ -510,11 +471,10 @@ index f1f6d8f..0bc4a51 100644
  a5103000
  0a000285
  00020000
-diff --git a/tests/cases/reset/info.txt b/tests/cases/reset/info.txt
-index 8f460fe..0c26ec2 100644
+diff -ruN a/tests/cases/reset/info.txt b/tests/cases/reset/info.txt
 --- a/tests/cases/reset/info.txt
 +++ b/tests/cases/reset/info.txt
-@@ -49,7 +49,7 @@ Headers processed:
+@@ -49,7 +49,7 @@
          lag 120  I   4302  Q   2015
  
  Equalizer packets:
@@ -524,11 +484,10 @@ index 8f460fe..0c26ec2 100644
      sample   5570  taps 0         7 words
 -    sample   5806  status  locked 1 mode 1  truncated 0 unknown 0 corrupt 0  samples 5807
 +    sample   5806  status  locked 1 mode 1 lost 1  truncated 0 unknown 0 corrupt 0  samples 5807
-diff --git a/tests/cases/reset/packets.hex b/tests/cases/reset/packets.hex
-index 209d167..abbc420 100644
+diff -ruN a/tests/cases/reset/packets.hex b/tests/cases/reset/packets.hex
 --- a/tests/cases/reset/packets.hex
 +++ b/tests/cases/reset/packets.hex
-@@ -3,7 +3,7 @@ a5404000
+@@ -3,7 +3,7 @@
  00000005
  00000000
  0000140c
@@ -537,27 +496,51 @@ index 209d167..abbc420 100644
  a5103000
  09000096
  00030000
-@@ -19,4 +19,4 @@ a5404000
+@@ -19,4 +19,4 @@
  00000005
  00000000
  000016af
 -00000000
 +00800000
-diff --git a/tests/cases/workload/info.txt b/tests/cases/workload/info.txt
-index bfeb16c..27391e4 100644
+diff -ruN a/tests/cases/unlocked/info.txt b/tests/cases/unlocked/info.txt
+--- a/tests/cases/unlocked/info.txt
++++ b/tests/cases/unlocked/info.txt
+@@ -82,5 +82,5 @@
+     sample   7520  taps 0         7 words
+     sample  10036  descriptor 0   a5103000 0a001159 00030000 00003fd8
+     sample  10036  taps 0         7 words
+-    sample    740  status  locked 0 mode 0  truncated 0 unknown 0 corrupt 0  samples 741
+-    sample   1046  status  locked 0 mode 0  truncated 0 unknown 0 corrupt 0  samples 1047
++    sample    740  status  locked 0 mode 0 lost 1  truncated 0 unknown 0 corrupt 0  samples 741
++    sample   1046  status  locked 0 mode 0 lost 1  truncated 0 unknown 0 corrupt 0  samples 1047
+diff -ruN a/tests/cases/unlocked/packets.hex b/tests/cases/unlocked/packets.hex
+--- a/tests/cases/unlocked/packets.hex
++++ b/tests/cases/unlocked/packets.hex
+@@ -25,9 +25,9 @@
+ 00000000
+ 00000000
+ 000002e5
+-00000000
++00800000
+ a5404000
+ 00000000
+ 00000000
+ 00000417
+-00000000
++00800000
+diff -ruN a/tests/cases/workload/info.txt b/tests/cases/workload/info.txt
 --- a/tests/cases/workload/info.txt
 +++ b/tests/cases/workload/info.txt
-@@ -56,4 +56,4 @@ Equalizer packets:
+@@ -56,4 +56,4 @@
      sample   6005  taps 0         15 words
      sample  10730  descriptor 1   a5103001 0b0012b1 00070000 00043fde
      sample  10730  taps 1         15 words
 -    sample  14459  status  locked 1 mode 3  truncated 0 unknown 0 corrupt 0  samples 14460
 +    sample  14459  status  locked 1 mode 3 lost 1  truncated 0 unknown 0 corrupt 0  samples 14460
-diff --git a/tests/cases/workload/packets.hex b/tests/cases/workload/packets.hex
-index 3784e61..7f2325b 100644
+diff -ruN a/tests/cases/workload/packets.hex b/tests/cases/workload/packets.hex
 --- a/tests/cases/workload/packets.hex
 +++ b/tests/cases/workload/packets.hex
-@@ -41,4 +41,4 @@ a5404000
+@@ -41,4 +41,4 @@
  00000007
  00000000
  0000387c

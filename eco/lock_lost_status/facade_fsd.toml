@@ -1,6 +1,6 @@
 # ==========================================================================
 # facade_fsd.toml
-# Sign-off configuration of ECO lock_lost_status on the release layout
+# Sign-off of ECO lock_lost_status on the block's shipped layout
 # ==========================================================================
 
 # The same limits as the release, and the ECO's own targets below
@@ -11,12 +11,13 @@ patience = 2
 # --------------------------------------------------------------------------
 # Built files
 # --------------------------------------------------------------------------
-# The patched copy's synthesis and the ECO's layout, not the release's
+# The copy patched by zero_thresholds and then by this ECO, its synthesis,
+# and the layout on zero_thresholds' layout of the block
 
 [files]
 synth = "build/eco/lock_lost_status/synth/facade_fsd.v"
-def   = "build/eco/lock_lost_status/final/facade_fsd.def"
-gds   = "build/eco/lock_lost_status/final/facade_fsd.gds"
+def   = "build/eco/lock_lost_status/block/flow/final/facade_fsd.def"
+gds   = "build/eco/lock_lost_status/block/flow/final/facade_fsd.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -71,11 +72,11 @@ extra_rules = false
 # --------------------------------------------------------------------------
 # Metal only
 # --------------------------------------------------------------------------
-# The same cells in the same places as the release layout, fill too, and
+# The same cells in the same places as the shipped layout, fill too, and
 # its pins and outline
 
 [frozen]
-start = "build/flow/final/facade_fsd.def"
+start = "build/eco/zero_thresholds/block/flow/final/facade_fsd.def"
 keep  = ["base_layers", "pins", "pin_order", "outline"]
 
 [[goal]]
