@@ -613,6 +613,15 @@ $(foreach layout,$(ECO_BUILDS),$(eval $(call eco_layout_rules,$(call eco_of,$(la
 
 ECO_LAYOUTS := $(foreach layout,$(ECO_BUILDS),build/eco/$(layout)/flow/final/$(TOP).gds)
 
+# The masks that an ECO layout changed, against its base layout's DEF
+TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+
+.PHONY: eco_layers
+eco_layers: $(FINAL_DEF) flow/eco_layers.py
+	@[ -n "$(ECO_LAYOUT)" ] || { echo "eco_layers: ECO_LAYOUT names an ECO layout"; exit 1; }
+	@$(PYTHON) flow/eco_layers.py --base $(call eco_base_flow,$(ECO_NAME),$(ECO_OUTLINE))/final/$(TOP).def \
+		--eco $(FINAL_DEF) --tech-lef $(TECH_LEF) --report $(REPORTS)/eco_layers.txt
+
 # The reason for an ECO: its bench and cases on the frozen design's RTL,
 # with the configuration eco/NAME/reason.toml. The run must fail.
 ECO ?=
