@@ -620,3 +620,62 @@ R53  low      make signoff runs four sign-off    The README gives the memory tha
                                                                                     readings (run record "Release
                                                                                     1.4", section 6).
 ==== ======== ================================== ================================== ==================================
+
+10 Release 1.5 zero thresholds on both outlines
+===============================================
+
+Release 1.5 ships one functional change, a zero ACQ_THRESHOLD or
+SEARCH_THRESHOLD acting as 1, as the metal-only ECO zero_thresholds of
+both released layouts. The plan of the work was read once for faults
+before any run (V1 to V5), and the work found three more (R54 to R56).
+The runs are those of run record "Release 1.5".
+
+==== ======== ================================== ================================== ==================================
+ID   Severity Failing case                       Fix                                Covered by
+==== ======== ================================== ================================== ==================================
+V1   high     The bench has twelve runs at most  The two cases are phases of the    make eco_reason: the copy's
+              (the design check) and all twelve  copy's unlocked case,              unlocked run fails in both silent
+              case folders are locked, so new    silent_search and                  phases on the frozen RTL and
+              cases can't be runs or folders of  silent_acquisition, as in release  passes on the patched RTL, the
+              their own.                         1.3.                               other eleven runs unchanged.
+V2   high     A fix in the main tree's RTL       The change is a patch in           Both bases rebuilt to b8101d0a...
+              breaks the rule for an ECO and     eco/zero_thresholds on a copy;     and f5a73546... in the main tree
+              moves both bases off their DEFs,   the main tree's RTL, model, bench, and in the release's clean clone.
+              since both layouts, the cones'     cases and flow scripts stay as
+              base and CI read the one shared    released.
+              synthesis.
+V3   high     The ECO rules took the block's     Each ECO has a configuration per   zero_thresholds on compact_1:
+              layout, spares, settings and build outline and an optional base ECO;  cones on compact_1's spares with
+              folder by name, so the             each layout takes its base's DEF,  the derivative's settings, its
+              derivative's ECO would be mapped   database, spares and settings and  own folder, and the frozen check
+              onto release_1.3 with the block's  has its own build folder.          from compact_1's DEF.
+              route adjustments and overwrite
+              the block's build.
+V4   high     lock_lost_status on release_1.3    Its patch is stacked on            lock_lost_status on the block's
+              would lack the threshold change or zero_thresholds' copy, every case  shipped layout: cones against the
+              map it again, and its status flag  regenerated, its cones taken       fixed copy, 44 more spares busy,
+              changes the silent phases' status  against the fixed synthesis and    the frozen check from the shipped
+              words.                             the shipped layout.                DEF, its bench with the silent
+                                                                                    phases' bit 23.
+V5   medium   An outline that kept release       A fallback of pending rows and the Not needed: both outlines took the
+              1.4's layout could not sign off    behaviour stated per outline.      change (R54).
+              under a configuration of the fixed
+              RTL, and one macro name with two
+              register behaviours misleads a
+              chip.
+R54  high     The two zero tests need 22 OR2     Single-gate forms with two pins    The cones step of both outlines:
+              where the two clusters in reach    joined: NOR2 as A21OI, NAND2 as    49 spares on the block (farthest
+              hold 4; the first mapping stopped  O21AI, OR2 and AND2 as MUX2, each  489 um) and 52 on the derivative
+              with the nearest free OR2 524 um   proved by the self-test and the    (370 um), each network proved
+              from its gate on the block.        network proof.                     equal to the patched netlist.
+R55  medium   After the ECO the free spares of   Listed for the next ECO; the spare The spare report of each shipped
+              four functions (MUX2, AND2, OR2,   report gives the reach of the      layout: free reach up to 1,027 um
+              NOR2) no longer reach every cell   spares left beside that of the     on the block and 975 um on the
+              within 500 um, and INV too on the  whole pool, which stays the        derivative.
+              derivative, where the cone took    layout's check.
+              every inverter of two clusters.
+R56  low      Ties whose loads the ECO moved off A spare's output counts as busy    The cones step of lock_lost_status
+              count as free spares in the next   only on a net with other pins; a   reads 692 free cells, 687 gates
+              ECO's pool.                        tie is never a gate of the mix, so and flops and 5 ties, and maps
+                                                 no cone takes one.                 onto gates and a flop alone.
+==== ======== ================================== ================================== ==================================

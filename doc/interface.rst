@@ -113,12 +113,21 @@ Address Name                Bits   Reset      Function
                                               PMAX as PMAX
 0x02    TAP_THRESHOLD       16:0   256        Tap kept at mag >= this; 0 acts
                                               as 1
-0x03    ACQ_THRESHOLD       23:0   2,048      PN420 and PN945 metric bound
-0x04    SEARCH_THRESHOLD    16:0   1,024      PN595 search bound
+0x03    ACQ_THRESHOLD       23:0   2,048      PN420 and PN945 metric bound;
+                                              0 acts as 1 from release 1.5
+0x04    SEARCH_THRESHOLD    16:0   1,024      PN595 search bound; 0 acts as
+                                              1 from release 1.5
 ======= =================== ====== ========== ===============================
 
 A write of CONTROL.mode_select that changes it unlocks the block when the
 working set takes the new value.
+
+Releases 1.0 to 1.4 load a zero ACQ_THRESHOLD or SEARCH_THRESHOLD as
+written. A metric or candidate of 0 then passes, so a block fed zero
+samples locks on them. Release 1.5 carries the change on both outlines
+as the metal-only ECO zero_thresholds (integration notes, section 15). A
+threshold of 1 still passes any non-zero metric, so both registers must
+be set above the noise floor of the front end.
 
 6 Equalizer packets
 ===================

@@ -1498,12 +1498,13 @@ maps; their settings are under ``flow/outlines/trials``.
 ==================== ======== ============= ============ ================ ============= =========
 Trial                Die      Settings      Overflow     Setup before     func_140      Floorplan
                      (mm2)                  (first,      repair, func /   after repair  bounds
-                                            repaired)    func_140 (ns)    (ns)
+                                            repaired,    func_140 (ns)    (ns)
+                                            again)
 ==================== ======== ============= ============ ================ ============= =========
-trial_3p25           3.250    block's       0, 0         +1.346 / +0.163  +0.280        pass
-trial_3p10           3.096    block's       0, 3         +1.213 / -0.146  stopped       pass
+trial_3p25           3.250    block's       0, 1, 0      +1.346 / +0.163  +0.280        pass
+trial_3p10           3.096    block's       0, 2, 3      +1.213 / -0.146  stopped       pass
 trial_2p95           2.946    block's       2            +0.945 / -0.061  stopped       pass
-trial_3p10_adjust    3.096    (a)           0, 1         +1.224 / -0.280  stopped       pass
+trial_3p10_adjust    3.096    (a)           0, 1, 1      +1.224 / -0.280  stopped       pass
 trial_3p10_corridors 3.096    (b)           1            +0.877 / -0.087  stopped       pass
 trial_3p10_pins      3.096    (a), (c)      0, 0         +1.727 / +0.330  +0.466        pass
 trial_2p95_pins      2.946    (a), (c)      0, 0         +1.673 / +0.192  +0.412        pass
@@ -1513,17 +1514,19 @@ trial_2p65_pins      2.643    (a), (c)      9            +1.183 / -0.600  stoppe
 
 (a) Metal2 and Metal3 adjustment 0.15 for 0.25. (b) A corridor beside the
 west middle pair. (c) The fe_* and eq_* groups centred in their channels.
-"Stopped" is the flow's global route stage stopping on overflow; the
+The overflow counts are gcell edges over capacity at the first route,
+after the repair, and after routing every net again where the repair left
+some. "Stopped" is the flow's global route stage stopping on overflow; the
 floorplan bounds are those of the table above at each trial's outline.
 
 The first three trials kept the block's settings. At 3.10 mm2 the first
-route had no overflow, but after the repair three gcell edges were over
-capacity: two east-west in the south-west channel beside its mouth (x =
-770 um, y = 432 to 482 um) and one north-south at the east edge of the
-column at the channel's top. The congestion map shows both banks' inner
-edges and the band under the middle pairs' pin edges, where the SRAM pin
-escapes turn towards the column, as the fullest gcells. Three attempts
-followed at 3.10 mm2:
+route had no overflow, but after the repair two gcell edges were over
+capacity, and three after routing every net again: two east-west in the
+south-west channel beside its mouth (x = 770 um, y = 432 to 482 um) and
+one north-south at the east edge of the column at the channel's top. The
+congestion map shows both banks' inner edges and the band under the
+middle pairs' pin edges, where the SRAM pin escapes turn towards the
+column, as the fullest gcells. Three attempts followed at 3.10 mm2:
 
 - Less held back by the router on Metal2 and Metal3 (0.15 for 0.25): one
   edge left, at the south-west corner in the pin-escape band.
@@ -1634,22 +1637,28 @@ record "Multipath Timing, ECO Stage, Reset Tree".
 ==================
 
 A change found after the base layers are fixed is made as a metal-only
-ECO on the released layout. The release's RTL and scripts stay as they
-are, so that ``make`` rebuilds its database (``build/flow/final``). An ECO
-is a folder ``eco/NAME`` that holds two files:
+ECO on a released layout. The release's RTL and scripts stay as they are,
+so that ``make`` rebuilds its database (``build/flow/final`` for the
+block, ``build/compact/flow/final`` for the derivative). An ECO is a
+folder ``eco/NAME`` that holds the files below.
 
-=================== ============================================================
-File                Content
-=================== ============================================================
-design.patch        The change for ``patch -p1`` from the repository root: RTL,
-                    model, and where the bench sees the change, its cases and
-                    bench. It is applied to a copy, so the locked files stay.
-facade_fsd.toml     The ECO's sign-off configuration: the release's two limits
-                    files, ``[files]`` on the ECO's build, a ``[frozen]`` table
-                    and the ECO's own targets
-=================== ============================================================
+======================== =======================================================
+File                     Content
+======================== =======================================================
+design.patch             The change for ``patch -p1`` from the repository root:
+                         RTL, model, and where the bench sees the change, its
+                         cases and bench. It is applied to a copy, so the locked
+                         files stay.
+facade_fsd.toml,         The sign-off configuration of the ECO's layout on the
+facade_fsd_compact.toml  block, on the derivative, or on both, named as that
+                         outline's own: its limits files, ``[files]`` on the
+                         ECO's build, a ``[frozen]`` table and the ECO's own
+                         targets
+base                     Optional: another ECO whose copy the patch applies to
+                         and whose layout of the same outline it is laid out on
+======================== =======================================================
 
-The ``[frozen]`` table starts from the released final DEF and keeps
+The ``[frozen]`` table starts from the base layout's final DEF and keeps
 ``base_layers`` (the same cells in the same places, fill too), ``pins``,
 ``pin_order`` and ``outline``, so sign-off judges that the change is in
 metal alone. Its goals hold cells_added and cells_moved at 0. ``[files]``
@@ -1658,24 +1667,31 @@ the ECO and not the base. The design description of the copy is written
 by ``flow/eco_design.py``, which also points the copy's bench at the copy's
 cases.
 
-``make ecos`` builds every ECO, and ``make signoff`` builds and signs off
-each of them beside the release. The steps are listed below, each under
-``build/eco/NAME``.
+The copy and its synthesis, under ``build/eco/NAME``, serve every outline
+of the ECO. Each layout has a folder of its own, ``build/eco/NAME/OUTLINE``
+(OUTLINE is block or compact), and takes from its base the final DEF and
+database, the spare list and the outline's settings, the derivative's
+route adjustments among them. ``make ecos`` builds every ECO layout, and
+``make signoff`` builds and signs off each of them beside the outlines.
+``ECO_LAYOUT=NAME/OUTLINE`` points the views, the committed views
+(``views/eco/NAME/OUTLINE``) and the own checks at one of them. The steps
+are listed below.
 
-=============== ======================== ===================================================
-Step            Script                   What it does
-=============== ======================== ===================================================
-Copy            Makefile                 Copies rtl, model, tb, tests, doc and design.json,
-                                         applies the patch
-Synthesis       the release's            Synthesizes the copy with the release's settings
+=============== ========================== ===================================================
+Step            Script                     What it does
+=============== ========================== ===================================================
+Copy            Makefile                   Copies rtl, model, tb, tests, doc and design.json,
+                                           or the base ECO's copy, and applies the patch
+Synthesis       the release's              Synthesizes the copy with the release's settings
                 synthesis script
-Cones           flow/eco_cones.py        Finds the changed logic, maps it onto spares and
-                                         writes the edit list
-Layout          flow/eco_metal.tcl       Rewires the spares and the changed pins and routes
-                                         only the nets whose pins changed
-GDS             flow/gds.py              Streams the ECO's DEF with the cell layouts
-Sign-off        eco/NAME/facade_fsd.toml Whole run into ``build/eco/NAME/signoff``
-=============== ======================== ===================================================
+Cones           flow/eco_cones.py          Finds the changed logic against the base's
+                                           netlist, maps it onto the base layout's free
+                                           spares and writes the edit list
+Layout          flow/eco_metal.tcl         Rewires the spares and the changed pins and routes
+                                           only the nets whose pins changed
+GDS             flow/gds.py                Streams the ECO's DEF with the cell layouts
+Sign-off        eco/NAME/facade_fsd*.toml  Whole run into ``build/eco/NAME/OUTLINE/signoff``
+=============== ========================== ===================================================
 
 Synthesis rebuilds much of the netlist for any RTL change, and gate and
 net names differ between the two netlists, so the changed logic is found
@@ -1694,7 +1710,8 @@ Liberty function (``--self-test``). A new register with a load enable gets
 a spare flop on the ungated clock and a MUX2 feedback on the enable, which
 is the AND of its clock gates' enables. Where the spares of one function
 within reach run short, gates are rewritten in other functions (De Morgan
-forms and inverter pairs). The mapped network of every root is proved
+forms, inverter pairs, and a NOR2, NAND2, OR2 or AND2 taken by an A21OI,
+O21AI or MUX2 with two pins joined). The mapped network of every root is proved
 equal to the patched cone before anything is written. Gates are assigned
 in order from the leaves, each to the nearest free spare of its function
 from the mean of its inputs' drivers and its root. A gate whose nearest
@@ -1709,8 +1726,18 @@ then runs incrementally and the router routes those nets on Metal2 to
 Metal5. The step fails if any cell was added, removed, moved, resized or
 turned, and on any routing marker or wiring fault. A gate that the change
 frees stays in place, unloaded. The step writes the DEF, netlist, SPEF at
-both corners and its report into ``build/eco/NAME/final`` and
-``build/eco/NAME/reports``.
+both corners and its report into ``build/eco/NAME/OUTLINE/flow/final``
+and ``build/eco/NAME/OUTLINE/flow/reports``, and lists the spares in use,
+the base's and its own, in ``spares_in_use.txt`` beside them. The spare
+report of an ECO layout (``--in-use``) then holds every other spare tied
+and unloaded, every spare in use loaded and driven, and gives the reach of
+the spares left.
+
+An ECO on another ECO's layout finds its cones against that ECO's
+synthesis and takes only the spares that are still free in its DEF. The
+reason for an ECO is shown by ``make eco_reason ECO=NAME``, which runs the
+copy's bench and cases on the frozen RTL with ``eco/NAME/reason.toml`` and
+fails unless the bench fails.
 
 The procedure can't carry a change of a reset, of an SRAM input, of the
 port list, a register that moves to another clock gate, a register that
