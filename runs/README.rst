@@ -54,6 +54,9 @@ trial_2p95_pins      b991129 final        +0.21    0.00     +0.133   0         0
 trial_2p80_pins      b991129 final        +0.13    0.00     +0.134   0         0     40,650    835,669
 trial_2p65_pins      b991129 global route n/a      n/a      n/a      9         n/a   n/a       n/a
 compact_1            b991129 sign-off     +0.17    0.00     +0.138   0         0     40,769    845,737
+release_1.5          aba726b ECO sign-off +0.30    0.00     +0.090   n/a       0     40,905    840,211
+compact_2            aba726b ECO sign-off +0.13    0.00     +0.133   n/a       0     40,769    845,737
+eco_lock_lost_2      aba726b ECO sign-off +0.30    0.00     +0.090   n/a       0     40,905    840,211
 ==================== ======= ============ ======== ======== ======== ========= ===== ========= ===========
 
 For the placement runs, area is the synthesized cell area that sized the
@@ -106,6 +109,12 @@ sign-off's figure). Compact_1 is the frozen outline, 2.80 mm2, taken
 through the whole sign-off; its figures are kept in ``runs/signoff.csv``
 under facade_fsd_compact, and the table gives the router's.
 
+Release_1.5 and compact_2 are the shipped layouts of release 1.5, the
+metal-only ECO zero_thresholds on release_1.3 and compact_1, and
+eco_lock_lost_2 is the qualifying ECO lock_lost_status on release_1.5.
+Their figures are sign-off's in func_140, with the same cells and area
+as their bases.
+
 2 Records
 =========
 
@@ -130,4 +139,6 @@ release_1.2.rst Release 1.2 (release_1.2)
 release_1.3.rst Release 1.3 (spares_1, release_1.3 and the two ECO runs)
 release_1.4.rst Release 1.4, the compact derivative (the trials and
                 compact_1)
+release_1.5.rst Release 1.5, zero thresholds on both outlines
+                (release_1.5, compact_2 and eco_lock_lost_2)
 =============== ===============================================================
