@@ -172,6 +172,11 @@ lock point) with mode and h = n* - N + 1, loads the working set and starts
 the passes for h at that strobe. A restart or a change of mode_select
 during the search ends it.
 
+An ACQ_THRESHOLD of 0 acts as 1, so silence, whose metric is 0, starts no
+search. A bound of 1 still passes any non-zero metric and is no guard
+against noise. The register must be set above the metric of the noise
+floor.
+
 A post-echo at lag d as strong as the first path or stronger keeps the
 metric level or rising for d samples past the first path's peak. n*, and
 with it h, can then lie up to about d samples after the first path's header
@@ -205,6 +210,11 @@ magnitude is at least SEARCH_THRESHOLD, or to c if there is none, and loads
 the working set there. Each sweep compares with the SEARCH_THRESHOLD of the
 working set at its own strobe. A path up to LANES samples ahead of the
 chosen candidate is found this way.
+
+In both sweeps a SEARCH_THRESHOLD of 0 acts as 1, so silence, whose taps
+are all 0, chooses no candidate. A bound of 1 still passes any non-zero
+tap and is no guard against noise. The register must be set above the
+noise floor of the search.
 
 The passes for h start at the strobe of h + C(PN595) or at the lock point,
 whichever is later. With 12 lanes h >= t - 617, so h + C is at least 312

@@ -677,7 +677,7 @@ class FsdModel:
         if k < self.eligible_from:
             return None
         select = self.working["control"] & 3
-        threshold = self.working["acq_threshold"]
+        threshold = max(self.working["acq_threshold"], 1)
         for code, allowed in ((PN945, (0, 3)), (PN420, (0, 1))):
             mode = MODES[code]
             if select not in allowed or k < mode.length - 1:
@@ -711,7 +711,7 @@ class FsdModel:
             if magnitude > best:
                 best = magnitude
                 best_header = candidate
-        if best_header is not None and best >= self.working["search_threshold"]:
+        if best_header is not None and best >= max(self.working["search_threshold"], 1):
             self.search = {"mode": PN595, "look_back": k + SEARCH_PERIOD,
                            "lock": k + 2 * SEARCH_PERIOD,
                            "header": best_header, "magnitude": best}
@@ -726,7 +726,7 @@ class FsdModel:
             if candidate < 0:
                 continue
             magnitude = self._candidate(candidate)
-            if magnitude >= self.working["search_threshold"]:
+            if magnitude >= max(self.working["search_threshold"], 1):
                 search["header"] = candidate
                 search["magnitude"] = magnitude
                 return

@@ -870,6 +870,71 @@ def case_unlocked_search():
     return case
 
 
+def case_silent_search():
+    case = Case("silent_search",
+                "Forced PN595 with SEARCH_THRESHOLD written as 0 while the front "
+                "end sends only zero samples. The bound acts as 1, so no lane "
+                "search locks on the silence.")
+    mode = MODES[PN595]
+    search = mode.nc - 1
+    while search % SEARCH_PERIOD != SEARCH_PERIOD - 1:
+        search += 1
+    lock = search + 2 * SEARCH_PERIOD
+    count = lock + 80
+    silence = np.zeros(count, dtype=np.int64)
+    values = register_values(2, 3, 3000, 2048, 0)
+    case.registers.append(("before sample 0", values))
+
+    stimulus = case.stimulus
+    stimulus.words(write_packet(0, values), 0)
+    stimulus.samples(silence, silence, 15, first_cycle=8)
+    status = lock + 20
+    stimulus.words(status_packet(), stimulus.after(status))
+    case.notes.append("Every candidate has magnitude 0. Taken as 0, the bound "
+                      "would pass the lane search at sample %d and lock at "
+                      "sample %d. The status request after sample %d must "
+                      "report the block unlocked." % (search, lock, status))
+    case.notes.append("A bound of 1 still passes any candidate whose tap is not "
+                      "exactly zero, so it is no guard against noise. "
+                      "SEARCH_THRESHOLD must be set above the noise floor of "
+                      "the search.")
+    case.expect_locks = []
+    case.checks.append("silent")
+    return case
+
+
+def case_silent_acquisition():
+    case = Case("silent_acquisition",
+                "Auto mode with ACQ_THRESHOLD written as 0 while the front end "
+                "sends only zero samples. The bound acts as 1, so neither "
+                "cyclic mode starts a search on the silence.")
+    first = MODES[PN420].length - 1
+    lock = first + 65
+    count = MODES[PN945].length + 160
+    silence = np.zeros(count, dtype=np.int64)
+    values = register_values(0, 3, 3000, 0, 1024)
+    case.registers.append(("before sample 0", values))
+
+    stimulus = case.stimulus
+    stimulus.words(write_packet(0, values), 0)
+    stimulus.samples(silence, silence, 15, first_cycle=8)
+    status = count - 60
+    stimulus.words(status_packet(), stimulus.after(status))
+    case.notes.append("The metric A[n] is 0 throughout. Taken as 0, the bound "
+                      "would start a PN420 search at sample %d, the first that "
+                      "can start one, and lock at sample %d. The status "
+                      "request after sample %d, which also follows the first "
+                      "PN945 sample at %d, must report the block unlocked."
+                      % (first, lock, status, MODES[PN945].length - 1))
+    case.notes.append("A bound of 1 still passes any non-zero metric, that is "
+                      "any window whose correlation reaches 1,024 in magnitude, "
+                      "so it is no guard against noise. ACQ_THRESHOLD must be "
+                      "set above the metric of the noise floor.")
+    case.expect_locks = []
+    case.checks.append("silent")
+    return case
+
+
 def multipath_case(name, code, lag, gain, degrees, seed, head_start=100, tap_threshold=2500,
                    late=(3, 9), extra=()):
     mode = MODES[code]
@@ -1098,6 +1163,8 @@ PHASES = {
     "realign_to_595":  realign_to_595_case,
     "unlocked_write":  case_unlocked_write,
     "unlocked_search": case_unlocked_search,
+    "silent_search":   case_silent_search,
+    "silent_acquisition": case_silent_acquisition,
 }
 
 
@@ -1165,8 +1232,10 @@ CASES = {
     "unlocked":        lambda: phased_case(
         "unlocked",
         "Register writes while unlocked take effect at the next strobe: "
-        "ACQ_THRESHOLD in auto mode, then SEARCH_THRESHOLD in forced PN595.",
-        ["unlocked_write", "unlocked_search"]),
+        "ACQ_THRESHOLD in auto mode, then SEARCH_THRESHOLD in forced PN595. "
+        "Both thresholds written as 0 then act as 1, and neither the lane "
+        "search nor the acquisition locks on silence.",
+        ["unlocked_write", "unlocked_search", "silent_search", "silent_acquisition"]),
 }
 
 
@@ -1291,6 +1360,10 @@ def check_case(case, result, samples, lanes):
         if not first <= header < first + lanes or magnitude < threshold:
             problems.append("search at sample %d would not lock on header %d "
                             "with a threshold of %d" % (search, header, threshold))
+    if "silent" in case.checks:
+        states = [(words[1] >> 2) & 1 for _, name, words in log if name == "status"]
+        if states != [0]:
+            problems.append("status lock states %s, expected one unlocked" % states)
     if "multipath" in case.checks:
         problems.extend(check_multipath(case, result, samples))
     if "overlap" in case.checks:

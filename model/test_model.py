@@ -401,6 +401,46 @@ def test_taps_kept_after_mode_change():
 
 
 # --------------------------------------------------------------------------
+# Zero thresholds
+# --------------------------------------------------------------------------
+
+def threshold_run(control, address, value, noise):
+    import make_cases
+    rng = np.random.default_rng(5)
+    count = MODES[PN945].length + 160
+    part_i = np.round(noise * rng.standard_normal(count)).astype(np.int64)
+    part_q = np.round(noise * rng.standard_normal(count)).astype(np.int64)
+    values = [control, 3, 256, 2048, 1024]
+    values[address] = value
+    stimulus = make_cases.Stimulus()
+    stimulus.words(make_cases.write_packet(0, values), 0)
+    stimulus.samples(part_i, part_q, 15, first_cycle=8)
+    return FsdModel().run(stimulus.events())
+
+
+def test_zero_acq_threshold_acts_as_one():
+    for control in (0, PN420, PN945):
+        silent = threshold_run(control, 3, 0, 0.0)
+        assert not silent.locks, "mode select %d locks on silence" % control
+
+    # Weak noise already passes a bound of 1
+    zero = threshold_run(0, 3, 0, 8.0)
+    one = threshold_run(0, 3, 1, 8.0)
+    assert zero.locks, "no lock on noise with ACQ_THRESHOLD 0"
+    assert zero.locks == one.locks and zero.packets == one.packets
+
+
+def test_zero_search_threshold_acts_as_one():
+    silent = threshold_run(PN595, 4, 0, 0.0)
+    assert not silent.locks, "lane search locks on silence"
+
+    zero = threshold_run(PN595, 4, 0, 2.0)
+    one = threshold_run(PN595, 4, 1, 2.0)
+    assert zero.locks, "no lock on noise with SEARCH_THRESHOLD 0"
+    assert zero.locks == one.locks and zero.packets == one.packets
+
+
+# --------------------------------------------------------------------------
 # Committed cases
 # --------------------------------------------------------------------------
 

@@ -106,8 +106,8 @@ module config_registers
         cfg_single_carrier   <= shadow_control[2];
         cfg_passes           <= limited_passes;
         cfg_tap_threshold    <= (shadow_tap_threshold == '0) ? 17'd1 : shadow_tap_threshold;
-        cfg_acq_threshold    <= shadow_acq_threshold;
-        cfg_search_threshold <= shadow_search_threshold;
+        cfg_acq_threshold    <= (shadow_acq_threshold == '0) ? 24'd1 : shadow_acq_threshold;
+        cfg_search_threshold <= (shadow_search_threshold == '0) ? 17'd1 : shadow_search_threshold;
       end
     end
   end

@@ -39,7 +39,7 @@ build() {
 }
 
 for bench in reset_sync_tb walsh_correlator_tb history_tb output_path_tb status_packer_tb \
-             acquisition_tb pass_control_tb; do
+             config_registers_tb acquisition_tb pass_control_tb; do
   build "$bench"
 done
 
@@ -79,6 +79,7 @@ run walsh_correlator_tb
 run history_tb
 run output_path_tb
 run status_packer_tb
+run config_registers_tb
 run acquisition_tb +case=acquisition_case
 
 # Strobes every 15 cycles unless +spacing is given
