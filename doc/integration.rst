@@ -441,6 +441,13 @@ the flops within 4.35 ns in func, 3.57 ns in func_140 and 20.0 ns in
 capture and shift (set_max_delay from the pin). With test_mode at 1 the
 synchronizer is bypassed, and rst_core_n reaches every register directly.
 
+Where the macro can be reset while the equalizer runs, the chip must reset
+the equalizer's link receiver with rst_core_n, or have it ignore the link
+while rst_core_n is low and discard the packet that the reset cuts off. An
+assertion clears the ``eq_*`` outputs without waiting for a clock edge, and
+the rest of a packet in progress is never sent (FACADE-FSD Interface,
+section 7).
+
 10 Metal Fill
 =============
 

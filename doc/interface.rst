@@ -81,11 +81,14 @@ Case                                          Outcome
 ============================================= ============================
 Word expected as a header without sync 0xC5   Word dropped, CORRUPT + 1
 Check word wrong                              Packet dropped, CORRUPT + 1
-More than 64 cycles between two words of one  Packet dropped, TRUNCATED + 1;
-packet                                        the late word is taken as a
-                                              new header
+More than 64 idle cycles between two words    Packet dropped, TRUNCATED + 1
+of one packet (the later word 66 or more      when the late word comes, and
+cycles after the earlier)                     that word is taken as a new
+                                              header
 Type not 1, 2 or 3, check right               Packet dropped, UNKNOWN + 1
 Register write to an address not in the map   That word ignored
+(ADDRESS + i counts past 0xFF without
+wrapping)
 Packet in progress at reset                   Lost, no count
 ============================================= ============================
 
@@ -178,6 +181,11 @@ values above, the counters, lock, the descriptor and packet queues, the
 acquisition sums and the tap flags. It does not clear the SRAMs. History
 reads of samples older than the count since reset return zero, so no value
 from before reset reaches an output.
+
+Assertion clears the ``eq_*`` outputs at once, not at a clock edge, and cuts
+a packet in progress, whose remaining words are never sent. The equalizer's
+link receiver must be reset with rst_core_n, or ignore the link while it is
+low and drop a packet cut by it.
 
 8 Requests that meet
 ====================

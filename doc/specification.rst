@@ -112,8 +112,9 @@ pass keeps at least one tap gets a descriptor, and its body is sent to the
 equalizer with the tail subtracted. A frame whose last pass keeps no tap
 loses lock, and the search starts again.
 
-Samples that lie in a header, or in no frame with a descriptor, are not
-sent. Every other sample is a body sample and is sent.
+A frame with a descriptor sends its whole body, h+N to h+F-1, also where a
+later header overlaps it. Other samples in a header, or in no such body, are
+not sent.
 
 3.2 Sample points
 -----------------
@@ -135,7 +136,8 @@ Passes start for header h       h + C(mode) after a kept frame, the
                                 decision after a realigned frame (3.5), or
                                 the lock point (3.3, 3.4)
 Decision on header h            h + F + C(mode) - 1
-Descriptor packets of frame h   h + N + 5,000
+Descriptor packets of frame h   h + N + 5,000, the descriptor packet and
+                                then the taps packet
 SI packet of frame h            h + N + 37 + 5,000
 =============================== ===========================================
 
@@ -185,8 +187,8 @@ so a single-path lock can land 1 to 4 samples late, and its realignment then
 costs the first frame.
 
 After the block is unlocked at the strobe of sample s, by a decision, a
-restart or a mode change, the first sample that can start a search (of
-either kind) is s+1.
+restart or a mode change, also one that finds the block unlocked, the first
+sample that can start a search (of either kind) is s+1.
 
 3.4 Acquisition of PN595
 ------------------------
@@ -421,7 +423,9 @@ decoded.
 
 Packets to the equalizer are queued at the sample points of section 3.2 and
 leave in queue order, one word in each cycle that carries no body sample.
-The cycle of a packet word is otherwise free. Formats are in the interface
+With sample strobes at least 15 cycles apart, a packet word leaves at most 5
+cycles after the strobe that queues its packet, or at most 2 cycles after
+the word before it, whichever is later. Formats are in the interface
 specification.
 
 6 Schedule and budgets
