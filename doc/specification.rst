@@ -168,11 +168,20 @@ metric is A[n] = mag(M[n]) >> 10.
 While unlocked, and for the modes that CONTROL.mode_select allows (auto
 allows both), a sample n with n >= N-1 and A[n] >= ACQ_THRESHOLD starts a
 search of that mode, PN945 first if both qualify at the same sample. The
-search takes the largest A over samples n .. n+63 of that mode, the earliest
-on a tie, at sample n*. The block locks at the strobe of sample n+65 (the
-lock point) with mode and h = n* - N + 1, loads the working set and starts
-the passes for h at that strobe. A restart or a change of mode_select
-during the search ends it.
+search tracks the largest A of that mode from sample n on, the earliest on
+a tie, at sample n*, and ends with sample n* + 63 when no sample after n*
+up to it has a larger A. The block locks at the strobe of sample n* + 65
+(the lock point) with mode and h = n* - N + 1, loads the working set and
+starts the passes for h at that strobe. A restart or a change of
+mode_select during the search ends it.
+
+A header's metric rises over W samples to its peak at the header's last
+sample, N - 1 after h. Because the search ends only 63 samples after its
+largest A, a crossing anywhere on that ramp is carried to the peak, and
+ACQ_THRESHOLD need only lie between the metric of the noise floor and the
+peak of the weakest header to be acquired. This holds in each cyclic mode
+and in auto mode, where a PN945 header peaks at about 434 / 165 = 2.6 times
+the metric of a PN420 header of the same level.
 
 An ACQ_THRESHOLD of 0 acts as 1, so silence, whose metric is 0, starts no
 search. A bound of 1 still passes any non-zero metric and is no guard
@@ -182,9 +191,9 @@ floor.
 A post-echo at lag d as strong as the first path or stronger keeps the
 metric level or rising for d samples past the first path's peak. n*, and
 with it h, can then lie up to about d samples after the first path's header
-start. The first decision corrects this (3.5). Data alone can also move n*,
-so a single-path lock can land 1 to 4 samples late, and its realignment then
-costs the first frame.
+start. The first decision corrects this for d up to G = 64 (3.5). Data alone
+can also move n*, so a single-path lock can land 1 to 4 samples late, and
+its realignment then costs the first frame.
 
 After the block is unlocked at the strobe of sample s, by a decision, a
 restart or a mode change, also one that finds the block unlocked, the first
@@ -203,15 +212,37 @@ earliest on a tie) is at least SEARCH_THRESHOLD, its candidate c = s + j is
 chosen.
 
 The chosen candidate can be a post-echo. It is the larger when the echo is
-stronger than the first path, and the only one when the first path lies
-just ahead of the sweep. At the next search strobe, t+48, the lane array
-therefore correlates the look-back candidates c - LANES .. c - 1 in the
-same way, skipping those below 0. The block locks at the strobe of sample
-t+96 with mode PN595 and h set to the earliest look-back candidate whose
-magnitude is at least SEARCH_THRESHOLD, or to c if there is none, and loads
-the working set there. Each sweep compares with the SEARCH_THRESHOLD of the
-working set at its own strobe. A path up to LANES samples ahead of the
-chosen candidate is found this way.
+stronger than the first path, and the only one when the first path lies in
+the 48 - LANES candidates that no sweep covers ahead of it. The lane array
+therefore correlates the look-back candidates c - R .. c - 1 in the same
+way, skipping those below 0, with R = S * LANES and S = ceil(64 / LANES).
+This takes S sweeps of LANES candidates, one at each of the search strobes
+t + 48 i, i = 1 .. S, from the earliest candidate on. The lane counts give
+the values below.
+
+===== === ===
+LANES S   R
+===== === ===
+12    6   72
+16    4   64
+20    4   80
+24    3   72
+===== === ===
+
+The block locks 48 samples after the first look-back sweep that finds a
+candidate whose magnitude is at least SEARCH_THRESHOLD, with mode PN595
+and h set to the earliest such candidate of that sweep, or 48 samples after
+the last sweep with h = c if none does. It loads the working set there.
+Each sweep compares with the SEARCH_THRESHOLD of the working set at its
+own strobe. A path up to R samples ahead of the chosen candidate is found
+this way, so the first path is found wherever it lies ahead of the sweep
+that reaches the channel first, up to 47 samples ahead of c.
+
+A first path more than R samples ahead of c is missed. This needs a first
+path that falls between two sweeps, no path at or above SEARCH_THRESHOLD
+in the sweep that follows it, and a later path that a sweep after that
+reaches. The block then tracks that later path. SEARCH_THRESHOLD must not
+exceed the first path's tap magnitude, or the first path is never taken.
 
 In both sweeps a SEARCH_THRESHOLD of 0 acts as 1, so silence, whose taps
 are all 0, chooses no candidate. A bound of 1 still passes any non-zero
@@ -219,11 +250,13 @@ tap and is no guard against noise. The register must be set above the
 noise floor of the search.
 
 The passes for h start at the strobe of h + C(PN595) or at the lock point,
-whichever is later. With 12 lanes h >= t - 617, so h + C is at least 312
-samples after the lock point and the passes always start at h + C. Only
-one search runs at a time, so no sweep starts while a lock is pending. The
-candidate set moves by 4,375 mod 48 = 7 samples a frame relative to the
-headers, so every timing is tried within seven frames.
+whichever is later. With 12 lanes h >= t - 605 - 72 = t - 677 and the
+latest lock point is t + 336, so h + C is at least 12 samples after the
+lock point (92 to 144 samples at 16 to 24 lanes), and the passes always
+start at h + C. Only one search runs at a time, so no sweep starts while a
+lock is pending. The candidate set moves by 4,375 mod 48 = 7 samples a
+frame relative to the headers, so every timing is tried within seven
+frames.
 
 3.5 Frame tracking and lock
 ---------------------------
@@ -249,8 +282,10 @@ stored. After a lost lock the block is unlocked from that strobe on and the
 search starts again at the next sample.
 
 In the cyclic modes a path d samples ahead of h appears at the wrapped lag
-Nc - d (section 4.2). The pre-cursor range is therefore the last G = 16
-lags of the window, Nc - 16 .. Nc - 1. The test reads the estimate a_P of
+Nc - d (section 4.2). The pre-cursor range is therefore the last G = 64
+lags of the window, Nc - 64 .. Nc - 1, which covers a lock up to 64 samples
+late, as far as the search of 3.3 can run past a first path's peak on the
+level metric of an echo. The test reads the estimate a_P of
 the last pass (section 4.3) at every lag, ahead of the lane limit, so a
 first path is found even when the lanes are full. With M the largest
 mag(a_P[l]) over all lags 0 .. L-1, a lag l in the range is a pre-cursor
@@ -260,12 +295,23 @@ when
 - 2 mag(a_P[l]) >= M, compared as integers.
 
 For a realigned frame, d = Nc minus the smallest pre-cursor lag, so
-1 <= d <= 16. Because L = Nc in the cyclic modes, the range holds the last
-16 lags of thresholding. Peak search keeps M as a running maximum over all
-lags and holds the magnitudes of the range, and it makes the test once the
-last lag is in. M is taken over the whole window and not over the lags up
-to l, because after a late lock the first path, and often its echo, lie
-above lags of the range that hold only correlation noise.
+1 <= d <= 64. Because L = Nc in the cyclic modes, the range holds the last
+64 lags of thresholding. M is taken over the whole window and not over the
+lags up to l, because after a late lock the first path, and often its echo,
+lie above lags of the range that hold only correlation noise.
+
+Peak search keeps M as a running maximum over the lags as they arrive, in
+increasing order. A lag of the range can be the smallest pre-cursor only if
+it reaches TAP_THRESHOLD and exceeds every earlier lag of the range that
+did, and only while twice its magnitude reaches the running maximum. Peak
+search holds such lags, at most PRECURSOR_SLOTS = 8 at once, lets one go
+when the running maximum passes twice its magnitude, and takes the
+smallest lag still held once the last lag is in, in a scan that ends within
+the pass. This gives the smallest pre-cursor of the rule above whenever no
+more than eight such lags are held at once. A ninth is not held, so where
+it would have been the smallest pre-cursor a later one, or none, is taken.
+For every cyclic header of the testbench's cases the slots give the rule's
+result (model test test_precursor_slots_match_rule).
 
 Frame h gets no descriptor, because its body would be stripped d samples
 late, and its tap half stays invalid. The
@@ -276,8 +322,8 @@ The decision count advances as for every decision, so h' takes the other
 half and SEQUENCE skips the realigned frame. The rule is applied at every
 decision, so the block keeps to the first path if the channel changes.
 
-The range has a cost. An echo at a lag l of Nc - 16 or more (239 to 254
-for PN420, 495 to 510 for PN945) whose estimate reaches half the largest
+The range has a cost. An echo at a lag l of Nc - 64 or more (191 to 254
+for PN420, 447 to 510 for PN945) whose estimate reaches half the largest
 cannot be told from a pre-cursor in the cyclic correlation. In PN420 an
 echo of gain 0.5 at lag Nc - 10 stays below half and is kept as an echo,
 while one of 0.7 is read as a pre-cursor. Its frame is then realigned, and
@@ -287,9 +333,17 @@ the bodies it sends start Nc - l samples early. Such echoes are not
 supported. A lock ahead of the first path's header start is not corrected
 either, because a smallest kept lag above 0 can also be an echo behind a
 first path below TAP_THRESHOLD. An early lock of up to 5 samples moves an
-echo at a lag just below Nc - 16 into the range, and the half-maximum test
+echo at a lag just below Nc - 64 into the range, and the half-maximum test
 keeps such an echo from realigning the frame while it is weaker than half
 the first path.
+
+The half-maximum test has a cost too. A first path d samples ahead of h is
+seen over Nc - d samples of the window (4.2), so after a late lock its
+estimate falls short of its tap, by the share d / Nc in the first pass and
+less in later ones. A post-echo about twice as strong as the first path or
+stronger therefore keeps the lock late, and so does a lock more than 64
+samples late, which only a post-echo at a lag above 64 can cause. Such
+channels are not supported in the cyclic modes.
 
 The decision comes one strobe before the last correlated sample of the
 next header because that sample is the peak of the next header's
@@ -449,10 +503,10 @@ correlation. The measured lengths are given after the budget table.
 
 The passes for header h start x samples after the strobe of h + C(mode).
 x is 0 after a kept frame. After a realigned frame (3.5) the passes start
-at the decision, h + C(mode) + d - 1, so x is at most 15. At a cyclic lock
-point n + 65 the header ends at n* >= n, so x is at most 65. A PN595 lock
-point comes at least 312 samples before h + C (3.4), and PN595 passes
-always start with x = 0.
+at the decision, h + C(mode) + d - 1, so x is at most 63. At a cyclic lock
+point n* + 65 the header ends at n*, so x is 65, however long the search
+ran. A PN595 lock point comes at least 12 samples before h + C (3.4), and
+PN595 passes always start with x = 0.
 
 The passes must end before the decision on h, F - 1 - x samples after they
 start, and before the first sample they read is overwritten, 5,120 samples
@@ -462,11 +516,11 @@ spacing, the cycles available for each start are given in the table below,
 which gives the binding bound of each mode.
 
 ======= ============================= ========== ========== ==========
-Mode    Bound (samples)               x = 0      x = 15     x = 65
+Mode    Bound (samples)               x = 0      x = 63     x = 65
 ======= ============================= ========== ========== ==========
-PN420   decision, F - 1 - x           62,985     62,760     62,010
+PN420   decision, F - 1 - x           62,985     62,040     62,010
 PN595   history, 5,120 - 1,026        61,410     \-          \-
-PN945   history, 5,120 - Nc - x       69,135     68,910     68,160
+PN945   history, 5,120 - Nc - x       69,135     68,190     68,160
 ======= ============================= ========== ========== ==========
 
 The pass lengths below follow from the formulas, and PMAX is the largest

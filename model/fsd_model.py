@@ -14,7 +14,9 @@ OUTPUT_LAG       = 4
 PACKET_GAP_LIMIT = 64
 SEARCH_WINDOW    = 64
 SEARCH_PERIOD    = 48
-PRECURSOR_RANGE  = 16
+PRECURSOR_RANGE  = 64
+PRECURSOR_SLOTS  = 8
+LOOK_BACK_REACH  = 64
 SI_FIRST         = 4
 SI_LENGTH        = 32
 SI_DELAY         = 37
@@ -51,6 +53,10 @@ def pass_limit(lanes):
     if lanes < 24:
         return 3
     return 4
+
+
+def look_back_sweeps(lanes):
+    return -(-LOOK_BACK_REACH // lanes)
 
 
 def reset_registers(lanes):
@@ -262,6 +268,32 @@ class HeaderResult:
         self.saturated_rebuild = 0
 
 
+# A lag in the last PRECURSOR_RANGE lags of a cyclic window is a path ahead
+# of the header start, wrapped by the cyclic correlation. It is read from
+# the last estimate ahead of the lane limit, and it must reach half the
+# largest magnitude of the whole window, so that noise or a weak echo near
+# the top of the window cannot move a lock on the first path. Lags arrive
+# in increasing order, and only a lag of the range that reaches the
+# threshold and exceeds every earlier such lag can be the first to pass,
+# so those are held, a held lag is let go once the running maximum exceeds
+# twice its magnitude, and at most PRECURSOR_SLOTS are held at once.
+def precursor_shift(mode, magnitude, threshold):
+    first = mode.nc - PRECURSOR_RANGE
+    largest = 0
+    record = 0
+    held = []
+    for lag in range(mode.window):
+        value = int(magnitude[lag])
+        largest = max(largest, value)
+        if lag >= first and value >= threshold and value > record:
+            record = value
+            held = [(kept, size) for kept, size in held if 2 * size >= largest]
+            if len(held) < PRECURSOR_SLOTS:
+                held.append((lag, value))
+    held = [(kept, size) for kept, size in held if 2 * size >= largest]
+    return mode.nc - held[0][0] if held else 0
+
+
 def run_passes(mode, samples_i, samples_q, passes, tap_threshold, lanes,
                fast=True):
     length = mode.length
@@ -313,17 +345,8 @@ def run_passes(mode, samples_i, samples_q, passes, tap_threshold, lanes,
     result.taps_q = taps_q
     result.kept = [int(lag) for lag in kept]
 
-    # A lag in the last PRECURSOR_RANGE lags of a cyclic window is a path
-    # ahead of the header start, wrapped by the cyclic correlation. It is
-    # read from the last estimate ahead of the lane limit, and it must reach
-    # half the largest magnitude of the window, so that noise or a weak echo
-    # near the top of the window cannot move a lock on the first path.
     if mode.cyclic:
-        largest = int(magnitude.max())
-        for lag in range(mode.nc - PRECURSOR_RANGE, mode.nc):
-            if magnitude[lag] >= tap_threshold and 2 * int(magnitude[lag]) >= largest:
-                result.shift = mode.nc - lag
-                break
+        result.shift = precursor_shift(mode, magnitude, tap_threshold)
 
     result.tail_i = build_i[length:length + window].copy()
     result.tail_q = build_q[length:length + window].copy()
@@ -655,18 +678,21 @@ class FsdModel:
         search = self.search
         if search is not None:
             if search["mode"] == PN595:
-                if k == search["look_back"]:
+                if k == search["next"]:
+                    if search["done"]:
+                        return self._lock(k, PN595, search["header"],
+                                          search["magnitude"])
                     self._look_back()
-                elif k == search["lock"]:
-                    return self._lock(k, PN595, search["header"],
-                                      search["magnitude"])
+                    search["next"] = k + SEARCH_PERIOD
                 return None
-            if k < search["first"] + SEARCH_WINDOW:
+            # The search ends SEARCH_WINDOW - 1 samples after its largest
+            # metric, so a crossing early on the ramp still reaches the peak
+            if k < search["position"] + SEARCH_WINDOW:
                 value = int(self.epoch["metric"][search["mode"]][k])
                 if value > search["best"]:
                     search["best"] = value
                     search["position"] = k
-            if k == search["first"] + SEARCH_WINDOW + 1:
+            if k == search["position"] + SEARCH_WINDOW + 1:
                 mode = MODES[search["mode"]]
                 return self._lock(k, search["mode"],
                                   search["position"] - mode.length + 1,
@@ -712,23 +738,29 @@ class FsdModel:
                 best = magnitude
                 best_header = candidate
         if best_header is not None and best >= max(self.working["search_threshold"], 1):
-            self.search = {"mode": PN595, "look_back": k + SEARCH_PERIOD,
-                           "lock": k + 2 * SEARCH_PERIOD,
+            self.search = {"mode": PN595, "next": k + SEARCH_PERIOD,
+                           "chosen": best_header, "sweep": 0, "done": False,
                            "header": best_header, "magnitude": best}
 
-    # The largest candidate can be a post-echo of a path up to LANES samples
-    # earlier, so the block locks on the earliest candidate ahead of it that
-    # also passes the threshold.
+    # The chosen candidate can be a post-echo of a path up to
+    # look_back_sweeps(LANES) * LANES samples earlier. One sweep of LANES
+    # candidates runs at each search strobe, from the earliest, and the
+    # block locks at the strobe after the sweep that finds a candidate
+    # passing the threshold, or after the last.
     def _look_back(self):
         search = self.search
-        chosen = search["header"]
-        for candidate in range(chosen - self.lanes, chosen):
+        sweeps = look_back_sweeps(self.lanes)
+        first = search["chosen"] - (sweeps - search["sweep"]) * self.lanes
+        search["sweep"] += 1
+        search["done"] = search["sweep"] == sweeps
+        for candidate in range(first, first + self.lanes):
             if candidate < 0:
                 continue
             magnitude = self._candidate(candidate)
             if magnitude >= max(self.working["search_threshold"], 1):
                 search["header"] = candidate
                 search["magnitude"] = magnitude
+                search["done"] = True
                 return
 
     def _lock(self, k, code, header, metric):

@@ -12,8 +12,10 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from fsd_model import (DESIGN_LANES, MODES, OUTPUT_DELAY, PN420, PN595, PN945,
-                       FsdModel, acquisition_metric, correlate, m_sequence,
-                       pass_limit, rebuild, rnd, run_passes, sat, walsh_decode)
+                       PRECURSOR_RANGE, PRECURSOR_SLOTS, SEARCH_PERIOD, FsdModel,
+                       acquisition_metric, correlate,
+                       m_sequence, pass_limit, rebuild, rnd, run_passes, sat,
+                       walsh_decode)
 
 TAP_TOLERANCE = 16
 
@@ -232,13 +234,65 @@ def precursor_shift(code, late, lag=7, gain=1.3, degrees=0.0, tap_threshold=2500
 def test_precursor_gives_shift():
     for code in (PN420, PN945):
         nc = MODES[code].nc
-        for late in (1, 3, 9, 16):
+        for late in (1, 3, 9, 16, 21, 40):
             result = precursor_shift(code, late)
             assert nc - late in result.kept, "%s: first path not at lag %d" % (
                 MODES[code].name, nc - late)
             assert result.shift == late, "%s: shift %d for a lock %d late" % (
                 MODES[code].name, result.shift, late)
         assert precursor_shift(code, 0).shift == 0
+
+
+def test_precursor_range_edge():
+    # A single path 64 samples ahead of the lock is the last one read
+    for code in (PN420, PN945):
+        name = MODES[code].name
+        assert precursor_shift(code, 64, gain=0.0).shift == 64, "%s: lag Nc-64 missed" % name
+        assert precursor_shift(code, 65, gain=0.0).shift == 0, "%s: lag Nc-65 read" % name
+
+
+def whole_window_shift(mode, magnitude, threshold):
+    largest = int(magnitude.max())
+    for lag in range(mode.nc - PRECURSOR_RANGE, mode.nc):
+        if magnitude[lag] >= threshold and 2 * int(magnitude[lag]) >= largest:
+            return mode.nc - lag
+    return 0
+
+
+def test_precursor_slots_match_rule():
+    # Every cyclic header of the cases, and a range of rising noise that
+    # holds more lags than there are slots
+    import fsd_model
+    import make_cases
+    compared = []
+    slots_shift = fsd_model.precursor_shift
+
+    def checked(mode, magnitude, threshold):
+        shift = slots_shift(mode, magnitude, threshold)
+        compared.append((shift, whole_window_shift(mode, magnitude, threshold)))
+        return shift
+
+    fsd_model.precursor_shift = checked
+    try:
+        for build in make_cases.CASES.values():
+            FsdModel().run(build().stimulus.events())
+    finally:
+        fsd_model.precursor_shift = slots_shift
+    assert len(compared) > 1000, "%d cyclic headers" % len(compared)
+    wrong = [pair for pair in compared if pair[0] != pair[1]]
+    assert not wrong, "slots differ from the rule: %s" % wrong[:5]
+
+    mode = MODES[PN420]
+    magnitude = np.zeros(mode.window, dtype=np.int64)
+    first = mode.nc - PRECURSOR_RANGE
+    magnitude[first:first + PRECURSOR_SLOTS + 1] = 1000 + np.arange(PRECURSOR_SLOTS + 1)
+    magnitude[first + PRECURSOR_SLOTS + 1] = 1990
+    assert whole_window_shift(mode, magnitude, 500) == PRECURSOR_RANGE
+    assert slots_shift(mode, magnitude, 500) == PRECURSOR_RANGE
+    # Only the ninth reaches half of 2,016, and it was not held
+    magnitude[first + PRECURSOR_SLOTS + 1] = 2016
+    assert whole_window_shift(mode, magnitude, 500) == PRECURSOR_RANGE - PRECURSOR_SLOTS
+    assert slots_shift(mode, magnitude, 500) == PRECURSOR_RANGE - PRECURSOR_SLOTS - 1
 
 
 def test_echo_in_precursor_range_costs_frame():
@@ -316,11 +370,166 @@ def test_late_lock_realigned():
 
 
 def test_lane_search_looks_back():
-    for name in ("multipath_595", "multipath_595_edge"):
+    # Both first paths lie in the last of the six sweeps of 12 candidates
+    for name in ("multipath_595", "multipath_595_edge", "multipath_595_three"):
         case, result, problems = multipath_phase(name)
         assert result.locks[0]["header"] == case.expect_multipath[0], "%s: lock on %d" % (
             name, result.locks[0]["header"])
+        assert result.locks[0]["sample"] == 1247 + 7 * SEARCH_PERIOD, "%s: lock at %d" % (
+            name, result.locks[0]["sample"])
         assert not problems, "%s: %s" % (name, "; ".join(problems))
+
+
+# --------------------------------------------------------------------------
+# Acquisition timing
+# --------------------------------------------------------------------------
+
+def timing_phase(name, lanes=DESIGN_LANES):
+    import make_cases
+    case = make_cases.PHASES[name]()
+    model = FsdModel(lanes=lanes)
+    result = model.run(case.stimulus.events())
+    descriptors = [words[1] & 0xFFFFFF for _, entry, words in result.packet_log
+                   if entry.startswith("descriptor")]
+    return case, result, model, descriptors
+
+
+def test_late_lock_beyond_16_realigned():
+    for name, first, lock, header in (("late_lock_945", 432, 1462, 453),
+                                      ("late_lock_945_44", 371, 1423, 414)):
+        case, result, model, descriptors = timing_phase(name)
+        frame = MODES[PN945].frame
+        assert [(item["sample"], item["header"]) for item in result.locks] == [(lock, header)], \
+            "%s: locks %s" % (name, result.locks)
+        outcomes = [(item.header, item.outcome) for item in result.headers[:2]]
+        assert outcomes == [(header, "realigned"), (first + frame, "kept")], \
+            "%s: outcomes %s" % (name, outcomes)
+        assert descriptors == [first + frame, first + 2 * frame], \
+            "%s: descriptors name %s" % (name, descriptors)
+
+
+def test_precursor_pair_needs_slots():
+    # With one slot the lag at Nc-20 replaces the one at Nc-30, so the frame
+    # is realigned onto the second path and realigned again a frame later.
+    import fsd_model
+    frame = MODES[PN945].frame
+    case, result, model, descriptors = timing_phase("precursor_pair_945")
+    assert [(item["sample"], item["header"]) for item in result.locks] == [(1471, 462)], \
+        "locks %s" % result.locks
+    outcomes = [(item.header, item.outcome) for item in result.headers[:2]]
+    assert outcomes == [(462, "realigned"), (432 + frame, "kept")], "outcomes %s" % outcomes
+    assert descriptors == [432 + frame, 432 + 3 * frame - 15], \
+        "descriptors name %s" % descriptors
+
+    def one_slot(mode, magnitude, threshold):
+        first = mode.nc - PRECURSOR_RANGE
+        largest = 0
+        record = 0
+        held = None
+        for lag in range(mode.window):
+            value = int(magnitude[lag])
+            largest = max(largest, value)
+            if lag >= first and value >= threshold and value > record:
+                record = value
+                held = (lag, value)
+        return mode.nc - held[0] if held and 2 * held[1] >= largest else 0
+
+    slots_shift = fsd_model.precursor_shift
+    fsd_model.precursor_shift = one_slot
+    try:
+        case, single, model, descriptors = timing_phase("precursor_pair_945")
+    finally:
+        fsd_model.precursor_shift = slots_shift
+    assert single.headers[0].result.shift == 20, "one slot shifts by %d" % (
+        single.headers[0].result.shift)
+    outcomes = [(item.header, item.outcome) for item in single.headers[:2]]
+    assert outcomes == [(462, "realigned"), (442 + frame, "realigned")], \
+        "one slot outcomes %s" % outcomes
+
+
+def test_precursor_ladder_needs_every_slot():
+    # With seven slots the eighth rung of the ladder is dropped as well,
+    # so only the tenth is held and the frame moves by 5 instead of 15.
+    import fsd_model
+    frame = MODES[PN945].frame
+    ladder = 432 + 2 * frame
+    case, result, model, descriptors = timing_phase("precursor_pair_945")
+    shifts = {item.header: item.result.shift for item in result.headers if item.result}
+    assert shifts[ladder] == 15, "ladder shift %d" % shifts[ladder]
+
+    fsd_model.PRECURSOR_SLOTS = PRECURSOR_SLOTS - 1
+    try:
+        case, fewer, model, descriptors = timing_phase("precursor_pair_945")
+    finally:
+        fsd_model.PRECURSOR_SLOTS = PRECURSOR_SLOTS
+    shifts = {item.header: item.result.shift for item in fewer.headers if item.result}
+    assert shifts[ladder] == 5, "seven slots shift the ladder by %d" % shifts[ladder]
+
+
+def test_search_follows_ramp():
+    # The crossing lies hundreds of samples ahead of the peak, and the
+    # search must still lock on the header start
+    for name, first, crossing in (("ramp_945", 3000, 3526), ("ramp_auto", 300, 944)):
+        case, result, model, descriptors = timing_phase(name)
+        mode = MODES[PN945]
+        metric = model.epoch["metric"][PN945]
+        peak = first + mode.length - 1
+        threshold = case.registers[0][1][3]
+        before = metric[mode.length - 1:crossing]
+        assert metric[crossing] >= threshold and not np.any(before >= threshold), \
+            "%s: crossing not at %d" % (name, crossing)
+        assert peak - crossing > 64, "%s: crossing within a window of the peak" % name
+        assert [(item["mode"], item["sample"], item["header"]) for item in result.locks] \
+            == [("PN945", peak + 65, first)], "%s: locks %s" % (name, result.locks)
+        assert descriptors == [first, first + mode.frame], \
+            "%s: descriptors name %s" % (name, descriptors)
+
+
+def test_lane_search_post_echo():
+    # The sweep at 1055 chooses the echo at 450, and the first path at 428
+    # lies in sweep 4 of 6 at 12 lanes and in the last of 3 at 24
+    for lanes, sample in ((12, 1055 + 6 * SEARCH_PERIOD), (24, 1055 + 4 * SEARCH_PERIOD)):
+        case, result, model, descriptors = timing_phase("post_echo_595", lanes)
+        assert [(item["sample"], item["header"]) for item in result.locks] == [(sample, 428)], \
+            "%d lanes: locks %s" % (lanes, result.locks)
+        assert descriptors == [428, 428 + MODES[PN595].frame], \
+            "%d lanes: descriptors name %s" % (lanes, descriptors)
+
+
+def reach_run(lanes, distance):
+    # First path at h, a stronger echo at h + distance that the lane search
+    # chooses, and no sweep that covers h itself
+    import make_cases
+    mode = MODES[PN595]
+    chosen = 20 + 48 * 20
+    header = chosen - distance
+    signal = make_cases.Transmission(8)
+    channel = [make_cases.path(0, 1.0), make_cases.path(distance, 1.5)]
+    signal.filler(header, channel, rms=120.0, order=4)
+    signal.frame(PN595, channel, amplitude=450.0, rms=120.0, order=4)
+    count = chosen + mode.nc + 10 * SEARCH_PERIOD
+    part_i, part_q = signal.receive(1.0, count)
+    stimulus = make_cases.Stimulus()
+    stimulus.words(make_cases.write_packet(0, [PN595, 2, 2000, 2048, 6000]), 0)
+    stimulus.samples(part_i, part_q, 15, first_cycle=8)
+    result = FsdModel(lanes=lanes).run(stimulus.events())
+    strobe = chosen + mode.nc - 1
+    strobe += (SEARCH_PERIOD - 1 - strobe) % SEARCH_PERIOD
+    return result, header, chosen, strobe
+
+
+def test_look_back_reach():
+    for lanes in (12, 16, 20, 24):
+        sweeps = -(-64 // lanes)
+        reach = sweeps * lanes
+        result, header, chosen, strobe = reach_run(lanes, reach)
+        assert [(item["sample"], item["header"]) for item in result.locks] \
+            == [(strobe + 2 * SEARCH_PERIOD, header)], \
+            "%d lanes: path %d ahead not found, locks %s" % (lanes, reach, result.locks)
+        result, header, chosen, strobe = reach_run(lanes, reach + 1)
+        assert [(item["sample"], item["header"]) for item in result.locks] \
+            == [(strobe + (sweeps + 1) * SEARCH_PERIOD, chosen)], \
+            "%d lanes: path %d ahead, locks %s" % (lanes, reach + 1, result.locks)
 
 
 # --------------------------------------------------------------------------

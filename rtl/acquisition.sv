@@ -328,6 +328,10 @@ module acquisition
   // Search
   // ==========================================================================
 
+  // search_count counts the samples since the largest metric, so the search
+  // follows a rising metric from a crossing early on its ramp to the peak
+  // and locks SEARCH_SPAN + 1 samples after it.
+
   logic                    searching;
   logic                    search_mode;
   logic [6:0]              search_count;
@@ -383,9 +387,10 @@ module acquisition
     end else if (evaluate_pending) begin
       if (searching) begin
         if (improve) begin
-          best_metric <= search_metric;
-          acq_header  <= search_mode ? base_index - 24'(FRAME_N_PN945 - 1)
-                                     : base_index - 24'(FRAME_N_PN420 - 1);
+          search_count <= '0;
+          best_metric  <= search_metric;
+          acq_header   <= search_mode ? base_index - 24'(FRAME_N_PN945 - 1)
+                                      : base_index - 24'(FRAME_N_PN420 - 1);
         end
       end else if (qualify_945 || qualify_420) begin
         searching    <= 1'b1;

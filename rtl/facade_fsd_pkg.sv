@@ -61,8 +61,14 @@ package facade_fsd_pkg;
   localparam int FRAME_BODY       = 3780;
   localparam int FRAME_L_MAX      = 511;
 
-  // last lags of a cyclic window read as a path ahead of the header
-  localparam int PRECURSOR_RANGE  = 16;
+  // last lags of a cyclic window read as a path ahead of the header, and
+  // the candidates of that range held at once
+  localparam int PRECURSOR_RANGE  = 64;
+  localparam int PRECURSOR_SLOTS  = 8;
+
+  // PN595 candidates ahead of the chosen one that the look-back reaches,
+  // rounded up to whole sweeps
+  localparam int LOOK_BACK_REACH  = 64;
 
   // ==========================================================================
   // Delay line and history

@@ -84,7 +84,8 @@ module pass_control
   // chip chain left off, so sweep s begins at header position
   // B + ((s+1)*LANES - 1 - B) mod Nc and wraps from N - 1 to B.
 
-  localparam int SEARCH_LENGTH = FRAME_NC_PN595 + LANES - 1;
+  localparam int SEARCH_LENGTH    = FRAME_NC_PN595 + LANES - 1;
+  localparam int LOOK_BACK_SPAN   = ((LOOK_BACK_REACH + LANES - 1) / LANES) * LANES;
 
   function automatic int window_base(input logic [1:0] mode);
     return (mode == MODE_PN595) ? 0 : frame_n(mode) - frame_nc(mode);
@@ -148,7 +149,7 @@ module pass_control
   logic [12:0] frame_position;
   logic [23:0] frame_header;
   logic [4:0]  frame_kept;
-  logic [4:0]  frame_shift;
+  logic [6:0]  frame_shift;
   logic [9:0]  frame_peak_lag;
   logic [16:0] frame_peak_magnitude;
   logic [2:0]  frame_passes;
@@ -174,6 +175,9 @@ module pass_control
   logic        look_back_done;
   logic        engine_look_back;
   logic [23:0] search_base;
+  logic [23:0] search_choice;
+  logic [6:0]  look_back_offset;
+  logic [6:0]  look_back_skip;
   logic [4:0]  search_first;
   logic [16:0] search_threshold;
   logic        search_request;
@@ -184,7 +188,8 @@ module pass_control
   logic        peak_done;
   logic        peak_found;
   logic [9:0]  peak_lag;
-  logic [4:0]  peak_shift;
+  logic [6:0]  peak_shift;
+  logic        peak_shift_done;
 
   // A header is decided at h + F + C - 1, one strobe before the next
   // header's last correlated sample, where its acquisition metric peaks. A
@@ -283,7 +288,7 @@ module pass_control
       assert (engine_idle && !frame_waiting);
     end
     if (realign_now) begin
-      assert (positive && (lock_mode != MODE_PN595) && (frame_shift <= 5'(PRECURSOR_RANGE)));
+      assert (positive && (lock_mode != MODE_PN595) && (frame_shift <= 7'(PRECURSOR_RANGE)));
     end
   end
 
@@ -314,15 +319,19 @@ module pass_control
     end
   end
 
-  // The chosen candidate c can be a post-echo, so the next search strobe
-  // sweeps c - LANES .. c - 1 and the strobe after it locks. search_base
-  // holds c between the sweeps and the lock header after the second, and
-  // the lock strobe reads it before its own update.
+  // The chosen candidate c can be a post-echo, so the search strobes after
+  // it sweep c - LOOK_BACK_SPAN .. c - 1, LANES candidates at a time from
+  // the earliest, and the strobe after the sweep that finds one, or after
+  // the last, locks. search_base holds the base of each sweep and the lock
+  // header after the last, and the lock strobe reads it before its own
+  // update. look_back_offset is c minus the base of the next sweep.
+  assign look_back_skip = look_back_offset - 7'(search_choice);
+
   always_ff @(posedge clock) begin
     if (sample_strobe && search_strobe && search_found) begin
-      search_base <= search_base - 24'(LANES);
-      if (!index_wrapped && (search_base < 24'(LANES)))
-        search_first <= 5'(24'(LANES) - search_base);
+      search_base <= search_choice - 24'(look_back_offset);
+      if (!index_wrapped && (search_choice < 24'(look_back_offset)))
+        search_first <= (look_back_skip >= 7'(LANES)) ? 5'(LANES) : look_back_skip[4:0];
       else
         search_first <= '0;
     end else if (sample_strobe && search_strobe) begin
@@ -332,9 +341,15 @@ module pass_control
       else
         search_first <= '0;
     end else if (peak_done && engine_search && engine_look_back) begin
-      search_base <= search_base + (peak_found ? 24'(peak_lag) : 24'(LANES));
+      look_back_offset <= look_back_offset - 7'(LANES);
+      if (peak_found)
+        search_base <= search_base + 24'(peak_lag);
+      else if (look_back_offset == 7'(LANES))
+        search_base <= search_choice;
     end else if (peak_done && engine_search && peak_found) begin
-      search_base <= search_base + 24'(peak_lag);
+      search_base      <= search_base + 24'(peak_lag);
+      search_choice    <= search_base + 24'(peak_lag);
+      look_back_offset <= 7'(LOOK_BACK_SPAN);
     end
   end
 
@@ -346,7 +361,7 @@ module pass_control
       search_found   <= 1'b0;
       look_back_done <= 1'b0;
     end else if (peak_done && engine_search && engine_look_back) begin
-      look_back_done <= 1'b1;
+      look_back_done <= peak_found || (look_back_offset == 7'(LANES));
     end else if (peak_done && engine_search) begin
       search_found   <= peak_found;
     end
@@ -568,11 +583,14 @@ module pass_control
       frame_shift          <= '0;
       frame_peak_lag       <= '0;
       frame_peak_magnitude <= '0;
-    end else if (peak_done && !engine_search && (engine_state == ENGINE_THRESHOLD)) begin
-      frame_kept           <= peak_kept;
-      frame_shift          <= peak_shift;
-      frame_peak_lag       <= peak_lag;
-      frame_peak_magnitude <= peak_magnitude;
+    end else begin
+      if (peak_done && !engine_search && (engine_state == ENGINE_THRESHOLD)) begin
+        frame_kept           <= peak_kept;
+        frame_peak_lag       <= peak_lag;
+        frame_peak_magnitude <= peak_magnitude;
+      end
+      if (peak_shift_done && !engine_search)
+        frame_shift <= peak_shift;
     end
   end
 
@@ -1009,7 +1027,8 @@ module pass_control
     .kept_count      (peak_kept),
     .peak_lag        (peak_lag),
     .peak_magnitude  (peak_magnitude),
-    .precursor_shift (peak_shift)
+    .precursor_shift (peak_shift),
+    .precursor_done  (peak_shift_done)
   );
 
   // ==========================================================================

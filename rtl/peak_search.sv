@@ -42,7 +42,8 @@ module peak_search
   output logic [4:0]  kept_count,
   output logic [9:0]  peak_lag,
   output logic [16:0] peak_magnitude,
-  output logic [4:0]  precursor_shift
+  output logic [6:0]  precursor_shift,
+  output logic        precursor_done
 );
 
   localparam logic [4:0] LANE_COUNT = 5'(LANES);
@@ -347,58 +348,123 @@ module peak_search
   // ==========================================================================
 
   // The cyclic tap window is Nc lags, so the pre-cursor range is the last
-  // PRECURSOR_RANGE lags to arrive. Each is compared with the largest
-  // magnitude of the whole window, known only after the last lag, so the
-  // range is held in a shift register and tested again after every lag of
-  // it. The test after the last lag stands. Entry j then holds lag Nc-1-j.
+  // PRECURSOR_RANGE lags to arrive, and each is compared with the largest
+  // magnitude of the whole window, known only after the last lag. Only a
+  // range lag that reaches the threshold and exceeds every earlier such lag
+  // can be the first to pass, so those are held in slots, and a slot is
+  // free again once twice its magnitude falls below the running maximum.
+  // After the last lag the slots are scanned for the smallest lag still
+  // held, which ends within the pass, and precursor_done marks the result.
+
+  localparam int SLOT_BITS = $clog2(PRECURSOR_SLOTS);
 
   logic [16:0]                largest;
-  logic [16:0]                range_magnitude [PRECURSOR_RANGE];
-  logic [PRECURSOR_RANGE-1:0] range_pass;
+  logic [16:0]                largest_next;
+  logic [16:0]                range_record;
+  logic [16:0]                slot_magnitude [PRECURSOR_SLOTS];
+  logic [5:0]                 slot_offset [PRECURSOR_SLOTS];
+  logic [PRECURSOR_SLOTS-1:0] slot_valid;
+  logic [PRECURSOR_SLOTS-1:0] slot_live;
+  logic [PRECURSOR_SLOTS-1:0] slot_held;
+  logic [SLOT_BITS-1:0]       free_slot;
+  logic                       free_found;
   logic                       range_lag;
-  logic                       precursor_check;
-  logic [4:0]                 precursor_first;
+  logic                       record_lag;
+  logic [5:0]                 range_offset;
+  logic                       scanning;
+  logic                       scan_finish;
+  logic [SLOT_BITS-1:0]       scan_slot;
+  logic                       answer_found;
+  logic [5:0]                 answer_offset;
 
-  assign range_lag = estimate_lag >= 10'(frame_nc(mode) - PRECURSOR_RANGE);
+  assign range_lag    = estimate_lag >= 10'(frame_nc(mode) - PRECURSOR_RANGE);
+  assign range_offset = 6'(estimate_lag - 10'(frame_nc(mode) - PRECURSOR_RANGE));
+  assign record_lag   = estimate_valid && range_lag && (magnitude >= threshold) && (magnitude > range_record);
+  assign largest_next = (estimate_valid && (magnitude > largest)) ? magnitude : largest;
+
+  // A slot is live while twice its magnitude reaches the running maximum
+  always_comb begin
+    for (int j = 0; j < PRECURSOR_SLOTS; j++) begin
+      slot_live[j] = slot_valid[j] && ({slot_magnitude[j], 1'b0} >= {1'b0, largest_next});
+      slot_held[j] = slot_valid[j] && ({slot_magnitude[j], 1'b0} >= {1'b0, largest});
+    end
+  end
+
+  always_comb begin
+    free_found = 1'b0;
+    free_slot  = '0;
+    for (int j = PRECURSOR_SLOTS - 1; j >= 0; j--) begin
+      if (!slot_live[j]) begin
+        free_found = 1'b1;
+        free_slot  = SLOT_BITS'(j);
+      end
+    end
+  end
 
   always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
-      largest         <= '0;
-      precursor_check <= 1'b0;
+      largest      <= '0;
+      range_record <= '0;
+      slot_valid   <= '0;
     end else if (begin_pass) begin
-      largest         <= '0;
-      precursor_check <= 1'b0;
+      largest      <= '0;
+      range_record <= '0;
+      slot_valid   <= '0;
     end else begin
-      if (estimate_valid && (magnitude > largest))
-        largest <= magnitude;
-      precursor_check <= estimate_valid && range_lag;
+      largest <= largest_next;
+      if (record_lag) begin
+        range_record <= magnitude;
+        if (free_found)
+          slot_valid[free_slot] <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge gated_clock) begin
-    if (estimate_valid && range_lag) begin
-      range_magnitude[0] <= magnitude;
-      range_pass         <= {range_pass[PRECURSOR_RANGE-2:0], magnitude >= threshold};
-      for (int j = 1; j < PRECURSOR_RANGE; j++)
-        range_magnitude[j] <= range_magnitude[j-1];
+    if (record_lag && free_found) begin
+      slot_magnitude[free_slot] <= magnitude;
+      slot_offset[free_slot]    <= range_offset;
     end
   end
 
-  // The smallest passing lag is the highest entry, and d = entry + 1
-  always_comb begin
-    precursor_first = '0;
-    for (int j = 0; j < PRECURSOR_RANGE; j++)
-      if (range_pass[j] && ({range_magnitude[j], 1'b0} >= {1'b0, largest}))
-        precursor_first = 5'(j + 1);
-  end
-
+  // Scan of the held slots, one a cycle, for the smallest lag
   always_ff @(posedge gated_clock or negedge reset_n) begin
-    if (!reset_n)
+    if (!reset_n) begin
+      scanning        <= 1'b0;
+      scan_finish     <= 1'b0;
+      scan_slot       <= '0;
+      answer_found    <= 1'b0;
+      answer_offset   <= '0;
       precursor_shift <= '0;
-    else if (begin_pass)
+      precursor_done  <= 1'b0;
+    end else if (begin_pass || pass_abort) begin
+      scanning        <= 1'b0;
+      scan_finish     <= 1'b0;
+      scan_slot       <= '0;
+      answer_found    <= 1'b0;
+      answer_offset   <= '0;
       precursor_shift <= '0;
-    else if (precursor_check)
-      precursor_shift <= precursor_first;
+      precursor_done  <= 1'b0;
+    end else if (estimate_valid && range_lag && last_lag) begin
+      scanning        <= 1'b1;
+      scan_slot       <= '0;
+      answer_found    <= 1'b0;
+      precursor_done  <= 1'b0;
+    end else if (scanning) begin
+      if (slot_held[scan_slot] && (!answer_found || (slot_offset[scan_slot] < answer_offset))) begin
+        answer_found  <= 1'b1;
+        answer_offset <= slot_offset[scan_slot];
+      end
+      scan_slot   <= scan_slot + SLOT_BITS'(1);
+      scanning    <= scan_slot != SLOT_BITS'(PRECURSOR_SLOTS - 1);
+      scan_finish <= scan_slot == SLOT_BITS'(PRECURSOR_SLOTS - 1);
+    end else if (scan_finish) begin
+      scan_finish     <= 1'b0;
+      precursor_done  <= 1'b1;
+      precursor_shift <= answer_found ? 7'(PRECURSOR_RANGE) - 7'(answer_offset) : '0;
+    end else begin
+      precursor_done  <= 1'b0;
+    end
   end
 
   // ==========================================================================
@@ -501,6 +567,7 @@ module peak_search
   // ==========================================================================
 
   assign busy = drain || (pending != '0) || operand_valid || product_valid || update_valid
-             || estimate_valid || tap_write || load || finishing || done || precursor_check;
+             || estimate_valid || tap_write || load || finishing || done || scanning || scan_finish
+             || precursor_done;
 
 endmodule

@@ -844,6 +844,10 @@ module pass_control_tb;
   int realigned_count;
   int lock_sample;
   int sweep_sample;
+  int chosen_sample;
+  int expected_lock;
+
+  localparam int LOOK_BACK_SWEEPS = (LOOK_BACK_REACH + LANES - 1) / LANES;
 
   initial begin
     expected_sequence = 0;
@@ -856,15 +860,24 @@ module pass_control_tb;
       @(posedge clock);
       if (sample_strobe && (mode_code == 2) && !locked && u_pass_control.search_lock) begin
         $display("LOCK PN595 at sample %0d header %0d", sample_index, u_pass_control.search_base);
-        // The first sweep whose candidates reach the first path finds it
-        // or its echo, and the look-back sweep puts the lock 96 later
+        // The first sweep whose candidates reach the first path chooses it,
+        // or its echo at lag 5 when the path lies just ahead of the sweep.
+        // The look-back sweeps then run from LOOK_BACK_SWEEPS * LANES
+        // ahead of the chosen candidate, and the lock follows the one that
+        // finds the path, or the last.
         sweep_sample = header_first + FRAME_NC_PN595 - 1;
         while ((sweep_sample % 48) != 47)
           sweep_sample++;
+        chosen_sample = (header_first >= sweep_sample - FRAME_NC_PN595 - (LANES - 1) + 1)
+                      ? header_first : header_first + path_delay[1];
+        expected_lock = (chosen_sample == header_first)
+                      ? sweep_sample + 48 * (LOOK_BACK_SWEEPS + 1)
+                      : sweep_sample + 48 * (2 + (header_first - chosen_sample
+                                                  + LOOK_BACK_SWEEPS * LANES) / LANES);
         if ((lock_sample < 0) && ((int'(u_pass_control.search_base) != header_first)
-                                  || (int'(sample_index) != sweep_sample + 96))) begin
+                                  || (int'(sample_index) != expected_lock))) begin
           $display("ERROR PN595 lock on %0d at sample %0d, expected %0d at %0d",
-                   u_pass_control.search_base, sample_index, header_first, sweep_sample + 96);
+                   u_pass_control.search_base, sample_index, header_first, expected_lock);
           error_count++;
         end
         if (lock_sample < 0)

@@ -94,6 +94,8 @@ run pass_control_tb +mode=595 +quiet
 # Late lock realigned, and a PN595 sweep that reaches only the echo
 run pass_control_tb +mode=420 +late=3
 run pass_control_tb +mode=945 +late=9
+run pass_control_tb +mode=945 +late=40
+run pass_control_tb +mode=420 +late=64
 run pass_control_tb +mode=595 +header=1021
 
 echo "$passed passed, $failed failed"
