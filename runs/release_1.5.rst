@@ -367,16 +367,21 @@ locked workload's input rate at 7.14 ns is 23.5% above the front end's.
 The kit's extra DRC rules ran apart on compact_2, whose layout had never
 met them, with ``signoff run eco/zero_thresholds/drc_extra_compact.toml
 --only drc``: 862 rules, no marker, in 9,261 s beside the sign-off runs.
-The same run on release_1.5 was stopped twice: at 25 minutes, when the
-machine's available memory fell to 4.4 GB beside four sign-off runs, and
-at 77 minutes, to leave room for the derivative's run of section 4. It
-was not run again (section 9).
+The same run on release_1.5 was stopped twice beside the sign-off runs,
+at 25 minutes, when the machine's available memory fell to 4.4 GB beside
+four sign-off runs, and at 77 minutes, to leave room for the derivative's
+run of section 4. It ran to the end later, with ``signoff run
+eco/zero_thresholds/drc_extra.toml --only drc -j 2`` on release_1.5 built
+again in the tree of commit 35c9c63, whose layout inputs are the release
+commit's (final DEF sha256 649e9753..., the shipped one), beside other
+runs: 862 rules, no marker.
 
 .. code-block:: text
 
-   PASS  drc          3 of 3 items passed, 9261 s
-           note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
-           note: density was not checked
+   compact_2:    PASS  drc          3 of 3 items passed, 9261 s
+   release_1.5:  PASS  drc          3 of 3 items passed, 3613 s
+                         note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+                         note: density was not checked
 
 8 Bases and Releases
 ====================
@@ -406,10 +411,9 @@ Release  Commit   Layout                   Final DEF
 9 Not Checked
 =============
 
-The kit's extra DRC rules were not run on release_1.5: the run was
-stopped twice to keep the machine's memory for the sign-off runs, and
-release_1.3's run (862 rules, no marker) covers its base layers but not
-the ECO's new wires. Density was not checked by any run.
+The kit's extra DRC rules ran on both shipped layouts, the block's after
+the release's sign-off runs (section 7). Density was not checked by any
+run.
 
 ``runs/signoff.csv`` was not written again. The shipped layouts' figures
 lie within its tolerance of the bases' recorded ones, as the record check
