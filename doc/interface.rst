@@ -128,7 +128,7 @@ working set takes the new value.
 Releases 1.0 to 1.4 load a zero ACQ_THRESHOLD or SEARCH_THRESHOLD as
 written. A metric or candidate of 0 then passes, so a block fed zero
 samples locks on them. Release 1.5 carries the change on both outlines
-as the metal-only ECO zero_thresholds (integration notes, section 15),
+as the metal-only ECO zero_thresholds (run record "Release 1.5"),
 and release 1.6 holds it in its RTL. A threshold of 1 still passes any
 non-zero metric, so both registers must be set as follows.
 
@@ -136,9 +136,9 @@ ACQ_THRESHOLD must lie above the noise floor of the metric and at most at
 the peak metric of the weakest header to be acquired. The noise floor
 includes the metric of a header's first Nc samples against the samples
 ahead of it. With data as strong as the header it reached 0.30 of the
-header's peak in PN420 and 0.19 in PN945 over 100 random signals each,
-about 4 / sqrt(W) (W = 165 and 434), and it falls in proportion to the
-data's level. A crossing on the header's own ramp is always carried to the
+header's peak in PN420 and 0.19 in PN945 over 100 random signals each
+(model/search_probe.py), about 4 / sqrt(W) (W = 165 and 434), and it falls
+in proportion to the data's level. A crossing on the header's own ramp is always carried to the
 peak, but a search started by that floor ends 63 samples after its largest
 metric and can lock before the ramp begins (specification, section 3.3).
 In auto mode one bound serves both modes, and a PN945 header peaks at
