@@ -19,10 +19,10 @@ the other, and section 14 gives the compact one.
 
 Every figure in these notes is from release_1.3, the release layout built
 from commit a951702 on (final DEF sha256 b8101d0a), and its whole sign-off
-run, unless another run is named. From release 1.5 the block ships
-release_1.5, which is release_1.3 with the metal-only ECO of section 15
-and gives the same figures within a picosecond and 0.002 mW.
-Release_1.3 has the RTL, clocking and
+run, unless another run is named. The block ships release_1.6, a new
+layout of the changed RTL with release_1.3's floorplan, pins and flow;
+section 15 gives the figures that it moves. Release_1.3 has the RTL,
+clocking and
 pins of release 1.2 and adds 16 clusters of spare cells for metal-only
 ECOs (section 8). It operates at two points: 115 MHz (mode func, 8.70
 ns), the specification's, and the speed grade of 140 MHz (mode func_140,
@@ -421,11 +421,11 @@ Two qualifying ECOs were taken through the procedure on release_1.3 in
 releases 1.3 and 1.4, and neither shipped: search_threshold_zero (a
 SEARCH_THRESHOLD of 0 acts as 1; 19 gates, 2,252 um of new wire, 45 nets
 changed) and lock_lost_status (a sticky loss-of-lock flag in bit 23 of
-PASS_CYCLES; 5 gates and 1 flop, 472 um, 14 nets). Release 1.5 ships the
-first ECO of the macro, zero_thresholds, which contains the change of
-search_threshold_zero, on both outlines (section 15). lock_lost_status
-is qualified again on the block's shipped layout and still does not
-ship.
+PASS_CYCLES; 5 gates and 1 flop, 472 um, 14 nets). Release 1.5 shipped
+the first ECO of the macro, zero_thresholds, which contains the change of
+search_threshold_zero, on both outlines. Release 1.6 holds that change in
+its RTL and is a new layout, so its 736 spare gates and flops are all
+free (section 15).
 
 9 Reset
 =======
@@ -487,7 +487,7 @@ timing must apply 5% cell and net derates to them. The port budgets of
 section 6 count from the clock arrival at a reference register inside the
 macro, which is not part of the views. Its arrivals are given below from
 the clock edge at the input of the sg13g2_buf_8 that drives clk_core, as
-the block timing of the view check measured them on release_1.3. The
+the block timing of the view check measured them on release_1.6. The
 reference register is the one nearest the mean arrival, a register of
 pass control at the slow corner and one of the lane array at the fast
 corner. The Liberty views time the ports against the clock and hold for
@@ -498,12 +498,12 @@ and output delays subtract them.
 ======== ============= ============
 Corner   Early (ns)    Late (ns)
 ======== ============= ============
-Slow     1.8546        2.0498
-Fast     0.7494        0.8283
+Slow     1.7693        1.9556
+Fast     0.7185        0.7942
 ======== ============= ============
 
-Timed this way, the views of release_1.3 give the block's port slack
-within 2.7 ps at the slow corner and 1.4 ps at the fast corner for every
+Timed this way, the views of release_1.6 give the block's port slack
+within 3.2 ps at the slow corner and 1.7 ps at the fast corner for every
 port group, against a tolerance of 5 ps (tests/view_check/run.sh, 16 of
 16 comparisons passed, in func).
 
@@ -622,8 +622,8 @@ Spare clusters, mix, reach          build/flow/spares.txt,
                                     build/flow/reports/spares.txt (``make
                                     spare_report``), build/flow/logs/
                                     4_1_spares.log
-ECOs (NAME/OUTLINE, as               build/eco/NAME/OUTLINE/flow/cones.txt,
-zero_thresholds/block)              flow/reports/eco_metal.txt,
+ECOs (NAME/OUTLINE of a folder      build/eco/NAME/OUTLINE/flow/cones.txt,
+of eco/)                            flow/reports/eco_metal.txt,
                                     eco_layers.txt, spares.txt, and
                                     report.json of the ECO layout's
                                     sign-off run in
@@ -656,7 +656,10 @@ outline or the other, never both. Sections 1 to 13 describe the block;
 this section gives what differs for the derivative, from its layout
 compact_1 (built from commit b991129 on, final DEF sha256 f5a73546...)
 and its whole sign-off runs (run record "Release 1.4"). The derivation of
-the outline is in the specification, section 9.14.
+the outline is in the specification, section 9.14. The derivative's
+shipped layout is compact_2 of release 1.5, compact_1 with the metal-only
+ECO zero_thresholds, built from tag v1.5; it does not have the
+acquisition changes of release 1.6 (section 15).
 
 .. image:: images/facade_fsd_compact.png
    :width: 600
@@ -745,100 +748,55 @@ test and fill notes of sections 7, 9 and 10 hold unchanged; the spare
 clusters stand on the same 2 x 4 and channel grid, each cell within 328
 um of a spare of each function.
 
-15 Release 1.5: Zero Thresholds
-===============================
+15 Release 1.6
+==============
 
-From release 1.5 a zero ACQ_THRESHOLD or SEARCH_THRESHOLD acts as 1 at
-the working-set load, as TAP_THRESHOLD does, so a block fed zero samples
-no longer locks (FACADE-FSD Interface, section 5; FACADE-FSD
-Specification, sections 3.3 and 3.4 of the ECO's copy). Releases 1.0 to
-1.4 load both as written. A threshold of 1 still passes any non-zero
-metric, so a chip sets both above the front end's noise floor as before.
-The reset values (2,048 and 1,024) and the order of events at a strobe
-are unchanged.
+Release 1.6 changes the acquisition so that the block keeps the first
+path's header start after a lock that a post-echo moved up to 64 samples
+late, after a threshold crossing early on the metric's ramp, and after a
+PN595 lane search that reached a post-echo first (FACADE-FSD
+Specification, sections 3.3 to 3.5), and holds in its RTL the zero
+thresholds that release 1.5 carried as a metal-only ECO. Lock points move:
+a cyclic lock comes 65 samples after the largest metric of its search,
+however long the search ran, and a PN595 lock up to S + 1 search periods
+after the sweep that chose its candidate (S = ceil(64 / LANES), six at 12
+lanes). The rules for setting ACQ_THRESHOLD and SEARCH_THRESHOLD are in
+FACADE-FSD Interface, section 5. The ports, registers, packets and the
+output lag are unchanged.
 
-The change is made on both outlines as the metal-only ECO
-zero_thresholds of section 8, so a chip that has taken release 1.3's or
-1.4's layout keeps its base masks. The shipped layouts are listed below.
+The block ships release_1.6, a new layout from synthesis (final DEF
+sha256 af958a66...), so every mask changes. Its pins keep release 1.2's
+layer, rectangle, edge and order, and its outline is the frozen one
+(sign-off's frozen check), so the chip's floorplan and pin access stay;
+the LEF abstract differs from release 1.5's only in the pins' antenna
+figures. The figures that move are listed below, from sign-off's whole
+runs of release_1.5 and release_1.6; the other figures of these notes are
+release_1.3's, whose layout release_1.5 carried.
 
-=========== ================= ======================== ====================
-Outline     Base layout       Shipped layout           Final DEF sha256
-=========== ================= ======================== ====================
-Block       release_1.3       release_1.5              649e9753...
-Derivative  compact_1         compact_2                94d7a008...
-=========== ================= ======================== ====================
+=================================== ================== ==================
+Figure                              release_1.5        release_1.6
+=================================== ================== ==================
+Setup slack, func (8.70 ns)         +1.864 ns          +1.942 ns
+Setup slack, func_140 (7.14 ns)     +0.304 ns          +0.382 ns
+Hold slack, every mode              +0.090 ns          +0.121 ns
+Power, workload, 115 MHz            28.04 mW           27.27 mW
+Power, workload, 140 MHz            34.17 mW           33.23 mW
+Static IR drop, 115 MHz             0.094%             0.095%
+Static IR drop, 140 MHz             0.114%             0.116%
+Clock latency, slow (sign-off)      1.997 ns           1.913 ns
+Clock skew (sign-off)               0.201 ns           0.165 ns
+Placed standard cells               40,905             40,190
+Hold cells                          915                769
+Scan chain lengths                  978 (0 to 6), 977  974 (0 to 6), 973
+Spares free (gates and flops)       687 of 736         736 of 736
+=================================== ================== ==================
 
-Sign-off's frozen check of each shipped layout finds the base layers
-(every cell, fill included, in its place), the pins, the pin order and
-the outline equal to its base's final DEF, with no cell added or moved.
-The masks that change are those of the signal routing and its vias, from
-Metal1 to Metal5, as counted by ``make eco_layers`` on the ECO's final
-DEF against its base's. Metal1 changes only where a Via1 lands on a cell
-pin.
+The reference register arrivals of section 11 move with the new clock
+tree, by up to 0.094 ns at the slow corner; section 11 gives release_1.6's.
 
-========== ==================== ====================
-Mask       release_1.5          compact_2
-========== ==================== ====================
-Cont       unchanged            unchanged
-Metal1     changed (113 nets)   changed (111 nets)
-Via1       changed (113 nets)   changed (111 nets)
-Metal2     changed (113 nets)   changed (112 nets)
-Via2       changed (105 nets)   changed (106 nets)
-Metal3     changed (105 nets)   changed (106 nets)
-Via3       changed (46 nets)    changed (47 nets)
-Metal4     changed (46 nets)    changed (47 nets)
-Via4       changed (26 nets)    changed (34 nets)
-Metal5     changed (26 nets)    changed (34 nets)
-TopVia1,   unchanged            unchanged
-TopMetal1,
-TopVia2,
-TopMetal2
-========== ==================== ====================
-
-The ECO uses the spares below. The spares left keep the mix of section 8
-elsewhere, but near the configuration registers some functions are used
-up: the free MUX2, AND2, OR2 and NOR2 spares (and INV on the derivative)
-no longer reach every cell within 500 um, so a later ECO there may have
-to take spares from farther away or rewrite its cones in other functions.
-
-=========================== ========================= =========================
-Figure                      release_1.5               compact_2
-=========================== ========================= =========================
-Spares used                 49 (11 nor2, 10 mux2, 9   52 (12 inv, 10 mux2, 10
-                            nand2, 8 and2, 6 inv, 4   nand2, 8 nor2, 6 and2, 4
-                            or2, 1 a21oi)             or2, 2 a21oi)
-Clusters used               06, 10, 11                10, 11
-Spares left (gates, flops)  687 of 736                684 of 736
-Farthest spare used         489 um                    370 um
-Wire of the ECO's nets      4,973 um                  2,893 um
-Nets rerouted               113                       111
-=========================== ========================= =========================
-
-The timing and power of each outline before and after the ECO are
-listed below, from sign-off's whole runs of the base (release 1.4) and
-the shipped layout (release 1.5). The ECO's own paths, from the threshold
-shadows to bit 0 of the working thresholds, keep at least +2.759 ns of
-setup in func_140 and +0.277 ns of hold.
-
-=============================== ============ ============ ============ ============
-Figure                          release_1.3  release_1.5  compact_1    compact_2
-=============================== ============ ============ ============ ============
-Setup slack, func (8.70 ns)     +1.864 ns    +1.864 ns    +1.689 ns    +1.689 ns
-Setup slack, func_140 (7.14 ns) +0.304 ns    +0.304 ns    +0.129 ns    +0.129 ns
-Hold slack, every mode          +0.090 ns    +0.090 ns    +0.133 ns    +0.133 ns
-Power, workload, 115 MHz        28.04 mW     28.04 mW     28.53 mW     28.54 mW
-Power, workload, 140 MHz        34.16 mW     34.17 mW     not run      34.77 mW
-Static IR drop, 115 MHz         0.094%       0.094%       0.106%       0.106%
-Static IR drop, 140 MHz         0.114%       0.114%       not run      0.129%
-=============================== ============ ============ ============ ============
-
-The views of each shipped layout are built as in section 11 with
-``ECO_LAYOUT=zero_thresholds/block`` or ``zero_thresholds/compact``,
-under ``build/eco/zero_thresholds/OUTLINE/views``, and the committed LEF
-and Liberty are in ``views/eco/zero_thresholds/OUTLINE``. The LEF
-abstract of each equals its base's, header included, so the chip's
-floorplan and pin access are unchanged. The Liberty views are written
-again; no value in them moves by more than 0.00075 (0.75 ps on the
-derivative's fast view, 0.38 ps on the block). The netlist holds the
-spares that the ECO uses wired in under their spare_* names, and the GDS
-differs from the base's in the layers above.
+The derivative is not laid out at release 1.6 (the centre column's north
+mouth runs short of tracks at global route). Its shipped layout stays
+compact_2 of release 1.5, compact_1 with the metal-only ECO
+zero_thresholds (final DEF sha256 94d7a008...), without the acquisition
+changes of this release; its views are built from tag v1.5 with
+``ECO_LAYOUT=zero_thresholds/compact`` (section 14).

@@ -1680,6 +1680,39 @@ own pins, with its die, rows and SRAMs, are in
 later releases to hold.
 
 
+9.15 Release 1.6
+----------------
+
+Release 1.6 (layout release_1.6, built from commit e38c08c on, final DEF
+sha256 af958a66...) is a new layout of the RTL of sections 3.3 to 3.5
+with the floorplan, pins, spare clusters, settings and flow of release
+1.3. The figures that it moves are listed below, from its build and its
+sign-off runs.
+
+=================================== ================ ================
+Figure                              release_1.3      release_1.6
+=================================== ================ ================
+Registers (synthesis)               7,823            7,791
+Placed cells                        40,905           40,190
+Spare cells, ties included          976              976
+Cell area                           840,211 um2      834,914 um2
+Final utilization (sign-off)        57.99%           57.84%
+Hold cells, all                     915              769
+Hold cells at SRAM inputs           487              358
+Hold cells at scan data pins        201              197
+Scan chains                         978 (7), 977 (1) 974 (7), 973 (1)
+Chain steps that change domain      1,393            1,357
+Reset tree sinks                    1,849            1,890
+Clock latency, sign-off, slow       1.997 ns         1.913 ns
+Clock skew, sign-off                0.201 ns         0.165 ns
+Power, workload, 115 MHz            28.04 mW         27.27 mW
+Power, workload, 140 MHz            34.16 mW         33.23 mW
+=================================== ================ ================
+
+The compact derivative was not laid out at release 1.6: on this RTL its
+global route ran short of tracks at the north mouth of the centre column
+(run record "Release 1.6", section 4), and it stays at release 1.5.
+
 10 RTL Freeze
 =============
 
@@ -1690,7 +1723,7 @@ reason from a report, a review finding or a failing test, and is recorded
 in ``runs/`` with that reason. Coverage (90% of lines and branches) runs in
 every CI run from the freeze on.
 
-The RTL changed twice after the freeze. The first change, for review
+The RTL changed three times after the freeze. The first change, for review
 findings R19 to R23 (design review, section 3), moved the cyclic
 correlation window and the decision point, added the PN595 residual over
 the channel tail and left the tap half flags to passes and reset. It is
@@ -1698,7 +1731,12 @@ recorded in run record "Review Findings after Freeze". The second, at
 commit c02c49d, added the realigned decision of section 3.5 and the
 look-back sweep of section 3.4 (finding R17), with the pre-cursor test of
 findings R24 to R26 (design review, section 4). It is recorded in run
-record "Multipath Timing, ECO Stage, Reset Tree".
+record "Multipath Timing, ECO Stage, Reset Tree". The third, for release
+1.6, made the cyclic search end 63 samples after its largest metric (3.3),
+widened the look-back to ceil(64 / LANES) sweeps (3.4) and the pre-cursor
+range to 64 lags held in eight slots (3.5), and took in the zero
+thresholds that release 1.5 had carried as a metal-only ECO. It is
+recorded in run record "Release 1.6".
 
 
 11 Metal-only ECOs

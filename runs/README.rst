@@ -57,6 +57,11 @@ compact_1            b991129 sign-off     +0.17    0.00     +0.138   0         0
 release_1.5          aba726b ECO sign-off +0.30    0.00     +0.090   n/a       0     40,905    840,211
 compact_2            aba726b ECO sign-off +0.13    0.00     +0.133   n/a       0     40,769    845,737
 eco_lock_lost_2      aba726b ECO sign-off +0.30    0.00     +0.090   n/a       0     40,905    840,211
+compact_range64      n/a     global route n/a      n/a      n/a      2         n/a   n/a       n/a
+compact_slots        e38c08c global route n/a      n/a      n/a      12        n/a   n/a       n/a
+compact_mouths       n/a     global route n/a      n/a      n/a      305       n/a   n/a       n/a
+compact_feeder       n/a     global route n/a      n/a      n/a      426       n/a   n/a       n/a
+release_1.6          e38c08c sign-off     +0.38    0.00     +0.121   0         0     40,190    834,914
 ==================== ======= ============ ======== ======== ======== ========= ===== ========= ===========
 
 For the placement runs, area is the synthesized cell area that sized the
@@ -115,6 +120,16 @@ eco_lock_lost_2 is the qualifying ECO lock_lost_status on release_1.5.
 Their figures are sign-off's in func_140, with the same cells and area
 as their bases.
 
+Release_1.6 is the block laid out from synthesis on the RTL of release
+1.6 and taken through the whole sign-off; its figures are sign-off's in
+func_140 and are kept in ``runs/signoff.csv``. The compact runs are the
+derivative on that RTL, each stopped at global route with the gcell edges
+over capacity of the flow's stage: compact_range64 on the first version
+of the pre-cursor test, which held all 64 magnitudes and was not
+committed, compact_slots on the committed RTL, and compact_mouths and
+compact_feeder on it with two placement guides tried by hand and not
+committed (run record "Release 1.6", section 4).
+
 2 Records
 =========
 
@@ -141,4 +156,6 @@ release_1.4.rst Release 1.4, the compact derivative (the trials and
                 compact_1)
 release_1.5.rst Release 1.5, zero thresholds on both outlines
                 (release_1.5, compact_2 and eco_lock_lost_2)
+release_1.6.rst Release 1.6, first-path timing in every acquisition case
+                (release_1.6 and the four compact attempts)
 =============== ===============================================================

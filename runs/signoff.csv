@@ -2,20 +2,20 @@ name,figure,value
 facade_fsd,bench_input_msps,7.663
 facade_fsd,bench_output_lag_cycles,4
 facade_fsd,bench_pass_cycles,23532
-facade_fsd,cell_area_um2,840211
+facade_fsd,cell_area_um2,834914
 facade_fsd,core_area_um2,3.51948e+06
 facade_fsd,die_area_um2,3.60374e+06
 facade_fsd,die_aspect,1.60026
-facade_fsd,excepted_endpoints,7416
+facade_fsd,excepted_endpoints,7580
 facade_fsd,exceptions,7
-facade_fsd,hold_slack_ns,0.09036
+facade_fsd,hold_slack_ns,0.121221
 facade_fsd,max_delays_ns,27.92
 facade_fsd,period_ns,8.7
-facade_fsd,power_mw,28.0406
-facade_fsd,setup_slack_ns,0.304199
-facade_fsd,synth_cells,31851
-facade_fsd,timed_endpoints,85984
-facade_fsd,wire_length_um,3.05804e+06
+facade_fsd,power_mw,27.2705
+facade_fsd,setup_slack_ns,0.381983
+facade_fsd,synth_cells,31881
+facade_fsd,timed_endpoints,85825
+facade_fsd,wire_length_um,2.86629e+06
 facade_fsd_compact,bench_input_msps,7.663
 facade_fsd_compact,bench_output_lag_cycles,4
 facade_fsd_compact,bench_pass_cycles,23532
