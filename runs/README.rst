@@ -61,6 +61,9 @@ compact_range64      n/a     global route n/a      n/a      n/a      2         n
 compact_slots        e38c08c global route n/a      n/a      n/a      12        n/a   n/a       n/a
 compact_mouths       n/a     global route n/a      n/a      n/a      305       n/a   n/a       n/a
 compact_feeder       n/a     global route n/a      n/a      n/a      426       n/a   n/a       n/a
+compact_reserve      n/a     global route n/a      n/a      n/a      9         n/a   n/a       n/a
+compact_corridor     n/a     global route n/a      n/a      n/a      3         n/a   n/a       n/a
+compact_reserve_m2   n/a     global route n/a      n/a      n/a      4         n/a   n/a       n/a
 release_1.6          e38c08c sign-off     +0.38    0.00     +0.121   0         0     40,190    834,914
 ==================== ======= ============ ======== ======== ======== ========= ===== ========= ===========
 
@@ -126,9 +129,10 @@ func_140 and are kept in ``runs/signoff.csv``. The compact runs are the
 derivative on that RTL, each stopped at global route with the gcell edges
 over capacity of the flow's stage: compact_range64 on the first version
 of the pre-cursor test, which held all 64 magnitudes and was not
-committed, compact_slots on the committed RTL, and compact_mouths and
-compact_feeder on it with two placement guides tried by hand and not
-committed (run record "Release 1.6", section 4).
+committed, compact_slots on the committed RTL, and compact_mouths,
+compact_feeder, compact_reserve, compact_corridor and compact_reserve_m2
+on it with placement guides, route adjustments and a corridor tried by
+hand and not committed (run record "Release 1.6", section 4).
 
 2 Records
 =========
@@ -157,5 +161,5 @@ release_1.4.rst Release 1.4, the compact derivative (the trials and
 release_1.5.rst Release 1.5, zero thresholds on both outlines
                 (release_1.5, compact_2 and eco_lock_lost_2)
 release_1.6.rst Release 1.6, first-path timing in every acquisition case
-                (release_1.6 and the four compact attempts)
+                (release_1.6 and the compact attempts)
 =============== ===============================================================

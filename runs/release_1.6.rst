@@ -180,6 +180,13 @@ blockages, 36 um either side)
 Slots, feeder registers kept in     split the tier traffic  426 edges over
 the south channel (placement        over both mouths, as
 region)                             compact_1 had it
+Slots, router holds back 0.10 of    free tracks were left   9 edges over
+Metal2 and 0.05 of Metal4 (from     under the reserve on
+0.15 and 0.10)                      the vertical layers
+The same and a cell-free strip      the rest sat beside the 3 edges over
+beside the west middle pair's       west pair's north end
+inner edge (corridors east, west)
+The same with 0.05 of Metal2        one track more          4 edges over
 =================================== ======================= =========================
 
 Timing-driven placement with full routability driving gave the same
@@ -192,13 +199,17 @@ routing room was already listed as a weakness (99% of the usable Metal4
 tracks at its busiest tier row). It stays at release 1.5 (compact_2),
 without the mends, and is listed in ``signoff/pending``.
 
-The hand trials of the last two rows set, in the derivative's settings,
+The hand trials after the second row set, in the derivative's settings,
 partial placement blockages of at most 40% over the centre column (x from
 the west bank's halo to the east bank's) for 36 um either side of y =
-860.4 and 462.6 um, and a placement region from (10.08, 212.76) to
-(1312.00, 452.52) um for the 509 registers of the feeder (fifo_data,
-stage_sample and round_*). They were not committed, since neither
-routed.
+860.4 and 462.6 um; a placement region from (10.08, 212.76) to (1312.00,
+452.52) um for the 509 registers of the feeder (fifo_data, stage_sample
+and round_*); and the route adjustments and corridors named. None was
+committed, since none routed. The corridor trial came closest, 3 edges
+of one or two tracks each at the north end of the west middle pair's
+inner edge, and the step from 0.10 to 0.05 of Metal2 moved rather than
+removed them, so the trials stopped there: a further sweep of the reserve
+would not be founded.
 
 5 Sign-off of the Block
 =======================
