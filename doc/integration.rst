@@ -283,15 +283,14 @@ shift      1          1          Scan flops on their scan inputs, clock gates
                                  open, every SRAM disabled
 ========== ========== ========== ==================================================
 
-Scan uses eight chains from scan_in[i] to scan_out[i] through all 7,823
-registers. Chains 0 to 6 hold 978 flops each and chain 7 holds 977, so a
-full load takes 978 shift clocks. The 80 spare flops are left out of the
-chains (section 8), which keep the count and length of release 1.2. All
-1,031 clock gates, the 16 of the RTL and the 1,015 that synthesis infers,
-open while scan_en is 1. A chain never ends on the first stage of the
-reset synchronizer. Each chain keeps the flops of one clock domain
-together where they lie near one another, so 1,393 chain steps change
-domain against 4,827 by location alone. The SRAMs are not in the chains
+Scan uses eight chains from scan_in[i] to scan_out[i] through all 7,791
+registers of release_1.6. Chains 0 to 6 hold 974 flops each and chain 7
+holds 973, so a full load takes 974 shift clocks. The 80 spare flops are
+left out of the chains (section 8). All 1,024 clock gates, the 16 of the
+RTL and the 1,008 that synthesis infers, open while scan_en is 1. A chain
+never ends on the first stage of the reset synchronizer. Each chain keeps
+the flops of one clock domain together where they lie near one another,
+so 1,357 chain steps change domain against 4,725 by location alone. The SRAMs are not in the chains
 and their BIST ports are tied inside the macro, so the chip has no test
 access to the memories.
 
@@ -785,6 +784,7 @@ Static IR drop, 115 MHz             0.094%             0.095%
 Static IR drop, 140 MHz             0.114%             0.116%
 Clock latency, slow (sign-off)      1.997 ns           1.913 ns
 Clock skew (sign-off)               0.201 ns           0.165 ns
+clk_core pin load, slow, fast view  0.0474, 0.0520 pF  0.0468, 0.0515 pF
 Placed standard cells               40,905             40,190
 Hold cells                          915                769
 Scan chain lengths                  978 (0 to 6), 977  974 (0 to 6), 973
