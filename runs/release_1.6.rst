@@ -260,7 +260,18 @@ release_1.3's rested 29 of 25,844.
 A worktree of commit e38c08c with an empty build folder rebuilt the
 block's final DEF to the same sha256, af958a66..., and ``.ci/run`` in a
 clean clone of that commit with an empty HOME passed 7 of 7 steps in 323
-s.
+s. A clean clone of the release commit d68644d, with ``signoff/pending``
+holding the derivative's row, rebuilt the same DEF from synthesis and ran
+``make signoff SIGNOFF_PARTS=block SIGNOFF_ARGS=--release THREADS=4``:
+
+.. code-block:: text
+
+   SIGNOFF PASS facade_fsd: 32 passed; not applicable: lock, levels
+   signoff block: 0 of 7 steps failed in 4885 s
+   signoff: 0 of 1 parts failed in 4996 s
+
+The lock check has nothing to compare in a clone, and ``.ci/run`` passed
+7 of 7 steps there in 359 s.
 
 6 Before and After
 ==================
