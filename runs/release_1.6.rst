@@ -146,9 +146,12 @@ Each new phase run alone on that RTL failed as well (late_lock_945
 ramp_auto "expected 0b00012c, got 0b00003f", h = 63; post_echo_595 "body
 line 0 did not leave"). On the new RTL the bench passes 15 of 15. The pass
 control unit testbench gains the runs +late=40 (PN945) and +late=64
-(PN420) and expects the multi-sweep PN595 lock point; on the RTL of release
-1.5 those two runs and the six PN595 runs fail, on the new RTL all 23 unit
-runs pass. The model tests (33) cover the range edges (64 read, 65 not),
+(PN420) and expects the multi-sweep PN595 lock point, and runs at 24 lanes
+too (+mode=595, +mode=595 +header=1021, +mode=945 +late=40). On the RTL of
+release 1.5 those runs and the six PN595 runs at 16 lanes fail (at 24
+lanes "PN595 lock on 1030 at sample 1727, expected 1030 at 1823" and
+"realignment: ... reference shift 0, expected 40"); on the new RTL all 26
+unit runs pass. The model tests (33) cover the range edges (64 read, 65 not),
 the look-back reach at 12, 16, 20 and 24 lanes (a first path S * LANES
 ahead found, one further not), the slots against the whole-window rule
 and a ladder that only eight slots decide.
@@ -320,7 +323,7 @@ bench, but in no case is a ninth, unheld lag the smallest pre-cursor;
 only the model test's synthetic magnitudes take that path. The packet word bound of
 specification 5.3 is read from the RTL and not measured. The early-lock
 figures of section 2 are model runs of the search alone, not of the bench.
-The pass control unit testbench runs at 16 lanes and the bench at 12, so
-the RTL's look-back at 20 and 24 lanes is covered by the model tests
+The pass control unit testbench runs at 16 and 24 lanes and the bench at
+12, so the RTL's look-back at 20 lanes is covered by the model tests
 alone. Density was not checked by any DRC run, and power was taken at the
 typical corner alone, on a simulation without cell delays.

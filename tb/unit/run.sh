@@ -27,21 +27,27 @@ failed=0
 # Build
 # ============================================================================
 
+# build BENCH [NAME PARAMETER...] builds BENCH, or a copy of it named NAME
+# with other parameters
 build() {
   bench=$1
+  name=${2:-$bench}
+  shift
+  [ $# -gt 0 ] && shift
   verilator --timing --timescale 1ns/1ps --assert \
     -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
     -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
-    --cc --main --exe --build -j "$JOBS" --Mdir "$BUILD/$bench" --top-module "$bench" \
-    -Irtl "$MODELS" $RTL "tb/unit/$bench.sv" > "$BUILD/$bench.build.log" 2>&1 && return
-  echo "BUILD FAIL  $bench  (see $BUILD/$bench.build.log)"
-  rm -f "$BUILD/$bench/V$bench"
+    --cc --main --exe --build -j "$JOBS" --Mdir "$BUILD/$name" -o "V$name" --top-module "$bench" "$@" \
+    -Irtl "$MODELS" $RTL "tb/unit/$bench.sv" > "$BUILD/$name.build.log" 2>&1 && return
+  echo "BUILD FAIL  $name  (see $BUILD/$name.build.log)"
+  rm -f "$BUILD/$name/V$name"
 }
 
 for bench in reset_sync_tb walsh_correlator_tb history_tb output_path_tb status_packer_tb \
              config_registers_tb acquisition_tb pass_control_tb; do
   build "$bench"
 done
+build pass_control_tb pass_control_tb_24 -GLANES=24
 
 # Acquisition stimulus from the reference model
 # A missing case file reads as zero events and the bench would pass, so a
@@ -97,6 +103,11 @@ run pass_control_tb +mode=945 +late=9
 run pass_control_tb +mode=945 +late=40
 run pass_control_tb +mode=420 +late=64
 run pass_control_tb +mode=595 +header=1021
+
+# The look-back sweeps and the pre-cursor range at 24 lanes
+run pass_control_tb_24 +mode=595
+run pass_control_tb_24 +mode=595 +header=1021
+run pass_control_tb_24 +mode=945 +late=40
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
