@@ -281,6 +281,7 @@ def test_precursor_slots_match_rule():
     assert len(compared) > 1000, "%d cyclic headers" % len(compared)
     wrong = [pair for pair in compared if pair[0] != pair[1]]
     assert not wrong, "slots differ from the rule: %s" % wrong[:5]
+    print("precursor slots: %d cyclic headers of the cases, as the rule" % len(compared))
 
     mode = MODES[PN420]
     magnitude = np.zeros(mode.window, dtype=np.int64)

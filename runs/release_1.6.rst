@@ -70,9 +70,11 @@ added 1,152 registers: the block placed and routed (func_140 +0.240 ns),
 while the compact outline's floorplan started at 68.78% against its bound
 of 68.15% and its global route left 2 gcell edges over capacity. The slots
 give the same result as the whole-window rule whenever at most eight lags
-are held at once, which covers every cyclic header of the cases (model
-test test_precursor_slots_match_rule, 1,166 headers, at most two held at
-once), and take fewer registers than the 16-entry range of release 1.5:
+are held at once, and on every cyclic header of the cases (model test
+test_precursor_slots_match_rule, which prints the count: 1,176 headers,
+the ladder frame of precursor_pair_945 among them, which fills all eight
+slots and drops a ninth lag that the rule does not need). The slots take
+fewer registers than the 16-entry range of release 1.5:
 the netlist has 7,791 registers against release 1.5's 7,823.
 
 The rule for each threshold that stays is in the interface specification,
