@@ -132,9 +132,9 @@ status request                  word
 Working set loaded (locked)     the decision on the header before h, and
                                 the lock point
 Working set loaded (unlocked)   every sample
-Passes start for header h       h + C(mode) after a kept frame, the
-                                decision after a realigned frame (3.5), or
-                                the lock point (3.3, 3.4)
+Passes start for header h       h + C(mode) after a kept frame or a PN595
+                                lock (3.4), the decision after a realigned
+                                frame (3.5), or the cyclic lock point (3.3)
 Decision on header h            h + F + C(mode) - 1
 Descriptor packets of frame h   h + N + 5,000, the descriptor packet and
                                 then the taps packet
@@ -213,50 +213,56 @@ chosen.
 
 The chosen candidate can be a post-echo. It is the larger when the echo is
 stronger than the first path, and the only one when the first path lies in
-the 48 - LANES candidates that no sweep covers ahead of it. The lane array
+the 48 - LANES candidates that no sweep covers ahead of it and the sweeps
+after that hold no path. Every path of a channel lies within the tap
+window, at most L - 1 = 431 samples behind the first path. The lane array
 therefore correlates the look-back candidates c - R .. c - 1 in the same
-way, skipping those below 0, with R = S * LANES and S = ceil(64 / LANES).
-This takes S sweeps of LANES candidates, one at each of the search strobes
-t + 48 i, i = 1 .. S, from the earliest candidate on. The lane counts give
-the values below.
+way, skipping those below 0, with R = S * LANES and S = ceil(431 / LANES).
+This takes up to S sweeps of LANES candidates, one at each of the search
+strobes t + 48 i, i = 1 .. S, from the earliest candidate on, and stops
+after the first sweep that finds a candidate whose magnitude is at least
+SEARCH_THRESHOLD. h is the earliest such candidate of that sweep, or c if
+no sweep finds one. Each sweep compares with the SEARCH_THRESHOLD of the
+working set at its own strobe. The lane counts give the values below.
 
 ===== === ===
 LANES S   R
 ===== === ===
-12    6   72
-16    4   64
-20    4   80
-24    3   72
+12    36  432
+16    27  432
+20    22  440
+24    18  432
 ===== === ===
 
-The block locks 48 samples after the first look-back sweep that finds a
-candidate whose magnitude is at least SEARCH_THRESHOLD, with mode PN595
-and h set to the earliest such candidate of that sweep, or 48 samples after
-the last sweep with h = c if none does. It loads the working set there.
-Each sweep compares with the SEARCH_THRESHOLD of the working set at its
-own strobe. A path up to R samples ahead of the chosen candidate is found
-this way, so the first path is found wherever it lies ahead of the sweep
-that reaches the channel first, up to 47 samples ahead of c.
+The last sweep ends before t + 48 (S + 1), at most 2,381 samples after c
+at 12 lanes (1,529 at 24 lanes), while h + F is at least F - 431 = 3,944
+samples after c. The block locks at the strobe of sample h + F (the lock
+point) with mode PN595 and header h + F, and loads the working set there.
+The header at h is found but not processed, so a lock comes one frame
+after the header start it finds, and the passes of the first header
+processed start at its h + C(PN595), with x = 0 (section 6). Only one
+search runs at a time, so no sweep starts while a lock is pending.
 
-A first path more than R samples ahead of c is missed. This needs a first
-path that falls between two sweeps, no path at or above SEARCH_THRESHOLD
-in the sweep that follows it, and a later path that a sweep after that
-reaches. The block then tracks that later path. SEARCH_THRESHOLD must not
-exceed the first path's tap magnitude, or the first path is never taken.
+With SEARCH_THRESHOLD set as the interface specification (section 5)
+requires, above the magnitude of every candidate that holds no path and
+at most at the first path's tap magnitude, the first path is the earliest
+candidate at or above it. Whichever path a sweep reaches first, the first
+path lies at most 431 samples ahead of it, within the look-back, so the
+block locks on the first path's header start for every channel whose
+paths lie within the tap window. A first path below SEARCH_THRESHOLD is
+never taken, and the block then tracks the earliest path that reaches it.
+
+A sweep reaches a path when the path's header start is one of its
+candidates. The candidate set moves by 4,375 mod 48 = 7 samples a frame
+relative to the headers, so every timing is tried within seven frames.
+Where no path of the channel is covered in one frame, a path of a later
+frame is, and the block locks one frame after the header start found in
+that frame.
 
 In both sweeps a SEARCH_THRESHOLD of 0 acts as 1, so silence, whose taps
 are all 0, chooses no candidate. A bound of 1 still passes any non-zero
 tap and is no guard against noise. The register must be set above the
 noise floor of the search.
-
-The passes for h start at the strobe of h + C(PN595) or at the lock point,
-whichever is later. With 12 lanes h >= t - 605 - 72 = t - 677 and the
-latest lock point is t + 336, so h + C is at least 12 samples after the
-lock point (92 to 144 samples at 16 to 24 lanes), and the passes always
-start at h + C. Only one search runs at a time, so no sweep starts while a
-lock is pending. The candidate set moves by 4,375 mod 48 = 7 samples a
-frame relative to the headers, so every timing is tried within seven
-frames.
 
 3.5 Frame tracking and lock
 ---------------------------
@@ -505,8 +511,8 @@ The passes for header h start x samples after the strobe of h + C(mode).
 x is 0 after a kept frame. After a realigned frame (3.5) the passes start
 at the decision, h + C(mode) + d - 1, so x is at most 63. At a cyclic lock
 point n* + 65 the header ends at n*, so x is 65, however long the search
-ran. A PN595 lock point comes at least 12 samples before h + C (3.4), and
-PN595 passes always start with x = 0.
+ran. A PN595 lock point is the strobe of the header start h itself (3.4),
+so PN595 passes always start with x = 0.
 
 The passes must end before the decision on h, F - 1 - x samples after they
 start, and before the first sample they read is overwritten, 5,120 samples

@@ -16,7 +16,7 @@ SEARCH_WINDOW    = 64
 SEARCH_PERIOD    = 48
 PRECURSOR_RANGE  = 64
 PRECURSOR_SLOTS  = 8
-LOOK_BACK_REACH  = 64
+LOOK_BACK_REACH  = 431
 SI_FIRST         = 4
 SI_LENGTH        = 32
 SI_DELAY         = 37
@@ -678,10 +678,12 @@ class FsdModel:
         search = self.search
         if search is not None:
             if search["mode"] == PN595:
-                if k == search["next"]:
-                    if search["done"]:
-                        return self._lock(k, PN595, search["header"],
-                                          search["magnitude"])
+                # The look-back ends before the first path's next header,
+                # and the block locks there, so its passes start at h + C
+                if search["done"]:
+                    if k == search["header"] + MODES[PN595].frame:
+                        return self._lock(k, PN595, k, search["magnitude"])
+                elif k == search["next"]:
                     self._look_back()
                     search["next"] = k + SEARCH_PERIOD
                 return None
@@ -742,11 +744,10 @@ class FsdModel:
                            "chosen": best_header, "sweep": 0, "done": False,
                            "header": best_header, "magnitude": best}
 
-    # The chosen candidate can be a post-echo of a path up to
-    # look_back_sweeps(LANES) * LANES samples earlier. One sweep of LANES
-    # candidates runs at each search strobe, from the earliest, and the
-    # block locks at the strobe after the sweep that finds a candidate
-    # passing the threshold, or after the last.
+    # The chosen candidate can be a post-echo of a path up to L - 1
+    # samples earlier. One sweep of LANES candidates runs at each search
+    # strobe, from the earliest, up to the sweep that finds a candidate
+    # passing the threshold, or the last.
     def _look_back(self):
         search = self.search
         sweeps = look_back_sweeps(self.lanes)

@@ -67,8 +67,8 @@ package facade_fsd_pkg;
   localparam int PRECURSOR_SLOTS  = 8;
 
   // PN595 candidates ahead of the chosen one that the look-back reaches,
-  // rounded up to whole sweeps
-  localparam int LOOK_BACK_REACH  = 64;
+  // the tap window's last lag, rounded up to whole sweeps
+  localparam int LOOK_BACK_REACH  = 431;
 
   // ==========================================================================
   // Delay line and history

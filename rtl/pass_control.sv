@@ -176,8 +176,9 @@ module pass_control
   logic        engine_look_back;
   logic [23:0] search_base;
   logic [23:0] search_choice;
-  logic [6:0]  look_back_offset;
-  logic [6:0]  look_back_skip;
+  logic [8:0]  look_back_offset;
+  logic [8:0]  look_back_skip;
+  logic        lock_due;
   logic [4:0]  search_first;
   logic [16:0] search_threshold;
   logic        search_request;
@@ -200,9 +201,10 @@ module pass_control
   assign realign       = frame_shift != '0;
   assign realign_now   = sample_strobe && !restart_strobe && decision_due && realign;
   assign search_strobe = search_phase == 6'd46;
-  assign search_lock   = !locked && search_found && look_back_done && search_strobe && !restart_strobe;
+  assign lock_due      = (sample_index - search_base) == 24'(frame_f(MODE_PN595));
+  assign search_lock   = !locked && search_found && look_back_done && lock_due && !restart_strobe;
   assign lock_now      = !locked && !restart_strobe && (acq_lock || search_lock);
-  assign lock_header   = acq_lock ? acq_header : search_base;
+  assign lock_header   = acq_lock ? acq_header : sample_index;
   assign engine_abort  = (sample_strobe && restart_strobe) || cfg_mode_changed;
 
   assign working_load = sample_strobe && (restart_strobe || decision_due || lock_now);
@@ -321,35 +323,36 @@ module pass_control
 
   // The chosen candidate c can be a post-echo, so the search strobes after
   // it sweep c - LOOK_BACK_SPAN .. c - 1, LANES candidates at a time from
-  // the earliest, and the strobe after the sweep that finds one, or after
-  // the last, locks. search_base holds the base of each sweep and the lock
-  // header after the last, and the lock strobe reads it before its own
-  // update. look_back_offset is c minus the base of the next sweep.
-  assign look_back_skip = look_back_offset - 7'(search_choice);
+  // the earliest, up to the sweep that finds one or the last. search_base
+  // then holds the header h, and the block locks at the strobe of h + F.
+  // That strobe always comes after the last sweep, because the look-back
+  // spans less than F - LOOK_BACK_REACH samples. look_back_offset is c
+  // minus the base of the next sweep.
+  assign look_back_skip = look_back_offset - 9'(search_choice);
 
   always_ff @(posedge clock) begin
-    if (sample_strobe && search_strobe && search_found) begin
+    if (sample_strobe && search_strobe && search_found && !look_back_done) begin
       search_base <= search_choice - 24'(look_back_offset);
       if (!index_wrapped && (search_choice < 24'(look_back_offset)))
-        search_first <= (look_back_skip >= 7'(LANES)) ? 5'(LANES) : look_back_skip[4:0];
+        search_first <= (look_back_skip >= 9'(LANES)) ? 5'(LANES) : look_back_skip[4:0];
       else
         search_first <= '0;
-    end else if (sample_strobe && search_strobe) begin
+    end else if (sample_strobe && search_strobe && !search_found) begin
       search_base <= sample_index - 24'(SEARCH_LENGTH - 1);
       if (!index_wrapped && (sample_index < 24'(SEARCH_LENGTH - 1)))
         search_first <= 5'(24'(SEARCH_LENGTH - 1) - sample_index);
       else
         search_first <= '0;
     end else if (peak_done && engine_search && engine_look_back) begin
-      look_back_offset <= look_back_offset - 7'(LANES);
+      look_back_offset <= look_back_offset - 9'(LANES);
       if (peak_found)
         search_base <= search_base + 24'(peak_lag);
-      else if (look_back_offset == 7'(LANES))
+      else if (look_back_offset == 9'(LANES))
         search_base <= search_choice;
     end else if (peak_done && engine_search && peak_found) begin
       search_base      <= search_base + 24'(peak_lag);
       search_choice    <= search_base + 24'(peak_lag);
-      look_back_offset <= 7'(LOOK_BACK_SPAN);
+      look_back_offset <= 9'(LOOK_BACK_SPAN);
     end
   end
 
@@ -361,7 +364,7 @@ module pass_control
       search_found   <= 1'b0;
       look_back_done <= 1'b0;
     end else if (peak_done && engine_search && engine_look_back) begin
-      look_back_done <= peak_found || (look_back_offset == 7'(LANES));
+      look_back_done <= peak_found || (look_back_offset == 9'(LANES));
     end else if (peak_done && engine_search) begin
       search_found   <= peak_found;
     end

@@ -10,7 +10,7 @@ module pass_control_tb;
   timeprecision 1ps;
 
   parameter  int LANES     = 16;
-  localparam int SAMPLES   = 24000;
+  localparam int SAMPLES   = 30000;
   localparam int AMPLITUDE = 400;
 
   // ==========================================================================
@@ -43,6 +43,7 @@ module pass_control_tb;
   int silent_frame;
   int lock_point;
   int restart_point;
+  int search_frames;
   int restart_offset;
   int mode_change_test;
   int gain;
@@ -83,10 +84,12 @@ module pass_control_tb;
     scale_k    = frame_k(2'(mode_code));
     if (!$value$plusargs("header=%d", header_first))
       header_first = (mode_code == 2) ? 1030 : 1200;
-    silent_frame  = (restart_test || (late != 0)) ? 3 : 2;
+    // A PN595 lock comes one frame after the header it finds
+    search_frames = (mode_code == 2) ? 1 : 0;
+    silent_frame  = ((restart_test || (late != 0)) ? 3 : 2) + search_frames;
     frame_count   = silent_frame + 1;
     lock_point    = header_first + length_n + 64 + late;
-    restart_point = header_first + length_f + length_c + restart_offset;
+    restart_point = header_first + (1 + search_frames) * length_f + length_c + restart_offset;
   end
 
   // ==========================================================================
@@ -657,10 +660,10 @@ module pass_control_tb;
           end
           if (restart_test && !mode_change_test && (strobe_count == restart_point))
             restart_strobe <= 1'b1;
-          if (restart_test && (strobe_count == lock_point + 2 * length_f)) begin
+          if (restart_test && (strobe_count == lock_point + (2 + search_frames) * length_f)) begin
             acq_lock   <= 1'b1;
             acq_mode   <= 2'(mode_code);
-            acq_header <= 24'(header_first + 2 * length_f);
+            acq_header <= 24'(header_first + (2 + search_frames) * length_f);
           end
         end
       end else begin
@@ -843,11 +846,7 @@ module pass_control_tb;
   int header_now;
   int realigned_count;
   int lock_sample;
-  int sweep_sample;
-  int chosen_sample;
   int expected_lock;
-
-  localparam int LOOK_BACK_SWEEPS = (LOOK_BACK_REACH + LANES - 1) / LANES;
 
   initial begin
     expected_sequence = 0;
@@ -862,18 +861,9 @@ module pass_control_tb;
         $display("LOCK PN595 at sample %0d header %0d", sample_index, u_pass_control.search_base);
         // The first sweep whose candidates reach the first path chooses it,
         // or its echo at lag 5 when the path lies just ahead of the sweep.
-        // The look-back sweeps then run from LOOK_BACK_SWEEPS * LANES
-        // ahead of the chosen candidate, and the lock follows the one that
-        // finds the path, or the last.
-        sweep_sample = header_first + FRAME_NC_PN595 - 1;
-        while ((sweep_sample % 48) != 47)
-          sweep_sample++;
-        chosen_sample = (header_first >= sweep_sample - FRAME_NC_PN595 - (LANES - 1) + 1)
-                      ? header_first : header_first + path_delay[1];
-        expected_lock = (chosen_sample == header_first)
-                      ? sweep_sample + 48 * (LOOK_BACK_SWEEPS + 1)
-                      : sweep_sample + 48 * (2 + (header_first - chosen_sample
-                                                  + LOOK_BACK_SWEEPS * LANES) / LANES);
+        // Either way the look-back finds the first path, and the block
+        // locks one frame after it.
+        expected_lock = header_first + length_f;
         if ((lock_sample < 0) && ((int'(u_pass_control.search_base) != header_first)
                                   || (int'(sample_index) != expected_lock))) begin
           $display("ERROR PN595 lock on %0d at sample %0d, expected %0d at %0d",
