@@ -271,7 +271,7 @@ $(FLOW)/10_detail_route.odb: $(STAMPS)/detail_route.sha
 
 # Repair on extracted wires. Only the nets of new and resized cells are
 # routed again.
-eco: $(FLOW)/10_1_eco.odb
+eco: $(FLOW)/10_2_eco.odb
 
 $(STAMPS)/eco.sha: $(FLOW)/10_detail_route.odb flow/eco.tcl flow/snapshots.tcl $(LAYOUT_CORNERS) FORCE
 	$(call stamp)
@@ -281,13 +281,24 @@ $(FLOW)/10_1_eco.odb: $(STAMPS)/eco.sha
 		WORK=$(FLOW)/eco $(PNR_RUN) flow/eco.tcl)
 	@grep "^eco:" $(LOGS)/10_1_eco.log
 
+# A second pass on the first one's extraction takes the violators that it
+# left (two setup ends of the derivative, where one resize was enough), and
+# changes nothing where none is left
+$(STAMPS)/eco_2.sha: $(FLOW)/10_1_eco.odb flow/eco.tcl flow/snapshots.tcl $(LAYOUT_CORNERS) FORCE
+	$(call stamp)
+
+$(FLOW)/10_2_eco.odb: $(STAMPS)/eco_2.sha
+	$(call stage,10_2_eco,IN=$(FLOW)/10_1_eco.odb $(FLOW_SDC) OUT=$@ REPORTS=$(REPORTS)/eco_2 \
+		WORK=$(FLOW)/eco_2 $(PNR_RUN) flow/eco.tcl)
+	@grep "^eco:" $(LOGS)/10_2_eco.log
+
 # An ECO's layout is made by its own rules below
 ifeq ($(ECO_LAYOUT),)
-$(STAMPS)/final.sha: $(FLOW)/10_1_eco.odb flow/final.tcl $(LAYOUT_CORNERS) FORCE
+$(STAMPS)/final.sha: $(FLOW)/10_2_eco.odb flow/final.tcl $(LAYOUT_CORNERS) FORCE
 	$(call stamp)
 
 $(FINAL_DEF): $(STAMPS)/final.sha
-	$(call stage,11_final,IN=$(FLOW)/10_1_eco.odb $(FLOW_SDC) FINAL=$(FINAL) REPORTS=$(REPORTS) \
+	$(call stage,11_final,IN=$(FLOW)/10_2_eco.odb $(FLOW_SDC) FINAL=$(FINAL) REPORTS=$(REPORTS) \
 		$(PNR_RUN) flow/final.tcl)
 	@cat $(REPORTS)/final_timing.txt
 endif
@@ -308,7 +319,7 @@ endif
 # Netlists of the stages that change the design after scan stitching. An
 # ECO's layout has none of these stages.
 NETLISTS := $(if $(ECO_LAYOUT),,$(addprefix $(FLOW)/,$(addsuffix .v,5_2_scan_stitch 5_3_global_place \
-	5_4_reset_tree 6_repair 8_cts 9_global_route 10_detail_route 10_1_eco)))
+	5_4_reset_tree 6_repair 8_cts 9_global_route 10_detail_route 10_1_eco 10_2_eco)))
 
 netlists: $(NETLISTS)
 
@@ -473,7 +484,7 @@ CELL_LEF     := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 SPARE_REPORT  = $(PYTHON) flow/spare_report.py $(SETTINGS_ARGS) --spares $(SPARES) --lef $(CELL_LEF) \
 	$(if $(ECO_LAYOUT),--in-use $(FLOW)/spares_in_use.txt)
 SPARE_STAGES := 4_1_spares 5_1_global_place 5_2_scan_stitch 5_3_global_place 5_4_reset_tree 6_repair \
-	7_detail_place 8_cts 9_global_route 10_detail_route 10_1_eco
+	7_detail_place 8_cts 9_global_route 10_detail_route 10_1_eco 10_2_eco
 
 .PHONY: spare_report spare_stages
 spare_report: $(FINAL_DEF) flow/spare_report.py

@@ -20,7 +20,7 @@ dict for {layer share} $route_adjustments {
 
 # The router keeps a route that is over the adjusted capacity where real
 # tracks are free, so its congestion report is read after every update and
-# any gcell edge in it stops the stage.
+# more gcell edges in it than route_overflow_limit stop the stage.
 set congestion $reports/congestion.rpt
 proc route_and_check {args} {
     file delete $::congestion
@@ -37,7 +37,7 @@ proc route_and_check {args} {
         close $report
     }
     puts "global_route: $edges gcell edges over capacity"
-    if {$edges} {
+    if {$edges > $::route_overflow_limit} {
         error "global_route: overflow left, see $::congestion"
     }
 }

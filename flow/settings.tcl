@@ -222,6 +222,9 @@ set supply_top_layer        TopMetal1
 # corner, the south-west channel), and detailed routing takes 14 s, so less
 # is held back on Metal2 and Metal3.
 set route_adjustments       {Metal2 0.25 Metal3 0.25 Metal4 0.10 Metal5 0.10}
+# gcell edges over the adjusted capacity that global route may leave for
+# the detailed router; any more stop the stage
+set route_overflow_limit    0
 set antenna_diode_cell      sg13g2_antennanp
 set antenna_margin          30
 set fill_cells              {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

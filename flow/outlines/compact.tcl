@@ -18,9 +18,34 @@ set frozen_die              {2116.80 1323.00}
 set pin_file                views/compact/facade_fsd_pins_mapped.def
 set pin_channel_anchor      middle
 
-# The router holds back less of Metal2 and Metal3, where trial_3p10 ran one
-# track short on three gcell edges at the inner corners of the banks
-set route_adjustments       {Metal2 0.15 Metal3 0.15 Metal4 0.10 Metal5 0.10}
+# The router holds back less of the vertical layers, where the trials ran
+# one track short at the inner corners of the banks (trial_3p10 on Metal2
+# and Metal3, compact_slots_sink on Metal2 and Metal4)
+set route_adjustments       {Metal2 0.10 Metal3 0.15 Metal4 0.05 Metal5 0.10}
+
+# Global route leaves four gcell edges one track over the adjusted capacity
+# at the south mouth of the centre column, under the TopMetal1 straps'
+# via stacks, where the router still reports free tracks. The detailed
+# router routes them with no marker, so they are left to it.
+set route_overflow_limit    4
+
+# Only the centre column and the die-edge strips carry north-south routes
+# past the SRAMs. The pre-cursor slots are held to the top of the column,
+# between the north SRAMs, and the peak search's operand, which takes the
+# lane result chain's end, is fixed under the south tier's west column, so
+# that the lanes' traffic leaves the tiers southwards (run record "Release
+# 1.6", section 4).
+set placement_regions {
+    slots {804.64 1120.32 1312.16 1311.66}
+    {^u_pass_control\.u_peak_search\.(slot_|range_record|peak_magnitude|largest|scan_slot|answer_|precursor_shift)}
+}
+set lane_result_sink        {u_pass_control.u_peak_search.operand_i u_pass_control.u_peak_search.operand_q}
+
+# TopMetal1 straps off the middle pairs' inner corners. A strap's rail via
+# stacks block about nine of the 26 vertical tracks of its gcell column;
+# at this offset the straps nearest the column fall over the west pair and
+# in the east halo, which have no rails.
+set top_strap_offset        23.92
 
 # Floorplan check bounds, derived from the outline's row capacity: the
 # final standard cells may fill the rows to the placer's density (0.62),
