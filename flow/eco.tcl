@@ -15,7 +15,7 @@ file mkdir $reports $work
 
 # Ends under these bounds and pins within these shares of their limits
 # count as violators, the same bounds that the repairs aim at
-set bounds  [dict create max $setup_margin min $hold_margin]
+set bounds  [dict create max $eco_setup_margin min $hold_margin]
 set margins [dict create max_slew $repair_slew_margin max_capacitance $repair_cap_margin]
 
 source flow/snapshots.tcl
@@ -120,7 +120,7 @@ if {$failing} {
         repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
     }
     if {[kind_fails $before max]} {
-        repair_timing -setup -setup_margin $setup_margin \
+        repair_timing -setup -setup_margin $eco_setup_margin \
             -skip_pin_swap -skip_gate_cloning -skip_cell_moves
     }
     if {[kind_fails $before min]} {
@@ -286,7 +286,7 @@ proc row {report args} {
 
 set report [open $reports/eco.txt w]
 puts $report "# ECO on [file tail $::env(IN)], extracted parasitics at both corners"
-puts $report "# Violators: setup slack under $setup_margin ns, hold slack under $hold_margin ns,"
+puts $report "# Violators: setup slack under $eco_setup_margin ns, hold slack under $hold_margin ns,"
 puts $report "# slew over [expr {100 - $repair_slew_margin}]% and load over [expr {100 - $repair_cap_margin}]% of the limit"
 puts $report ""
 row $report corner check wns_before tns_before viol_before wns_after tns_after viol_after

@@ -154,6 +154,8 @@ set place_density           0.62
 set repair_slew_margin      10
 set repair_cap_margin       10
 set setup_margin            0.0
+# Setup slack that the ECO stages on the routed database aim at
+set eco_setup_margin        0.0
 set port_buffer_cell        sg13g2_buf_4
 set tie_loads               8
 set tie_reach               40.0

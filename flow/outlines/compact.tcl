@@ -29,6 +29,11 @@ set route_adjustments       {Metal2 0.10 Metal3 0.15 Metal4 0.05 Metal5 0.10}
 # router routes them with no marker, so they are left to it.
 set route_overflow_limit    4
 
+# The long crossings of the middle band gain delay from global to detailed
+# route, so the ECO stages aim 50 ps above zero slack: at zero the
+# operand-to-product paths ended 7 ps above it in func_140
+set eco_setup_margin        0.05
+
 # Only the centre column and the die-edge strips carry north-south routes
 # past the SRAMs. The pre-cursor slots are held to the top of the column,
 # between the north SRAMs, and the peak search's operand, which takes the
