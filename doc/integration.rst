@@ -525,6 +525,11 @@ in PN420 and PN945                  below half the largest. A larger one is
                                     samples early. Such echoes are not
                                     supported (FACADE-FSD Specification,
                                     section 3.5).
+Strong and far post-echoes in       Keep the lock late above the gain bound
+PN420 and PN945                     of FACADE-FSD Specification, section
+                                    3.5, or at a lag above 64. The bodies
+                                    are then stripped late by the echo's
+                                    lag.
 Echoes above lag N - Nc in PN420    Seen in part. After P passes a share
 and PN945                           ((l - N + Nc) / Nc)^P of such a tap is
                                     missing.
@@ -751,17 +756,17 @@ um of a spare of each function.
 ==============
 
 Release 1.6 changes the acquisition so that the block keeps the first
-path's header start after a lock that a post-echo moved up to 64 samples
-late, after a threshold crossing early on the metric's ramp, and after a
-PN595 lane search that reached a post-echo first (FACADE-FSD
-Specification, sections 3.3 to 3.5), and holds in its RTL the zero
-thresholds that release 1.5 carried as a metal-only ECO. Lock points move:
-a cyclic lock comes 65 samples after the largest metric of its search,
-however long the search ran, and a PN595 lock up to S + 1 search periods
-after the sweep that chose its candidate (S = ceil(64 / LANES), six at 12
-lanes). The rules for setting ACQ_THRESHOLD and SEARCH_THRESHOLD are in
-FACADE-FSD Interface, section 5. The ports, registers, packets and the
-output lag are unchanged.
+path's header start after a lock that a post-echo within the gain bound
+moved up to 64 samples late, after a threshold crossing early on the
+metric's ramp, and after a PN595 lane search that reached a post-echo
+first (FACADE-FSD Specification, sections 3.3 to 3.5), and holds in its
+RTL the zero thresholds that release 1.5 carried as a metal-only ECO.
+Lock points move: a cyclic lock comes 65 samples after the largest
+metric of its search, however long the search ran, and a PN595 lock up
+to S + 1 search periods after the sweep that chose its candidate (S =
+ceil(64 / LANES), six at 12 lanes). The rules for setting ACQ_THRESHOLD
+and SEARCH_THRESHOLD are in FACADE-FSD Interface, section 5. The ports,
+registers, packets and the output lag are unchanged.
 
 The block ships release_1.6, a new layout from synthesis (final DEF
 sha256 af958a66...), so every mask changes. Its pins keep release 1.2's

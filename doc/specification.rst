@@ -191,9 +191,10 @@ floor.
 A post-echo at lag d as strong as the first path or stronger keeps the
 metric level or rising for d samples past the first path's peak. n*, and
 with it h, can then lie up to about d samples after the first path's header
-start. The first decision corrects this for d up to G = 64 (3.5). Data alone
-can also move n*, so a single-path lock can land 1 to 4 samples late, and
-its realignment then costs the first frame.
+start. The first decision corrects this for d up to G = 64 while the
+echo's gain is within the bound of 3.5. Data alone can also move n*, so a
+single-path lock can land 1 to 4 samples late, and its realignment then
+costs the first frame.
 
 After the block is unlocked at the strobe of sample s, by a decision, a
 restart or a mode change, also one that finds the block unlocked, the first
@@ -340,10 +341,17 @@ the first path.
 The half-maximum test has a cost too. A first path d samples ahead of h is
 seen over Nc - d samples of the window (4.2), so after a late lock its
 estimate falls short of its tap, by the share d / Nc in the first pass and
-less in later ones. A post-echo about twice as strong as the first path or
-stronger therefore keeps the lock late, and so does a lock more than 64
-samples late, which only a post-echo at a lag above 64 can cause. Such
-channels are not supported in the cyclic modes.
+less in later ones, while the echo at lag 0 is seen in full. The first
+pass therefore finds the pre-cursor only while the echo's gain is at most
+2 (1 - d / Nc), 1.50 in PN420 and 1.75 in PN945 at d = 64. A post-echo at
+a lag up to 64 is corrected while its gain is at most X times the first
+path's (X = 1.4 in PN420, 1.7 in PN945); a stronger one keeps the lock
+late. With PASSES 2 or more X is 1.6 in PN420 and stays 1.7 in PN945.
+These bounds hold at every lane count, for echoes in phase with the first
+path and a header about 10 dB above the body data (run record "Post-Echo
+Bound"). A lock more than 64 samples late, which only a post-echo at a lag
+above 64 can cause, is kept late too. Such channels are not supported in
+the cyclic modes.
 
 The decision comes one strobe before the last correlated sample of the
 next header because that sample is the peak of the next header's

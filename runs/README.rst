@@ -173,27 +173,28 @@ committed.
 
 Each record below is the file of the run's name, or of its subject.
 
-=============== ===============================================================
-File            Run
-=============== ===============================================================
-lanes.rst       Lane count from cell counts (lanes_16, lanes_12)
-layout.rst      First layouts (layout_1 to layout_3)
-layout_4.rst    Review findings after freeze (layout_4)
-eco_1.rst       Post-route repair as an ECO stage (eco_1)
-reset_tree.rst  Planned reset tree (reset_tree)
-layout_5.rst    Multipath timing, ECO stage and reset tree (layout_5)
-release_1.0.rst Release 1.0 (release_1.0)
-power_1.rst     Power and cell baseline of release 1.0 (power_1)
-recovery.rst    Power and area recovery (gating_1 to root_buf4)
-release_1.1.rst Release 1.1 (release_1.1)
-view_check.rst  Black-box timing of the hand-off views
-grade_140.rst   The 140 MHz speed grade (baseline_140 to grade_3)
-release_1.2.rst Release 1.2 (release_1.2)
-release_1.3.rst Release 1.3 (spares_1, release_1.3 and the two ECO runs)
-release_1.4.rst Release 1.4, the compact derivative (the trials and
-                compact_1)
-release_1.5.rst Release 1.5, zero thresholds on both outlines
-                (release_1.5, compact_2 and eco_lock_lost_2)
-release_1.6.rst Release 1.6, first-path timing in every acquisition case
-                (release_1.6 and the compact attempts)
-=============== ===============================================================
+=================== ===========================================================
+File                Run
+=================== ===========================================================
+lanes.rst           Lane count from cell counts (lanes_16, lanes_12)
+layout.rst          First layouts (layout_1 to layout_3)
+layout_4.rst        Review findings after freeze (layout_4)
+eco_1.rst           Post-route repair as an ECO stage (eco_1)
+reset_tree.rst      Planned reset tree (reset_tree)
+layout_5.rst        Multipath timing, ECO stage and reset tree (layout_5)
+release_1.0.rst     Release 1.0 (release_1.0)
+power_1.rst         Power and cell baseline of release 1.0 (power_1)
+recovery.rst        Power and area recovery (gating_1 to root_buf4)
+release_1.1.rst     Release 1.1 (release_1.1)
+view_check.rst      Black-box timing of the hand-off views
+grade_140.rst       The 140 MHz speed grade (baseline_140 to grade_3)
+release_1.2.rst     Release 1.2 (release_1.2)
+release_1.3.rst     Release 1.3 (spares_1, release_1.3 and the two ECO runs)
+release_1.4.rst     Release 1.4, the compact derivative (the trials and
+                    compact_1)
+release_1.5.rst     Release 1.5, zero thresholds on both outlines
+                    (release_1.5, compact_2 and eco_lock_lost_2)
+release_1.6.rst     Release 1.6, first-path timing in every acquisition case
+                    (release_1.6 and the compact attempts)
+post_echo_bound.rst Post-echo gain bound of the cyclic modes (echo_probe.py)
+=================== ===========================================================
