@@ -518,13 +518,14 @@ Early cyclic locks                  Not corrected. A lock ahead of the first
                                     path's header start is kept, because a
                                     smallest kept lag above 0 can also be an
                                     echo behind a weak first path.
-Echoes at lags Nc - 16 to Nc - 1    Kept as echoes while their estimate is
-in PN420 and PN945                  below half the largest. A larger one is
-                                    read as a pre-cursor, the frame is
-                                    realigned and the bodies start Nc - l
-                                    samples early. Such echoes are not
-                                    supported (FACADE-FSD Specification,
-                                    section 3.5).
+Echoes at lags Nc - 64 to Nc - 1    Lags 191 to 254 in PN420 and 447 to 510
+in PN420 and PN945                  in PN945. Kept as echoes while their
+                                    estimate is below half the largest. A
+                                    larger one at lag l is read as a
+                                    pre-cursor, the frame is realigned and
+                                    the bodies start Nc - l samples early.
+                                    Such echoes are not supported (FACADE-FSD
+                                    Specification, section 3.5).
 Strong and far post-echoes in       Keep the lock late above the gain bound
 PN420 and PN945                     of FACADE-FSD Specification, section
                                     3.5, or at a lag above 64. The bodies
