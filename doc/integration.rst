@@ -762,6 +762,8 @@ moved up to 64 samples late, after a threshold crossing early on the
 metric's ramp, and after a PN595 lane search that reached a post-echo
 first (FACADE-FSD Specification, sections 3.3 to 3.5), and holds in its
 RTL the zero thresholds that release 1.5 carried as a metal-only ECO.
+Releases 1.0 to 1.4 load a zero ACQ_THRESHOLD or SEARCH_THRESHOLD as
+written, so a block of those releases fed zero samples locks on them.
 Lock points move: a cyclic lock comes 65 samples after the largest
 metric of its search, however long the search ran, and a PN595 lock up
 to S + 1 search periods after the sweep that chose its candidate (S =

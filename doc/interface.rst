@@ -117,20 +117,17 @@ Address Name                Bits   Reset      Function
 0x02    TAP_THRESHOLD       16:0   256        Tap kept at mag >= this; 0 acts
                                               as 1
 0x03    ACQ_THRESHOLD       23:0   2,048      PN420 and PN945 metric bound;
-                                              0 acts as 1 from release 1.5
-0x04    SEARCH_THRESHOLD    16:0   1,024      PN595 search bound; 0 acts as
-                                              1 from release 1.5
+                                              0 acts as 1
+0x04    SEARCH_THRESHOLD    16:0   1,024      PN595 search bound; 0 acts as 1
 ======= =================== ====== ========== ===============================
 
 A write of CONTROL.mode_select that changes it unlocks the block when the
 working set takes the new value.
 
-Releases 1.0 to 1.4 load a zero ACQ_THRESHOLD or SEARCH_THRESHOLD as
-written. A metric or candidate of 0 then passes, so a block fed zero
-samples locks on them. Release 1.5 carries the change on both outlines
-as the metal-only ECO zero_thresholds (run record "Release 1.5"),
-and release 1.6 holds it in its RTL. A threshold of 1 still passes any
-non-zero metric, so both registers must be set as follows.
+A zero ACQ_THRESHOLD or SEARCH_THRESHOLD acts as 1, so silence, whose
+metric and taps are 0, starts no search. A bound of 1 still passes any
+non-zero metric or tap and is no guard against noise, so both registers
+must be set above the noise floor as follows.
 
 ACQ_THRESHOLD must lie above the noise floor of the metric and at most at
 the peak metric of the weakest header to be acquired. The noise floor
