@@ -518,13 +518,19 @@ Early cyclic locks                  Not corrected. A lock ahead of the first
                                     path's header start is kept, because a
                                     smallest kept lag above 0 can also be an
                                     echo behind a weak first path.
-Echoes at lags Nc - 16 to Nc - 1    Kept as echoes while their estimate is
-in PN420 and PN945                  below half the largest. A larger one is
-                                    read as a pre-cursor, the frame is
-                                    realigned and the bodies start Nc - l
-                                    samples early. Such echoes are not
-                                    supported (FACADE-FSD Specification,
-                                    section 3.5).
+Echoes at lags Nc - 64 to Nc - 1    Lags 191 to 254 in PN420 and 447 to 510
+in PN420 and PN945                  in PN945. Kept as echoes while their
+                                    estimate is below half the largest. A
+                                    larger one at lag l is read as a
+                                    pre-cursor, the frame is realigned and
+                                    the bodies start Nc - l samples early.
+                                    Such echoes are not supported (FACADE-FSD
+                                    Specification, section 3.5).
+Strong and far post-echoes in       Keep the lock late above the gain bound
+PN420 and PN945                     of FACADE-FSD Specification, section
+                                    3.5, or at a lag above 64. The bodies
+                                    are then stripped late by the echo's
+                                    lag.
 Echoes above lag N - Nc in PN420    Seen in part. After P passes a share
 and PN945                           ((l - N + Nc) / Nc)^P of such a tap is
                                     missing.
@@ -751,17 +757,19 @@ um of a spare of each function.
 ==============
 
 Release 1.6 changes the acquisition so that the block keeps the first
-path's header start after a lock that a post-echo moved up to 64 samples
-late, after a threshold crossing early on the metric's ramp, and after a
-PN595 lane search that reached a post-echo first (FACADE-FSD
-Specification, sections 3.3 to 3.5), and holds in its RTL the zero
-thresholds that release 1.5 carried as a metal-only ECO. Lock points move:
-a cyclic lock comes 65 samples after the largest metric of its search,
-however long the search ran, and a PN595 lock up to S + 1 search periods
-after the sweep that chose its candidate (S = ceil(64 / LANES), six at 12
-lanes). The rules for setting ACQ_THRESHOLD and SEARCH_THRESHOLD are in
-FACADE-FSD Interface, section 5. The ports, registers, packets and the
-output lag are unchanged.
+path's header start after a lock that a post-echo within the gain bound
+moved up to 64 samples late, after a threshold crossing early on the
+metric's ramp, and after a PN595 lane search that reached a post-echo
+first (FACADE-FSD Specification, sections 3.3 to 3.5), and holds in its
+RTL the zero thresholds that release 1.5 carried as a metal-only ECO.
+Releases 1.0 to 1.4 load a zero ACQ_THRESHOLD or SEARCH_THRESHOLD as
+written, so a block of those releases fed zero samples locks on them.
+Lock points move: a cyclic lock comes 65 samples after the largest
+metric of its search, however long the search ran, and a PN595 lock up
+to S + 1 search periods after the sweep that chose its candidate (S =
+ceil(64 / LANES), six at 12 lanes). The rules for setting ACQ_THRESHOLD
+and SEARCH_THRESHOLD are in FACADE-FSD Interface, section 5. The ports,
+registers, packets and the output lag are unchanged.
 
 The block ships release_1.6, a new layout from synthesis (final DEF
 sha256 af958a66...), so every mask changes. Its pins keep release 1.2's
