@@ -141,10 +141,14 @@ metric and can lock before the ramp begins (specification, section 3.3).
 In auto mode one bound serves both modes, and a PN945 header peaks at
 about 2.6 times the metric of a PN420 header of the same level.
 
-SEARCH_THRESHOLD must lie above the noise floor of the lane search and at
-most at the first path's tap magnitude. The look-back sweeps take the
-earliest candidate that reaches it, so a first path below it is never
-taken, and an echo above it can be taken where no first path reaches it
+SEARCH_THRESHOLD must lie above the noise floor of the lane search, the
+magnitude of every candidate that holds no path, and at most at the first
+path's tap magnitude. The look-back sweeps reach 431 candidates ahead of
+the chosen one and take the earliest that reaches the bound, so with the
+bound set so the block locks on the first path's header start for every
+channel whose paths lie within the tap window. A first path below the
+bound is never taken, and the block then tracks the earliest path that
+reaches it. A PN595 lock comes one frame after the header start found
 (specification, section 3.4).
 
 6 Equalizer packets
