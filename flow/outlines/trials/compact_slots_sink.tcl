@@ -5,6 +5,9 @@
 # The derivative's settings with the peak search placed as release 1.5's
 # placer had it, taken to global route (run record "Release 1.6",
 # section 4). The pins are the derivative's.
+# Its figures are from commit 3a64e10, on the release 1.6 netlist. From
+# release 1.7 on, flow/outlines/compact.tcl holds these settings, so on
+# a later commit the trial lays out the derivative as it stands.
 source flow/outlines/compact.tcl
 set pin_file                views/compact/facade_fsd_pins_mapped.def
 

@@ -4,6 +4,9 @@
 # ==========================================================================
 # compact_slots_sink with less held back on the vertical layers, taken to
 # global route (run record "Release 1.6", section 4)
+# Its figures are from commit 3a64e10, on the release 1.6 netlist. From
+# release 1.7 on, flow/outlines/compact.tcl holds these settings, so on
+# a later commit the trial lays out the derivative as it stands.
 source flow/outlines/trials/compact_slots_sink.tcl
 set pin_file                views/compact/facade_fsd_pins_mapped.def
 
