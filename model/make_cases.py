@@ -12,7 +12,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from fsd_model import (DESIGN_LANES, LOOK_BACK_REACH, pass_limit, MODES, OUTPUT_DELAY,
+from fsd_model import (DESIGN_LANES, pass_limit, MODES, OUTPUT_DELAY,
                        PN420, PN595, PN945, PRECURSOR_RANGE, PRECURSOR_SLOTS,
                        SEARCH_PERIOD, SEARCH_WINDOW,
                        SI_DELAY, SI_FIRST, SI_LENGTH, FsdModel, acquisition_metric,
@@ -265,6 +265,16 @@ def candidate_magnitude(part_i, part_q, candidate):
             + abs(normalize(mode, int(part_q[candidate:stop] @ mode.chips))))
 
 
+# First candidate of every lane search, modulo the search period
+def sweep_first(lanes):
+    nc = MODES[PN595].nc
+    return (SEARCH_PERIOD - 1 - (nc - 1) - (lanes - 1)) % SEARCH_PERIOD
+
+
+def swept(candidate, lanes=DESIGN_LANES):
+    return (candidate - sweep_first(lanes)) % SEARCH_PERIOD < lanes
+
+
 def search_point(header, lanes=DESIGN_LANES):
     nc = MODES[PN595].nc
     strobe = header + nc - 1
@@ -275,8 +285,14 @@ def search_point(header, lanes=DESIGN_LANES):
     return strobe
 
 
+# Every path lies within L - 1 samples of the first one
 def look_back_sweeps(lanes):
-    return -(-LOOK_BACK_REACH // lanes)
+    return -(-(MODES[PN595].window - 1) // lanes)
+
+
+# Reach of the former look-back of ceil(64 / LANES) sweeps
+def short_reach(lanes):
+    return -(-PRECURSOR_RANGE // lanes) * lanes
 
 
 class LaneSearch:
@@ -304,6 +320,7 @@ class LaneSearch:
 
         # Look-back sweeps, earliest candidates first
         sweeps = look_back_sweeps(lanes)
+        self.reach = sweeps * lanes
         self.sweeps = sweeps
         for sweep in range(sweeps):
             low = chosen - (sweeps - sweep) * lanes
@@ -315,7 +332,13 @@ class LaneSearch:
                 self.header = self.passing[0][0]
                 self.sweeps = sweep + 1
                 break
-        self.lock = strobe + (self.sweeps + 1) * SEARCH_PERIOD
+
+        # The header found is not processed. The lock comes a frame later,
+        # on the next header.
+        self.lock = self.header + mode.frame
+        self.lock_header = self.lock
+        if self.lock <= strobe + sweeps * SEARCH_PERIOD:
+            raise ValueError("lock point %d ahead of the last look-back sweep" % self.lock)
 
 
 # --------------------------------------------------------------------------
@@ -416,7 +439,8 @@ def case_pn595():
     for _ in range(3):
         signal.frame(PN595, channel)
     mode = MODES[PN595]
-    count = head_start + mode.length + mode.window + OUTPUT_DELAY + 40
+    first = head_start + mode.frame
+    count = first + mode.length + mode.window + OUTPUT_DELAY + 40
     part_i, part_q = signal.receive(10.0, count)
     values = register_values(2, 3, 3000, 2048, 6000)
     case.registers.append(("before sample 0", values))
@@ -427,7 +451,7 @@ def case_pn595():
     stimulus.samples(part_i, part_q, spacing_mix(rng, count), first_cycle=8)
     search = LaneSearch(part_i, part_q, values[4])
     if search.chosen != head_start or search.header != head_start:
-        raise SystemExit("pn595: the lane search chooses %d and locks on %d"
+        raise SystemExit("pn595: the lane search chooses %d and finds %d"
                          % (search.chosen, search.header))
     lock = search.lock
     stimulus.words(status_packet(), stimulus.after(lock - 2, 2))
@@ -435,15 +459,16 @@ def case_pn595():
     stimulus.words(status_packet(), stimulus.after(count - 60))
     case.notes.append("The lane search at sample %d chooses header %d. The %d "
                       "look-back sweeps that follow cover the %d candidates ahead "
-                      "of it and find none at or above SEARCH_THRESHOLD, so the "
-                      "block locks at sample %d, one search period after the last."
-                      % (search.strobe, head_start, search.sweeps,
-                         search.sweeps * DESIGN_LANES, lock))
+                      "of it and find none at or above SEARCH_THRESHOLD, so header "
+                      "%d is found but not processed, and the block locks at "
+                      "sample %d on header %d."
+                      % (search.strobe, head_start, search.sweeps, search.reach,
+                         head_start, lock, search.lock_header))
     case.notes.append("Two status requests take effect at samples %d and %d, one "
                       "sample before the lock point and at it, so the block reports "
                       "unlocked and then locked." % (lock - 1, lock))
-    case.expect_locks = [(PN595, head_start)]
-    case.expect_outcomes = [(head_start, "kept")]
+    case.expect_locks = [(PN595, search.lock_header)]
+    case.expect_outcomes = [(first, "kept")]
     case.expect_lock_sample = lock
     case.checks.append("lock_sample")
     return case
@@ -726,7 +751,12 @@ def long_echo_case(name, code, lag, degrees, seed, spacing=15):
     signal = Transmission(seed)
     channel = [path(0, 1.0), path(lag, 0.4, degrees)]
     signal.filler(head_start, channel)
+
+    # A PN595 lock comes one frame after the header it finds
+    first = head_start if mode.cyclic else head_start + mode.frame
     frames = 2 if spacing == 15 else 3
+    if not mode.cyclic:
+        frames += 1
     for _ in range(frames):
         signal.frame(code, channel)
     last = head_start + (frames - 2) * mode.frame
@@ -752,10 +782,10 @@ def long_echo_case(name, code, lag, degrees, seed, spacing=15):
                       "amplitude of 512 times (1+j) times the path gain. The tap "
                       "kept at lag %d after the last pass must lie within %d%% of it."
                       % (round(tap.real), round(tap.imag), lag, round(100 * tolerance)))
-    case.expect_locks = [(code, head_start)]
-    case.expect_outcomes = [(head_start + frame * mode.frame, "kept")
-                            for frame in range(frames - 1)]
-    case.expect_echo = (head_start, lag, tap, tolerance)
+    case.expect_locks = [(code, first)]
+    case.expect_outcomes = [(header, "kept")
+                            for header in range(first, last + 1, mode.frame)]
+    case.expect_echo = (first, lag, tap, tolerance)
     case.checks.append("echo")
     return case
 
@@ -775,10 +805,11 @@ def full_lanes_case(name, code, seed):
     gains = [1.0] + [top - step * index for index in range(13)]
     channel = [path(int(lag), gain, 37.0 * index) for index, (lag, gain) in enumerate(zip(lags, gains))]
     head_start = 100 if mode.cyclic else 66
+    first = head_start if mode.cyclic else head_start + mode.frame
     signal.filler(head_start, channel)
-    for _ in range(2):
+    for _ in range(2 if mode.cyclic else 3):
         signal.frame(code, channel, amplitude=700.0, rms=300.0)
-    count = head_start + mode.length + mode.window + OUTPUT_DELAY + 40
+    count = first + mode.length + mode.window + OUTPUT_DELAY + 40
     part_i, part_q = signal.receive(4.0, count)
     if mode.cyclic:
         acq_threshold = acquisition_threshold(part_i, part_q, [(code, head_start)])
@@ -791,9 +822,9 @@ def full_lanes_case(name, code, seed):
     stimulus.words(write_packet(0, values), 0)
     stimulus.samples(part_i, part_q, 15, first_cycle=8)
     case.notes.append("The lags of the paths are %s." % ", ".join(str(lag) for lag in lags))
-    case.expect_locks = [(code, head_start)]
-    case.expect_outcomes = [(head_start, "kept")]
-    case.expect_full = head_start
+    case.expect_locks = [(code, first)]
+    case.expect_outcomes = [(first, "kept")]
+    case.expect_full = first
     case.checks.append("full_lanes")
     return case
 
@@ -905,16 +936,18 @@ def case_unlocked_search():
                 "Forced PN595 with SEARCH_THRESHOLD at its largest value, so every "
                 "lane search fails, the one that reaches the first header "
                 "included. The threshold is lowered just before the search that "
-                "reaches the next header, and the block locks there.")
+                "reaches the next header, which is found, and the block locks "
+                "one frame later.")
     signal = Transmission(21)
     channel = [path(0, 1.0), path(6, 0.45, -120), path(35, 0.3, 30)]
     mode = MODES[PN595]
     head_start = 66
     signal.filler(head_start, channel)
-    for _ in range(3):
+    for _ in range(4):
         signal.frame(PN595, channel)
     second = head_start + mode.frame
-    count = second + mode.length + OUTPUT_DELAY + 100
+    third = second + mode.frame
+    count = third + mode.length + OUTPUT_DELAY + 100
     part_i, part_q = signal.receive(10.0, count)
     search_threshold = 6000
     values = register_values(2, 3, 3000, 2048, 0x1FFFF)
@@ -926,8 +959,8 @@ def case_unlocked_search():
     failed = search_point(head_start)
     search = search_point(second)
     found = LaneSearch(part_i, part_q, search_threshold, start=search)
-    if found.strobe != search or found.header != second:
-        raise SystemExit("unlocked_search: the search at sample %d locks on %d"
+    if found.strobe != search or found.header != second or found.lock_header != third:
+        raise SystemExit("unlocked_search: the search at sample %d finds %d"
                          % (found.strobe, found.header))
     lock = found.lock
     stimulus.words(write_packet(4, [search_threshold]), stimulus.after(search - 1, 2))
@@ -937,10 +970,10 @@ def case_unlocked_search():
                       "The write takes effect at the strobe of sample %d, the "
                       "search that reaches header %d. Its %d look-back sweeps "
                       "find no earlier candidate, and the block locks at "
-                      "sample %d." % (failed, head_start, search, second,
-                                      found.sweeps, lock))
-    case.expect_locks = [(PN595, second)]
-    case.expect_outcomes = [(second, "kept")]
+                      "sample %d on header %d." % (failed, head_start, search, second,
+                                                   found.sweeps, lock, third))
+    case.expect_locks = [(PN595, third)]
+    case.expect_outcomes = [(third, "kept")]
     case.expect_lock_sample = lock
     case.expect_failed_search = (failed, head_start, search_threshold)
     case.checks.append("unlocked_search")
@@ -968,9 +1001,10 @@ def case_silent_search():
     stimulus.words(status_packet(), stimulus.after(status))
     case.notes.append("Every candidate has magnitude 0. Taken as 0, the bound "
                       "would pass the lane search at sample %d, whose look-back "
-                      "sweeps would find candidate %d, and lock at sample %d. "
-                      "The status request after sample %d must report the "
-                      "block unlocked." % (search, literal.header, lock, status))
+                      "sweeps would find candidate %d, and lock at sample %d on "
+                      "header %d. The status request after sample %d must "
+                      "report the block unlocked."
+                      % (search, literal.header, lock, literal.lock_header, status))
     case.notes.append("A bound of 1 still passes any candidate whose tap is not "
                       "exactly zero, so it is no guard against noise. "
                       "SEARCH_THRESHOLD must be set above the noise floor of "
@@ -1031,10 +1065,9 @@ def multipath_case(name, code, lag, gain, degrees, seed, head_start=100, tap_thr
     channel = [path(0, 1.0), path(lag, gain, degrees)]
     channel += [path(*more) for more in extra]
     signal.filler(head_start, channel)
-    frames = 3 if mode.cyclic else 2
-    for _ in range(frames):
+    for _ in range(3):
         signal.frame(code, channel)
-    first = head_start + mode.frame if mode.cyclic else head_start
+    first = head_start + mode.frame
     count = first + mode.length + mode.window + OUTPUT_DELAY + 40
     part_i, part_q = signal.receive(10.0, count)
     if mode.cyclic:
@@ -1045,8 +1078,8 @@ def multipath_case(name, code, lag, gain, degrees, seed, head_start=100, tap_thr
                              "not %d to %d" % (name, locked - head_start, late[0], late[1]))
     else:
         acq_threshold = 2048
-        locked = head_start
         found = LaneSearch(part_i, part_q, 6000)
+        locked = found.lock_header
         search = found.strobe
         case.expect_lock_sample = found.lock
     values = register_values(code, 3, tap_threshold, acq_threshold, 6000)
@@ -1088,10 +1121,10 @@ def multipath_case(name, code, lag, gain, degrees, seed, head_start=100, tap_thr
         else:
             where = "covers both paths and finds the echo the larger"
         case.notes.append("The lane search at sample %d %s. Look-back sweep %d of "
-                          "%d finds the first path, so the block must lock on header "
-                          "%d at sample %d and keep taps at lags 0 and %d."
+                          "%d finds the first path at %d, so the block must lock on "
+                          "header %d at sample %d and keep taps at lags 0 and %d."
                           % (search, where, found.sweeps, look_back_sweeps(DESIGN_LANES),
-                             head_start, case.expect_lock_sample, lag))
+                             head_start, locked, case.expect_lock_sample, lag))
         case.expect_outcomes = [(first, "kept")]
     case.notes.append("The channel taps are %s, and the kept taps must lie within 5%% "
                       "of them. Frame %d must send every body sample from %d on, and "
@@ -1179,10 +1212,10 @@ def realign_to_595_case():
     for _ in range(2):
         signal.frame(PN420, channel)
     signal.filler(20, channel)
-    for _ in range(2):
+    for _ in range(3):
         signal.frame(PN595, [path(0, 1.0), path(5, 0.5, 60)])
     first595 = head_start + 2 * m420.frame + 20
-    count = first595 + m595.length + m595.window + OUTPUT_DELAY + 40
+    count = first595 + m595.frame + m595.length + m595.window + OUTPUT_DELAY + 40
     part_i, part_q = signal.receive(10.0, count)
     acq_threshold = acquisition_threshold(part_i, part_q, [(PN420, head_start)])
     locked = acquired_header(part_i, part_q, PN420, acq_threshold)
@@ -1195,16 +1228,20 @@ def realign_to_595_case():
     decision = locked + m420.frame + m420.decision
     case.registers.append(("CONTROL at sample %d" % decision, [2]))
     stimulus.words(write_packet(0, [2]), stimulus.after(decision - 1, 3))
-    lock = LaneSearch(part_i, part_q, values[4], start=decision + 1).lock
+    found = LaneSearch(part_i, part_q, values[4], start=decision + 1)
+    if found.header != first595:
+        raise SystemExit("realign_to_595: the lane search finds %d" % found.header)
     case.notes.append("The block locks on %d and realigns it at sample %d, where the "
-                      "mode write unlocks it. The lane search must lock on PN595 header "
-                      "%d at sample %d and keep its frame." % (locked, decision, first595, lock))
-    case.expect_locks = [(PN420, locked), (PN595, first595)]
-    case.expect_outcomes = [(locked, "realigned"), (first595, "kept")]
+                      "mode write unlocks it. The lane search must find PN595 header "
+                      "%d, lock at sample %d on header %d and keep that frame."
+                      % (locked, decision, first595, found.lock, found.lock_header))
+    case.expect_locks = [(PN420, locked), (PN595, found.lock_header)]
+    case.expect_outcomes = [(locked, "realigned"), (found.lock_header, "kept")]
     return case
 
 
-def timing_case(name, summary, code, values, lead, amplitude, channel, noise, frames, seed):
+def timing_case(name, summary, code, values, lead, amplitude, channel, noise, frames, seed,
+                reach=DESIGN_LANES):
     mode = MODES[code]
     case = Case(name, summary)
     signal = Transmission(seed)
@@ -1230,6 +1267,7 @@ def timing_case(name, summary, code, values, lead, amplitude, channel, noise, fr
         metric = acquisition_metric(part_i, part_q, mode.nc, mode.length - mode.nc)
         short = crossing + int(np.argmax(metric[crossing:crossing + SEARCH_WINDOW]))
         locked = peak - mode.length + 1
+        processed = headers[:2]
         case.notes.append("The %s metric first reaches ACQ_THRESHOLD at sample %d and "
                           "peaks at sample %d, %d samples later. The search ends 63 "
                           "samples after the peak, so the block locks at sample %d on "
@@ -1239,19 +1277,31 @@ def timing_case(name, summary, code, values, lead, amplitude, channel, noise, fr
                              crossing + SEARCH_WINDOW + 1, short - mode.length + 1))
     else:
         found = LaneSearch(part_i, part_q, values[4])
-        locked, lock = found.header, found.lock
-        if found.chosen == locked:
-            raise SystemExit("%s: the lane search chooses the first path" % name)
+        locked, lock = found.lock_header, found.lock
+        processed = headers[1:3]
+
+        # The sweep must choose a later path, with the first one between two
+        # sweeps and beyond the given reach
+        distance = found.chosen - found.header
+        if not distance or found.chosen - lead not in [delay for delay, _ in channel]:
+            raise SystemExit("%s: the lane search chooses candidate %d"
+                             % (name, found.chosen))
+        if swept(lead):
+            raise SystemExit("%s: a lane search covers the first path at %d" % (name, lead))
+        if not reach < distance <= found.reach:
+            raise SystemExit("%s: the first path lies %d ahead of the chosen candidate, "
+                             "not %d to %d" % (name, distance, reach + 1, found.reach))
         case.notes.append("The lane search at sample %d chooses candidate %d, %d "
                           "samples after the first path. Look-back sweep %d of %d "
-                          "covers header %d, and the block locks on it at sample %d. "
-                          "One sweep of the %d candidates ahead of the chosen one "
-                          "would not reach it."
-                          % (found.strobe, found.chosen, found.chosen - locked,
-                             found.sweeps, look_back_sweeps(DESIGN_LANES), locked, lock,
-                             DESIGN_LANES))
-    shift = locked - lead
-    if not 0 <= shift <= PRECURSOR_RANGE:
+                          "covers header %d, and the block locks at sample %d on "
+                          "header %d, one frame later. A look-back of %d %s, the %d "
+                          "candidates ahead of the chosen one, would not reach it."
+                          % (found.strobe, found.chosen, distance, found.sweeps,
+                             look_back_sweeps(DESIGN_LANES), found.header, lock, locked,
+                             reach // DESIGN_LANES,
+                             "sweep" if reach == DESIGN_LANES else "sweeps", reach))
+    shift = locked - processed[0]
+    if not 0 <= shift <= (PRECURSOR_RANGE if mode.cyclic else 0):
         raise SystemExit("%s: lock on %d, %d samples after the first path"
                          % (name, locked, shift))
     if shift:
@@ -1259,9 +1309,9 @@ def timing_case(name, summary, code, values, lead, amplitude, channel, noise, fr
                           "the pre-cursor range of %d lags, so the first decision "
                           "realigns the frame to %d." % (shift, PRECURSOR_RANGE,
                                                          locked + mode.frame - shift))
-        case.expect_outcomes = [(locked, "realigned"), (headers[1], "kept")]
+        case.expect_outcomes = [(locked, "realigned"), (processed[1], "kept")]
     else:
-        case.expect_outcomes = [(lead, "kept"), (headers[1], "kept")]
+        case.expect_outcomes = [(header, "kept") for header in processed]
     case.notes.append("Every descriptor must name a header start of the first path, "
                       "%d + %d k, or a sample at most 5 ahead of one." % (lead, mode.frame))
     case.expect_locks = [(code, locked)]
@@ -1367,6 +1417,7 @@ def ramp_auto_case():
         [path(0, 1.0), (16, 0.2 + 0.1j)], 1.0, 3, 2)
 
 
+# SEARCH_THRESHOLD is 0.15 of the first path's tap magnitude of 14,400
 def post_echo_595_case():
     return timing_case(
         "post_echo_595",
@@ -1375,7 +1426,29 @@ def post_echo_595_case():
         "reaches the echo chooses it, and the look-back sweeps must find the "
         "first path more than one sweep ahead of it.",
         PN595, register_values(2, 2, 2000, 2048, 2160), 428, 450.0,
-        [path(0, 1.0), path(22, 0.45)], 1.0, 3, 2)
+        [path(0, 1.0), path(22, 0.45)], 1.0, 4, 2)
+
+
+def strong_echo_595_case():
+    return timing_case(
+        "strong_echo_595",
+        "Forced PN595 through a first path and a post-echo of gain 1.03 at lag "
+        "114, with the first header between two lane searches. The search "
+        "that reaches the echo chooses it, and the look-back sweeps must find "
+        "the first path beyond the reach of six sweeps.",
+        PN595, register_values(2, 2, 2000, 2048, 2160), 336, 450.0,
+        [path(0, 1.0), path(114, 1.03)], 1.0, 4, 3, short_reach(DESIGN_LANES))
+
+
+def far_echo_595_case():
+    return timing_case(
+        "far_echo_595",
+        "Forced PN595 through a first path and a post-echo of gain 0.4 at lag "
+        "400. The first header lies between two lane searches, the sweeps up "
+        "to the echo find no path, and the look-back sweeps must find the "
+        "first path 400 samples ahead of the echo.",
+        PN595, register_values(2, 2, 2000, 2048, 2160), 390, 450.0,
+        [path(0, 1.0), path(400, 0.4)], 1.0, 4, 4, short_reach(DESIGN_LANES))
 
 
 PHASES = {
@@ -1413,6 +1486,8 @@ PHASES = {
     "ramp_auto":       ramp_auto_case,
     "pn595":           case_pn595,
     "post_echo_595":   post_echo_595_case,
+    "strong_echo_595": strong_echo_595_case,
+    "far_echo_595":    far_echo_595_case,
 }
 
 
@@ -1455,10 +1530,14 @@ CASES = {
     "pn420":           case_pn420,
     "pn595":           lambda: phased_case(
         "pn595",
-        "Forced PN595 lane search in two phases, each after a reset: a header "
-        "that the first search reaching it chooses, then a post-echo whose "
-        "first path lies 22 samples ahead of it, beyond one look-back sweep.",
-        ["pn595", "post_echo_595"]),
+        "Forced PN595 lane search in four phases, each after a reset: a header "
+        "that the first search reaching it chooses, then post-echoes that the "
+        "search chooses ahead of their first paths. The first paths lie 22 "
+        "samples ahead of a post-echo of gain 0.45, beyond one look-back sweep, "
+        "114 samples ahead of one of gain 1.03 and 400 samples ahead of one of "
+        "gain 0.4, both beyond six sweeps. Every lock comes one frame after "
+        "the header start found.",
+        ["pn595", "post_echo_595", "strong_echo_595", "far_echo_595"]),
     "pn945_clip":      case_pn945_clip,
     "reset":           case_reset,
     "packets":         case_packets,
@@ -1632,8 +1711,8 @@ def check_case(case, result, samples, lanes):
         first, frame = case.expect_timing
         named = [words[1] & 0xFFFFFF for _, name, words in log
                  if name.startswith("descriptor")]
-        if not named:
-            problems.append("no descriptor")
+        if len(named) < 2:
+            problems.append("%d descriptors, expected two or more" % len(named))
         for header in named:
             if (first - header) % frame > 5:
                 problems.append("descriptor h %d is off the first path's header "
@@ -1871,9 +1950,11 @@ def rule_notes(result, lanes):
                      "after that peak." % (SEARCH_WINDOW - 1, SEARCH_WINDOW + 1))
     if "PN595" in modes:
         notes.append("PN595 lock samples follow up to %d look-back sweeps of %d "
-                     "candidates, one a search period, with the lock one period "
-                     "after the sweep that finds a candidate ahead of the chosen "
-                     "one, or after the last." % (look_back_sweeps(lanes), lanes))
+                     "candidates, one a search period, up to the sweep that finds "
+                     "a candidate ahead of the chosen one, or the last. The block "
+                     "locks %d samples after the header start found, on the "
+                     "header that follows it." % (look_back_sweeps(lanes), lanes,
+                                                  MODES[PN595].frame))
     return notes
 
 

@@ -370,14 +370,34 @@ def test_late_lock_realigned():
         assert not problems, "%s: %s" % (name, "; ".join(problems))
 
 
+def counted_sweeps(run):
+    # Look-back sweeps of the model's PN595 searches during run()
+    sweeps = []
+    look_back = FsdModel._look_back
+
+    def counted(model):
+        sweeps.append(model.search["chosen"])
+        look_back(model)
+
+    FsdModel._look_back = counted
+    try:
+        value = run()
+    finally:
+        FsdModel._look_back = look_back
+    return value, len(sweeps)
+
+
 def test_lane_search_looks_back():
-    # Both first paths lie in the last of the six sweeps of 12 candidates
+    # Every first path lies in the last of the 36 sweeps of 12 candidates,
+    # and the block locks one frame after it
+    frame = MODES[PN595].frame
     for name in ("multipath_595", "multipath_595_edge", "multipath_595_three"):
-        case, result, problems = multipath_phase(name)
-        assert result.locks[0]["header"] == case.expect_multipath[0], "%s: lock on %d" % (
-            name, result.locks[0]["header"])
-        assert result.locks[0]["sample"] == 1247 + 7 * SEARCH_PERIOD, "%s: lock at %d" % (
-            name, result.locks[0]["sample"])
+        (case, result, problems), sweeps = counted_sweeps(lambda: multipath_phase(name))
+        head_start = case.expect_multipath[0]
+        assert [(item["sample"], item["header"]) for item in result.locks] \
+            == [(head_start + frame, head_start + frame)], "%s: locks %s" % (
+            name, result.locks)
+        assert sweeps == 36, "%s: %d look-back sweeps" % (name, sweeps)
         assert not problems, "%s: %s" % (name, "; ".join(problems))
 
 
@@ -487,49 +507,75 @@ def test_search_follows_ramp():
 
 
 def test_lane_search_post_echo():
-    # The sweep at 1055 chooses the echo at 450, and the first path at 428
-    # lies in sweep 4 of 6 at 12 lanes and in the last of 3 at 24
-    for lanes, sample in ((12, 1055 + 6 * SEARCH_PERIOD), (24, 1055 + 4 * SEARCH_PERIOD)):
-        case, result, model, descriptors = timing_phase("post_echo_595", lanes)
-        assert [(item["sample"], item["header"]) for item in result.locks] == [(sample, 428)], \
-            "%d lanes: locks %s" % (lanes, result.locks)
-        assert descriptors == [428, 428 + MODES[PN595].frame], \
-            "%d lanes: descriptors name %s" % (lanes, descriptors)
+    # The sweep at 1055 chooses the echo at 450 in post_echo_595 and
+    # strong_echo_595, and the one at 1391 the echo at 790 in far_echo_595.
+    # Each first path is found in the sweep given, and the block locks a
+    # frame later on the next header.
+    frame = MODES[PN595].frame
+    for name, lanes, first, sweep in (("post_echo_595", 12, 428, 35),
+                                      ("post_echo_595", 24, 428, 18),
+                                      ("strong_echo_595", 12, 336, 27),
+                                      ("strong_echo_595", 24, 336, 14),
+                                      ("far_echo_595", 12, 390, 3)):
+        (case, result, model, descriptors), sweeps = counted_sweeps(
+            lambda: timing_phase(name, lanes))
+        assert [(item["sample"], item["header"]) for item in result.locks] \
+            == [(first + frame, first + frame)], \
+            "%s, %d lanes: locks %s" % (name, lanes, result.locks)
+        assert sweeps == sweep, "%s, %d lanes: %d look-back sweeps" % (name, lanes, sweeps)
+        assert descriptors == [first + frame, first + 2 * frame], \
+            "%s, %d lanes: descriptors name %s" % (name, lanes, descriptors)
+
+
+# A search strobe t has t mod 48 = 47 and covers s .. s + lanes - 1 with
+# s = t - 594 - (lanes - 1)
+def sweep_base(lanes):
+    return (SEARCH_PERIOD - 1 - (MODES[PN595].nc - 1) - (lanes - 1)) % SEARCH_PERIOD
+
+
+def swept(candidate, lanes):
+    return (candidate - sweep_base(lanes)) % SEARCH_PERIOD < lanes
 
 
 def reach_run(lanes, distance):
-    # First path at h, a stronger echo at h + distance that the lane search
-    # chooses, and no sweep that covers h itself
+    # First path at h and a stronger echo at h + distance on the first
+    # candidate of a sweep. SEARCH_THRESHOLD is lowered only for that sweep,
+    # because at 12, 16 and 24 lanes R is a multiple of 48 and the sweep
+    # nine periods earlier covers the first path R ahead.
     import make_cases
     mode = MODES[PN595]
-    chosen = 20 + 48 * 20
+    chosen = sweep_base(lanes) + 20 * SEARCH_PERIOD
+    strobe = chosen + (mode.nc - 1) + (lanes - 1)
     header = chosen - distance
+
     signal = make_cases.Transmission(8)
     channel = [make_cases.path(0, 1.0), make_cases.path(distance, 1.5)]
     signal.filler(header, channel, rms=120.0, order=4)
-    signal.frame(PN595, channel, amplitude=450.0, rms=120.0, order=4)
-    count = chosen + mode.nc + 10 * SEARCH_PERIOD
+    for _ in range(2):
+        signal.frame(PN595, channel, amplitude=450.0, rms=120.0, order=4)
+    count = chosen + mode.frame + SEARCH_PERIOD
     part_i, part_q = signal.receive(1.0, count)
     stimulus = make_cases.Stimulus()
-    stimulus.words(make_cases.write_packet(0, [PN595, 2, 2000, 2048, 6000]), 0)
+    stimulus.words(make_cases.write_packet(0, [PN595, 2, 2000, 2048, 0x1FFFF]), 0)
     stimulus.samples(part_i, part_q, 15, first_cycle=8)
+    stimulus.words(make_cases.write_packet(4, [6000]), stimulus.after(strobe - 1, 2))
     result = FsdModel(lanes=lanes).run(stimulus.events())
-    strobe = chosen + mode.nc - 1
-    strobe += (SEARCH_PERIOD - 1 - strobe) % SEARCH_PERIOD
-    return result, header, chosen, strobe
+    return result, header, chosen
 
 
 def test_look_back_reach():
+    frame = MODES[PN595].frame
     for lanes in (12, 16, 20, 24):
-        sweeps = -(-64 // lanes)
-        reach = sweeps * lanes
-        result, header, chosen, strobe = reach_run(lanes, reach)
+        reach = -(-431 // lanes) * lanes
+        result, header, chosen = reach_run(lanes, reach)
+        assert swept(chosen, lanes)
         assert [(item["sample"], item["header"]) for item in result.locks] \
-            == [(strobe + 2 * SEARCH_PERIOD, header)], \
+            == [(header + frame, header + frame)], \
             "%d lanes: path %d ahead not found, locks %s" % (lanes, reach, result.locks)
-        result, header, chosen, strobe = reach_run(lanes, reach + 1)
+        result, header, chosen = reach_run(lanes, reach + 1)
+        assert not swept(header, lanes), "%d lanes: sweep covers %d" % (lanes, header)
         assert [(item["sample"], item["header"]) for item in result.locks] \
-            == [(strobe + (sweeps + 1) * SEARCH_PERIOD, chosen)], \
+            == [(chosen + frame, chosen + frame)], \
             "%d lanes: path %d ahead, locks %s" % (lanes, reach + 1, result.locks)
 
 
@@ -618,6 +664,10 @@ def threshold_run(control, address, value, noise):
     import make_cases
     rng = np.random.default_rng(5)
     count = MODES[PN945].length + 160
+
+    # A PN595 lock comes a frame after the header found
+    if control == PN595:
+        count += MODES[PN595].frame
     part_i = np.round(noise * rng.standard_normal(count)).astype(np.int64)
     part_q = np.round(noise * rng.standard_normal(count)).astype(np.int64)
     values = [control, 3, 256, 2048, 1024]
