@@ -324,6 +324,7 @@ class LaneSearch:
         self.sweeps = sweeps
         for sweep in range(sweeps):
             low = chosen - (sweeps - sweep) * lanes
+            self.base = low
             values = [(candidate, candidate_magnitude(part_i, part_q, candidate))
                       for candidate in range(max(low, 0), low + lanes)]
             self.passing = [(candidate, value) for candidate, value in values
@@ -1318,6 +1319,8 @@ def timing_case(name, summary, code, values, lead, amplitude, channel, noise, fr
     case.expect_lock_sample = lock
     case.expect_timing = (lead, mode.frame)
     case.checks.append("timing")
+    if not mode.cyclic:
+        case.search = found
     return case
 
 
@@ -1451,6 +1454,27 @@ def far_echo_595_case():
         [path(0, 1.0), path(400, 0.4)], 1.0, 4, 4, short_reach(DESIGN_LANES))
 
 
+def early_path_595_case():
+    case = timing_case(
+        "early_path_595",
+        "Forced PN595 through a first path whose header starts at sample 4, "
+        "ahead of every lane search, and a post-echo of gain 0.6 at lag 66. "
+        "The look-back sweep that reaches the first path starts below sample "
+        "0 and must skip only the candidates below it.",
+        PN595, register_values(2, 2, 2000, 2048, 2160), 4, 450.0,
+        [path(0, 1.0), path(66, 0.6)], 1.0, 4, 5)
+    found = case.search
+    if not -DESIGN_LANES < found.base < 0 <= found.header < found.base + DESIGN_LANES:
+        raise SystemExit("early_path_595: look-back sweep from %d finds %d"
+                         % (found.base, found.header))
+    case.notes.append("Look-back sweep %d spans candidates %d to %d. The %d below "
+                      "sample 0 are skipped, and the first path at %d must be found "
+                      "among the rest." % (found.sweeps, found.base,
+                                           found.base + DESIGN_LANES - 1, -found.base,
+                                           found.header))
+    return case
+
+
 PHASES = {
     "long_echo_945":   lambda: long_echo_case("long_echo_945", PN945, 400, 135.0, 23),
     "long_echo_420":   lambda: long_echo_case("long_echo_420", PN420, 160, -70.0, 24),
@@ -1488,6 +1512,7 @@ PHASES = {
     "post_echo_595":   post_echo_595_case,
     "strong_echo_595": strong_echo_595_case,
     "far_echo_595":    far_echo_595_case,
+    "early_path_595":  early_path_595_case,
 }
 
 
@@ -1530,14 +1555,17 @@ CASES = {
     "pn420":           case_pn420,
     "pn595":           lambda: phased_case(
         "pn595",
-        "Forced PN595 lane search in four phases, each after a reset: a header "
+        "Forced PN595 lane search in five phases, each after a reset: a header "
         "that the first search reaching it chooses, then post-echoes that the "
         "search chooses ahead of their first paths. The first paths lie 22 "
         "samples ahead of a post-echo of gain 0.45, beyond one look-back sweep, "
         "114 samples ahead of one of gain 1.03 and 400 samples ahead of one of "
-        "gain 0.4, both beyond six sweeps. Every lock comes one frame after "
-        "the header start found.",
-        ["pn595", "post_echo_595", "strong_echo_595", "far_echo_595"]),
+        "gain 0.4, both beyond six sweeps, and 66 samples ahead of one of gain "
+        "0.6, at sample 4, where the look-back sweep that finds it starts "
+        "below sample 0. Every lock comes one frame after the header start "
+        "found.",
+        ["pn595", "post_echo_595", "strong_echo_595", "far_echo_595",
+         "early_path_595"]),
     "pn945_clip":      case_pn945_clip,
     "reset":           case_reset,
     "packets":         case_packets,

@@ -508,15 +508,17 @@ def test_search_follows_ramp():
 
 def test_lane_search_post_echo():
     # The sweep at 1055 chooses the echo at 450 in post_echo_595 and
-    # strong_echo_595, and the one at 1391 the echo at 790 in far_echo_595.
-    # Each first path is found in the sweep given, and the block locks a
-    # frame later on the next header.
+    # strong_echo_595, the one at 1391 the echo at 790 in far_echo_595, and
+    # the one at 671 the echo at 70 in early_path_595. Each first path is
+    # found in the sweep given, and the block locks a frame later on the
+    # next header.
     frame = MODES[PN595].frame
     for name, lanes, first, sweep in (("post_echo_595", 12, 428, 35),
                                       ("post_echo_595", 24, 428, 18),
                                       ("strong_echo_595", 12, 336, 27),
                                       ("strong_echo_595", 24, 336, 14),
-                                      ("far_echo_595", 12, 390, 3)):
+                                      ("far_echo_595", 12, 390, 3),
+                                      ("early_path_595", 12, 4, 31)):
         (case, result, model, descriptors), sweeps = counted_sweeps(
             lambda: timing_phase(name, lanes))
         assert [(item["sample"], item["header"]) for item in result.locks] \
