@@ -30,9 +30,11 @@ set route_adjustments       {Metal2 0.10 Metal3 0.15 Metal4 0.05 Metal5 0.10}
 set route_overflow_limit    4
 
 # The long crossings of the middle band gain delay from global to detailed
-# route, so the ECO stages aim 50 ps above zero slack: at zero the
-# operand-to-product paths ended 7 ps above it in func_140
-set eco_setup_margin        0.05
+# route, and sign-off's extraction reads them 45 to 60 ps slower than the
+# flow's, so the ECO stages aim 100 ps above zero slack. Sign-off's worst
+# func_140 setup slack was +0.011 ns at an aim of 0.05, +0.040 ns at 0.10
+# and +0.035 ns at 0.15, each on u_history_1's read data.
+set eco_setup_margin        0.10
 
 # Only the centre column and the die-edge strips carry north-south routes
 # past the SRAMs. The pre-cursor slots are held to the top of the column,
