@@ -99,9 +99,10 @@ R13  medium   Decisions taken when the passes    Every decision is taken at a na
               end depend on the cycles between   sample strobe (specification 3.2), midpass_16 give one outcome at two
               strobes, so the model cannot       the header decision at h+F+C,      spacings.
               predict when the search restarts.  after the passes of every mode.
-R14  medium   PN595: the lock point t+48 falls   Passes start at h + C or at the    Bench run pn595 (lock at 1,343,
-              up to 383 samples before h + C,    lock point, whichever is later     passes at h + C).
-              so the first passes would read     (specification 3.4).
+R14  medium   PN595: the lock point t+48 falls   The PN595 lock comes at the strobe Bench run pn595 (lock at 5,020 on
+              up to 383 samples before h + C,    of its header start, so the passes header 5,020, passes at h + C).
+              so the first passes would read     start at h + C (specification
+                                                 3.4).
               samples not yet stored.
 R15  medium   A header abandoned by a restart    The half and SEQUENCE come from    Bench run packets (restart just
               took a new half, so a quick relock the count of decisions, which an   after a decision, frame still
@@ -116,10 +117,10 @@ R17  medium   With multipath, the acquisition    A cyclic decision whose last pa
               after the header start. The main   reads it as a path d = Nc-l ahead: multipath_945, multipath_595 and
               path then appears at a wrapped lag no descriptor, next header at      multipath_595_edge: lock, taps at
               near Nc and its rebuilt tail mis-  h+F-d (specification 3.5). The     lags 0 and d within 5%, every body
-              strips the start of the body. The  PN595 search adds a look-back      sample from h+N on. The RTL before
-              PN595 search locks on a post-echo  sweep of the 12 candidates ahead   the fix fails the run at the first
-              that is the larger candidate of    of the chosen one and locks at     of them. Model tests of the shift,
-              its sweep, or the only one when    t+96 on the earliest above         the realigned frame and the look-
+              strips the start of the body. The  PN595 search adds look-back        sample from h+N on. The RTL before
+              PN595 search locks on a post-echo  sweeps over the 431 candidates     the fix fails the run at the first
+              that is the larger candidate of    ahead of the chosen one and locks  of them. Model tests of the shift,
+              its sweep, or the only one when    one frame after the earliest above the realigned frame and the look-
               the first path lies just ahead of  SEARCH_THRESHOLD (3.4). Fixed in   back. Layout_5.
               it.                                the model, and in the RTL at
                                                  c02c49d.
