@@ -519,7 +519,8 @@ The passes for header h start x samples after the strobe of h + C(mode).
 x is 0 after a kept frame. After a realigned frame (3.5) the passes start
 at the decision, h + C(mode) + d - 1, so x is at most 63. At a cyclic lock
 point n* + 65 the header ends at n*, so x is 65, however long the search
-ran. A PN595 lock point is the strobe of the header start h itself (3.4),
+ran. A PN595 lock point is the strobe of sample h + F (3.4), the start of
+the first header processed, whose passes start at its own h + C(PN595),
 so PN595 passes always start with x = 0.
 
 The passes must end before the decision on h, F - 1 - x samples after they

@@ -80,6 +80,12 @@ compact_half_straps       n/a     global route n/a      n/a      n/a      2 to 3
 compact_acq_region        n/a     global route n/a      n/a      n/a      497, 897  n/a   n/a       n/a
 compact_margin            n/a     global route n/a      n/a      n/a      6 to 7    n/a   n/a       n/a
 release_1.6               e38c08c sign-off     +0.38    0.00     +0.121   0         0     40,190    834,914
+compact_3_gr              n/a     global route n/a      n/a      n/a      4         n/a   n/a       n/a
+compact_3_eco1            n/a     final        -0.05    n/a      n/a      4         0     n/a       n/a
+compact_3_eco2            307d06e final        +0.01    0.00     n/a      4         0     n/a       n/a
+compact_3_aim005          8124222 final        +0.06    0.00     n/a      4         0     n/a       n/a
+compact_3                 011687f sign-off     +0.04    0.00     +0.117   4         0     40,811    840,907
+release_1.7               011687f sign-off     +0.39    0.00     +0.128   0         0     40,395    835,631
 ========================= ======= ============ ======== ======== ======== ========= ===== ========= ===========
 
 For the placement runs, area is the synthesized cell area that sized the
@@ -168,6 +174,19 @@ registers in a region, and compact_margin that stage's first route with
 the SRAM banks 4.32 um further from the die edges, all by hand and not
 committed.
 
+Release_1.7 is the block laid out from synthesis on the RTL of release
+1.7, with the flow of release 1.6, and compact_3 the derivative on the
+same RTL with the settings of compact_slots_sink_straps in
+``flow/outlines/compact.tcl`` (run record "Release 1.7", section 4). Both
+were taken through the whole sign-off, and their figures, sign-off's in
+func_140, are kept in ``runs/signoff.csv``. The compact_3 runs before it
+give the router's figures in func_140: compact_3_gr the flow's global
+route stage, whose 4 edges one track over the adjusted capacity the
+detailed router routes with no marker, compact_3_eco1 one ECO pass,
+compact_3_eco2 a second pass, and compact_3_aim005 both passes aimed 50
+ps above zero slack; compact_3 aims at 100 ps. The first two were laid
+out by hand before their settings were committed.
+
 2 Records
 =========
 
@@ -197,4 +216,6 @@ release_1.5.rst     Release 1.5, zero thresholds on both outlines
 release_1.6.rst     Release 1.6, first-path timing in every acquisition case
                     (release_1.6 and the compact attempts)
 post_echo_bound.rst Post-echo gain bound of the cyclic modes (echo_probe.py)
+release_1.7.rst     Release 1.7, PN595 look-back over the tap window
+                    (release_1.7 and the compact_3 runs)
 =================== ===========================================================
