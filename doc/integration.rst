@@ -662,9 +662,9 @@ this section gives what differs for the derivative, from its layout
 compact_1 (built from commit b991129 on, final DEF sha256 f5a73546...)
 and its whole sign-off runs (run record "Release 1.4"). The derivation of
 the outline is in the specification, section 9.14. The derivative's
-shipped layout is compact_2 of release 1.5, compact_1 with the metal-only
-ECO zero_thresholds, built from tag v1.5; it does not have the
-acquisition changes of release 1.6 (section 15).
+shipped layout is compact_3 of release 1.7, laid out from synthesis on the
+release's RTL (final DEF sha256 33695e70...); section 16 gives its
+figures, which replace compact_1's in the tables below.
 
 .. image:: images/facade_fsd_compact.png
    :width: 600
@@ -802,9 +802,65 @@ Spares free (gates and flops)       687 of 736         736 of 736
 The reference register arrivals of section 11 move with the new clock
 tree, by up to 0.094 ns at the slow corner; section 11 gives release_1.6's.
 
-The derivative is not laid out at release 1.6 (the centre column's mouths
-run short of tracks at global route, by one track at two edges at best).
-Its shipped layout stays compact_2 of release 1.5, compact_1 with the
-metal-only ECO zero_thresholds (final DEF sha256 94d7a008...), without
-the acquisition changes of this release; its views are built from tag
-v1.5 with ``ECO_LAYOUT=zero_thresholds/compact`` (section 14).
+Release 1.7 lays out both outlines again (section 16).
+
+16 Release 1.7
+==============
+
+Release 1.7 makes the PN595 look-back reach the whole tap window, so the
+block keeps the first path's header start for every PN595 channel whose
+paths lie within it, with SEARCH_THRESHOLD set as FACADE-FSD Interface,
+section 5 tells. A PN595 lock now comes at the strobe of h + F, one frame
+(4,375 samples, 0.58 ms) after the header start found (FACADE-FSD
+Specification, section 3.4). The ports, registers, packets and the
+output lag are unchanged.
+
+Both outlines ship new layouts from synthesis, built from commit 011687f
+on, so every mask changes: release_1.7 (final DEF sha256 8b21df1f...)
+and compact_3 (final DEF sha256 33695e70...). Pins, pin order and
+outlines are those of the earlier releases (sign-off's frozen check). On
+the derivative the TopMetal1 straps move off the middle pairs' inner
+corners (offset 23.92 um), so its LEF's supply straps differ from
+compact_1's. The figures below are sign-off's, from the whole release run
+of each (run record "Release 1.7").
+
+=================================== ============ ============ ============
+Figure                              release_1.6  release_1.7  compact_3
+=================================== ============ ============ ============
+Setup slack, func (8.70 ns)         +1.942 ns    +1.953 ns    +1.600 ns
+Setup slack, func_140 (7.14 ns)     +0.382 ns    +0.393 ns    +0.040 ns
+Hold slack, every mode              +0.121 ns    +0.128 ns    +0.117 ns
+Power, workload, 115 MHz            27.27 mW     27.20 mW     28.35 mW
+Power, workload, 140 MHz            33.23 mW     33.13 mW     34.54 mW
+Static IR drop, 115 MHz             0.095%       0.081%       0.095%
+Static IR drop, 140 MHz             0.116%       0.099%       0.116%
+Clock latency, slow (sign-off)      1.913 ns     1.772 ns     1.966 ns
+Clock skew (sign-off)               0.165 ns     0.163 ns     0.363 ns
+SRAM clock lead, slow               n/a          0.907 to     0.905 to
+                                                 0.969 ns     0.957 ns
+clk_core pin load, slow, fast view  0.0468,      0.0465,      0.0503,
+                                    0.0515 pF    0.0513 pF    0.0543 pF
+Placed standard cells               40,190       40,395       40,811
+Hold cells                          769          774          986
+Scan chain lengths                  974 (0 to    975 (1),     975 (1),
+                                    6), 973      974 (7)      974 (7)
+=================================== ============ ============ ============
+
+The reference register arrivals of the port budgets (section 11) move
+with the new clock trees. The view check of each layout measured them as
+below, from the clock edge at the input of the clk_core driver.
+
+================= ============= ============
+Layout, corner    Early (ns)    Late (ns)
+================= ============= ============
+release_1.7, slow 1.6549        1.8291
+release_1.7, fast 0.6743        0.7453
+compact_3, slow   1.8297        2.0223
+compact_3, fast   0.7353        0.8127
+================= ============= ============
+
+The views agree with the block timing within 2.8 ps on release_1.7 and
+4.1 ps on compact_3, against the tolerance of 5 ps (16 of 16 comparisons
+each). The arrivals table of section 11 and the figures of section 14
+are those of the earlier layouts; this section's replace them.
+
