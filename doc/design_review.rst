@@ -234,10 +234,11 @@ R26  medium   The pre-cursor range counts from h The rule of R24. The echo at la
               early lock moves an echo that      so the frame stays kept on 98 as   (lock 2 early, echo at lag 240).
               section 3.5 calls supported into   before the change.
               it. With an echo the acquisition
-              lands up to 5 samples early. PN420
-              with paths at lags 0 and 238 (gain
-              0.4): lock on 98, the echo is kept
-              at lag 240, d = 15, and the block
+              lands early (specification 3.3
+              gives how far). PN420 with paths
+              at lags 0 and 238 (gain 0.4):
+              lock on 98, the echo is kept at
+              lag 240, d = 15, and the block
               tracks 17 samples ahead of the
               first path.
 R27  low      Section 6 leaves out the start at  Section 6 gives each cyclic mode   Budget arithmetic in section 6, no

@@ -517,7 +517,10 @@ Point                               State
 Early cyclic locks                  Not corrected. A lock ahead of the first
                                     path's header start is kept, because a
                                     smallest kept lag above 0 can also be an
-                                    echo behind a weak first path.
+                                    echo behind a weak first path. How far
+                                    ahead it comes depends on the data's
+                                    level (FACADE-FSD Specification,
+                                    section 3.3).
 Echoes at lags Nc - 64 to Nc - 1    Lags 191 to 254 in PN420 and 447 to 510
 in PN420 and PN945                  in PN945. Kept as echoes while their
                                     estimate is below half the largest. A

@@ -196,6 +196,38 @@ echo's gain is within the bound of 3.5. Data alone can also move n*, so a
 single-path lock can land 1 to 4 samples late, and its realignment then
 costs the first frame.
 
+The data can also move n* ahead of the first path's peak, and the block
+then locks early: h lies ahead of the first path's header start. An
+early lock is not corrected (3.5), so every body is stripped early by
+that many samples. How far ahead it comes depends on the data's level
+against the header's, since the data's part of M is what moves n*. Over
+30,000 random signals of each cyclic mode, with one path or one echo in
+phase with it (a post-echo at a lag of 1 to 64 within the gain bound of
+3.5, or an echo at a lag of 65 to Nc - 65 and a gain below 0.95), the
+largest early lock seen is listed below (run record "Early Cyclic
+Lock").
+
+===================================== ================ ================
+Figure                                PN420            PN945
+===================================== ================ ================
+Header 10.5 dB above the data:        8 samples        8 samples
+largest early lock
+Header 10.5 dB above the data:        0.03%            0.07%
+locks more than 5 samples early
+Data as strong as the header:         28 samples       24 samples
+largest early lock
+Data as strong as the header:         1.1%             1.1%
+locks more than 5 samples early
+Data as strong as the header, one     13 samples       12 samples
+path: largest early lock
+===================================== ================ ================
+
+With one path and the header 10.5 dB above the data no lock came early.
+The number of signals falls by about half for each sample further ahead
+and has no fixed end, so these are the largest seen, not bounds; a user
+whose data comes near the header's level must allow for early locks of
+a few tens of samples.
+
 After the block is unlocked at the strobe of sample s, by a decision, a
 restart or a mode change, also one that finds the block unlocked, the first
 sample that can start a search (of either kind) is s+1.
@@ -339,10 +371,12 @@ with the first path at lag Nc - l and the echo seen in part at lag 0, so
 the bodies it sends start Nc - l samples early. Such echoes are not
 supported. A lock ahead of the first path's header start is not corrected
 either, because a smallest kept lag above 0 can also be an echo behind a
-first path below TAP_THRESHOLD. An early lock of up to 5 samples moves an
-echo at a lag just below Nc - 64 into the range, and the half-maximum test
-keeps such an echo from realigning the frame while it is weaker than half
-the first path.
+first path below TAP_THRESHOLD. An early lock of e samples (3.3 gives how
+far ahead it comes) moves an echo at a lag from Nc - 64 - e to Nc - 65
+into the range. The half-maximum test keeps such an echo from realigning
+the frame while it is weaker than half the first path; a stronger one
+realigns it, and the bodies then start about Nc - l + e samples early
+(up to 76 samples in the signals of 3.3).
 
 The half-maximum test has a cost too. A first path d samples ahead of h is
 seen over Nc - d samples of the window (4.2), so after a late lock its

@@ -218,4 +218,6 @@ release_1.6.rst     Release 1.6, first-path timing in every acquisition case
 post_echo_bound.rst Post-echo gain bound of the cyclic modes (echo_probe.py)
 release_1.7.rst     Release 1.7, PN595 look-back over the tap window
                     (release_1.7 and the compact_3 runs)
+early_lock.rst      How far ahead of the first path a cyclic lock comes
+                    (early_probe.py)
 =================== ===========================================================
