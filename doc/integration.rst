@@ -17,21 +17,23 @@ From release 1.4 the same macro also comes in a compact outline of 2.80
 mm2, with the same ports in the same order; a chip uses one outline or
 the other, and section 14 gives the compact one.
 
-Every figure in these notes is from release_1.3, the release layout built
-from commit a951702 on (final DEF sha256 b8101d0a), and its whole sign-off
-run, unless another run is named. The block ships release_1.6, a new
-layout of the changed RTL with release_1.3's floorplan, pins and flow;
-section 15 gives the figures that it moves. Release_1.3 has the RTL,
-clocking and
-pins of release 1.2 and adds 16 clusters of spare cells for metal-only
-ECOs (section 8). It operates at two points: 115 MHz (mode func, 8.70
-ns), the specification's, and the speed grade of 140 MHz (mode func_140,
-7.14 ns), added in release 1.2 with the same port budgets in ns. Synthesis
-and layout are timed at 7.14 ns, so the one layout closes both (run
-record "The 140 MHz Speed Grade"). Figures at 140 MHz come from
-sign-off's power check run with the grade as its power mode (``signoff
-run signoff/facade_fsd_power_140.toml --only power,ir``) on the same
-layout. Section 13 names the report behind each figure.
+Every figure in these notes is from release_1.7, the block's shipped
+layout, built from commit 011687f on (final DEF sha256 8b21df1f...), and
+from its whole release run of the sign-off command at commit 97f8072
+(run record "Release 1.7", section 5), unless another run is named.
+Section 14 gives the compact outline's figures, from its layout
+compact_3 and the same run. Release_1.7 keeps the floorplan, clocking,
+pins and 16 clusters of spare cells for metal-only ECOs (section 8) of
+the earlier releases, laid out from synthesis on the RTL of release 1.7.
+It operates at two points: 115 MHz (mode func, 8.70 ns), the
+specification's, and the speed grade of 140 MHz (mode func_140, 7.14
+ns), added in release 1.2 with the same port budgets in ns. Synthesis and
+layout are timed at 7.14 ns, so the one layout closes both (run record
+"The 140 MHz Speed Grade"). Figures at 140 MHz come from sign-off's power
+check run with the grade as its power mode (``signoff run
+signoff/facade_fsd_power_140.toml --only power,ir``) on the same layout.
+Section 13 names the report behind each figure, and sections 15 and 16
+what the last two releases changed.
 
 The physical figures are listed below.
 
@@ -46,7 +48,7 @@ Core                                 2381.28 x 1477.98 um, 10.08 um (east and
 Memories                             Eight RM_IHPSG13_1P_512x64_c2_bm_bist,
                                      four against each of the west and east
                                      edges
-Standard cells                       40,905 placed, fillers left out
+Standard cells                       40,395 placed, fillers left out
 Spare cells                          976 of the placed cells, 736 spares
                                      and 240 ties in 16 clusters (section 8)
 Signal routing                       Metal1 to Metal5
@@ -132,25 +134,25 @@ at both.
 =================================== ================== ==================
 Figure                              115 MHz (func)     140 MHz (func_140)
 =================================== ================== ==================
-Power, bench workload (1)           28.04 mW           34.16 mW
-Power with SRAM accesses in full    35.05 mW           42.71 mW
-Supply current at 1.2 V             23.4 mA            28.5 mA
-Supply current, SRAMs in full       29.2 mA            35.6 mA
+Power, bench workload (1)           27.20 mW           33.13 mW
+Power with SRAM accesses in full    34.21 mW           41.68 mW
+Supply current at 1.2 V             22.7 mA            27.6 mA
+Supply current, SRAMs in full       28.5 mA            34.7 mA
 Workload input rate                 7.663 Msample/s    9.337 Msample/s
 IR budget, each rail                3%, 36.0 mV        3%, 36.0 mV
-Drop inside the macro, VSS          0.094%, 1.12 mV    0.114%, 1.37 mV
-Drop inside the macro, VDD          0.074%, 0.89 mV    0.090%, 1.09 mV
-Left to the chip above the pins     2.906%, 34.88 mV   2.886%, 34.63 mV
+Drop inside the macro, VSS          0.081%, 0.97 mV    0.099%, 1.19 mV
+Drop inside the macro, VDD          0.065%, 0.78 mV    0.079%, 0.94 mV
+Left to the chip above the pins     2.919%, 35.03 mV   2.901%, 34.81 mV
 =================================== ================== ==================
 
 (1) Sign-off's power on the locked workload at the typical corner
 (1.20 V, 25 C). The workload strobes a sample every 15 cycles, so at 7.14
 ns it runs at 9.34 Msample/s, 23.5% above the front end's 7.56: the 140
 MHz column is an upper bound for the chip at 140 MHz. Scaled to 7.56
-Msample/s, by keeping the clock network (11.66 mW) and the register clock
+Msample/s, by keeping the clock network (11.07 mW) and the register clock
 pins (10.13 mW) and leakage at their 140 MHz figures and scaling the rest
-(12.36 mW of logic, register data, repair cells and SRAMs) by 7.56 /
-9.34 = 0.810, it is about 31.8 mW (26.5 mA), and about 38.7 mW (32.3 mA)
+(11.93 mW of logic, register data, repair cells and SRAMs) by 7.56 /
+9.34 = 0.810, it is about 30.9 mW (25.7 mA), and about 37.8 mW (31.5 mA)
 with the SRAM accesses in full. The scaling keeps the gated part of the
 clock network at its full figure, so the estimate is high.
 
@@ -158,10 +160,10 @@ The power figures book the SRAM accesses low (section 12). The power
 split (``flow/power_split.py``) gives the accesses in full as 7.01 mW more
 at 115 MHz and 8.55 mW more at 140 MHz, and the supply should be sized for
 those figures. Spread over the 31 VDD straps, the supply current puts
-about 0.75 mA on a TopMetal1 strap at 115 MHz and 1.15 mA at 140 MHz with
+about 0.73 mA on a TopMetal1 strap at 115 MHz and 1.12 mA at 140 MHz with
 the accesses in full, against 33 mA allowed by its width. A chip grid
-that feeds the straps only at their north and south ends adds about 1.4
-mV along them at 115 MHz and about 2.1 mV at 140 MHz with the accesses in
+that feeds the straps only at their north and south ends adds about 1.3
+mV along them at 115 MHz and about 2.0 mV at 140 MHz with the accesses in
 full, scaled by the current from release 1.1's estimate of 1.3 mV at 22.4
 mA. TopMetal2 straps across the macro remove that.
 
@@ -171,12 +173,12 @@ mA. TopMetal2 straps across the macro remove that.
 clk_core enters at the middle of the south edge. Inside the macro it drives
 one delay buffer beside the pin, a trunk up the centre column and the
 register tree behind it, and four buffer chains to the SRAM clock pins. The
-register tree holds the 1,031 clock gates and, behind 1,029 of them, a root
+register tree holds the 1,025 clock gates and, behind 1,023 of them, a root
 buffer of their own (a buffer on the gate's output net). The 80 spare
 flops clock from its ungated part (section 8), so the register figures
-below count 7,903 clock pins. Because the delay buffer stands beside the
-pin, the clk_core pin loads the chip's tree with 0.0474 pF in the slow
-Liberty view and 0.0520 pF in the fast one. The tree is the same at both
+below count 7,873 clock pins. Because the delay buffer stands beside the
+pin, the clk_core pin loads the chip's tree with 0.0465 pF in the slow
+Liberty view and 0.0513 pF in the fast one. The tree is the same at both
 operating points. The chip's tree sees the insertion delays below, from
 the clk_core pin, as measured by the router's clock check on extracted
 wires. Arrivals are the midpoint of the early and late arrivals, so the
@@ -185,19 +187,20 @@ wires. Arrivals are the midpoint of the early and late arrivals, so the
 =================================== ================== ==================
 Figure                              Slow, 1.08 V 125 C Fast, 1.32 V -40 C
 =================================== ================== ==================
-Mean register arrival               1.952 ns           0.789 ns
-Register arrival range              1.844 to 2.056 ns  0.744 to 0.824 ns
-Register skew                       0.212 ns           0.080 ns
-SRAM clock pin arrival              0.972 to 1.007 ns  0.420 to 0.434 ns
-SRAM lead on the mean               0.946 to 0.981 ns  0.355 to 0.369 ns
-Port registers from the mean        at most 0.074 ns   at most 0.034 ns
+Mean register arrival               1.742 ns           0.710 ns
+Register arrival range              1.661 to 1.836 ns  0.669 to 0.745 ns
+Register skew                       0.175 ns           0.076 ns
+SRAM clock pin arrival              0.773 to 0.835 ns  0.334 to 0.358 ns
+SRAM lead on the mean               0.907 to 0.969 ns  0.352 to 0.376 ns
+Port registers from the mean        at most 0.065 ns   at most 0.025 ns
 =================================== ================== ==================
 
 The register skew is within the clock check's bound of 0.30 ns at both
-corners, and the port registers stay within 0.08 ns of the mean. The SRAM
+corners, and the port registers stay within 0.07 ns of the mean. The SRAM
 lead stays in the routed check's window of 0.75 to 1.05 ns at the slow
-corner, as at 115 MHz in release 1.1. At 140 MHz it gives the SRAM read
-paths their margin, +0.529 ns at worst at the slow corner.
+corner. At 140 MHz it gives the SRAM read paths their margin, +0.558 ns
+at worst at the slow corner in sign-off's timing (u_history_3's read
+data).
 
 Sign-off measures the same tree with the clk_core driver and the derates in
 place, and its figures differ from the router's. They are listed below; the
@@ -206,18 +209,18 @@ func and func_140 modes give the same arrivals.
 =================================== ================== ==================
 Sign-off figure                     Slow, 1.08 V 125 C Fast, 1.32 V -40 C
 =================================== ================== ==================
-Mean register clock arrival         1.997 ns           0.842 ns
-Port registers from the mean        at most 0.085 ns   at most 0.047 ns
+Mean register clock arrival         1.772 ns           0.750 ns
+Port registers from the mean        at most 0.071 ns   at most 0.028 ns
 =================================== ================== ==================
 
-Sign-off also reports a clock skew of 0.201 ns and a port skew of 0.104 ns.
+Sign-off also reports a clock skew of 0.163 ns and a port skew of 0.086 ns.
 The port skew is that of the capture mode, where every register counts as
 a port register.
 
 The chip should balance clk_core so that the mean register arrival inside
 the macro lines up with the clock of the front end and equalizer registers
-that talk to it. That means driving the clk_core pin 1.952 ns early at the
-slow corner and 0.789 ns early at the fast corner, at either operating
+that talk to it. That means driving the clk_core pin 1.742 ns early at the
+slow corner and 0.710 ns early at the fast corner, at either operating
 point. The difference between the two corners, and any skew left in the
 chip's tree, counts against the port budgets of section 6. The Liberty
 views carry the tree as minimum and maximum clock tree paths on clk_core.
@@ -252,18 +255,18 @@ Inside the macro this leaves 4.54 ns from an ``fe_*`` pin to its first
 register and 4.94 ns from an ``eq_*`` register to its pin at 115 MHz, and
 2.98 ns and 3.38 ns at 140 MHz. The budgets outside are the neighbours'
 figures in ns at both points, so the chip's links keep their timing at
-140 MHz. At 140 MHz the worst input path has +0.621 ns (fe_strobe to a
-clock gate's enable) and the worst output path +1.529 ns (eq_q[12]), at
+140 MHz. At 140 MHz the worst input path has +0.912 ns (fe_ctrl to a
+clock gate's enable) and the worst output path +1.723 ns (eq_q[2]), at
 the slow corner. The worst slacks of sign-off over every mode and corner
 are listed below.
 
 =================================== ================== ==================
 Slack                               func, 8.70 ns      func_140, 7.14 ns
 =================================== ================== ==================
-Setup, slow corner                  +1.864 ns          +0.304 ns
-Setup, fast corner                  +3.562 ns          +2.002 ns
-Hold, slow corner                   +0.272 ns          +0.272 ns
-Hold, fast corner                   +0.090 ns          +0.090 ns
+Setup, slow corner                  +1.953 ns          +0.393 ns
+Setup, fast corner                  +3.758 ns          +2.198 ns
+Hold, slow corner                   +0.349 ns          +0.349 ns
+Hold, fast corner                   +0.128 ns          +0.128 ns
 =================================== ================== ==================
 
 7 Test
@@ -283,14 +286,14 @@ shift      1          1          Scan flops on their scan inputs, clock gates
                                  open, every SRAM disabled
 ========== ========== ========== ==================================================
 
-Scan uses eight chains from scan_in[i] to scan_out[i] through all 7,791
-registers of release_1.6. Chains 0 to 6 hold 974 flops each and chain 7
-holds 973, so a full load takes 974 shift clocks. The 80 spare flops are
-left out of the chains (section 8). All 1,024 clock gates, the 16 of the
-RTL and the 1,008 that synthesis infers, open while scan_en is 1. A chain
-never ends on the first stage of the reset synchronizer. Each chain keeps
-the flops of one clock domain together where they lie near one another,
-so 1,357 chain steps change domain against 4,725 by location alone. The SRAMs are not in the chains
+Scan uses eight chains from scan_in[i] to scan_out[i] through all 7,793
+registers. Chain 0 holds 975 flops and chains 1 to 7 hold 974 each, so a
+full load takes 975 shift clocks. The 80 spare flops are left out of the
+chains (section 8). All 1,025 clock gates, the 16 of the RTL and the
+1,009 that synthesis infers, open while scan_en is 1. A chain never ends
+on the first stage of the reset synchronizer. Each chain keeps the flops
+of one clock domain together where they lie near one another, so 1,388
+chain steps change domain against 4,760 by location alone. The SRAMs are not in the chains
 and their BIST ports are tied inside the macro, so the chip has no test
 access to the memories.
 
@@ -320,7 +323,7 @@ Cluster  Region           Place (um)        Cluster  Region           Place (um)
 Every cluster holds the same mix of 46 spares and 15 tie cells, given
 below with the count in the macro. Every spare is at drive 1. Every placed
 standard cell has a spare of each function within 500 um, and the largest
-such distance in release_1.3 is 398 um (or2).
+such distance is 398 um (or2).
 
 ======== ================== ======== ========
 Function Cell               Cluster  Macro
@@ -351,10 +354,11 @@ hold 0 in shift.
 
 The spare flops are clocked every cycle, unlike most registers of the
 macro, which sit behind clock gates, so the spares cost power. Sign-off's
-figures of the two releases are compared below. The clock network and
-the registers take nearly all of the rise. The power split books 0.76 mW
-of it at 115 MHz on the spare flops, nearly all at their clock pins and
-on the clock leaves that drive them.
+figures of release_1.2, without spares, and release_1.3, the first layout
+with them, are compared below. The clock network and the registers take
+nearly all of the rise. On release_1.7 the power split books 0.75 mW at
+115 MHz on the spare cells, nearly all at the flops' clock pins and on
+the clock leaves that drive them.
 
 =================================== ============ ============ ============
 Figure                              release_1.2  release_1.3  Difference
@@ -422,9 +426,9 @@ SEARCH_THRESHOLD of 0 acts as 1; 19 gates, 2,252 um of new wire, 45 nets
 changed) and lock_lost_status (a sticky loss-of-lock flag in bit 23 of
 PASS_CYCLES; 5 gates and 1 flop, 472 um, 14 nets). Release 1.5 shipped
 the first ECO of the macro, zero_thresholds, which contains the change of
-search_threshold_zero, on both outlines. Release 1.6 holds that change in
-its RTL and is a new layout, so its 736 spare gates and flops are all
-free (section 15).
+search_threshold_zero, on both outlines. From release 1.6 the RTL holds
+that change, and release_1.7 and compact_3 are new layouts, so their 736
+spare gates and flops are all free.
 
 9 Reset
 =======
@@ -486,10 +490,9 @@ timing must apply 5% cell and net derates to them. The port budgets of
 section 6 count from the clock arrival at a reference register inside the
 macro, which is not part of the views. Its arrivals are given below from
 the clock edge at the input of the sg13g2_buf_8 that drives clk_core, as
-the block timing of the view check measured them on release_1.6. The
-reference register is the one nearest the mean arrival, a register of
-pass control at the slow corner and one of the lane array at the fast
-corner. The Liberty views time the ports against the clock and hold for
+the block timing of the view check measured them. The reference register
+is the one nearest the mean arrival, a register of the Walsh correlator
+at the slow corner and one of the acquisition at the fast corner. The Liberty views time the ports against the clock and hold for
 either period, and the arrivals are the same at both operating points.
 Input delays add the late arrival for setup and the early one for hold,
 and output delays subtract them.
@@ -497,13 +500,13 @@ and output delays subtract them.
 ======== ============= ============
 Corner   Early (ns)    Late (ns)
 ======== ============= ============
-Slow     1.7693        1.9556
-Fast     0.7185        0.7942
+Slow     1.6549        1.8291
+Fast     0.6743        0.7453
 ======== ============= ============
 
-Timed this way, the views of release_1.6 give the block's port slack
-within 3.2 ps at the slow corner and 1.7 ps at the fast corner for every
-port group, against a tolerance of 5 ps (tests/view_check/run.sh, 16 of
+Timed this way, the views give the block's port slack within 2.8 ps
+at the slow corner (scan_out setup) and 1.2 ps at the fast corner for
+every port group, against a tolerance of 5 ps (tests/view_check/run.sh, 16 of
 16 comparisons passed, in func).
 
 12 Known Weaknesses
@@ -538,10 +541,13 @@ Echoes above lag N - Nc in PN420    Seen in part. After P passes a share
 and PN945                           ((l - N + Nc) / Nc)^P of such a tap is
                                     missing.
 Extra DRC rules                     Not part of the release run. Run apart
-                                    on release_1.3 (862 rules, no marker) in
-                                    a copy of the configuration with
-                                    extra_rules = true, as on release_1.2.
-Density                             Not checked by either DRC run.
+                                    on release_1.7 and compact_3 with no
+                                    marker, by the configurations
+                                    facade_fsd_drc_extra.toml and
+                                    facade_fsd_compact_drc_extra.toml in
+                                    signoff/ (run record "Release 1.7",
+                                    section 5).
+Density                             Not checked by the DRC runs.
 Static IR drop                      Measured from the TopMetal1 pins with
                                     ideal supplies. The chip's share above
                                     the pins is not included.
@@ -549,9 +555,9 @@ SRAM access power                   Booked low by sign-off, which takes
                                     A_MEN, A_WEN and A_REN as independent
                                     when it weights each access energy. The
                                     power figure is 7.0 mW under the access
-                                    energy at 115 MHz, 35.05 mW in full
-                                    against 28.04 mW, and 8.5 mW at 140 MHz,
-                                    42.71 mW against 34.16 mW (run record
+                                    energy at 115 MHz, 34.21 mW in full
+                                    against 27.20 mW, and 8.5 mW at 140 MHz,
+                                    41.68 mW against 33.13 mW (run record
                                     "Power and Cell Baseline of Release
                                     1.0", section 2.1, for the method).
 Power at 140 MHz                    On the locked workload, whose input rate
@@ -559,10 +565,10 @@ Power at 140 MHz                    On the locked workload, whose input rate
                                     above the front end's: an upper bound.
                                     The estimate at 7.56 Msample/s is scaled
                                     by hand (section 4), not simulated.
-RTL to netlist check                On release_1.3, 29 of 25,844 compare
-                                    points (acquisition multipliers) rest on
-                                    64 random runs of 20,000 cycles, not on a
-                                    proof.
+RTL to netlist check                30 of 25,754 compare points (the
+                                    acquisition's multiplier products) rest
+                                    on 20,000 random cycles, not on a proof
+                                    (28 on compact_3).
 Equivalence                         Proved in two steps, RTL to synthesis and
                                     synthesis to the final netlist, not in
                                     one.
@@ -580,10 +586,11 @@ Unit testbenches                    Run in CI, not in sign-off.
 13 Sources of the Figures
 =========================
 
-The figures of these notes come from the release_1.3 build (built from
-commit a951702 on, final DEF sha256 b8101d0a) and its whole sign-off run,
-as listed below, unless a row names another run. A later layout replaces
-them from the same sources.
+The figures of these notes come from the release_1.7 build (built from
+commit 011687f on, final DEF sha256 8b21df1f...) and its whole release
+run at commit 97f8072, and section 14's from the compact_3 build in
+build/compact and the same run, as listed below, unless a row names
+another run. A later layout replaces them from the same sources.
 
 =================================== ==================================================
 Figures                             Source
@@ -609,6 +616,8 @@ budgets                             DEF and SPEF of each corner
 View agreement                      tests/view_check/run.sh on the final
                                     DEF, SPEF and the committed views
 Setup and hold slack                report.json (setup_slack_ns, hold_slack_ns)
+Setup and hold slack by corner      Sign-off's timing of each mode and
+                                    corner (timing/MODE/CORNER/sta.tsv)
 Power                               report.json (power_mw)
 Power, IR at 140 MHz                report.json (power_mw, ir_drop_pct,
                                     ir_drop_mv, ir items) of ``signoff run
@@ -647,9 +656,12 @@ Port budgets, modes, reset bounds   signoff/facade_fsd.limits.toml,
 Worst input and output paths at     Sign-off's timing of func_140 at the slow
 140 MHz                             corner (timing/func_140/slow_1p08V_125C/
                                     sta.tsv)
-SRAM read margin at 140 MHz         flow/path_classes.tcl on sign-off's
-                                    parasitics (run record "The 140 MHz
-                                    Speed Grade")
+SRAM read margin at 140 MHz         Sign-off's timing of func_140 at the slow
+                                    corner, paths from the SRAMs' A_DOUT
+Derivative (section 14)             The same sources in build/compact and
+                                    build/signoff/facade_fsd_compact, and
+                                    signoff/facade_fsd_compact_power_140.toml
+                                    for 140 MHz
 =================================== ==================================================
 
 14 Compact Derivative
@@ -661,17 +673,15 @@ scheme, supply pins and layers on a die of 2116.80 x 1323.00 um (2.80
 mm2, 77.7% of the block's), 8:5 with the long side east-west. The macro
 keeps the RTL's name, facade_fsd, in both outlines, so a chip uses one
 outline or the other, never both. Sections 1 to 13 describe the block;
-this section gives what differs for the derivative, from its layout
-compact_1 (built from commit b991129 on, final DEF sha256 f5a73546...)
-and its whole sign-off runs (run record "Release 1.4"). The derivation of
-the outline is in the specification, section 9.14. The derivative's
-shipped layout is compact_3 of release 1.7, laid out from synthesis on the
-release's RTL (final DEF sha256 33695e70...); section 16 gives its
-figures, which replace compact_1's in the tables below.
+this section gives what differs for the derivative, from its shipped
+layout compact_3, laid out from synthesis on the RTL of release 1.7
+(built from commit 011687f on, final DEF sha256 33695e70...), and from
+its whole release run at commit 97f8072 (run record "Release 1.7"). The
+derivation of the outline is in the specification, section 9.14.
 
 .. image:: images/facade_fsd_compact.png
    :width: 600
-   :alt: Layout of the compact derivative, compact_1
+   :alt: Layout of the compact derivative, compact_3
 
 ==================================== ==========================================
 Item                                 Compact derivative
@@ -682,12 +692,15 @@ Core                                 2096.64 x 1300.32 um, the same margins
 Memories                             The same eight SRAMs in the same two
                                      banks, flush with the core's west and
                                      east edges
-Standard cells                       40,769 placed, 976 of them spares and
+Standard cells                       40,811 placed, 976 of them spares and
                                      ties in 16 clusters
 Signal routing, block grid, supply   As the block's (section 1): Metal1 to
 pins                                 Metal5, Metal5 and TopMetal1 straps at
                                      the same pitches, VDD and VSS on the
-                                     TopMetal1 straps
+                                     TopMetal1 straps; the TopMetal1
+                                     straps start at an offset of 23.92
+                                     um, off the middle SRAM pairs' inner
+                                     corners, as the LEF gives them
 ==================================== ==========================================
 
 Pins. The derivative has the block's 80 signal pins with the same layers,
@@ -714,47 +727,54 @@ test_mode
 
 Operating points, power and IR. Both operating points of the block are
 met, each with every timing check of its mode passing at every corner in
-sign-off; the figures below are from the derivative's whole runs.
+sign-off; the figures below are from the derivative's whole run and its
+140 MHz power run.
 
-=================================== ================ ================
-Figure                              Block            Derivative
-=================================== ================ ================
-Setup slack, func (8.70 ns)         +1.864 ns        +1.689 ns
-Setup slack, func_140 (7.14 ns)     +0.304 ns        +0.129 ns
-Hold slack, every mode              +0.090 ns        +0.133 ns
-Power, workload, 115 MHz            28.04 mW         28.53 mW
-Static IR drop, 115 MHz             0.094%           0.106% (1.27 mV)
-Clock latency, slow (sign-off)      1.997 ns         1.879 ns
-Clock skew (sign-off)               0.201 ns         0.204 ns
-SRAM clock lead, slow               0.946 to 0.981   0.925 to 0.976 ns
-=================================== ================ ================
+=================================== ==================================
+Figure                              Derivative (compact_3)
+=================================== ==================================
+Setup slack, func (8.70 ns)         +1.600 ns
+Setup slack, func_140 (7.14 ns)     +0.040 ns
+Hold slack, every mode              +0.117 ns
+Power, workload, 115 MHz            28.35 mW
+Power, workload, 140 MHz            34.54 mW
+Static IR drop, 115 MHz             0.095% (1.14 mV)
+Static IR drop, 140 MHz             0.116% (1.39 mV)
+Clock latency, slow (sign-off)      1.966 ns
+Clock skew (sign-off)               0.363 ns
+Register skew, slow (clock check)   0.296 ns
+SRAM clock lead, slow               0.905 to 0.957 ns
+clk_core pin load, slow, fast view  0.0503, 0.0543 pF
+=================================== ==================================
 
-The 140 MHz grade keeps less margin on the derivative, +0.129 ns of setup
-against the block's +0.304 ns. Power at 140 MHz was not run on the
-derivative; the block's upper bound (section 4) is the guide, and the
-derivative's 115 MHz power is 1.8% above the block's.
+The block's figures are in sections 4 to 6. The 140 MHz grade keeps less
+margin on the derivative than on the block, on the read data of
+u_history_1 from its SRAM to the capture register. The 140 MHz power is
+an upper bound, as the block's (section 4). The register skew is within
+the clock check's bound of 0.30 ns with 4 ps to spare.
 
 Clock and port timing. The port budgets of section 6 hold as they stand,
 counted from the derivative's own clock arrival at its reference
 register, whose arrivals from the clk_core driver's input are below (view
-check of compact_1).
+check of compact_3).
 
 ======== ============= ============
 Corner   Early (ns)    Late (ns)
 ======== ============= ============
-Slow     1.7511        1.9354
-Fast     0.7134        0.7885
+Slow     1.8297        2.0223
+Fast     0.7353        0.8127
 ======== ============= ============
 
-The derivative's views agree with its block timing within 4.6 ps (fast
-corner, fe setup) against the tolerance of 5 ps, 16 of 16 comparisons.
+The derivative's views agree with its block timing within 4.1 ps at
+the slow corner (fe setup) and 1.7 ps at the fast corner, against the
+tolerance of 5 ps, 16 of 16 comparisons.
 
 Views. ``make views OUTLINE_SETTINGS=flow/outlines/compact.tcl`` writes
 the views of section 11 for the derivative under ``build/compact/views``,
 and its committed LEF and Liberty are in ``views/compact``. The reset,
 test and fill notes of sections 7, 9 and 10 hold unchanged; the spare
 clusters stand on the same 2 x 4 and channel grid, each cell within 328
-um of a spare of each function.
+um of a spare of each function (or2).
 
 15 Release 1.6
 ==============
@@ -774,14 +794,13 @@ ceil(64 / LANES), six at 12 lanes). The rules for setting ACQ_THRESHOLD
 and SEARCH_THRESHOLD are in FACADE-FSD Interface, section 5. The ports,
 registers, packets and the output lag are unchanged.
 
-The block ships release_1.6, a new layout from synthesis (final DEF
-sha256 af958a66...), so every mask changes. Its pins keep release 1.2's
-layer, rectangle, edge and order, and its outline is the frozen one
-(sign-off's frozen check), so the chip's floorplan and pin access stay;
-the LEF abstract differs from release 1.5's only in the pins' antenna
-figures. The figures that move are listed below, from sign-off's whole
-runs of release_1.5 and release_1.6; the other figures of these notes are
-release_1.3's, whose layout release_1.5 carried.
+The block shipped release_1.6, a new layout from synthesis (final DEF
+sha256 af958a66...), so every mask changed. Its pins kept release 1.2's
+layer, rectangle, edge and order, and its outline was the frozen one
+(sign-off's frozen check), so the chip's floorplan and pin access
+stayed; the LEF abstract differed from release 1.5's only in the pins'
+antenna figures. The figures that moved are listed below, from sign-off's
+whole runs of release_1.5 and release_1.6.
 
 =================================== ================== ==================
 Figure                              release_1.5        release_1.6
@@ -802,8 +821,8 @@ Scan chain lengths                  978 (0 to 6), 977  974 (0 to 6), 973
 Spares free (gates and flops)       687 of 736         736 of 736
 =================================== ================== ==================
 
-The reference register arrivals of section 11 move with the new clock
-tree, by up to 0.094 ns at the slow corner; section 11 gives release_1.6's.
+The reference register arrivals of the port budgets moved with the new
+clock tree, by up to 0.094 ns at the slow corner.
 
 Release 1.7 lays out both outlines again (section 16).
 
@@ -824,46 +843,32 @@ and compact_3 (final DEF sha256 33695e70...). Pins, pin order and
 outlines are those of the earlier releases (sign-off's frozen check). On
 the derivative the TopMetal1 straps move off the middle pairs' inner
 corners (offset 23.92 um), so its LEF's supply straps differ from
-compact_1's. The figures below are sign-off's, from the whole release run
-of each (run record "Release 1.7").
+compact_1's. The block's figures that move are listed below, sign-off's
+from the whole release runs of release_1.6 and release_1.7 (run records
+"Release 1.6" and "Release 1.7"). Compact_3 replaces compact_2, the
+layout of compact_1 with the metal-only ECO of release 1.5; section 14
+gives its figures, and run record "Release 1.7", section 6 compares them
+with compact_2's.
 
-=================================== ============ ============ ============
-Figure                              release_1.6  release_1.7  compact_3
-=================================== ============ ============ ============
-Setup slack, func (8.70 ns)         +1.942 ns    +1.953 ns    +1.600 ns
-Setup slack, func_140 (7.14 ns)     +0.382 ns    +0.393 ns    +0.040 ns
-Hold slack, every mode              +0.121 ns    +0.128 ns    +0.117 ns
-Power, workload, 115 MHz            27.27 mW     27.20 mW     28.35 mW
-Power, workload, 140 MHz            33.23 mW     33.13 mW     34.54 mW
-Static IR drop, 115 MHz             0.095%       0.081%       0.095%
-Static IR drop, 140 MHz             0.116%       0.099%       0.116%
-Clock latency, slow (sign-off)      1.913 ns     1.772 ns     1.966 ns
-Clock skew (sign-off)               0.165 ns     0.163 ns     0.363 ns
-SRAM clock lead, slow               n/a          0.907 to     0.905 to
-                                                 0.969 ns     0.957 ns
-clk_core pin load, slow, fast view  0.0468,      0.0465,      0.0503,
-                                    0.0515 pF    0.0513 pF    0.0543 pF
-Placed standard cells               40,190       40,395       40,811
-Hold cells                          769          774          986
-Scan chain lengths                  974 (0 to    975 (1),     975 (1),
-                                    6), 973      974 (7)      974 (7)
-=================================== ============ ============ ============
+=================================== ============ ============
+Figure                              release_1.6  release_1.7
+=================================== ============ ============
+Setup slack, func (8.70 ns)         +1.942 ns    +1.953 ns
+Setup slack, func_140 (7.14 ns)     +0.382 ns    +0.393 ns
+Hold slack, every mode              +0.121 ns    +0.128 ns
+Power, workload, 115 MHz            27.27 mW     27.20 mW
+Power, workload, 140 MHz            33.23 mW     33.13 mW
+Static IR drop, 115 MHz             0.095%       0.081%
+Static IR drop, 140 MHz             0.116%       0.099%
+Clock latency, slow (sign-off)      1.913 ns     1.772 ns
+Clock skew (sign-off)               0.165 ns     0.163 ns
+clk_core pin load, slow, fast view  0.0468,      0.0465,
+                                    0.0515 pF    0.0513 pF
+Placed standard cells               40,190       40,395
+Hold cells                          769          774
+Scan chain lengths                  974 (0 to    975 (0),
+                                    6), 973      974 (1 to 7)
+=================================== ============ ============
 
-The reference register arrivals of the port budgets (section 11) move
-with the new clock trees. The view check of each layout measured them as
-below, from the clock edge at the input of the clk_core driver.
-
-================= ============= ============
-Layout, corner    Early (ns)    Late (ns)
-================= ============= ============
-release_1.7, slow 1.6549        1.8291
-release_1.7, fast 0.6743        0.7453
-compact_3, slow   1.8297        2.0223
-compact_3, fast   0.7353        0.8127
-================= ============= ============
-
-The views agree with the block timing within 2.8 ps on release_1.7 and
-4.1 ps on compact_3, against the tolerance of 5 ps (16 of 16 comparisons
-each). The arrivals table of section 11 and the figures of section 14
-are those of the earlier layouts; this section's replace them.
-
+The reference register arrivals of the port budgets move with the new
+clock trees; section 11 gives release_1.7's and section 14 compact_3's.

@@ -259,6 +259,32 @@ and ``signoff/facade_fsd_compact_power_140.toml``, ``--only power,ir``).
    power 140 MHz, derivative:      34.54 mW on the same run
    ir 140 MHz, derivative:         0.1062 % VDD, 0.1156 % VSS (1.39 mV)
 
+The same release run was made again at commit 97f8072, after the
+documents of release 1.7 were written, from an empty build folder on a
+new checkout. It rebuilt both final DEFs from synthesis to the same
+sha256 and passed as before, and the integration notes take their
+figures from it.
+
+.. code-block:: text
+
+   SIGNOFF PASS facade_fsd: 33 passed; not applicable: levels
+   signoff block: 0 of 7 steps failed in 5570 s
+   SIGNOFF PASS facade_fsd_compact: 33 passed; not applicable: levels
+   signoff compact: 0 of 7 steps failed in 5546 s
+   signoff: 0 of 2 parts failed in 5584 s
+
+Beside it, on the same layouts: the 140 MHz power and IR runs again
+(33.134 and 34.539 mW, the figures above), ``flow/power_split.py`` on
+the block's power folders of both operating points (SRAM accesses in
+full 7.013 mW more at 115 MHz and 8.546 mW more at 140 MHz), the clock
+check (``flow/clock_check.tcl``), ``make hold_cells`` (block 774, 204 at
+scan data pins; derivative 986, 265), ``make crossings`` and ``make
+spare_stages`` on both outlines. The spare report passed after every
+stage on both. At the derivative's busiest tier row, y = 491.40 um,
+``make crossings`` counts 988 Metal4 crossings against the 942 usable
+tracks of specification 9.4 (105%), where compact_1 used 99%; the
+detailed route has 0 markers there. Extra DRC was not run again.
+
 6 Before and After
 ==================
 
