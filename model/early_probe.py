@@ -20,15 +20,14 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from fsd_model import MODES, PN420, PN945, run_passes  # noqa: E402
+from fsd_model import MODES, PN420, PN945  # noqa: E402
 from make_cases import Transmission, acquisition_threshold, cyclic_search, path  # noqa: E402
-from echo_probe import model_descriptor  # noqa: E402
+from echo_probe import TAP_THRESHOLD, first_descriptor, model_descriptor  # noqa: E402
 
 LEAD          = 482
 FRAMES        = 5
 HEADER        = 400.0
 NOISE         = 1.0
-TAP_THRESHOLD = 2000
 LANES         = 12
 PASSES        = 2
 
@@ -53,20 +52,6 @@ def channel(code, kind, rng):
         lag = int(rng.integers(65, MODES[code].nc - 64))
         gain = float(rng.uniform(0.05, 0.95))
     return [path(0, 1.0), path(lag, gain)]
-
-
-def first_descriptor(code, part_i, part_q, header):
-    mode = MODES[code]
-    while header + mode.frame + mode.last <= len(part_i):
-        stop = header + mode.last + 1
-        result = run_passes(mode, part_i[header:stop], part_q[header:stop],
-                            PASSES, TAP_THRESHOLD, LANES)
-        if not result.kept:
-            return None
-        if not result.shift:
-            return header
-        header += mode.frame - result.shift
-    return None
 
 
 def offset(code, header):
@@ -96,7 +81,7 @@ def probe(point):
         return point, taps, None, None
     _, peak, _ = cyclic_search(part_i, part_q, code, threshold)
     lock = peak - mode.length + 1
-    descriptor = first_descriptor(code, part_i, part_q, lock)
+    descriptor = first_descriptor(code, part_i, part_q, lock, LANES, PASSES)
     return point, taps, offset(code, lock), None if descriptor is None else offset(code, descriptor)
 
 

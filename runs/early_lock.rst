@@ -25,8 +25,10 @@ specification supports and at the data levels that the documents name.
 =====
 
 ``python3 model/early_probe.py --signals 10000`` was run from the
-project root on commit 97f8072 with the probe committed beside this
-record (4 worker processes, 222 s). Each signal is 482 samples of random QPSK data, then
+project root (4 worker processes, about 220 s), with the probe of commit
+46a39fc and again with its present form, which takes the replay of the
+decisions and TAP_THRESHOLD from ``model/echo_probe.py``; both gave the
+output of section 3. Each signal is 482 samples of random QPSK data, then
 five frames of the mode with headers of c (1 + j) times 400 and bodies
 of random QPSK data, through the signal's channel, with Gaussian noise of
 rms 1. ACQ_THRESHOLD is set by the case generator's rule, three fifths
